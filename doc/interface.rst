@@ -1,0 +1,601 @@
+Jura-DSP interface
+==================
+
+This document gives everything that can be seen at the ports of ``jura_dsp``
+and in its registers: the packet and its slot encoding, the register model,
+the memories, the streams, the AHB-Lite map and the resets. A testbench can be
+written from it alone. The reference model in ``model/`` follows it bit for
+bit.
+
+Ports
+-----
+
+Every port is on the north edge, in the order given by the pin order file of
+the floorplan (see the plan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 115 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 50 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - fabric reset, active low, released in step with ``hclk``
+   * - ``pkt_valid``
+     - in
+     - 1
+     - ``clk``
+     - a packet is presented
+   * - ``pkt_ready``
+     - out
+     - 1
+     - ``clk``
+     - the block can accept a packet (registered)
+   * - ``pkt_slot``
+     - in
+     - 96
+     - ``clk``
+     - four 24-bit slots, slot s is ``pkt_slot[24*s+23:24*s]``
+   * - ``pkt_rot``
+     - in
+     - 2
+     - ``clk``
+     - ring rotation of the packet
+   * - ``pkt_flags``
+     - out
+     - 8
+     - ``clk``
+     - condition flags (registered)
+   * - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tdata[31:0]``, ``s_axis_tlast``
+     - in, out, in, in
+     - 35
+     - ``clk``
+     - sample stream into the block
+   * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tdata[31:0]``, ``m_axis_tlast``
+     - out, in, out, out
+     - 35
+     - ``clk``
+     - result stream out of the block
+   * - ``hsel``, ``haddr[13:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     - 54
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - out
+     - 34
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 2
+     -
+     - scan shift enable, test mode; both 0 in functional use
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 16
+     -
+     - scan chains 0 to 7
+
+Every output of the block is driven from a flip-flop, except ``scan_out``,
+which comes from the last flop of its chain.
+
+Packets
+-------
+
+A packet is accepted at a rising edge of ``clk`` with ``pkt_valid`` and
+``pkt_ready`` both high. ``pkt_ready`` is registered. It is high when the
+block is out of reset and its one-entry skid register is empty, so it falls
+one cycle after the pipeline starts to hold a packet back, and the packet that
+is accepted in that cycle waits in the skid register. The sequencer keeps
+``pkt_slot`` and ``pkt_rot`` stable while ``pkt_valid`` is high and
+``pkt_ready`` is low, as on AXI4-Stream.
+
+Each packet has four slots. Slots 0 and 1 go to the load/store units LS0 and
+LS1, slots 2 and 3 to the ALU/MAC units MAC0 and MAC1. An all-zero slot is a
+NOP, and a packet of four NOPs is an empty packet. Reserved opcodes execute as
+NOP.
+
+Pipeline and visibility
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline has the stages R, M, X and W after the port register. Every
+stage moves forward together, one step for each packet that leaves R. A
+packet leaves R at a clock edge when it is in the port register and no stall
+holds it. In any other cycle the whole pipeline is frozen. A packet is
+written back when it leaves W, which is the edge at which the fourth packet
+after it leaves R. With packets back to back and no stall, a packet accepted
+at edge 0 is written back at edge 4.
+
+Because of this, results depend only on the packet sequence, never on gaps in
+``pkt_valid`` or on stalls. The sequencer drains the pipeline with four empty
+packets.
+
+Register operands are read in R, with these results visible:
+
+* every write-back of packets four or more places ahead of the reader;
+* every pointer update (LD, ST, MODP) and coefficient pointer change (SETCP,
+  dual multiply) of every earlier packet, since these are made as a packet
+  leaves R.
+
+A packet one to three places behind a writer reads the old value. The one
+exception is the accumulator of a dual multiply, which is read in W and
+therefore includes the result of the packet just before it, so back-to-back
+multiply-accumulates into one accumulator never stall.
+
+Memory accesses (LD, ST) are made as the packet leaves R, in packet order. A
+load sees every store of the packets before it.
+
+Stalls
+~~~~~~
+
+The pipeline holds a packet in R only for these reasons:
+
+* the packet needs more samples than the sample FIFO holds (one for each IN);
+* the packet needs more free entries than the result FIFO has (one for each
+  OUT).
+
+It freezes for one cycle after a packet leaves R in these cases:
+
+* LS0 and LS1 of that packet address the same data bank. LS0's access is made
+  as the packet leaves R, LS1's in the frozen cycle after it;
+* an AHB access to a data or coefficient bank takes the memory (one frozen
+  cycle for each access).
+
+Stalls change timing only. They never change results.
+
+Latency
+~~~~~~~
+
+With packets back to back, a load reaches its register, and a dual multiply
+its accumulator, at the fourth edge after the packet's acceptance. A packet
+that executes OUT puts its word into the result FIFO as it leaves R, and the
+word can appear on ``m_axis_tdata`` from the next cycle.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Entries
+     - Width
+     - Reached by
+   * - LS0 private, LS1 private
+     - ``REG_ENTRIES``
+     - 32
+     - its own load/store slot
+   * - MAC0 private, MAC1 private (accumulators)
+     - ``REG_ENTRIES``
+     - 40
+     - its own ALU/MAC slot
+   * - ring banks 0 to 3
+     - ``REG_ENTRIES``
+     - 32
+     - slot s reaches ring bank (s + ``pkt_rot``) mod 4
+   * - coefficient pointer of MAC0, MAC1
+     - 1
+     - 3 x 8 (pointer, base, length)
+     - its own ALU/MAC slot
+
+``REG_ENTRIES`` is 8 in this release (see the plan). A register specifier is
+5 bits. Bit 4 selects the ring bank of the slot (1) or the slot's private bank
+(0), and bits 3:0 are the index. An index at or above ``REG_ENTRIES`` is
+reserved: it reads as zero and a write to it is dropped. A pointer field (4
+bits) and an accumulator field (4 bits) always name the private bank.
+
+The rotation is a permutation, so each ring bank is reached by exactly one
+slot of a packet. A packet carries its own rotation to W.
+
+Every register, flag and pointer is zero after the core reset. Memory
+contents are not changed by either reset.
+
+A 32-bit register value used as a 40-bit operand is sign-extended. A 40-bit
+result written to a ring register is saturated to 32 bits. A 32-bit result
+written to a 40-bit accumulator is sign-extended.
+
+Load/store slots
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode ``[23:19]``
+     - Name
+     - Fields
+     - Operation
+   * - 0x00
+     - NOP
+     -
+     -
+   * - 0x01
+     - LD
+     - d ``[18:14]``, p ``[13:10]``, mode ``[9:8]``, step ``[7:0]``
+     - d = dmem[addr(p)]; update p
+   * - 0x02
+     - ST
+     - s ``[18:14]``, p, mode, step
+     - dmem[addr(p)] = s; update p
+   * - 0x03
+     - MODP
+     - p, mode, step
+     - update p
+   * - 0x04
+     - LDI
+     - d ``[18:14]``, imm ``[13:0]``
+     - d = imm sign-extended to 32 bits
+   * - 0x05
+     - LDIH
+     - d ``[18:14]``, imm ``[13:0]``
+     - d = {imm, d[17:0]} (d read in R)
+   * - 0x06
+     - MOV
+     - d ``[18:14]``, s ``[13:9]``
+     - d = s
+   * - 0x07
+     - IN
+     - d ``[18:14]``
+     - d = next sample; its ``tlast`` goes to the slot's flag
+   * - 0x08
+     - OUT
+     - s ``[18:14]``, last ``[13]``
+     - push s to the result stream, ``tlast`` = last
+
+Unused fields are ignored. A packet whose two load/store slots both execute
+IN takes two samples, the older to LS0. Two OUTs in one packet push LS0's
+word first.
+
+Pointers
+~~~~~~~~
+
+A pointer is a private register of the load/store unit. Bits 10:0 are a word
+address in the data memory, bits 28:18 a length L (0 to 2047), and the other
+bits are kept but not used. LD and ST use the address as it stands in R, then
+write the updated pointer back as the packet leaves R. The update changes bits
+10:0 only. The step is a signed 8-bit field of the instruction (-128 to 127).
+N is the number of address bits that L needs, so 2^N >= L: N = 0 for L <= 1,
+and otherwise N = ceil(log2(L)). The address is split into a base (bits above
+N) and an offset (the low N bits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - Name
+     - New address
+   * - 0
+     - none
+     - unchanged
+   * - 1
+     - linear
+     - (address + step) mod 2048
+   * - 2
+     - modulo
+     - t = offset + step; if t >= L then t = t - L; if t < 0 then t = t + L;
+       base + (t mod 2^N)
+   * - 3
+     - bit-reverse
+     - base + rev_N((rev_N(offset) + step) mod 2^N), where rev_N reverses the
+       low N bits
+
+So a length of 0 or 1 leaves the address unchanged in modulo and bit-reverse
+mode. Modulo mode steps through a circular buffer of L words that starts at a
+multiple of 2^N. Bit-reverse mode with L = 2^N and step 1 visits the buffer in
+bit-reversed order, as an FFT of 2^N points needs (Programmable DSP
+Architectures, the lecture's section on address generation).
+
+Example: p = 0x0050_0106 holds address 0x106 and L = 20, so N = 5, the base is
+0x100 and the offset 6. LD with mode 2 and step 15 reads word 0x106 and leaves
+the address at 0x101 (6 + 15 = 21, 21 - 20 = 1).
+
+If the same private register is written in one cycle by a pointer update and
+by the write-back of an older packet, the pointer update wins, since it
+belongs to the younger packet. The pointer update writes the whole register
+with the value read in R and the new address.
+
+Data memory
+~~~~~~~~~~~
+
+The data memory holds 2,048 words of 32 bits in four banks of 512. Word
+address bits 1:0 select the bank and bits 10:2 the row. When LS0 and LS1 of
+one packet address the same bank, LS0's access comes first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LS0
+     - LS1, same word
+     - Outcome
+   * - LD
+     - LD
+     - both read the word
+   * - ST
+     - LD
+     - LS1 reads LS0's stored value
+   * - LD
+     - ST
+     - LS0 reads the old value, then LS1's value is stored
+   * - ST
+     - ST
+     - LS1's value remains
+
+Accesses to two different banks are made together and cannot meet on a word.
+
+ALU/MAC slots
+-------------
+
+Dual multiply
+~~~~~~~~~~~~~
+
+Opcodes 0x10 to 0x1F. Bit 22 of the slot is ``acc`` (1: add to the
+accumulator, 0: replace it), bit 21 ``cross``, bit 20 ``neg_hi`` and bit 19
+``neg_lo``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - a
+     - ``[18:15]``
+     - accumulator, private bank
+   * - x
+     - ``[14:10]``
+     - register with two Q15 operands, x.hi = bits 31:16, x.lo = bits 15:0
+   * - cstep
+     - ``[9:8]``
+     - coefficient pointer update: 0 none, 1 forward, 2 back, 3 none
+   * - ysel
+     - ``[7]``
+     - 0: y is the coefficient word at the pointer, 1: y is register yr
+   * - yr
+     - ``[6:2]``
+     - register specifier for y when ysel is 1
+
+The products are Q15 x Q15, shifted left by one to Q31 and sign-extended to
+40 bits:
+
+* straight (cross = 0): p_hi = x.hi * y.hi, p_lo = x.lo * y.lo;
+* crossed (cross = 1): p_hi = x.hi * y.lo, p_lo = x.lo * y.hi.
+
+The accumulator becomes (acc ? a : 0) + (neg_hi ? -p_hi : p_hi) + (neg_lo ?
+-p_lo : p_lo), modulo 2^40. There is no saturation inside the accumulator.
+-1.0 x -1.0 gives +1.0 (0x00_8000_0000), and the 8 guard bits hold the sum of
+at least 128 such products. A complex product (ar + j ai)(br + j bi), with
+real parts in the high halves, is two instructions: straight with neg_lo for
+the real part and crossed for the imaginary part.
+
+The coefficient memory of MAC0 is coefficient bank 0 and that of MAC1 is
+bank 1, 256 words each. The coefficient pointer has a pointer c, a base b and
+a length l. A forward step gives c = b if c + 1 = b + l (mod 256), else c + 1.
+A back step gives c = b + l - 1 if c = b, else c - 1. With l = 0 the pointer
+simply counts modulo 256. The step is made as the packet leaves R, whether or
+not y comes from the coefficient memory.
+
+ALU operations
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Fields
+     - Result
+   * - 0x00
+     - NOP
+     -
+     -
+   * - 0x01
+     - ADD
+     - d ``[18:14]``, a ``[13:9]``, b ``[8:4]``
+     - a + b
+   * - 0x02
+     - SUB
+     - d, a, b
+     - a - b
+   * - 0x03
+     - SHR
+     - d, a, n ``[8:4]``
+     - a shifted right arithmetically by n, rounded half up
+   * - 0x04
+     - SHL
+     - d, a, n
+     - a shifted left by n
+   * - 0x05
+     - PACK
+     - d, a, b
+     - {sat16(rnd16(a)), sat16(rnd16(b))}
+   * - 0x06
+     - TST
+     - f ``[18:17]``, a ``[13:9]``, cond ``[8:7]``
+     - flag f = cond(a)
+   * - 0x07
+     - SETCP
+     - base ``[18:11]``, length ``[10:3]``
+     - c = b = base, l = length
+   * - 0x08
+     - LDI
+     - d, imm ``[13:0]``
+     - imm sign-extended
+   * - 0x09
+     - MOV
+     - d, a
+     - a
+
+Operands a and b are 40-bit. Sums, differences and left shifts wrap modulo
+2^40. SHR with n = 0 returns a, otherwise (a + 2^(n-1)) >> n computed without
+overflow. rnd16(a) is (a + 2^15) >> 16 (round half up from Q31 to Q15), and
+sat16 limits it to -32768 to 32767. TST conditions are 0: a = 0, 1: a < 0,
+2: a > 0, 3: a >= 0. SETCP takes effect as the packet leaves R, so the next
+packet uses the new pointer.
+
+Saturation and rounding happen only at write-back to a 32-bit or 16-bit
+destination, and rounding is always half up (add half an LSB of the
+destination, then truncate). ADD, SUB, SHR, SHL and MOV saturate only when d
+is a ring register.
+
+Flags
+-----
+
+``pkt_flags`` is registered and changes as a packet leaves W.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Written by
+     - Value
+   * - 3:0
+     - TST, flag f
+     - the condition; when both ALU/MAC slots of a packet write the same flag,
+       MAC1's value is kept
+   * - 4
+     - MAC0: ADD, SUB, SHR, SHL, MOV, PACK
+     - 1 when the write-back saturated, else 0
+   * - 5
+     - MAC1: the same
+     - the same
+   * - 6
+     - LS0: IN
+     - ``tlast`` of the sample
+   * - 7
+     - LS1: IN
+     - ``tlast`` of the sample
+
+Other operations leave the flags unchanged. When packet n is accepted,
+``pkt_flags`` holds the flags after packet n-5 or after packet n-4, depending
+on stalls and gaps. So the sequencer may choose packet k+6 from the flags of
+packet k, and a program that does so must not change those flags in packets
+k+1 to k+5.
+
+Streams
+-------
+
+The sample FIFO and the result FIFO hold four words each (32 bits and
+``tlast``). ``s_axis_tready`` is high when the sample FIFO has a free entry
+and the core is out of reset. ``m_axis_tvalid`` is high when the result FIFO
+holds a word and the core is out of reset. Both are registered. A packet's IN
+takes its samples as it leaves R, and its OUT pushes as it leaves R. The core
+reset empties both FIFOs.
+
+AHB-Lite slave
+--------------
+
+The slave answers transfers with ``hsel``, ``hready`` and ``htrans`` NONSEQ or
+SEQ. IDLE and BUSY transfers get a zero-wait OKAY. Only word transfers
+(``hsize`` = 2) at word addresses are supported, and any other size or
+alignment gets an ERROR response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Contents
+     - Access
+   * - 0x0000 to 0x1FFF
+     - data memory, word address ``haddr[12:2]``
+     - read, write
+   * - 0x2000 to 0x23FF
+     - coefficient bank 0, word ``haddr[9:2]``
+     - read, write
+   * - 0x2400 to 0x27FF
+     - coefficient bank 1, word ``haddr[9:2]``
+     - read, write
+   * - 0x3000
+     - ID: 0x4A44 in bits 31:16, version 0x01 in bits 15:8, ``REG_ENTRIES`` in
+       bits 7:0
+     - read; writes are ignored
+   * - 0x3004
+     - STATUS: bit 0 the core is in reset, bit 1 the crossing is being
+       flushed after a fabric reset
+     - read; writes are ignored
+   * - any other
+     -
+     - ERROR
+
+ID and STATUS answer with no wait state. A memory access crosses into the core
+clock domain and inserts wait states until it is done. Its order against
+packets is free: a packet that reads a word that the bus writes at about the
+same time may see either value. An ERROR response takes two cycles, with
+``hreadyout`` low in the first and high in the second and ``hresp`` high in
+both.
+
+Resets
+------
+
+``rst_n`` (core) and ``hresetn`` (fabric) are active low. Either may be
+asserted alone, at any time, and the other domain goes on working.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` is sampled by ``clk``, which must run during reset, and must stay
+low for at least 16 ``clk`` cycles. Two edges after ``rst_n`` falls, every
+memory enable of the core is off, and one edge later every core register is
+cleared. So a reset never leaves a memory word half written: an access is
+either made in full or not at all. The core leaves reset at the third edge
+after ``rst_n`` rises.
+
+While the core is in reset, ``pkt_ready``, ``s_axis_tready`` and
+``m_axis_tvalid`` are low, so no transfer is lost. A packet presented in the
+first cycle after ``rst_n`` rises waits and is accepted once ``pkt_ready``
+rises. Packets and samples in flight when ``rst_n`` falls are lost, as are the
+words in both FIFOs. A store whose packet leaves R before the memory enables
+are off is made; later ones are not.
+
+The fabric sees the core reset through a synchronizer, as STATUS bit 0. A
+memory access that meets a core reset (it is presented while STATUS bit 0 is
+set, or the core enters reset before it completes) ends with ERROR, and a
+write that ends so may or may not have been made. A memory access presented
+in the first cycles after ``rst_n`` rises may therefore end with ERROR, until
+STATUS bit 0 clears about three ``clk`` and two ``hclk`` cycles later. ID and
+STATUS accesses are never refused.
+
+Fabric reset
+~~~~~~~~~~~~
+
+``hresetn`` acts on the slave's own registers directly, and is released in
+step with ``hclk`` as the bus defines, so a transfer may start in the first
+cycle after it rises. A fabric reset drops a memory access that the core has
+not yet taken. An access that the core has taken is always completed in the
+core, so a write in flight when ``hresetn`` falls either takes place in full
+or not at all.
+
+After ``hresetn`` rises the slave flushes the crossing. It waits until the
+core has finished any access that it took before the reset, and holds every
+memory access with wait states until then (STATUS bit 1). A memory access
+presented in the first cycle after ``hresetn`` rises therefore completes with
+OKAY and the right data. The core, the streams and the packet port are not
+affected by ``hresetn``.
+
+Test mode
+---------
+
+With ``test_mode`` high the reset synchronizers are bypassed and ``rst_n`` and
+``hresetn`` reach the registers directly. With ``scan_en`` high every clock
+gate is open and the flops form eight scan chains from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 6 hold the core domain and chain 7 the fabric
+domain. In functional use both ``scan_en`` and ``test_mode`` are 0.
