@@ -543,6 +543,610 @@ def dump_coefficient_pointers(program):
         program.add(ls0=ls_out(ring(index)), ls1=ls_out(ring(index)), rot=2)
 
 
+
+# conflicts: both load/store slots on one data bank
+
+def set_registers(program, values):
+    # LDI sets bits 13:0 and extends the sign into bits 17:14, LDIH sets 31:18
+    pending = {0: [], 1: []}
+    for slot, register, value in values:
+        if (value >> 13) & 0x1F not in (0, 0x1F):
+            raise ValueError(f"{value:#x} cannot be set by LDI and LDIH")
+        pending[slot].append((register, value))
+    highs = []
+    while pending[0] or pending[1]:
+        words = [0, 0]
+        high = [0, 0]
+        for slot in (0, 1):
+            if pending[slot]:
+                register, value = pending[slot].pop(0)
+                words[slot] = ls_ldi(register, ((value & 0x3FFF) ^ 0x2000) - 0x2000)
+                high[slot] = ls_ldih(register, value >> 18)
+        program.add(ls0=words[0], ls1=words[1], rot=0)
+        highs.append(high)
+    program.settle()
+    for high in highs:
+        program.add(ls0=high[0], ls1=high[1], rot=0)
+    program.settle()
+
+
+def access(kind, register, pointer, mode=MODE_NONE, step=0):
+    if kind == "ld":
+        return ls_ld(register, pointer, mode, step)
+    if kind == "st":
+        return ls_st(register, pointer, mode, step)
+    return 0
+
+
+def conflicts_case(entries):
+    rng = random.Random(0xC0F1)
+    program = Program(entries)
+    for address in range(0x100, 0x200):
+        program.memory[address] = 0xD0000000 | (address << 12) | rng.getrandbits(12)
+
+    # one packet each: LS0 and LS1 on one bank, then on two banks
+    single = [
+        ("ld", "ld", 0x100, 0x100),
+        ("st", "ld", 0x104, 0x104),
+        ("ld", "st", 0x108, 0x108),
+        ("st", "st", 0x10C, 0x10C),
+        ("ld", "ld", 0x110, 0x120),
+        ("st", "ld", 0x114, 0x124),
+        ("ld", "st", 0x118, 0x128),
+        ("st", "st", 0x11C, 0x12C),
+        ("ld", "ld", 0x131, 0x132),
+        ("st", "st", 0x135, 0x136),
+        ("st", "ld", 0x139, 0x13A),
+    ]
+    for number, (first, second, address0, address1) in enumerate(single):
+        set_registers(
+            program,
+            [
+                (0, private(0), address0),
+                (1, private(0), address1),
+                (0, ring(1), 0x5A000000 | (number << 20) | 0x0A0A),
+                (1, ring(1), 0xA5000000 | (number << 20) | 0x0B0B),
+            ],
+        )
+        program.add(ls0=access(first, ring(2) if first == "ld" else ring(1), private(0)),
+                    ls1=access(second, ring(2) if second == "ld" else ring(1), private(0)), rot=0)
+        program.add(ls0=ls_ld(ring(3), private(0)), ls1=ls_ld(ring(3), private(0)), rot=0)
+        program.settle()
+        program.add(ls0=ls_out(ring(2)), ls1=ls_out(ring(2)), rot=0)
+        program.add(ls0=ls_out(ring(3)), ls1=ls_out(ring(3), last=1), rot=0)
+
+    # back-to-back conflicts, all in bank 0, with store data in private registers
+    set_registers(
+        program,
+        [(0, private(1), pointer_value(0x140, 0)), (1, private(1), pointer_value(0x160, 0))]
+        + [(0, private(2 + i), 0x11000000 + i) for i in range(4)]
+        + [(1, private(2 + i), 0x22000000 + i) for i in range(4)],
+    )
+    pattern = [("ld", "ld"), ("st", "ld"), ("ld", "st"), ("st", "st"), ("ld", "ld"), ("st", "ld")]
+    for i, (first, second) in enumerate(pattern):
+        step = 4 if i % 3 else 32
+        program.add(
+            ls0=access(first, ring(i) if first == "ld" else private(2 + i % 4), private(1), MODE_LINEAR, step),
+            ls1=access(second, ring(i) if second == "ld" else private(2 + i % 4), private(1), MODE_LINEAR, step),
+            rot=0,
+        )
+    program.settle()
+    for i in range(len(pattern)):
+        program.add(ls0=ls_out(ring(i)), ls1=ls_out(ring(i)), rot=0)
+
+    # a store, then both slots load that word in the next packet
+    set_registers(program, [(0, private(1), 0x180), (1, private(1), 0x180), (1, ring(1), 0x3C3C0C3C)])
+    program.add(ls1=ls_st(ring(1), private(1)), rot=0)
+    program.add(ls0=ls_ld(ring(2), private(1)), ls1=ls_ld(ring(2), private(1)), rot=0)
+    program.settle()
+    program.add(ls0=ls_out(ring(2)), ls1=ls_out(ring(2)), rot=0)
+
+    # A pointer update moves LS0 into LS1's bank and the next packet meets it
+    # there. Then MODP moves LS1 into LS0's bank, where a load meets a store.
+    set_registers(
+        program,
+        [
+            (0, private(3), 0x181),
+            (1, private(3), 0x1A2),
+            (0, ring(4), 0x0F0C0F0F),
+            (1, ring(4), 0xF0F3F0F0),
+        ],
+    )
+    program.add(ls0=ls_ld(ring(5), private(3), MODE_LINEAR, 1), ls1=ls_ld(ring(5), private(3)), rot=0)
+    program.add(ls0=ls_ld(ring(6), private(3)), ls1=ls_ld(ring(6), private(3)), rot=0)
+    program.add(ls0=ls_st(ring(4), private(3)), ls1=ls_modp(private(3), MODE_LINEAR, 4), rot=0)
+    program.add(ls0=ls_ld(ring(7), private(3)), ls1=ls_st(ring(4), private(3)), rot=0)
+    program.settle()
+    for index in (5, 6, 7):
+        program.add(ls0=ls_out(ring(index)), ls1=ls_out(ring(index)), rot=0)
+
+    # one slot loading from one bank in consecutive packets
+    set_registers(program, [(0, private(4), 0x1C0), (1, private(4), 0x1C1)])
+    for i in range(8):
+        other = ls_ld(ring(i), private(4), MODE_LINEAR, 4) if i < 4 else 0
+        program.add(ls0=ls_ld(ring(i), private(4), MODE_LINEAR, 4), ls1=other, rot=0)
+    program.settle()
+    for i in range(8):
+        program.add(ls0=ls_out(ring(i)), ls1=ls_out(ring(i)) if i < 4 else 0, rot=0)
+    program.drain()
+    return Case("conflicts", program)
+
+
+# addressing: every pointer mode, observed through the pointer and the data
+
+ADDRESSING_VECTORS = [
+    # operation, address, length, spare bits, mode, step, count
+    ("ld", 0x123, 0, 0, MODE_MODULO, 5, 4),
+    ("ld", 0x456, 1, 0x2D, MODE_MODULO, -3, 4),
+    ("ld", 0x010, 2, 0, MODE_MODULO, 1, 5),
+    ("ld", 0x7FC, 3, 0, MODE_MODULO, 1, 6),
+    ("modp", 0x022, 3, 0, MODE_MODULO, 2, 6),
+    ("ld", 0x021, 3, 0, MODE_MODULO, -1, 6),
+    ("ld", 0x024, 3, 0, MODE_MODULO, 5, 6),
+    ("modp", 0x024, 3, 0x3F, MODE_MODULO, -7, 6),
+    ("ld", 0x04C, 5, 0, MODE_MODULO, 3, 8),
+    ("ld", 0x050, 7, 0, MODE_MODULO, -128, 6),
+    ("ld", 0x106, 20, 0, MODE_MODULO, 15, 8),
+    ("modp", 0x119, 20, 0x12, MODE_MODULO, 15, 4),
+    ("ld", 0x0C0, 60, 0, MODE_MODULO, -1, 8),
+    ("st", 0x0FB, 60, 0, MODE_MODULO, 13, 8),
+    ("ld", 0x1B2, 100, 0, MODE_MODULO, 127, 8),
+    ("ld", 0x7F8, 2047, 0, MODE_MODULO, 127, 6),
+    ("modp", 0x003, 2047, 0, MODE_MODULO, -128, 6),
+    ("ld", 0x7E7, 1000, 0, MODE_MODULO, 1, 4),
+    ("ld", 0x23F, 64, 0, MODE_MODULO, 1, 4),
+    ("ld", 0x7F8, 0, 0, MODE_LINEAR, 5, 4),
+    ("st", 0x003, 0, 0, MODE_LINEAR, -7, 4),
+    ("ld", 0x000, 0, 0, MODE_LINEAR, -128, 3),
+    ("modp", 0x7FF, 300, 0x38, MODE_LINEAR, 127, 3),
+    ("ld", 0x064, 0, 0, MODE_LINEAR, 0, 3),
+    ("ld", 0x222, 20, 0, MODE_NONE, 77, 3),
+    ("st", 0x5F0, 0, 0, MODE_NONE, -1, 2),
+    ("ld", 0x3FA, 7, 0, MODE_MODULO, 0, 3),
+]
+ADDRESSING_VECTORS += [
+    ("ld" if bits % 2 else "modp", (0x100 * bits) % 2048, 1 << bits if bits < 11 else 2047, bits * 5 % 64, MODE_BITREV, 1,
+     min((1 << bits) + 2, 14))
+    for bits in range(1, 12)
+]
+ADDRESSING_VECTORS += [
+    ("ld", 0x345, 16, 0, MODE_BITREV, 3, 10),
+    ("ld", 0x2A0, 32, 0, MODE_BITREV, -1, 10),
+    ("modp", 0x500, 256, 1, MODE_BITREV, 127, 6),
+    ("ld", 0x400, 1024, 0, MODE_BITREV, -128, 6),
+    ("ld", 0x067, 5, 0, MODE_BITREV, 1, 10),
+    ("st", 0x6A0, 8, 0, MODE_BITREV, 1, 9),
+    ("ld", 0x070, 1, 0, MODE_BITREV, 9, 3),
+]
+
+
+def pointer_stream(entries, vectors):
+    stream = []
+    for number, (operation, address, length, spare, mode, step, count) in enumerate(vectors):
+        pointer = private(number % entries)
+        low_spare = spare & 0x7
+        stream.append(ls_ldi(pointer, ((low_spare << 11 | address) ^ 0x2000) - 0x2000))
+        stream += [0, 0, 0]
+        stream.append(ls_ldih(pointer, ((spare >> 3) & 0x7) << 11 | length))
+        stream += [0, 0, 0]
+        for i in range(count):
+            if operation == "ld":
+                stream.append(ls_ld(ring(i % entries), pointer, mode, step))
+            elif operation == "st":
+                stream.append(ls_st(pointer, pointer, mode, step))
+            else:
+                stream.append(ls_modp(pointer, mode, step))
+            stream.append(ls_out(pointer))
+            if operation == "ld" and i >= 2:
+                stream.append(ls_out(ring((i - 2) % entries)))
+        if operation == "ld":
+            stream.append(ls_out(ring((count - 2) % entries)))
+            stream.append(ls_out(ring((count - 1) % entries), last=1))
+    return stream
+
+
+def visibility_stream(entries):
+    # pointer updates against older write-backs, then read timing
+    stream = [ls_ldi(private(2), 0x7FF), 0, 0, 0]
+    target = private(1)
+    for distance in (1, 2, 3, 4):
+        stream += [ls_ldi(target, 0x100), 0, 0, 0]
+        stream.append(ls_ldi(target, 0x200 + distance))
+        stream += [0] * (distance - 1)
+        stream.append(ls_modp(target, MODE_LINEAR, 16))
+        stream += [ls_out(target)] * (6 - distance)
+    for distance in (1, 2, 3, 4):
+        stream += [ls_ldi(target, 0x300), 0, 0, 0]
+        stream.append(ls_ld(target, private(2)))
+        stream += [0] * (distance - 1)
+        stream.append(ls_ld(ring(0), target, MODE_MODULO, 1))
+        stream += [ls_out(target)] * (6 - distance)
+    stream += [ls_ldi(target, 0x310), 0, 0, 0]
+    stream.append(ls_ld(target, target, MODE_LINEAR, 1))
+    stream += [ls_out(target)] * 5
+    stream.append(ls_ldi(ring(3), 0x0777))
+    stream += [ls_out(ring(3))] * 5
+    stream.append(ls_ldih(ring(3), 0x1555))
+    stream.append(ls_ldih(ring(3), 0x2AAA))
+    stream += [ls_out(ring(3))] * 5
+    stream.append(ls_mov(ring(4), ring(3)))
+    stream += [ls_out(ring(4))] * 5
+    return stream
+
+
+def addressing_case(entries):
+    rng = random.Random(0xADD7)
+    program = Program(entries)
+    for address in range(DMEM_WORDS):
+        program.memory[address] = (address << 21) | rng.getrandbits(21)
+    program.memory[0x7FF] = pointer_value(0x310, 20)
+    streams = [pointer_stream(entries, ADDRESSING_VECTORS[0::2]), pointer_stream(entries, ADDRESSING_VECTORS[1::2])]
+    streams[0] = visibility_stream(entries) + [0, 0, 0] + streams[0]
+    length = max(len(stream) for stream in streams)
+    for stream in streams:
+        stream += [0] * (length - len(stream))
+    for ls0, ls1 in zip(*streams):
+        program.add(ls0=ls0, ls1=ls1, rot=0)
+    program.drain()
+    return Case("addressing", program)
+
+
+
+# arith: products, guard bits, saturation, rounding, shifts and tests
+
+class ArithProgram(Program):
+    # Constants sit in ring registers 0 to 3 of banks 0 (LS0, MAC0) and 1
+    # (LS1, MAC1). ALU/MAC packets use rotation 2 and load/store packets
+    # rotation 0, so both units of a pair see the same ring bank.
+    TABLES = (0x000, 0x400)
+
+    def __init__(self, entries):
+        super().__init__(entries)
+        self.table_next = list(self.TABLES)
+        self.add(ls1=ls_ldi(private(0), self.TABLES[1]), rot=0)
+        self.settle()
+
+    def constants(self, values0=(), values1=()):
+        for i in range(max(len(values0), len(values1))):
+            words = [0, 0]
+            for slot, values in enumerate((values0, values1)):
+                if i < len(values):
+                    self.memory[self.table_next[slot]] = values[i] & 0xFFFFFFFF
+                    self.table_next[slot] += 1
+                    words[slot] = ls_ld(ring(i), private(0), MODE_LINEAR, 1)
+            self.add(ls0=words[0], ls1=words[1], rot=0)
+        self.settle()
+
+    def macs(self, words0=(), words1=()):
+        for i in range(max(len(words0), len(words1))):
+            self.add(
+                mac0=words0[i] if i < len(words0) else 0,
+                mac1=words1[i] if i < len(words1) else 0,
+                rot=2,
+            )
+        self.settle()
+
+    def results(self, ops0=(), ops1=()):
+        """Runs operations that take a ring destination and sends out each result."""
+        size = self.entries - 4
+        for start in range(0, max(len(ops0), len(ops1)), size):
+            chunk0 = ops0[start : start + size]
+            chunk1 = ops1[start : start + size]
+            count = max(len(chunk0), len(chunk1))
+            for i in range(count):
+                self.add(
+                    mac0=chunk0[i](ring(4 + i)) if i < len(chunk0) else 0,
+                    mac1=chunk1[i](ring(4 + i)) if i < len(chunk1) else 0,
+                    rot=2,
+                )
+            self.settle()
+            for i in range(count):
+                self.add(
+                    ls0=ls_out(ring(4 + i)) if i < len(chunk0) else 0,
+                    ls1=ls_out(ring(4 + i)) if i < len(chunk1) else 0,
+                    rot=0,
+                )
+
+    def dump(self, indices):
+        self.dump_accumulators(indices)
+
+
+def op(function, *arguments):
+    return lambda destination: function(destination, *arguments)
+
+
+def arith_products(program):
+    accumulators = range(min(program.entries, 8))
+    program.constants(
+        [0x80000000, 0x80008000, 0x7FFF8000, 0x80007FFF],
+        [pair(q15(0.5), q15(-0.25)), pair(q15(0.75), q15(0.125)), 0x80008000, 0x7FFF8001],
+    )
+    r0, r1, r2, r3 = (ring(i) for i in range(4))
+    program.macs(
+        [
+            mac_dmul(0, r0, acc=0, ysel=1, yr=r0),
+            mac_dmul(1, r1, acc=0, ysel=1, yr=r1),
+            mac_dmul(2, r1, acc=0, neg_hi=1, ysel=1, yr=r1),
+            mac_dmul(3, r1, acc=0, neg_hi=1, neg_lo=1, ysel=1, yr=r1),
+            mac_dmul(4, r2, acc=0, ysel=1, yr=r3),
+            mac_dmul(5, r2, acc=0, cross=1, ysel=1, yr=r3),
+            mac_dmul(6, r3, acc=0, neg_lo=1, ysel=1, yr=r3),
+            mac_dmul(7, r2, acc=0, cross=1, neg_hi=1, ysel=1, yr=r0),
+        ][: len(accumulators)],
+        [
+            mac_dmul(0, r0, acc=0, neg_lo=1, ysel=1, yr=r1),
+            mac_dmul(1, r0, acc=0, cross=1, ysel=1, yr=r1),
+            mac_dmul(2, r2, acc=0, cross=1, ysel=1, yr=r2),
+            mac_dmul(3, r3, acc=0, ysel=1, yr=r2),
+            mac_dmul(4, r3, acc=0, cross=1, neg_hi=1, neg_lo=1, ysel=1, yr=r3),
+            mac_dmul(5, r0, acc=0, ysel=1, yr=r1),
+            mac_dmul(5, r2, acc=1, ysel=1, yr=r2),
+            mac_ldi(private(6), 100),
+            mac_dmul(6, r0, acc=1, ysel=1, yr=r0),
+            mac_dmul(7, r3, acc=0, cross=1, neg_lo=1, ysel=1, yr=r1),
+            mac_dmul(7, r2, acc=1, cross=1, neg_hi=1, ysel=1, yr=r3),
+        ][: 2 * len(accumulators) - 5],
+    )
+    program.dump(accumulators)
+
+    # the accumulator is read in W, other operands in R
+    program.add(mac0=mac_dmul(2, r1, acc=0, ysel=1, yr=r1), mac1=mac_ldi(private(2), -77), rot=2)
+    program.results(
+        [op(mac_mov, private(2))] * 4,
+        [op(mac_mov, private(2))] * 4,
+    )
+
+
+def arith_guard_bits(program):
+    r1, r2 = ring(1), ring(2)
+    for j in range(129):
+        program.add(
+            mac0=mac_dmul(0, r1, acc=int(j > 0), ysel=1, yr=r1),
+            mac1=mac_dmul(0, r2, acc=int(j > 0), cross=1, ysel=1, yr=r2) if j < 127 else 0,
+            rot=2,
+        )
+    program.settle()
+    program.results([op(mac_mov, private(0)), op(mac_shr, private(0), 8)], [op(mac_mov, private(0))])
+    program.dump([0])
+
+
+def arith_saturation(program):
+    r0, r1, r2, r3 = (ring(i) for i in range(4))
+    program.constants([0x7FFFFFFF, 0x00000001, 0x80000000, 0xFFFFFFFF], [0x7FFF8000, 0x00008000, 0xFFFF8000, 0xFFFF7FFF])
+    program.results(
+        [
+            op(mac_add, r0, r1),
+            op(mac_sub, r2, r1),
+            op(mac_add, r0, r3),
+            op(mac_sub, r1, r3),
+            op(mac_mov, r2),
+            op(mac_sub, r3, r0),
+            op(mac_sub, r0, r3),
+            op(mac_add, r2, r3),
+        ],
+        [
+            op(mac_pack, r0, r1),
+            op(mac_pack, r2, r3),
+            op(mac_pack, r1, r0),
+            op(mac_add, r0, r1),
+            op(mac_pack, r3, r3),
+            op(mac_mov, r3),
+        ],
+    )
+
+    # 40-bit sums kept in accumulators, saturated only on the way to a ring register
+    program.macs(
+        [mac_add(private(0), r0, r1), mac_sub(private(1), r2, r0), mac_add(private(2), r3, r3)],
+        [mac_add(private(0), r0, r0), mac_sub(private(1), r2, r1)],
+    )
+    program.results(
+        [op(mac_mov, private(0)), op(mac_mov, private(1)), op(mac_shr, private(0), 1), op(mac_mov, private(2))],
+        [op(mac_pack, private(0), private(1)), op(mac_mov, private(0)), op(mac_shr, private(0), 1)],
+    )
+    program.dump(range(3))
+
+    # PACK at the 16-bit limits and at exact halves
+    program.constants([0x80000000, 0x00008001, 0x00008000, 0xFFFE8000], [0x7FFF7FFF, 0x00007FFF, 0xFFFF8001, 0x00018000])
+    program.macs(
+        [mac_sub(private(0), r0, r1), mac_sub(private(1), r0, r2), mac_add(private(2), r0, r0), mac_pack(private(3), r3, r2)],
+        [mac_add(private(0), r0, r0), mac_sub(private(1), r2, r0), mac_pack(private(2), r0, r3)],
+    )
+    program.results(
+        [
+            op(mac_pack, private(0), private(1)),
+            op(mac_pack, private(1), r3),
+            op(mac_pack, r2, r1),
+            op(mac_pack, private(2), private(2)),
+            op(mac_pack, r0, r0),
+        ],
+        [
+            op(mac_pack, r0, r1),
+            op(mac_pack, r2, r3),
+            op(mac_pack, private(0), private(1)),
+            op(mac_pack, private(1), private(0)),
+        ],
+    )
+    program.dump(range(4))
+
+
+def arith_shifts(program):
+    r0, r1, r2, r3 = (ring(i) for i in range(4))
+    program.constants([0x87654321, 0x5A5AA5A5, 3, 0xFFFFFFFD], [0x5A5AA5A5, 0x87654321, 1, 0xFFFFFFFF])
+    program.results([op(mac_shr, r0, n) for n in range(32)], [op(mac_shr, r0, n) for n in range(32)])
+    program.results(
+        [op(mac_shr, r2, 1), op(mac_shr, r3, 1), op(mac_shr, r2, 2), op(mac_shr, r3, 2), op(mac_shr, r1, 31)],
+        [op(mac_shr, r2, 1), op(mac_shr, r3, 1), op(mac_shr, r3, 31), op(mac_shr, r2, 31)],
+    )
+
+    # 2^39 - 1 and -2^39 built by wrapping shifts, then shifted right without overflow
+    program.macs([mac_ldi(private(4), 1), mac_ldi(private(7), 1)], [mac_ldi(private(4), 1)])
+    program.macs([mac_shl(private(4), private(4), 31)], [mac_shl(private(5), private(4), 20)])
+    program.macs([mac_shl(private(5), private(4), 8)], [mac_shl(private(6), private(5), 20)])
+    program.macs([mac_sub(private(6), private(5), private(7))])
+    program.macs(
+        [mac_shr(private(0), private(6), 1), mac_shl(private(1), private(6), 1), mac_shr(private(2), private(5), 1)],
+        [mac_shr(private(0), private(5), 31), mac_shl(private(1), private(5), 19)],
+    )
+    program.results(
+        [op(mac_shr, private(6), 1), op(mac_shr, private(5), 31), op(mac_shr, private(6), 0), op(mac_shr, private(5), 9)],
+        [op(mac_shr, private(5), 8), op(mac_shr, private(5), 9)],
+    )
+    program.dump(range(min(program.entries, 8)))
+
+    program.constants([0x40000000, 0xFFFFFFFF, 0x00000001, 0x0000FFFF], [0x0000FFFF, 0xFFFFFFFF, 0x40000000, 0x00000001])
+    program.results(
+        [op(mac_shl, r0, 1), op(mac_shl, r1, 31), op(mac_shl, r2, 31), op(mac_shl, r3, 16), op(mac_shl, r2, 0)],
+        [op(mac_shl, r0, 15), op(mac_shl, r1, 1), op(mac_shl, r2, 2), op(mac_shl, r3, 30)],
+    )
+    program.macs([mac_shl(private(0), r3, 24), mac_shl(private(1), r1, 8)], [mac_shl(private(0), r2, 10)])
+    program.dump(range(2))
+
+
+def arith_tests(program):
+    r0, r1, r2, r3 = (ring(i) for i in range(4))
+    program.constants([0, 0x80000000, 1, 0xFFFFFFFF], [0x7FFFFFFF, 0, 0xFFFFFFFF, 2])
+    for flag in range(4):
+        for condition in range(4):
+            for operand in range(4):
+                program.add(
+                    mac0=mac_tst(flag, ring(operand), condition),
+                    mac1=mac_tst((flag + 1) % 4, ring(3 - operand), condition),
+                    rot=2,
+                )
+
+    # accumulators whose low 32 bits are zero
+    program.macs([mac_ldi(private(0), 1)], [mac_ldi(private(0), -1)])
+    program.macs([mac_shl(private(1), private(0), 31)], [mac_shl(private(1), private(0), 31)])
+    program.macs([mac_shl(private(2), private(1), 1), mac_shl(private(3), private(1), 8)], [mac_shl(private(2), private(1), 8)])
+    for operand in (private(2), private(3), private(1)):
+        for condition in range(4):
+            program.add(mac0=mac_tst(condition, operand, condition), mac1=mac_tst(3 - condition, operand, condition), rot=2)
+
+    # both units on one flag: MAC1's value is kept
+    for flag in range(4):
+        program.add(mac0=mac_tst(flag, r2, 2), mac1=mac_tst(flag, r1, 2), rot=2)
+        program.add(mac0=mac_tst(flag, r2, 0), mac1=mac_tst(flag, r1, 0), rot=2)
+        program.add(mac0=mac_tst(flag, r1, 3), mac1=mac_tst(flag, r3, 1), rot=2)
+
+    # saturation flags of both units in one packet, then cleared one at a time
+    program.add(mac0=mac_add(r3, r1, r1), mac1=mac_add(ring(4), r0, r0), rot=2)
+    program.add(mac0=mac_add(r3, r1, r1), mac1=mac_add(ring(4), r3, r3), rot=2)
+    program.add(mac0=mac_add(ring(4), r2, r2), mac1=mac_ldi(ring(5), 3), rot=2)
+    program.add(mac0=mac_setcp(0, 0), mac1=mac_add(ring(4), r0, r1), rot=2)
+    program.settle()
+
+    program.results(
+        [op(mac_ldi, -8192), op(mac_ldi, 8191), op(mac_mov, r1)],
+        [op(mac_ldi, -1), op(mac_ldi, 0x1ABC - 0x2000), op(mac_mov, r0)],
+    )
+    program.macs([mac_ldi(private(0), -1), mac_mov(private(1), r1), mac_mov(private(2), r3)], [mac_mov(private(0), r2)])
+    program.dump(range(3))
+
+
+def arith_coefficients(program):
+    for row in range(CMEM_BANK_WORDS):
+        program.memory[cmem_word(0, row)] = pair(row, 0x100 + row)
+        program.memory[cmem_word(1, row)] = pair(0x200 + row, row)
+    program.constants([0x00010000], [0x00010000])
+    x = ring(0)
+    batch = program.entries - 4
+
+    def read(steps0, steps1, ysel0=(), ysel1=()):
+        # one accumulator per read, then each sent out through a ring register
+        for start in range(0, max(len(steps0), len(steps1)), batch):
+            words = []
+            for steps, ysel in ((steps0, ysel0), (steps1, ysel1)):
+                chunk = steps[start : start + batch]
+                words.append(
+                    [
+                        mac_dmul(i, x, acc=0, cstep=step, ysel=int(start + i in ysel), yr=x)
+                        for i, step in enumerate(chunk)
+                    ]
+                )
+            program.macs(*words)
+            program.results(
+                [op(mac_mov, private(i)) for i in range(len(words[0]))],
+                [op(mac_mov, private(i)) for i in range(len(words[1]))],
+            )
+
+    program.add(mac0=mac_setcp(250, 10), mac1=mac_setcp(0, 3), rot=2)
+    read([CSTEP_FORWARD] * 13, [CSTEP_FORWARD] * 7)
+    read([CSTEP_BACK] * 6 + [3, CSTEP_NONE], [CSTEP_BACK] * 5 + [CSTEP_NONE, 3])
+    program.add(mac0=mac_setcp(254, 0), mac1=mac_setcp(7, 0), rot=2)
+    read([CSTEP_FORWARD] * 4 + [CSTEP_BACK] * 4, [CSTEP_BACK] * 3 + [CSTEP_FORWARD] * 3, ysel0=(1,), ysel1=(0, 4))
+
+    # SETCP is seen by the very next packet
+    program.add(mac0=mac_setcp(17, 4), mac1=mac_setcp(200, 100), rot=2)
+    program.add(mac0=mac_dmul(0, x, acc=0, cstep=CSTEP_BACK), mac1=mac_dmul(0, x, acc=0, cstep=CSTEP_BACK), rot=2)
+    program.add(mac0=mac_dmul(1, x, acc=0), mac1=mac_dmul(1, x, acc=0), rot=2)
+    program.settle()
+    program.results([op(mac_mov, private(0)), op(mac_mov, private(1))], [op(mac_mov, private(0)), op(mac_mov, private(1))])
+
+
+def arith_case(entries):
+    program = ArithProgram(entries)
+    arith_products(program)
+    arith_guard_bits(program)
+    arith_saturation(program)
+    arith_shifts(program)
+    arith_tests(program)
+    arith_coefficients(program)
+    program.drain()
+    return Case("arith", program)
+
+
+# ahb and reset: long load and coefficient streams
+
+def stream_case(entries, name, seed, count, store):
+    rng = random.Random(seed)
+    program = Program(entries)
+    for address in range(0x400):
+        program.memory[address] = pair(rng.randint(-20000, 20000), rng.randint(-20000, 20000))
+    for bank in range(2):
+        for row in range(CMEM_BANK_WORDS):
+            program.memory[cmem_word(bank, row)] = pair(rng.randint(-12000, 12000), rng.randint(-12000, 12000))
+
+    # LS0 walks 0x000-0x1FF by 1, LS1 0x200-0x3FF by 3, so they meet on a bank now and then
+    program.add(ls0=ls_ldi(private(0), 0x000), ls1=ls_ldi(private(0), 0x201), mac0=mac_setcp(0, 0), mac1=mac_setcp(0x80, 0))
+    program.add(ls0=ls_ldi(private(1), 0x700), ls1=ls_ldi(private(1), 0x781))
+    program.settle()
+    program.add(ls0=ls_ldih(private(0), 512), ls1=ls_ldih(private(0), 512))
+    program.add(ls0=ls_ldih(private(1), 128), ls1=ls_ldih(private(1), 128))
+    program.settle()
+
+    start = len(program.packets)
+    steps = (1, 3)
+    for k in range(count):
+        phase = k % 40
+        words = [ls_ld(ring(0), private(0), MODE_MODULO, steps[slot]) for slot in (0, 1)]
+        words += [mac_dmul(0, ring(0), acc=int(k > 0), cross=(k // 7) % 2, cstep=CSTEP_FORWARD)] * 2
+        if phase == 0:
+            words[2] = words[3] = mac_shr(ring(1), private(0), 8)
+        elif phase == 5:
+            words[0] = ls_out(ring(1), last=int(k % 400 == 5))
+            words[1] = ls_out(ring(1))
+        elif phase == 7 and store:
+            words[0] = words[1] = ls_st(ring(1), private(1), MODE_MODULO, 1)
+        program.add(*words, rot=2 * (k % 2))
+    end = len(program.packets) - 1
+    program.settle()
+    program.add(mac0=mac_pack(ring(1), private(0), private(0)), mac1=mac_pack(ring(1), private(0), private(0)), rot=0)
+    program.settle()
+    program.add(ls0=ls_out(ring(1)), ls1=ls_out(ring(1), last=1), rot=2)
+    if store:
+        program.add(ls0=ls_st(ring(1), private(1)), ls1=ls_st(ring(1), private(1)), rot=2)
+    program.drain()
+    return Case(name, program, (start, end))
+
+
+def ahb_case(entries):
+    return stream_case(entries, "ahb", 0xA4B, 1600, store=False)
+
+
+def reset_case(entries):
+    return stream_case(entries, "reset", 0x5E7, 700, store=True)
+
+
 # case files
 
 def present_lines(entries, digits):
@@ -599,6 +1203,11 @@ CASES = {
     "idle": idle_case,
     "partial": partial_case,
     "random": random_case,
+    "conflicts": conflicts_case,
+    "addressing": addressing_case,
+    "arith": arith_case,
+    "ahb": ahb_case,
+    "reset": reset_case,
 }
 
 
