@@ -245,9 +245,9 @@ class JuraModel:
                 record["writes"].append(("write", target, value))
             elif code == 2:
                 self.dmem[address] = self.read(target)
-            if mode != 0:
-                new_address = next_address(address, length, mode, step)
-                pointer_writes.append((pointer_location, (pointer & ~0x7FF) | new_address))
+            # mode 0 still writes the pointer back, with its address unchanged
+            new_address = next_address(address, length, mode, step)
+            pointer_writes.append((pointer_location, (pointer & ~0x7FF) | new_address))
         elif code == 4:
             record["writes"].append(("write", target, signed(word, 14)))
         elif code == 5:

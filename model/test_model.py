@@ -156,9 +156,10 @@ def test_pointer_update_keeps_upper_bits():
     assert model.ls_regs[0][3] == 0xE0080001
 
 
-def test_mode_none_leaves_the_register_to_an_older_write():
-    model = run([packet(ls0=ls_ldi(private(2), 0x55)), NOP, NOP, packet(ls0=ls_modp(2, 0, 9)), packet(ls0=ls_out(private(2)))])
-    assert results(model) == [0x55]
+def test_mode_none_is_still_a_pointer_update():
+    program = [packet(ls0=ls_ldi(private(2), 0x55)), NOP, NOP, packet(ls0=ls_modp(2, 0, 9))]
+    program += [packet(ls0=ls_out(private(2)))]
+    assert results(run(program)) == [0]
 
 
 # visibility
