@@ -1114,18 +1114,27 @@ def stream_case(entries, name, seed, count, store):
     program.add(ls0=ls_ldih(private(1), 128), ls1=ls_ldih(private(1), 128))
     program.settle()
 
+    # The bench may run the program again without a core reset, so it reads no
+    # register before writing it and leaves the saturation flags cleared.
+    clear_flags = mac_mov(private(1), private(1))
+    program.add(mac0=clear_flags, mac1=clear_flags)
+
     start = len(program.packets)
     steps = (1, 3)
     for k in range(count):
         phase = k % 40
         words = [ls_ld(ring(0), private(0), MODE_MODULO, steps[slot]) for slot in (0, 1)]
-        words += [mac_dmul(0, ring(0), acc=int(k > 0), cross=(k // 7) % 2, cstep=CSTEP_FORWARD)] * 2
-        if phase == 0:
+        if k >= 5:
+            words += [mac_dmul(0, ring(0), acc=int(k > 5), cross=(k // 7) % 2, cstep=CSTEP_FORWARD)] * 2
+        else:
+            words += [0, 0]
+        late = k >= 40
+        if late and phase == 0:
             words[2] = words[3] = mac_shr(ring(1), private(0), 8)
-        elif phase == 5:
+        elif late and phase == 5:
             words[0] = ls_out(ring(1), last=int(k % 400 == 5))
             words[1] = ls_out(ring(1))
-        elif phase == 7 and store:
+        elif late and phase == 7 and store:
             words[0] = words[1] = ls_st(ring(1), private(1), MODE_MODULO, 1)
         program.add(*words, rot=2 * (k % 2))
     end = len(program.packets) - 1
@@ -1135,6 +1144,7 @@ def stream_case(entries, name, seed, count, store):
     program.add(ls0=ls_out(ring(1)), ls1=ls_out(ring(1), last=1), rot=2)
     if store:
         program.add(ls0=ls_st(ring(1), private(1)), ls1=ls_st(ring(1), private(1)), rot=2)
+    program.add(mac0=clear_flags, mac1=clear_flags)
     program.drain()
     return Case(name, program, (start, end))
 

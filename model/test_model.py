@@ -558,3 +558,18 @@ def test_random_case_uses_every_opcode(cases):
     assert any(slots[0] >> 19 == 7 and slots[1] >> 19 == 7 for _, slots in case.program.packets)
     assert any(slots[0] >> 19 == 8 and slots[1] >> 19 == 8 for _, slots in case.program.packets)
     assert {rot for rot, _ in case.program.packets} == {0, 1, 2, 3}
+
+
+def test_ahb_and_reset_repeat_without_a_reset(cases):
+    for name in ("ahb", "reset"):
+        case = cases[0][name]
+        model = JuraModel(cases[1])
+        for word, value in case.program.memory.items():
+            model.write_word(word, value)
+        model.run(case.program.packets)
+        first = (model.results, model.flag_trace, model.known_words())
+        model.results = []
+        model.flag_trace = []
+        model.run(case.program.packets)
+        assert (model.results, model.flag_trace, model.known_words()) == first
+        assert first[1][-1] == 0
