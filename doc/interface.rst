@@ -123,7 +123,7 @@ The pipeline has the stages R, M, X and W after the port register. Every
 stage moves forward together, one step for each packet that leaves R. A
 packet leaves R at a clock edge when it is in the port register and no stall
 holds it. In any other cycle the whole pipeline is frozen. A packet is
-written back when it leaves W, which is the edge at which the fourth packet
+written back when it leaves W, which is the edge at which the third packet
 after it leaves R. With packets back to back and no stall, a packet accepted
 at edge 0 is written back at edge 4.
 
@@ -273,7 +273,8 @@ A pointer is a private register of the load/store unit. Bits 10:0 are a word
 address in the data memory, bits 28:18 a length L (0 to 2047), and the other
 bits are kept but not used. LD and ST use the address as it stands in R, then
 write the updated pointer back as the packet leaves R. The update changes bits
-10:0 only. The step is a signed 8-bit field of the instruction (-128 to 127).
+10:0 only. LD, ST and MODP write the pointer back in every mode, mode 0
+included, where the address is unchanged. The step is a signed 8-bit field of the instruction (-128 to 127).
 N is the number of address bits that L needs, so 2^N >= L: N = 0 for L <= 1,
 and otherwise N = ceil(log2(L)). The address is split into a base (bits above
 N) and an offset (the low N bits).
@@ -455,7 +456,9 @@ packet uses the new pointer.
 Saturation and rounding happen only at write-back to a 32-bit or 16-bit
 destination, and rounding is always half up (add half an LSB of the
 destination, then truncate). ADD, SUB, SHR, SHL and MOV saturate only when d
-is a ring register.
+is a ring register. The saturation flag follows the ring bit of d even when
+the index is reserved and the write is dropped. PACK sets it when either half
+saturates, whatever d is.
 
 Flags
 -----
