@@ -3,9 +3,10 @@
 // updated pointer, which is written as the packet leaves R and wins over a
 // write-back to the same register in that cycle. The load word is taken in
 // X from this unit's capture register of the addressed bank, and every
-// result is written back as the packet leaves W. The X hold register keeps
-// the load word of a packet frozen in X, since the next load can refill the
-// capture register at that edge.
+// result is written back as the packet leaves W. The X value register
+// doubles as the hold register: when the pipeline freezes with a load in X,
+// it takes the load word, since the next load can refill the capture
+// register at that edge.
 module jura_ls_unit
     import jura_pkg::*;
 (
@@ -237,7 +238,6 @@ module jura_ls_unit
 
     // X: stage registers
     logic x_wen;
-    logic x_load;
     logic x_in;
     logic x_last;
     logic [SPEC_BITS-1:0] x_dest;
@@ -253,24 +253,15 @@ module jura_ls_unit
         .gated_clk   (x_control_clk)
     );
 
-    jura_clock_gate u_x_value_gate (
-        .clk         (clk),
-        .enable      (advance && m_wen && !m_load),
-        .test_enable (scan_en),
-        .gated_clk   (x_value_clk)
-    );
-
     always_ff @(posedge x_control_clk or negedge rst_n) begin
         if (!rst_n) begin
             x_wen <= 1'b0;
-            x_load <= 1'b0;
             x_in <= 1'b0;
             x_last <= 1'b0;
             x_dest <= '0;
             x_bank <= '0;
         end else begin
             x_wen <= m_wen;
-            x_load <= m_load;
             x_in <= m_in;
             x_last <= m_last;
             x_dest <= m_dest;
@@ -278,55 +269,38 @@ module jura_ls_unit
         end
     end
 
-    always_ff @(posedge x_value_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            x_value <= '0;
-        end else begin
-            x_value <= m_value;
-        end
-    end
-
-    // X: load word, kept in the hold register while frozen
-    logic x_needs_load;
-    logic holding;
+    // X: result word. A load word is taken from the capture register until
+    // the first edge that does not advance, which moves it into the value
+    // register.
+    logic x_use_capture;
     logic [DATA_WIDTH-1:0] capture_word;
-    logic [DATA_WIDTH-1:0] hold_word;
     logic [DATA_WIDTH-1:0] x_result;
-    logic hold_clk;
 
-    assign x_needs_load = x_wen && x_load;
     assign capture_word = load_word[x_bank];
-
-    jura_clock_gate u_hold_gate (
-        .clk         (clk),
-        .enable      (!advance && x_needs_load && !holding),
-        .test_enable (scan_en),
-        .gated_clk   (hold_clk)
-    );
-
-    always_ff @(posedge hold_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            hold_word <= '0;
-        end else begin
-            hold_word <= capture_word;
-        end
-    end
+    assign x_result = x_use_capture ? capture_word : x_value;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            holding <= 1'b0;
+            x_use_capture <= 1'b0;
         end else begin
-            holding <= !advance && (holding || x_needs_load);
+            x_use_capture <= advance && m_wen && m_load;
         end
     end
 
-    always_comb begin
-        if (!x_load) begin
-            x_result = x_value;
-        end else if (holding) begin
-            x_result = hold_word;
+    jura_clock_gate u_x_value_gate (
+        .clk         (clk),
+        .enable      (advance ? m_wen && !m_load : x_use_capture),
+        .test_enable (scan_en),
+        .gated_clk   (x_value_clk)
+    );
+
+    always_ff @(posedge x_value_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            x_value <= '0;
+        end else if (advance) begin
+            x_value <= m_value;
         end else begin
-            x_result = capture_word;
+            x_value <= capture_word;
         end
     end
 
@@ -405,6 +379,7 @@ module jura_ls_unit
         .scan_en      (scan_en),
         .read_index   (private_read_index),
         .read_data    (private_read_data),
+        .entry_data   (),
         .write_enable (private_write_enable),
         .write_index  (private_write_index),
         .write_data   (private_write_data)

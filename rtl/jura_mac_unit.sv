@@ -3,9 +3,11 @@
 // the ALU operations and prepares the multiplier operands, X forms both
 // products and their sum, and W adds that sum to the accumulator as it stands
 // in the bank, which already holds the previous packet's result: the
-// accumulate loop is one bank read, one 40-bit add and one bank write.
-// The X hold register keeps the coefficient word of a packet frozen in X,
-// since the capture register takes the next packet's word at that edge.
+// accumulate loop is one bank read by a one-hot select registered in X, one
+// 40-bit add and one bank write. The X register of the y operand doubles as
+// the hold register: when the pipeline freezes with a coefficient packet in
+// X, it takes the coefficient word, since the capture register takes the
+// next packet's word at that edge.
 module jura_mac_unit
     import jura_pkg::*;
 (
@@ -79,15 +81,14 @@ module jura_mac_unit
     assign r_dest = r_dual ? {1'b0, r_slot[18:15]} : r_slot[18:14];
 
     // R: operand read, ring values sign-extended
-    logic [2:0][INDEX_BITS-1:0] private_read_index;
-    logic [2:0][ACC_WIDTH-1:0] private_read_data;
+    logic [1:0][INDEX_BITS-1:0] private_read_index;
+    logic [1:0][ACC_WIDTH-1:0] private_read_data;
+    logic [REG_ENTRIES-1:0][ACC_WIDTH-1:0] private_entry;
     logic [ACC_WIDTH-1:0] r_operand_a;
     logic [ACC_WIDTH-1:0] r_operand_b;
-    logic [SPEC_BITS-1:0] w_dest;
 
     assign private_read_index[0] = r_spec_a[INDEX_BITS-1:0];
     assign private_read_index[1] = r_spec_b[INDEX_BITS-1:0];
-    assign private_read_index[2] = w_dest[INDEX_BITS-1:0];
     assign ring_read_index[0] = r_spec_a[INDEX_BITS-1:0];
     assign ring_read_index[1] = r_spec_b[INDEX_BITS-1:0];
 
@@ -315,17 +316,14 @@ module jura_mac_unit
     logic x_wen;
     logic x_dual;
     logic x_accumulate;
-    logic x_ysel;
     logic [SPEC_BITS-1:0] x_dest;
     logic x_test;
     logic x_test_value;
     logic x_saturation_write;
     logic x_saturated;
     logic [ACC_WIDTH-1:0] x_word;
-    logic [DATA_WIDTH-1:0] x_y;
     logic x_control_clk;
     logic x_word_clk;
-    logic x_y_clk;
 
     jura_clock_gate u_x_control_gate (
         .clk         (clk),
@@ -341,20 +339,12 @@ module jura_mac_unit
         .gated_clk   (x_word_clk)
     );
 
-    jura_clock_gate u_x_y_gate (
-        .clk         (clk),
-        .enable      (advance && m_dual && m_ysel),
-        .test_enable (scan_en),
-        .gated_clk   (x_y_clk)
-    );
-
     always_ff @(posedge x_control_clk or negedge rst_n) begin
         if (!rst_n) begin
             x_active <= 1'b0;
             x_wen <= 1'b0;
             x_dual <= 1'b0;
             x_accumulate <= 1'b0;
-            x_ysel <= 1'b0;
             x_dest <= '0;
             x_test <= 1'b0;
             x_test_value <= 1'b0;
@@ -365,7 +355,6 @@ module jura_mac_unit
             x_wen <= m_wen;
             x_dual <= m_dual;
             x_accumulate <= m_dual && m_opcode[3];
-            x_ysel <= m_ysel;
             x_dest <= m_dest;
             x_test <= m_test;
             x_test_value <= m_test_value;
@@ -384,42 +373,35 @@ module jura_mac_unit
         end
     end
 
-    always_ff @(posedge x_y_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            x_y <= '0;
-        end else begin
-            x_y <= m_b[DATA_WIDTH-1:0];
-        end
-    end
-
-    // X: coefficient hold while frozen
-    logic x_coefficient;
-    logic holding;
-    logic [DATA_WIDTH-1:0] hold_word;
-    logic hold_clk;
-
-    assign x_coefficient = x_dual && !x_ysel;
-
-    jura_clock_gate u_hold_gate (
-        .clk         (clk),
-        .enable      (!advance && x_coefficient && !holding),
-        .test_enable (scan_en),
-        .gated_clk   (hold_clk)
-    );
-
-    always_ff @(posedge hold_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            hold_word <= '0;
-        end else begin
-            hold_word <= coefficient_word;
-        end
-    end
+    // X: y operand, the register word or the coefficient. The coefficient is
+    // taken from the capture register until the first edge that does not
+    // advance, which moves it into the y register.
+    logic x_use_capture;
+    logic [DATA_WIDTH-1:0] x_y;
+    logic x_y_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            holding <= 1'b0;
+            x_use_capture <= 1'b0;
         end else begin
-            holding <= !advance && (holding || x_coefficient);
+            x_use_capture <= advance && m_dual && !m_ysel;
+        end
+    end
+
+    jura_clock_gate u_x_y_gate (
+        .clk         (clk),
+        .enable      (advance ? m_dual && m_ysel : x_use_capture),
+        .test_enable (scan_en),
+        .gated_clk   (x_y_clk)
+    );
+
+    always_ff @(posedge x_y_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            x_y <= '0;
+        end else if (advance) begin
+            x_y <= m_b[DATA_WIDTH-1:0];
+        end else begin
+            x_y <= coefficient_word;
         end
     end
 
@@ -429,15 +411,7 @@ module jura_mac_unit
     logic signed [32:0] x_product_low;
     logic signed [33:0] x_product_sum;
 
-    always_comb begin
-        if (x_ysel) begin
-            x_y_word = x_y;
-        end else if (holding) begin
-            x_y_word = hold_word;
-        end else begin
-            x_y_word = coefficient_word;
-        end
-    end
+    assign x_y_word = x_use_capture ? coefficient_word : x_y;
 
     assign x_product_high = $signed(x_word[33:17]) * $signed(x_y_word[31:16]);
     assign x_product_low = $signed(x_word[16:0]) * $signed(x_y_word[15:0]);
@@ -446,7 +420,8 @@ module jura_mac_unit
     // W: stage registers
     logic w_active;
     logic w_wen;
-    logic w_accumulate;
+    logic [REG_ENTRIES-1:0] w_accumulate_select;
+    logic [SPEC_BITS-1:0] w_dest;
     logic w_test;
     logic w_test_value;
     logic w_saturation_write;
@@ -473,7 +448,7 @@ module jura_mac_unit
         if (!rst_n) begin
             w_active <= 1'b0;
             w_wen <= 1'b0;
-            w_accumulate <= 1'b0;
+            w_accumulate_select <= '0;
             w_dest <= '0;
             w_test <= 1'b0;
             w_test_value <= 1'b0;
@@ -482,7 +457,9 @@ module jura_mac_unit
         end else begin
             w_active <= x_active;
             w_wen <= x_wen;
-            w_accumulate <= x_accumulate;
+            for (int e = 0; e < REG_ENTRIES; e++) begin
+                w_accumulate_select[e] <= x_accumulate && x_dest[INDEX_BITS-1:0] == INDEX_BITS'(e);
+            end
             w_dest <= x_dest;
             w_test <= x_test;
             w_test_value <= x_test_value;
@@ -506,7 +483,13 @@ module jura_mac_unit
     logic [ACC_WIDTH-1:0] w_result;
     logic private_write_enable;
 
-    assign w_base = w_accumulate ? private_read_data[2] : '0;
+    always_comb begin
+        w_base = '0;
+        for (int e = 0; e < REG_ENTRIES; e++) begin
+            w_base = w_base | (private_entry[e] & {ACC_WIDTH{w_accumulate_select[e]}});
+        end
+    end
+
     assign w_result = w_base + w_word;
     assign private_write_enable = advance && w_wen && !w_dest[4];
     assign ring_write_enable = advance && w_wen && w_dest[4];
@@ -515,7 +498,7 @@ module jura_mac_unit
 
     jura_regbank #(
         .WIDTH       (ACC_WIDTH),
-        .READ_PORTS  (3),
+        .READ_PORTS  (2),
         .WRITE_PORTS (1)
     ) u_private (
         .clk          (clk),
@@ -523,6 +506,7 @@ module jura_mac_unit
         .scan_en      (scan_en),
         .read_index   (private_read_index),
         .read_data    (private_read_data),
+        .entry_data   (private_entry),
         .write_enable (private_write_enable),
         .write_index  (w_dest[INDEX_BITS-1:0]),
         .write_data   (w_result)
@@ -535,14 +519,16 @@ module jura_mac_unit
     assign saturation_flag_write = w_saturation_write;
     assign saturation_flag_value = w_saturated;
 
-    // rnd16 then sat16, with the saturation flag in bit 16
+    // rnd16 then sat16, with the saturation flag in bit 16. The limits are
+    // compared on the value itself, so that the rounding add is only 16 bits.
     function automatic logic [16:0] round_saturate16(input logic [ACC_WIDTH-1:0] value);
-        logic [24:0] rounded;
-        rounded = 25'(({value[ACC_WIDTH-1], value} + 41'h0_0000_8000) >> 16);
-        if (&rounded[24:15] || !(|rounded[24:15])) begin
-            return {1'b0, rounded[15:0]};
+        if ($signed(value) >= $signed(40'sh00_7FFF_8000)) begin
+            return {1'b1, 16'h7FFF};
         end
-        return {1'b1, rounded[24], {15{!rounded[24]}}};
+        if ($signed(value) < -$signed(40'sh00_8000_8000)) begin
+            return {1'b1, 16'h8000};
+        end
+        return {1'b0, value[31:16] + 16'(value[15])};
     endfunction
 
 endmodule

@@ -3,6 +3,7 @@
 // hit it, and all entry gates sit behind one bank gate so that an idle bank
 // costs one gate's clock pin. Write port 0 wins when two ports hit one entry.
 // An index at or above REG_ENTRIES reads zero and its write is dropped.
+// Every entry is also brought out, for a reader that decodes its own select.
 module jura_regbank
     import jura_pkg::*;
 #(
@@ -16,6 +17,7 @@ module jura_regbank
 
     input  logic [READ_PORTS-1:0][INDEX_BITS-1:0] read_index,
     output logic [READ_PORTS-1:0][WIDTH-1:0] read_data,
+    output logic [REG_ENTRIES-1:0][WIDTH-1:0] entry_data,
 
     input  logic [WRITE_PORTS-1:0] write_enable,
     input  logic [WRITE_PORTS-1:0][INDEX_BITS-1:0] write_index,
@@ -71,6 +73,7 @@ module jura_regbank
         end
 
         assign entry[e] = value;
+        assign entry_data[e] = value;
     end
 
     // read ports, an AND-OR tree per port

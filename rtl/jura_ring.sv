@@ -83,6 +83,7 @@ module jura_ring
             .scan_en      (scan_en),
             .read_index   (bank_read_index[b]),
             .read_data    (bank_read_data[b]),
+            .entry_data   (),
             .write_enable (bank_write_enable[b]),
             .write_index  (bank_write_index[b]),
             .write_data   (bank_write_data[b])

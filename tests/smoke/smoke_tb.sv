@@ -343,14 +343,14 @@ module smoke_tb;
         end
     endtask
 
-    // cycles in which an X hold register stands in for its capture register
+    // edges at which an X register takes its word from the capture register
     int hold_cycles[4] = '{0, 0, 0, 0};
 
     always @(posedge clk) begin
-        hold_cycles[0] += int'(dut.g_ls[0].u_ls.holding);
-        hold_cycles[1] += int'(dut.g_ls[1].u_ls.holding);
-        hold_cycles[2] += int'(dut.g_mac[0].u_mac.holding);
-        hold_cycles[3] += int'(dut.g_mac[1].u_mac.holding);
+        hold_cycles[0] += int'(dut.g_ls[0].u_ls.x_use_capture && !dut.advance);
+        hold_cycles[1] += int'(dut.g_ls[1].u_ls.x_use_capture && !dut.advance);
+        hold_cycles[2] += int'(dut.g_mac[0].u_mac.x_use_capture && !dut.advance);
+        hold_cycles[3] += int'(dut.g_mac[1].u_mac.x_use_capture && !dut.advance);
     end
 
     // packet driver with random gaps
@@ -465,7 +465,7 @@ module smoke_tb;
             errors++;
         end
         if (errors == 0) begin
-            $display("SMOKE PASS seed=%0d gap=%0d stall=%0d, hold cycles LS0 %0d LS1 %0d MAC0 %0d MAC1 %0d", seed,
+            $display("SMOKE PASS seed=%0d gap=%0d stall=%0d, holds LS0 %0d LS1 %0d MAC0 %0d MAC1 %0d", seed,
                      gap_percent, stall_percent, hold_cycles[0], hold_cycles[1], hold_cycles[2], hold_cycles[3]);
         end else begin
             $display("SMOKE FAIL with %0d errors", errors);
