@@ -63,10 +63,13 @@ module jura_port
     end
 
     // packet with its stream counts
+    localparam int HEADER_BITS = 2 + 2 + 2;
+
     logic [PACKET_BITS-1:0] incoming;
     logic [PACKET_BITS-1:0] skid_packet;
-    logic [PACKET_BITS-1:0] port_packet;
-    logic port_clk;
+    logic [PACKET_BITS-1:0] port_next;
+    logic [HEADER_BITS-1:0] port_header;
+    logic header_clk;
     logic skid_clk;
 
     assign incoming = {
@@ -76,12 +79,7 @@ module jura_port
         pkt_slot
     };
 
-    jura_clock_gate u_port_gate (
-        .clk         (clk),
-        .enable      (load_port),
-        .test_enable (scan_en),
-        .gated_clk   (port_clk)
-    );
+    assign port_next = skid_valid ? skid_packet : incoming;
 
     jura_clock_gate u_skid_gate (
         .clk         (clk),
@@ -98,20 +96,51 @@ module jura_port
         end
     end
 
-    always_ff @(posedge port_clk or negedge rst_n) begin
+    jura_clock_gate u_header_gate (
+        .clk         (clk),
+        .enable      (load_port),
+        .test_enable (scan_en),
+        .gated_clk   (header_clk)
+    );
+
+    always_ff @(posedge header_clk or negedge rst_n) begin
         if (!rst_n) begin
-            port_packet <= '0;
-        end else if (skid_valid) begin
-            port_packet <= skid_packet;
+            port_header <= '0;
         end else begin
-            port_packet <= incoming;
+            port_header <= port_next[PACKET_BITS-1:4*SLOT_BITS];
         end
     end
 
-    assign port_slot = port_packet[4*SLOT_BITS-1:0];
-    assign port_rot = port_packet[4*SLOT_BITS+1:4*SLOT_BITS];
-    assign out_need = port_packet[4*SLOT_BITS+3:4*SLOT_BITS+2];
-    assign in_need = port_packet[4*SLOT_BITS+5:4*SLOT_BITS+4];
+    // Each slot is clocked only when it or its successor is not a NOP, so
+    // that a stream of empty packets leaves the slots still.
+    for (genvar s = 0; s < 4; s++) begin : g_slot
+        logic [SLOT_BITS-1:0] next_slot;
+        logic [SLOT_BITS-1:0] slot;
+        logic slot_clk;
+
+        assign next_slot = port_next[SLOT_BITS*s+:SLOT_BITS];
+
+        jura_clock_gate u_slot_gate (
+            .clk         (clk),
+            .enable      (load_port && (|next_slot || |slot)),
+            .test_enable (scan_en),
+            .gated_clk   (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                slot <= '0;
+            end else begin
+                slot <= next_slot;
+            end
+        end
+
+        assign port_slot[SLOT_BITS*s+:SLOT_BITS] = slot;
+    end
+
+    assign port_rot = port_header[1:0];
+    assign out_need = port_header[3:2];
+    assign in_need = port_header[5:4];
 
     // flags, written as the packet leaves W; MAC1 wins a shared test flag
     logic [7:0] flags_next;

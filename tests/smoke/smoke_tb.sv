@@ -96,6 +96,22 @@ module smoke_tb;
         return {MAC_LDI, d, imm};
     endfunction
 
+    // bit-reverse visits and coefficient words
+    logic [10:0] bitrev_order[8] = '{11'h4, 11'h2, 11'h6, 11'h1, 11'h5, 11'h3, 11'h7, 11'h0};
+    logic [31:0] coefficients[4] = '{32'h0001_0002, 32'hFFFF_0003, 32'h7FFF_8000, 32'h0100_0100};
+
+    // x = 0x40001000 against each coefficient, twice round the window
+    function automatic logic [31:0] coefficient_sum();
+        longint total = 0;
+        for (int round = 0; round < 2; round++) begin
+            foreach (coefficients[i]) begin
+                total += 2 * longint'(16'sh4000) * longint'($signed(coefficients[i][31:16]));
+                total += 2 * longint'(16'sh1000) * longint'($signed(coefficients[i][15:0]));
+            end
+        end
+        return total[31:0];
+    endfunction
+
     // program and expected results
     typedef struct packed {
         logic [1:0] rot;
@@ -141,11 +157,11 @@ module smoke_tb;
         issue(ls_out(5'd3, 1'b0), 24'd0, 24'd0, 24'd0);
         expect_word(32'h8D14_0ABC);
 
-        // reserved index reads zero, its write is dropped
+        // an index at or above REG_ENTRIES reads zero, its write is dropped
         issue(ls_ldi(RING | 9, 14'd5), 24'd0, 24'd0, 24'd0);
         drain();
         issue(ls_out(RING | 9, 1'b0), ls_mov(5'd9, 5'd2), 24'd0, 24'd0);
-        expect_word(32'd0);
+        expect_word(REG_ENTRIES > 9 ? 32'd5 : 32'd0);
 
         // bank conflicts: 0x100 and 0x104 share bank 0
         issue(ls_ldi(5'd0, 14'h100), ls_ldi(5'd0, 14'h104), 24'd0, 24'd0);
@@ -284,21 +300,6 @@ module smoke_tb;
         // the stored words seen by the bus at the end
         checkpoint(8'hC4);
     endtask
-
-    logic [10:0] bitrev_order[8] = '{11'h4, 11'h2, 11'h6, 11'h1, 11'h5, 11'h3, 11'h7, 11'h0};
-    logic [31:0] coefficients[4] = '{32'h0001_0002, 32'hFFFF_0003, 32'h7FFF_8000, 32'h0100_0100};
-
-    // x = 0x40001000 against each coefficient, twice round the window
-    function automatic logic [31:0] coefficient_sum();
-        longint total = 0;
-        for (int round = 0; round < 2; round++) begin
-            foreach (coefficients[i]) begin
-                total += 2 * longint'(16'sh4000) * longint'($signed(coefficients[i][31:16]));
-                total += 2 * longint'(16'sh1000) * longint'($signed(coefficients[i][15:0]));
-            end
-        end
-        return total[31:0];
-    endfunction
 
     // bus transfers, one at a time
     task automatic ahb_transfer(input logic write, input logic [13:0] address, input logic [31:0] data,
