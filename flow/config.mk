@@ -1,0 +1,51 @@
+# Layout settings of jura_dsp, by stage
+
+# kit
+# The kit's views are named in the tools' make include; the RC values are the platform's.
+FLOW_HOME ?= /opt/orfs/flow
+SETRC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+PLACE_SITE = CoreSite
+
+# floorplan
+# The aspect ratio is height over width, as initialize_floorplan reads it: 1.6:1 with the long edge north.
+CORE_UTILIZATION = 53
+CORE_ASPECT_RATIO = 0.625
+CORE_MARGIN_X = 12.48
+CORE_MARGIN_Y = 7.56
+MACRO_PLACE_HALO = 15
+MACRO_COLUMN_GAP = 30
+MACRO_CHANNEL = 100
+MACRO_ROW_GAP = 20
+PIN_ORDER_FILE = flow/pin_order.txt
+PIN_LAYERS = Metal2 Metal4
+PIN_EDGE_MARGIN = 20
+MIN_ROUTING_LAYER = Metal2
+MAX_ROUTING_LAYER = Metal5
+
+# scan
+SCAN_FLOP = sg13g2_sdfrbpq_1
+SCAN_FLOP_QN = sg13g2_sdfrbp_1
+SCAN_CORE_CHAINS = 7
+SCAN_CORE_CLOCK = clk
+SCAN_FABRIC_CLOCK = hclk
+SCAN_SYNC_FIRST_STAGE = *.first_stage*
+SCAN_BUFFER = sg13g2_buf_4
+SCAN_ENABLE_FANOUT = 8
+
+# power grid
+PDN_RAIL_WIDTH = 0.44
+PDN_STRIPE_WIDTH = 2.2
+PDN_STRIPE_PITCH = 75.6
+PDN_MACRO_STRAP_WIDTH = 2.0
+PDN_MACRO_STRAP_PITCH = 20.0
+
+# placement
+PLACE_DENSITY = 0.60
+TIE_SEPARATION = 5
+
+# trial global route
+# Capacity held back on Metal2 to Metal5 for the detailed router
+GROUTE_ADJUSTMENTS = 0.65 0.5 0.15 0.15
+
+# threads, pinned so that runs repeat
+NUM_CORES = 8
