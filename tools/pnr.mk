@@ -1,0 +1,125 @@
+# Layout recipes: each stage runs laypnr on its script in flow/, pictures come from openroad
+
+ifndef LAYOUT_TOOL
+include tools/tools.mk
+endif
+include flow/config.mk
+
+.PHONY: floorplan place ci-flow ci-equivalence groute-trial FORCE
+
+PNR_DIR := build/pnr
+PNR_RESULTS := $(PNR_DIR)/results
+PNR_REPORTS := $(PNR_DIR)/reports
+PNR_LOGS := $(PNR_DIR)/logs
+PNR_KEYS := $(PNR_DIR)/keys
+
+# Every setting of flow/config.mk reaches the scripts as an environment variable.
+PNR_SETTINGS := $(shell sed -n 's/^\([A-Z_0-9]*\) *=.*/\1/p' flow/config.mk)
+PNR_ENV = FLOW_DIR=flow DESIGN_NAME=$(TOP) TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) \
+    ADDITIONAL_LEFS="$(SRAM_LEFS)" LIB_FILES="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)" SRAM_CELLS="$(MACROS)" \
+    SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC_FUNC) RESULTS_DIR=$(PNR_RESULTS) REPORTS_DIR=$(PNR_REPORTS) \
+    $(foreach setting,$(PNR_SETTINGS),$(setting)="$($(setting))")
+
+# A stage runs again only when the content of what it reads changes: its key holds the hashes of
+# its scripts and files, its settings, the kit views, the tool's version and the key of the stage
+# before. The key file is rewritten only when that text changes, so dates play no part.
+# $(1) stage, $(2) stage before, $(3) files read, $(4) settings read
+define pnr_key
+$(PNR_KEYS)/$(1).key: FORCE $(3) $(if $(2),$(PNR_KEYS)/$(2).key)
+	@mkdir -p $$(@D)
+	@{ sha256sum flow/common.tcl flow/$(1).tcl $(3) $(if $(2),$(PNR_KEYS)/$(2).key); \
+	   echo $(foreach setting,$(4) NUM_CORES,$(setting)="$$($(setting))"); \
+	   echo $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW); \
+	   $(LAYOUT_TOOL) -version; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(1) stage
+define pnr_run
+	@mkdir -p $(PNR_RESULTS) $(PNR_REPORTS) $(PNR_LOGS)
+	@echo "layout stage $(1)"
+	@start=$$(date +%s); $(PNR_ENV) $(LAYOUT_TOOL) -exit -no_init flow/$(1).tcl > $(PNR_LOGS)/$(1).log 2>&1 \
+	    || { tail -20 $(PNR_LOGS)/$(1).log; echo "layout stage $(1) failed, log in $(PNR_LOGS)/$(1).log"; exit 1; }; \
+	    echo "layout stage $(1): $$(( $$(date +%s) - start )) s" | tee $(PNR_REPORTS)/$(1).time
+endef
+
+FLOORPLAN_SETTINGS := SETRC_FILE PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN_X CORE_MARGIN_Y \
+    MACRO_PLACE_HALO MACRO_COLUMN_GAP MACRO_CHANNEL MACRO_ROW_GAP PIN_ORDER_FILE PIN_LAYERS PIN_EDGE_MARGIN \
+    MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_FLOP SCAN_FLOP_QN
+SCAN_SETTINGS := SCAN_FLOP SCAN_FLOP_QN SCAN_CORE_CHAINS SCAN_CORE_CLOCK SCAN_FABRIC_CLOCK SCAN_SYNC_FIRST_STAGE \
+    SCAN_BUFFER SCAN_ENABLE_FANOUT
+PDN_SETTINGS := PDN_RAIL_WIDTH PDN_STRIPE_WIDTH PDN_STRIPE_PITCH PDN_MACRO_STRAP_WIDTH PDN_MACRO_STRAP_PITCH
+SDC_FILES := $(SDC_FUNC) /opt/signoff/sdc.tcl
+
+$(eval $(call pnr_key,floorplan,,$(SYNTH_NETLIST) $(PIN_ORDER_FILE),$(FLOORPLAN_SETTINGS)))
+$(eval $(call pnr_key,scan_swap,floorplan,,SCAN_FLOP SCAN_FLOP_QN))
+$(eval $(call pnr_key,pdn,scan_swap,,$(PDN_SETTINGS)))
+$(eval $(call pnr_key,place,pdn,,PLACE_DENSITY))
+$(eval $(call pnr_key,scan_stitch,place,,$(SCAN_SETTINGS)))
+$(eval $(call pnr_key,repair_place,scan_stitch,$(SDC_FILES),TIE_SEPARATION))
+$(eval $(call pnr_key,ci_check,scan_stitch,$(SDC_FILES),))
+$(eval $(call pnr_key,groute_trial,repair_place,$(SDC_FILES),GROUTE_ADJUSTMENTS))
+
+# stages
+$(PNR_RESULTS)/1_floorplan.odb: $(PNR_KEYS)/floorplan.key
+	$(call pnr_run,floorplan)
+
+$(PNR_RESULTS)/2_scan_swap.odb: $(PNR_KEYS)/scan_swap.key | $(PNR_RESULTS)/1_floorplan.odb
+	$(call pnr_run,scan_swap)
+
+$(PNR_RESULTS)/3_pdn.odb: $(PNR_KEYS)/pdn.key | $(PNR_RESULTS)/2_scan_swap.odb
+	$(call pnr_run,pdn)
+
+$(PNR_RESULTS)/4_place.odb: $(PNR_KEYS)/place.key | $(PNR_RESULTS)/3_pdn.odb
+	$(call pnr_run,place)
+
+$(PNR_RESULTS)/5_scan_stitch.odb: $(PNR_KEYS)/scan_stitch.key | $(PNR_RESULTS)/4_place.odb
+	$(call pnr_run,scan_stitch)
+
+$(PNR_RESULTS)/6_repair_place.odb: $(PNR_KEYS)/repair_place.key | $(PNR_RESULTS)/5_scan_stitch.odb
+	$(call pnr_run,repair_place)
+
+$(PNR_REPORTS)/groute_trial.done: $(PNR_KEYS)/groute_trial.key | $(PNR_RESULTS)/6_repair_place.odb
+	$(call pnr_run,groute_trial)
+	sed -n '/Final congestion report/,/Total wirelength/p' $(PNR_LOGS)/groute_trial.log > $(PNR_REPORTS)/groute_trial.rpt
+	grep -q '^Total ' $(PNR_REPORTS)/groute_trial.rpt
+	touch $@
+
+# checks of the stitched placement
+# An SDC line that matches nothing is only a warning of the timer: its log is searched for one.
+$(PNR_REPORTS)/ci_check.passed: $(PNR_KEYS)/ci_check.key | $(PNR_RESULTS)/5_scan_stitch.odb
+	$(call pnr_run,ci_check)
+	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)' $(PNR_LOGS)/ci_check.log; then \
+	    echo "constraints: a line of $(SDC_FUNC) matches nothing"; exit 1; fi
+	touch $@
+
+$(PNR_REPORTS)/check_floorplan.txt: scripts/check_floorplan.py flow/config.mk $(PIN_ORDER_FILE) \
+        $(PNR_KEYS)/scan_stitch.key | $(PNR_RESULTS)/5_scan_stitch.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_RESULTS)/5_scan_stitch.def \
+	    --netlist-def $(PNR_RESULTS)/2_scan_swap.def --config flow/config.mk \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# pictures
+# openroad draws them offscreen from the DEF, since the layout tool draws none.
+$(PNR_REPORTS)/placement.png: $(PNR_KEYS)/repair_place.key flow/image.tcl | $(PNR_RESULTS)/6_repair_place.odb
+	QT_QPA_PLATFORM=offscreen $(PNR_ENV) IMAGE_DEF=$(PNR_RESULTS)/6_repair_place.def IMAGE_FILE=$@ \
+	    IMAGE_DENSITY_FILE=$(PNR_REPORTS)/placement_density.png \
+	    $(OPENROAD) -gui -exit -no_init flow/image.tcl > $(PNR_LOGS)/image.log 2>&1
+	test -s $@ && test -s $(PNR_REPORTS)/placement_density.png
+
+floorplan: $(PNR_RESULTS)/1_floorplan.odb
+
+place: $(PNR_RESULTS)/6_repair_place.odb $(PNR_REPORTS)/check_floorplan.txt $(PNR_REPORTS)/placement.png
+	@cat $(PNR_REPORTS)/floorplan.rpt $(PNR_REPORTS)/scan_chains.rpt $(PNR_REPORTS)/slack.rpt $(PNR_REPORTS)/area.rpt
+
+groute-trial: $(PNR_REPORTS)/groute_trial.done
+	@cat $(PNR_REPORTS)/groute_trial.rpt
+
+# synthesis, floorplan, scan swap, grid, global placement and stitch, then their checks
+ci-flow: $(PNR_REPORTS)/ci_check.passed $(PNR_REPORTS)/check_floorplan.txt
+
+# the last netlist of that flow against the RTL
+ci-equivalence: $(PNR_REPORTS)/ci_check.passed
+	$(MAKE) eqcheck-layout LAYOUT_NETLIST=$(PNR_RESULTS)/5_scan_stitch.v
