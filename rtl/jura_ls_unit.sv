@@ -157,7 +157,7 @@ module jura_ls_unit
             MODE_LINEAR: next_address = address + DMEM_WORD_BITS'($signed(r_step));
             MODE_MODULO: next_address = (address & ~mask) | (modulo_offset & mask);
             MODE_BITREV: next_address = (address & ~mask) | (reverse_offset & mask);
-            default: next_address = address;
+            MODE_NONE: next_address = address;
         endcase
     end
 
