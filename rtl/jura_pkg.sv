@@ -1,7 +1,7 @@
 package jura_pkg;
 
     // register banks
-    localparam int REG_ENTRIES = 8;
+    localparam int REG_ENTRIES = 12;
     localparam int INDEX_BITS = 4;
     localparam int SPEC_BITS = 5;
     localparam int DATA_WIDTH = 32;
