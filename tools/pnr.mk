@@ -13,10 +13,18 @@ PNR_REPORTS := $(PNR_DIR)/reports
 PNR_LOGS := $(PNR_DIR)/logs
 PNR_KEYS := $(PNR_DIR)/keys
 
+# Sign-off reads the standard cells' LEF and Liberty of the flow platform, which differ from the
+# kit's in via rules, track pitches and timing revision, so the layout is made from the same views.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+PNR_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+PNR_CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+PNR_LEFS := $(PNR_TECH_LEF) $(PNR_CELL_LEF) $(SRAM_LEFS)
+PNR_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS_SLOW)
+
 # Every setting of flow/config.mk reaches the scripts as an environment variable.
 PNR_SETTINGS := $(shell sed -n 's/^\([A-Z_0-9]*\) *=.*/\1/p' flow/config.mk)
-PNR_ENV = FLOW_DIR=flow DESIGN_NAME=$(TOP) TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) \
-    ADDITIONAL_LEFS="$(SRAM_LEFS)" LIB_FILES="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)" SRAM_CELLS="$(MACROS)" \
+PNR_ENV = FLOW_DIR=flow DESIGN_NAME=$(TOP) TECH_LEF=$(PNR_TECH_LEF) SC_LEF=$(PNR_CELL_LEF) \
+    ADDITIONAL_LEFS="$(SRAM_LEFS)" LIB_FILES="$(PNR_LIBS)" SRAM_CELLS="$(MACROS)" \
     SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC_FUNC) RESULTS_DIR=$(PNR_RESULTS) REPORTS_DIR=$(PNR_REPORTS) \
     $(foreach setting,$(PNR_SETTINGS),$(setting)="$($(setting))")
 
@@ -29,7 +37,7 @@ $(PNR_KEYS)/$(1).key: FORCE $(3) $(if $(2),$(PNR_KEYS)/$(2).key)
 	@mkdir -p $$(@D)
 	@{ sha256sum flow/common.tcl flow/$(1).tcl $(3) $(if $(2),$(PNR_KEYS)/$(2).key); \
 	   echo $(foreach setting,$(4) NUM_CORES,$(setting)="$$($(setting))"); \
-	   echo $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW); \
+	   sha256sum $(PNR_LEFS) $(PNR_LIBS); \
 	   $(LAYOUT_TOOL) -version; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
@@ -97,7 +105,7 @@ $(PNR_REPORTS)/check_floorplan.txt: scripts/check_floorplan.py flow/config.mk $(
         $(PNR_KEYS)/scan_stitch.key | $(PNR_RESULTS)/5_scan_stitch.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_RESULTS)/5_scan_stitch.def \
 	    --netlist-def $(PNR_RESULTS)/2_scan_swap.def --config flow/config.mk \
-	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	    --lef $(PNR_LEFS) > $@.new || { cat $@.new; rm $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
 
