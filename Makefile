@@ -20,4 +20,4 @@ ci-early: $(PNR_REPORTS)/ci_check.passed
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/5_scan_stitch.def
 
 test-scripts: $(PNR_REPORTS)/ci_check.passed
-	$(PYTHON) -m pytest -q scripts
+	LAYOUT_LEFS="$(PNR_LEFS)" $(PYTHON) -m pytest -q scripts

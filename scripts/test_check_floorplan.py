@@ -12,26 +12,22 @@ ROOT = Path(__file__).resolve().parent.parent
 RESULTS = ROOT / "build" / "pnr" / "results"
 PLACED = RESULTS / "5_scan_stitch.def"
 NETLIST = RESULTS / "2_scan_swap.def"
-KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-LEFS = [
-    KIT / "sg13g2_stdcell" / "lef" / "sg13g2_tech.lef",
-    KIT / "sg13g2_stdcell" / "lef" / "sg13g2_stdcell.lef",
-    KIT / "sg13g2_sram" / "lef" / "RM_IHPSG13_1P_512x32_c2_bm_bist.lef",
-    KIT / "sg13g2_sram" / "lef" / "RM_IHPSG13_1P_256x32_c2_bm_bist.lef",
-]
+LEFS = os.environ.get("LAYOUT_LEFS", "").split()
 
 
 @pytest.fixture(scope="module")
 def placed_text():
     if not PLACED.exists() or not NETLIST.exists():
         pytest.fail(f"{PLACED} is missing: run 'make ci-flow' first")
+    if not LEFS:
+        pytest.fail("LAYOUT_LEFS names no LEF: run the tests by 'make test-scripts'")
     return PLACED.read_text()
 
 
 def run_check(layout):
     command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--def", str(layout),
                "--netlist-def", str(NETLIST), "--config", str(ROOT / "flow" / "config.mk"),
-               "--lef", *map(str, LEFS)]
+               "--lef", *LEFS]
     return subprocess.run(command, capture_output=True, text=True)
 
 
