@@ -76,7 +76,7 @@ module jura_ahb
     logic        flush_request_sync;
     logic        idle;
     logic        copy;
-    logic        reading;
+    logic        waiting;
     logic        ack;
     logic        flush_ack;
     logic [31:0] read_data;
@@ -224,14 +224,14 @@ module jura_ahb
         .sync_out (flush_request_sync)
     );
 
-    assign idle = !core_request && !reading && !ack;
+    assign idle = !core_request && !waiting && !ack;
     assign copy = idle && request_sync;
 
     // core handshake
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             core_request <= 1'b0;
-            reading <= 1'b0;
+            waiting <= 1'b0;
             ack <= 1'b0;
             flush_ack <= 1'b0;
         end else begin
@@ -241,12 +241,14 @@ module jura_ahb
 
             if (core_grant) begin
                 core_request <= 1'b0;
-                reading <= !core_write;
-                ack <= core_write;
+                waiting <= 1'b1;
             end
 
-            if (core_read_valid) begin
-                reading <= 1'b0;
+            // A write is acknowledged one edge after its grant: a grant in the
+            // cycle in which the memory enables drop is then lost in the core
+            // reset, instead of raising an acknowledge that the reset cuts short.
+            if (waiting && (core_write || core_read_valid)) begin
+                waiting <= 1'b0;
                 ack <= 1'b1;
             end
 

@@ -34,7 +34,7 @@ module ahb_tb;
         PHASE_PENDING,
         PHASE_REQUESTED,
         PHASE_COPIED,
-        PHASE_READING,
+        PHASE_WAITING,
         PHASE_ACKNOWLEDGED,
         PHASE_RELEASING,
         PHASE_FLUSH_REQUEST,
@@ -195,7 +195,7 @@ module ahb_tb;
 
             // the memory latches the granted access at the end of the grant cycle
             read_stage <= core_grant && !core_write;
-            if (core_grant) begin
+            if (core_grant && mem_enable) begin
                 if (core_write) begin
                     memory[core_word_address] <= core_write_data;
                     memory_writes++;
@@ -217,8 +217,25 @@ module ahb_tb;
         end
     end
 
-    // A disabled memory latches nothing, so it grants nothing.
-    assign core_grant = grant_pulse && mem_enable;
+    assign core_grant = grant_pulse;
+
+    // A write is acknowledged only when the memory has made it, also when
+    // the memory enables drop in its grant cycle.
+    logic write_made = 1'b0;
+
+    always @(posedge clk) begin
+        if (core_grant) begin
+            write_made <= mem_enable;
+        end
+    end
+
+    // This also sees an acknowledge that rises at the edge at which the core
+    // reset clears it again.
+    always @(posedge dut.ack) begin
+        if (dut.core_write) begin
+            check(write_made, "write acknowledged that the memory did not make");
+        end
+    end
 
     // core side protocol
     logic        last_request = 1'b0;
@@ -626,14 +643,14 @@ module ahb_tb;
         if (dut.flush_ack_sync) begin
             return PHASE_FLUSH_RELEASING;
         end
-        if (dut.request && !dut.core_request && !dut.reading && !dut.ack) begin
+        if (dut.request && !dut.core_request && !dut.waiting && !dut.ack) begin
             return PHASE_REQUESTED;
         end
         if (dut.core_request) begin
             return PHASE_COPIED;
         end
-        if (dut.reading) begin
-            return PHASE_READING;
+        if (dut.waiting) begin
+            return PHASE_WAITING;
         end
         if (dut.request && dut.ack) begin
             return PHASE_ACKNOWLEDGED;
@@ -712,7 +729,7 @@ module ahb_tb;
 
         wait_all();
         word = $urandom_range(0, MEMORY_WORDS - 1);
-        if (phase == PHASE_READING || $urandom_range(0, 1) == 1) begin
+        if ($urandom_range(0, 1) == 1) begin
             target = read_word_at({word[11:0], 2'b00});
         end else begin
             target = write_word_at({word[11:0], 2'b00}, $urandom);
@@ -741,7 +758,7 @@ module ahb_tb;
             hresetn = 1'b1;
         end else begin
             word = $urandom_range(0, MEMORY_WORDS - 1);
-            if (phase == PHASE_READING || $urandom_range(0, 1) == 1) begin
+            if ($urandom_range(0, 1) == 1) begin
                 target = read_word_at({word[11:0], 2'b00});
             end else begin
                 target = write_word_at({word[11:0], 2'b00}, $urandom);
@@ -904,7 +921,7 @@ module ahb_tb;
         $display("wait states: read %0d to %0d, write %0d to %0d", fastest_read, slowest_read, fastest_write,
                  slowest_write);
         for (int phase = PHASE_IDLE; phase < PHASE_COUNT; phase++) begin
-            $display("resets in %-24s core %3d fabric %3d", phase_name(phase), core_reset_hits[phase],
+            $display("resets in %s: core %0d, fabric %0d", phase_name(phase), core_reset_hits[phase],
                      fabric_reset_hits[phase]);
         end
         $display("ahb: %0d passed, %0d failed", passed, failed);

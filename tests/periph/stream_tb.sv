@@ -134,7 +134,8 @@ module stream_tb;
         return steady ? 1 : $urandom_range(1, most);
     endfunction
 
-    // Registers take their reset at the first edge, so checks start after it.
+    // The core reset is unknown until the synchronizer has seen three edges,
+    // and two-state simulation applies it at the first edge.
     bit started = 1'b0;
 
     always @(posedge clk) begin
@@ -143,8 +144,10 @@ module stream_tb;
 
     // sample FIFO
     always @(posedge clk) begin
-        if (!core_rst_n) begin
-            check(!started || (!s_axis_tready && level == 3'd0), "sample FIFO not held empty in reset");
+        if (core_rst_n !== 1'b1) begin
+            if (started && core_rst_n === 1'b0) begin
+                check(!s_axis_tready && level == 3'd0, "sample FIFO not held empty in reset");
+            end
             in_queue.delete();
             ready_expected = 1'b0;
             take <= 2'd0;
@@ -181,8 +184,10 @@ module stream_tb;
 
     // result FIFO
     always @(posedge clk) begin
-        if (!core_rst_n) begin
-            check(!started || (!m_axis_tvalid && space == 3'(FIFO_DEPTH)), "result FIFO not held empty in reset");
+        if (core_rst_n !== 1'b1) begin
+            if (started && core_rst_n === 1'b0) begin
+                check(!m_axis_tvalid && space == 3'(FIFO_DEPTH), "result FIFO not held empty in reset");
+            end
             out_queue.delete();
             put <= 2'd0;
         end else begin
