@@ -15,11 +15,11 @@ set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
     expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }]
-save_image -area $area -width 1600 $::env(IMAGE_FILE)
+save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
 
 if {[info exists ::env(IMAGE_DENSITY_FILE)]} {
     gui::set_display_controls "Heat Maps/Placement Density" visible true
     gui::set_heatmap Placement ShowLegend 1
     gui::set_heatmap Placement rebuild
-    save_image -area $area -width 1600 $::env(IMAGE_DENSITY_FILE)
+    save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_DENSITY_FILE)
 }

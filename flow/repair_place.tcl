@@ -25,9 +25,10 @@ check_supply_pins
 
 # reports
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > [report_file setup.rpt]
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > [report_file setup.rpt]
 report_worst_slack -max -digits 3 > [report_file slack.rpt]
 report_tns -digits 3 >> [report_file slack.rpt]
+report_checks -path_delay max -group_path_count 1 -format end -digits 3 >> [report_file slack.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file electrical.rpt]
 report_design_area > [report_file area.rpt]
 
