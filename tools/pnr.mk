@@ -109,18 +109,27 @@ $(PNR_REPORTS)/check_floorplan.txt: scripts/check_floorplan.py flow/config.mk $(
 	mv $@.new $@
 	cat $@
 
+$(PNR_REPORTS)/check_placement_repaired.txt: scripts/check_floorplan.py flow/config.mk $(PIN_ORDER_FILE) \
+        $(PNR_KEYS)/repair_place.key | $(PNR_RESULTS)/6_repair_place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_RESULTS)/6_repair_place.def \
+	    --netlist-def $(PNR_RESULTS)/2_scan_swap.def --config flow/config.mk \
+	    --lef $(PNR_LEFS) > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+
 # pictures
 # openroad draws them offscreen from the DEF, since the layout tool draws none.
 $(PNR_REPORTS)/placement.png: $(PNR_KEYS)/repair_place.key flow/image.tcl | $(PNR_RESULTS)/6_repair_place.odb
-	QT_QPA_PLATFORM=offscreen $(PNR_ENV) IMAGE_DEF=$(PNR_RESULTS)/6_repair_place.def IMAGE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen $(PNR_ENV) IMAGE_DEF=$(PNR_RESULTS)/6_repair_place.def IMAGE_FILE=$@ IMAGE_WIDTH=1600 \
 	    IMAGE_DENSITY_FILE=$(PNR_REPORTS)/placement_density.png \
 	    $(OPENROAD) -gui -exit -no_init flow/image.tcl > $(PNR_LOGS)/image.log 2>&1
 	test -s $@ && test -s $(PNR_REPORTS)/placement_density.png
 
 floorplan: $(PNR_RESULTS)/1_floorplan.odb
 
-place: $(PNR_RESULTS)/6_repair_place.odb $(PNR_REPORTS)/check_floorplan.txt $(PNR_REPORTS)/placement.png
-	@cat $(PNR_REPORTS)/floorplan.rpt $(PNR_REPORTS)/scan_chains.rpt $(PNR_REPORTS)/slack.rpt $(PNR_REPORTS)/area.rpt
+place: $(PNR_RESULTS)/6_repair_place.odb $(PNR_REPORTS)/check_floorplan.txt \
+        $(PNR_REPORTS)/check_placement_repaired.txt $(PNR_REPORTS)/placement.png
+	@cat $(PNR_REPORTS)/floorplan.rpt $(PNR_REPORTS)/scan_chains.rpt $(PNR_REPORTS)/slack.rpt \
+	    $(PNR_REPORTS)/area.rpt $(PNR_REPORTS)/check_placement_repaired.txt
 
 groute-trial: $(PNR_REPORTS)/groute_trial.done
 	@cat $(PNR_REPORTS)/groute_trial.rpt
