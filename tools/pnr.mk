@@ -5,7 +5,7 @@ include tools/tools.mk
 endif
 include flow/config.mk
 
-.PHONY: floorplan place ci-flow ci-equivalence groute-trial FORCE
+.PHONY: floorplan place ci-flow ci-equivalence groute-trial placement-picture FORCE
 
 PNR_DIR := build/pnr
 PNR_RESULTS := $(PNR_DIR)/results
@@ -123,6 +123,13 @@ $(PNR_REPORTS)/placement.png: $(PNR_KEYS)/repair_place.key flow/image.tcl | $(PN
 	    IMAGE_DENSITY_FILE=$(PNR_REPORTS)/placement_density.png \
 	    $(OPENROAD) -gui -exit -no_init flow/image.tcl > $(PNR_LOGS)/image.log 2>&1
 	test -s $@ && test -s $(PNR_REPORTS)/placement_density.png
+
+# the small picture of the documents, from the last placement; its run is named where it is shown
+placement-picture: $(PNR_RESULTS)/6_repair_place.odb
+	@mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen $(PNR_ENV) IMAGE_DEF=$(PNR_RESULTS)/6_repair_place.def IMAGE_FILE=doc/img/placement.png \
+	    IMAGE_WIDTH=800 $(OPENROAD) -gui -exit -no_init flow/image.tcl > $(PNR_LOGS)/picture.log 2>&1
+	test -s doc/img/placement.png
 
 floorplan: $(PNR_RESULTS)/1_floorplan.odb
 
