@@ -7,18 +7,29 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
+# The area is given, since a window that was never shown has no size to frame.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+    expr {$value / double([$block getDbUnitsPerMicron])}
+}]
+
+# cells
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/StdCells/*" visible true
 gui::set_display_controls "Misc/Instances/names" visible false
-# The area is given, since a window that was never shown has no size to frame.
-set die [[ord::get_db_block] getDieArea]
-set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
-    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
-}]
-save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+if {[info exists ::env(IMAGE_FILE)]} {
+    save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+}
 
+# density map over the macros and keep-outs, in bins of 20 um
 if {[info exists ::env(IMAGE_DENSITY_FILE)]} {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Heat Maps/Placement Density" visible true
+    gui::set_heatmap Placement GridX 20
+    gui::set_heatmap Placement GridY 20
     gui::set_heatmap Placement ShowLegend 1
     gui::set_heatmap Placement rebuild
     save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_DENSITY_FILE)
