@@ -124,11 +124,12 @@ $(PNR_REPORTS)/placement.png: $(PNR_KEYS)/repair_place.key flow/image.tcl | $(PN
 	    $(OPENROAD) -gui -exit -no_init flow/image.tcl > $(PNR_LOGS)/image.log 2>&1
 	test -s $@ && test -s $(PNR_REPORTS)/placement_density.png
 
-# the small picture of the documents, from the last placement; its run is named where it is shown
+# the small picture of the documents, the density map of the last placement; its run is named where it is shown
 placement-picture: $(PNR_RESULTS)/6_repair_place.odb
 	@mkdir -p doc/img
-	QT_QPA_PLATFORM=offscreen $(PNR_ENV) IMAGE_DEF=$(PNR_RESULTS)/6_repair_place.def IMAGE_FILE=doc/img/placement.png \
-	    IMAGE_WIDTH=800 $(OPENROAD) -gui -exit -no_init flow/image.tcl > $(PNR_LOGS)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen $(PNR_ENV) IMAGE_DEF=$(PNR_RESULTS)/6_repair_place.def \
+	    IMAGE_DENSITY_FILE=doc/img/placement.png IMAGE_WIDTH=800 \
+	    $(OPENROAD) -gui -exit -no_init flow/image.tcl > $(PNR_LOGS)/picture.log 2>&1
 	test -s doc/img/placement.png
 
 floorplan: $(PNR_RESULTS)/1_floorplan.odb
