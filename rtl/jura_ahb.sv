@@ -47,6 +47,7 @@ module jura_ahb
     logic        memory_hit;
     logic        id_hit;
     logic        status_hit;
+    logic        unmapped;
     logic        address_error;
     logic        address_memory;
     logic        register_read;
@@ -91,11 +92,14 @@ module jura_ahb
     assign id_hit = haddr == AHB_ID_ADDR;
     assign status_hit = haddr == AHB_STATUS_ADDR;
 
-    assign address_error = transfer && (size_error || (memory_hit && core_in_reset) || !(memory_hit || id_hit || status_hit));
+    assign unmapped = !(memory_hit || id_hit || status_hit);
+    assign address_error = transfer && (size_error || unmapped || (memory_hit && core_in_reset));
     assign address_memory = transfer && !size_error && memory_hit && !core_in_reset;
     assign register_read = transfer && !size_error && !hwrite && (id_hit || status_hit);
 
-    // foreign levels
+    // The core is taken to be running after a fabric reset, so that a memory
+    // access in the first cycle waits for the flush instead of ending in
+    // ERROR. A core reset still shows two edges later.
     jura_sync #(.RESET_VALUE(1'b1)) u_core_reset_sync (
         .clk      (hclk),
         .rst_n    (hresetn),
@@ -152,7 +156,7 @@ module jura_ahb
     end
 
     // The flush request is set by the fabric reset and cleared by the core's
-    // acknowledge; no request is raised until that acknowledge has fallen.
+    // acknowledge. No request is raised until that acknowledge has fallen.
     always_ff @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
             flush_request <= 1'b1;
@@ -174,8 +178,9 @@ module jura_ahb
         phase_write <= hwrite;
     end
 
-    // The holding registers have no reset, so that a fabric reset cannot
-    // change them while the core may still be copying a request.
+    // The holding registers have no reset and load only as a request rises,
+    // so that neither a fabric reset nor the next address phase can change
+    // them while the core may still be copying a request.
     jura_clock_gate u_hold_gate (
         .clk         (hclk),
         .enable      (launch),
