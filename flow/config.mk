@@ -10,6 +10,8 @@ PLACE_SITE = CoreSite
 # The aspect ratio is height over width, as initialize_floorplan reads it: 1.6:1 with the long edge north.
 CORE_UTILIZATION = 53
 CORE_ASPECT_RATIO = 0.625
+# Core width and height in um once the outline is frozen; empty derives them from the netlist.
+CORE_SIZE =
 CORE_MARGIN_X = 12.48
 CORE_MARGIN_Y = 7.56
 MACRO_PLACE_HALO = 15

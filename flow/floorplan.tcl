@@ -52,6 +52,11 @@ set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set core_target [expr {$macro_area + $cell_area / $utilization}]
 set core_width [expr {ceil(sqrt($core_target / $::env(CORE_ASPECT_RATIO)) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $::env(CORE_ASPECT_RATIO) / $row_height) * $row_height}]
+
+# Once the outline is frozen, CORE_SIZE holds it and the netlist no longer moves it.
+if {$::env(CORE_SIZE) ne ""} {
+    lassign $::env(CORE_SIZE) core_width core_height
+}
 set core_x [expr {round($::env(CORE_MARGIN_X) / $site_width) * $site_width}]
 set core_y [expr {round($::env(CORE_MARGIN_Y) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_x}]
@@ -170,7 +175,8 @@ set report [open [report_file floorplan.rpt] w]
 puts $report "standard cells, scan flops counted: [format %.0f $cell_area] um2 ($flop_count flops)"
 puts $report "macros: [llength $macros], [format %.0f $macro_area] um2"
 puts $report "core target: [format %.0f $macro_area] + [format %.0f $cell_area] / $utilization = [format %.0f $core_target] um2"
-puts $report "core: [format %.2f $core_width] x [format %.2f $core_height] um at ([format %.2f $core_x], [format %.2f $core_y])"
+puts $report "core: [format %.2f $core_width] x [format %.2f $core_height] um at ([format %.2f $core_x], [format %.2f $core_y]),\
+    [expr {$::env(CORE_SIZE) eq "" ? "derived" : "frozen"}]"
 puts $report "die: [format %.2f $die_width] x [format %.2f $die_height] um, ratio [format %.3f [expr {$die_width / $die_height}]]"
 puts $report "utilization: [format %.1f [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]%"
 puts $report "macro block: [format %.2f $block_width] x [format %.2f [expr {$block_top - $core_y}]] um at x [format %.2f $block_x]"
