@@ -13,7 +13,7 @@ read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(DESIGN_NAME)
 set block [ord::get_db_block]
 
-# Buffers of synthesis are taken out before the area is counted; repair_design buffers the placed nets anew.
+# Buffers of synthesis are taken out before the area is counted; placement and repair buffer the placed nets anew.
 remove_buffers
 
 # cell and macro area
