@@ -82,4 +82,6 @@ Checks
 Not checked here: hold, clock tree, routing, IR drop, and the scan shift
 simulation through the chains.
 
-The picture in ``doc/img/placement.png`` is from this run.
+The picture in ``doc/img/placement.png``, the density of the repaired
+placement in bins of 20 µm over the macro block, is from this run (``make
+placement-picture``).
