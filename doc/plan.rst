@@ -1,0 +1,340 @@
+Jura-DSP partition specification
+================================
+
+Jura-DSP is the execution half of a clustered VLIW fixed-point DSP core. The
+program sequencer, our north neighbour, fetches and decodes packets and hands
+us one packet per cycle. Each packet has four 24-bit slots and a 2-bit ring
+rotation. Slots 0 and 1 go to the load/store units LS0 and LS1, slots 2 and 3
+to the ALU/MAC units MAC0 and MAC1. The partition is hardened on IHP SG13G2 as
+one flat block, ``jura_dsp``, at 115 MHz, with six SRAM macros. There is one
+level and no sub-partition, so there is no flat-timing step across levels.
+
+What the ports and registers do is specified in the interface document
+(Jura-DSP interface). This document covers how the block is built: units,
+pipeline, memories, clocks and resets, timing budgets, floorplan, test and
+power. The Python model in ``model/`` is the reference for every result.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Packet port
+     - ``jura_port``
+     - port register, one-entry skid register, registered ``pkt_ready``,
+       pre-decoded IN and OUT counts
+   * - Decode and control
+     - ``jura_decode``
+     - slot decode, pipeline valid bits, ``advance``, freeze flops,
+       deferred LS1 access, AHB memory slot, flags
+   * - Load/store units
+     - ``jura_ls_unit`` x2
+     - address unit (linear, modulo, bit-reverse), private bank of 32-bit
+       registers, bank select and X hold register
+   * - ALU/MAC units
+     - ``jura_mac_unit`` x2
+     - two 16x16 signed-fraction multipliers, 40-bit accumulate, add, shift,
+       round, saturate, private bank of 40-bit accumulators, coefficient
+       pointer, X hold register
+   * - Ring register file
+     - ``jura_ring``
+     - four ring banks of 32-bit registers behind the 4x4 read and write
+       switch
+   * - Register bank
+     - ``jura_regbank``
+     - one parameterized bank, used for every private and ring bank, with a
+       clock gate per entry
+   * - Data memory
+     - ``jura_dmem``
+     - four interleaved 512x32 banks, capture registers at the macro pins
+   * - Coefficient memory
+     - ``jura_cmem``
+     - two 256x32 banks, one per MAC unit
+   * - Stream FIFOs
+     - ``jura_stream_in``, ``jura_stream_out``
+     - four-entry AXI4-Stream sample and result FIFOs
+   * - Bus slave
+     - ``jura_ahb``
+     - AHB-Lite slave, ID and STATUS, request/acknowledge crossing with flush
+   * - Resets
+     - ``jura_reset_sync``
+     - core reset sequencer with the scan bypass
+   * - Wrappers
+     - ``jura_clock_gate``, ``jura_sync``, ``jura_sram_512x32``,
+       ``jura_sram_256x32``
+     - every clock gate, synchronizer and SRAM sits behind one of these
+
+Every register bank has ``REG_ENTRIES`` entries, set in ``jura_pkg``. The
+choice is made from the cell count, in the section on register entries below.
+
+Pipeline
+--------
+
+Edge 0 is the clock edge at which a packet is accepted. The packet then sits
+in the port register, which is stage R.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ends at edge
+     - Load/store slots
+     - ALU/MAC slots
+   * - P
+     - 0
+     - packet captured in the port register
+     -
+   * - R
+     - 1
+     - decode, register read through the ring switch, address unit, bank
+       select, SRAM address and write data, pointer update
+     - decode, register read, coefficient bank address, coefficient pointer
+       update
+   * - M
+     - 2
+     - SRAM access, read data captured at the macro
+     - coefficient read data captured, operands carried
+   * - X
+     - 3
+     - bank select, X hold register
+     - two 16x16 products, Q31, sign-extended to 40 bits; ALU result
+   * - W
+     - 4
+     - write-back
+     - accumulate (one-cycle loop), write-back, flags
+
+The pipeline moves one step at every edge where ``advance`` is high, and
+every stage moves together. ``advance`` is high when the port register holds
+a packet, no freeze flop is set, and the FIFOs can serve the packet's IN and
+OUT. The IN and OUT counts are decoded when the packet is captured, so
+``advance`` is a few gates from flops. It gates every pipeline register and
+every write-back, and it is the main late signal of the block, since it feeds
+about a thousand clock-gate enables.
+
+Memory reads and the freeze hazard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An SRAM read is launched only at an advance edge, as its packet leaves R.
+Its data is captured at the next edge, whatever the pipeline does, into a
+register owned by the requester and placed at the macro's pins. Each data
+bank has one capture register for LS0 and one for LS1, each coefficient bank
+one for its MAC unit, and AHB reads have one of their own.
+
+The next read of the same requester can be launched while the previous
+packet is still in X. If the pipeline then freezes, that read's data lands in
+the capture register while X still needs the old word. Each LS and MAC unit
+therefore has an X hold register. At every edge where the pipeline does not
+advance and a packet sits in X, the hold register takes the X-stage word
+(unless it already holds it), and X uses the held copy until the next
+advance. Because a requester launches at most one read per packet and only at
+advance edges, a packet's word is always either in the capture register or
+in the hold register while the packet needs it.
+
+Bank conflicts
+~~~~~~~~~~~~~~
+
+When LS0 and LS1 of one packet address the same data bank, the conflict is
+found in R from the pointers as read there, which already include the
+previous packet's pointer update. LS0's access is made as the packet leaves
+R. LS1's address, write data and direction are saved in a deferred-access
+register at that edge, and a freeze flop is set, so the next cycle is frozen
+and the saved access is made in it. The stall therefore comes from a flop,
+even though the conflict cannot be known one stage early.
+
+AHB memory accesses
+~~~~~~~~~~~~~~~~~~~
+
+An AHB access to a data or coefficient bank is given a frozen cycle of its
+own, set from a flop, in which the bank is driven from the core's copy of the
+request. A deferred LS1 access and an AHB access never share a cycle.
+
+Arithmetic
+----------
+
+Operands are Q15. Each product is shifted to Q31 and sign-extended into a
+40-bit accumulator with 8 guard bits, so -1.0 times -1.0 gives +1.0 without
+saturation (Programmable DSP Architectures, the lecture's section on
+fractional arithmetic). Saturation happens only at write-back to a 32-bit or
+16-bit destination, after round-half-up. The interface document gives every
+operation bit for bit.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_dmem.u_bank0`` to ``u_bank3``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - samples and results, word address bits 1:0 select the bank
+   * - ``u_cmem.u_bank0``, ``u_bank1``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - coefficients of MAC0 and MAC1
+
+The wrappers tie the BIST inputs inactive, the byte mask to all ones, and
+``A_DLY`` high as the macro's datasheet asks.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain contents
+   * - core
+     - ``clk``
+     - 8.695 ns (115 MHz)
+     - pipeline, banks, streams, core side of the crossing
+   * - fabric
+     - ``hclk``
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - AHB-Lite slave and its side of the crossing
+   * - shift
+     - ``clk`` and ``hclk``
+     - 40 ns (25 MHz)
+     - scan shift
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. OCV is 5%.
+Setup is closed at slow_1p08V_125C, hold at both slow_1p08V_125C and
+fast_1p32V_m40C, and power is measured at typ_1p20V_25C. Hold into the SRAMs
+binds at the slow corner, where the macros ask about 0.92 ns on the address
+against 0.38 ns at the fast corner, so the flow repairs hold at both corners.
+At the fast corner the SRAM view is characterized at -55 C and is paired with
+the -40 C cells.
+
+The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
+(``scan_en`` = 1, ``test_mode`` = 1). Clock gates are ``sg13g2_slgcp_1``
+behind ``jura_clock_gate``, with the test enable on ``scan_en``.
+
+Core reset
+~~~~~~~~~~
+
+An asynchronous reset of the core would clear the flops that drive the SRAM
+addresses and enables at an arbitrary time, so that an enabled macro could
+see its address change inside its hold window and damage a stored word. The
+core reset is therefore synchronized on both edges. ``rst_n`` passes two
+flops without reset, the second of which is ``mem_enable`` and is ANDed into
+every SRAM enable. One edge later a third flop gives ``core_rst_n``, the
+asynchronous reset of every core flop, whose release and assertion are timed
+as recovery and removal. In ``test_mode`` the chain is bypassed and ``rst_n``
+drives both outputs.
+
+Fabric reset and the crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB-facing flops take ``hresetn`` directly, because the bus releases it
+in step with ``hclk`` and a master may start a transfer in the first cycle
+after. The crossing is a four-phase request/acknowledge handshake. The fabric
+holds address, data and direction in registers without reset, so a fabric
+reset cannot change them while the core may be copying them. On the cycle
+after it sees the synchronized request, the core copies them into its own
+registers and drives the SRAMs only from those. A copied request always
+completes.
+
+A fabric reset clears the request but not an access that the core has
+already taken, whose acknowledge can come later. To keep that acknowledge
+from completing a new access, ``hresetn`` sets a flush request. The core
+acknowledges it only when it is idle with the synchronized request and its
+own acknowledge low, and the fabric raises no new request until the flush
+handshake is over. Meanwhile it holds memory accesses with wait states.
+
+Each reset reaches the other domain only as a level through a two-flop
+synchronizer, and is used there only as a synchronous input. So no
+asynchronous reset edge is sampled by flops of the other clock.
+
+Register entries
+----------------
+
+``REG_ENTRIES`` moves area more than anything else, and the specification
+allows 6 to 12 entries at unchanged throughput. The full RTL was synthesized
+at every even size (synthesis at the slow corner, ``make entries-trial``, RTL
+of commit c026774):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``REG_ENTRIES``
+     - Logic cells
+     - All cells
+     - Flops
+     - Clock gates
+     - Cell area (um2)
+   * - 6
+     - 22,525
+     - 23,812
+     - 3,510
+     - 122
+     - 362,606
+   * - 8
+     - 24,367
+     - 25,664
+     - 4,058
+     - 138
+     - 403,699
+   * - 10
+     - 26,583
+     - 28,017
+     - 4,606
+     - 154
+     - 449,122
+   * - 12
+     - 28,296
+     - 29,875
+     - 5,154
+     - 170
+     - 489,320
+
+Logic cells leave out buffers and tie cells. Each pair of entries adds about
+1,000 cells and 43,000 um2, far more area per cell than the rest of the
+logic, because an entry is 272 flops and their read multiplexers. The
+planned size of about 30,000 cells is met most closely at 12 entries, so
+``REG_ENTRIES`` is 12. The outline below is derived from the synthesis at 12
+entries. The register specifier has a 4-bit index, so indices 12 to 15 are
+the reserved encodings.
+
+Timing budgets
+--------------
+
+@@BUDGETS@@
+
+Floorplan
+---------
+
+@@FLOORPLAN@@
+
+Test
+----
+
+Full scan uses mux-D flops (``sg13g2_sdfrbpq_1``), swapped in after the
+floorplan and stitched by location after global placement. There are eight
+chains. Chains 0 to 6 hold the core domain, balanced within one flop, and
+chain 7 holds the fabric domain, so no chain changes clock. No chain ends on
+a synchronizer's first stage. ``scan_en`` reaches the flops through a buffer
+tree.
+
+Power
+-----
+
+Power is measured on standard cells with bench activity, on the routed
+netlist. Full load is a FIR kernel with all four slots busy. Idle is all-NOP
+packets with clocks running and must be at most 15% of full load. Partial
+load is one MAC unit busy with the other slots idle, at most 60% of full
+load. At least 90% of flops sit behind a clock gate. Register-bank entries
+are gated by their write enables, pipeline registers by ``advance`` and the
+slot's valid bit, and capture registers by their read flags. Operand
+registers of idle slots are not clocked, which isolates the multipliers.
+
+Verification
+------------
+
+@@VERIFICATION@@
