@@ -290,6 +290,7 @@ module jura_tb;
     // memory words that the case gives, and those that keep their value through the program
     logic [31:0] memory_value [MEMORY_WORDS];
     logic        memory_listed [MEMORY_WORDS];
+    logic        memory_checked [MEMORY_WORDS];
     int          stable_words [MEMORY_WORDS];
     int          stable_count = 0;
 
@@ -316,6 +317,7 @@ module jura_tb;
 
         foreach (memory_value[i]) memory_value[i] = '0;
         foreach (memory_listed[i]) memory_listed[i] = 1'b0;
+        foreach (memory_checked[i]) memory_checked[i] = 1'b0;
 
         if (!file_exists({base, ".pkt"})) missing = {missing, " .pkt"};
         if (!file_exists({base, ".flg"})) missing = {missing, " .flg"};
@@ -374,8 +376,11 @@ module jura_tb;
             end
         end
         for (int i = 0; i < check_count; i++) begin
-            if (int'(check_file[i][43:32]) >= MEMORY_WORDS) begin
-                fail($sformatf("check file names word %03h, outside the memories", check_file[i][43:32]));
+            int word = int'(check_file[i][43:32]);
+            if (word >= MEMORY_WORDS) begin
+                fail($sformatf("check file names word %03h, outside the memories", word));
+            end else if (memory_listed[word] && check_file[i][31:0] === memory_value[word]) begin
+                memory_checked[word] = 1'b1;
             end
         end
 
@@ -438,10 +443,15 @@ module jura_tb;
     real    window_first_ns = 0.0;
     real    window_last_ns = 0.0;
     int     window_macs = 0;
+    int     flags_newer_seen = 0;
+    int     flags_older_seen = 0;
+    int     packet_held_cycles = 0;
 
     function automatic void accept_packet(int packet);
         logic [7:0] older = flags_after(packet - 5);
         logic [7:0] newer = flags_after(packet - 4);
+        if (older !== newer && pkt_flags === newer) flags_newer_seen++;
+        if (older !== newer && pkt_flags === older) flags_older_seen++;
         if (pkt_flags !== older && pkt_flags !== newer) begin
             fail($sformatf("packet %0d accepted with pkt_flags %h, expected %h (after packet %0d) or %h (after packet %0d)",
                            packet, pkt_flags, older, packet - 5, newer, packet - 4));
@@ -486,6 +496,8 @@ module jura_tb;
         if (pkt_valid && pkt_ready === 1'b1) begin
             packet_taken = 1'b1;
             accept_packet(packet_next);
+        end else if (pkt_valid && !core_held) begin
+            packet_held_cycles++;
         end
     end
 
@@ -493,6 +505,7 @@ module jura_tb;
     int   sample_generation = 0;
     int   sample_next = 0;
     int   sample_events = 0;
+    int   sample_held_cycles = 0;
     logic sample_taken = 1'b0;
 
     always @(negedge clk) begin : sample_source
@@ -521,6 +534,8 @@ module jura_tb;
         if (s_axis_tvalid && s_axis_tready === 1'b1) begin
             sample_taken = 1'b1;
             sample_events++;
+        end else if (s_axis_tvalid && !core_held) begin
+            sample_held_cycles++;
         end
     end
 
@@ -528,6 +543,7 @@ module jura_tb;
     int result_generation = 0;
     int result_next = 0;
     int result_events = 0;
+    int result_held_cycles = 0;
 
     function automatic void take_result();
         if ($isunknown({m_axis_tlast, m_axis_tdata})) begin
@@ -550,6 +566,7 @@ module jura_tb;
         end
         m_axis_tready = traffic_enabled && !gap_now(RANDOM_RESULTS, result_stall_percent, result_stall_longest);
         if (m_axis_tvalid === 1'b1 && m_axis_tready) take_result();
+        if (m_axis_tvalid === 1'b1 && !m_axis_tready) result_held_cycles++;
     end
 
     // core outputs: known after reset, and held low while the core is in reset
@@ -853,12 +870,15 @@ module jura_tb;
         end
     endtask
 
+    // words that the check file holds at their loaded value are read there
     task automatic check_stable_words(string step);
         int i = 0;
         while (i < stable_count) begin
             list_length = 0;
             while (list_length < 16 && i < stable_count) begin
-                add_read(word_address(stable_words[i]), '1, memory_value[stable_words[i]], EXPECT_OKAY);
+                if (!memory_checked[stable_words[i]]) begin
+                    add_read(word_address(stable_words[i]), '1, memory_value[stable_words[i]], EXPECT_OKAY);
+                end
                 i++;
             end
             run_list(1'b0);
@@ -909,6 +929,8 @@ module jura_tb;
             fail($sformatf("pkt_flags %h after the drain, expected %h (after packet %0d)",
                            pkt_flags, flags_after(packet_count - 5), packet_count - 5));
         end
+        $display("program done at %0.3f ns: packets held back %0d cycles, samples %0d, results %0d; flags of packet n-4 seen %0d times, of n-5 %0d times",
+                 $realtime, packet_held_cycles, sample_held_cycles, result_held_cycles, flags_newer_seen, flags_older_seen);
     endtask
 
     task automatic prepare(string name);
@@ -1191,6 +1213,7 @@ module jura_tb;
         run_list(1'b1);
         check_list("bus in the first cycle after the core reset", 1'b1);
         wait_status(0, 1'b0, 40, "after the core reset", polls);
+        $display("after core reset %0d, STATUS bit 0 cleared at read %0d", repeat_index, polls);
         list_length = 0;
         add_stable_read(random_stable_word(), HTRANS_NONSEQ);
         run_list(1'b0);
