@@ -525,7 +525,7 @@ module ahb_tb;
         htrans <= HTRANS_IDLE;
     end
 
-    // transfer helpers
+    // transfer lists
     function automatic int enqueue(input logic select, input logic [1:0] trans, input logic [13:0] address,
                                    input logic [2:0] size, input logic write, input logic [31:0] data);
         transfer_t transfer;
