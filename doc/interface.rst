@@ -540,7 +540,10 @@ alignment gets an ERROR response.
      - ERROR
 
 ID and STATUS answer with no wait state. A memory access crosses into the core
-clock domain and inserts wait states until it is done. Its order against
+clock domain and inserts wait states until it is done: at least six, when the
+core grants the memory at once. A frozen pipeline does not delay the grant,
+but a deferred LS1 access takes precedence for one cycle, and the flush after
+a fabric reset adds its own wait. Its order against
 packets is free: a packet that reads a word that the bus writes at about the
 same time may see either value. An ERROR response takes two cycles, with
 ``hreadyout`` low in the first and high in the second and ``hresp`` high in
@@ -575,7 +578,9 @@ set, or the core enters reset before it completes) ends with ERROR, and a
 write that ends so may or may not have been made. A memory access presented
 in the first cycles after ``rst_n`` rises may therefore end with ERROR, until
 STATUS bit 0 clears about three ``clk`` and two ``hclk`` cycles later. ID and
-STATUS accesses are never refused.
+STATUS accesses are never refused. The fabric needs the 16-cycle minimum of ``rst_n`` too,
+since it must drop a waiting request before the core leaves reset. This
+holds for any ``hclk`` above about 30 MHz.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -591,7 +596,9 @@ After ``hresetn`` rises the slave flushes the crossing. It waits until the
 core has finished any access that it took before the reset, and holds every
 memory access with wait states until then (STATUS bit 1). A memory access
 presented in the first cycle after ``hresetn`` rises therefore completes with
-OKAY and the right data. The core, the streams and the packet port are not
+OKAY and the right data. For up to two ``hclk`` cycles after ``hresetn`` rises,
+STATUS bit 0 reads 0 even if the core is in reset, and an access presented
+then ends with ERROR once the core reset shows. The core, the streams and the packet port are not
 affected by ``hresetn``.
 
 Test mode
