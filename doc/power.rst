@@ -38,8 +38,9 @@ is missing, when more than 10% of the bits are unknown somewhere in a window,
 or when a ratio is above its limit. A bit that stays unknown is taken as
 constant. In the workload window about 5% of the bits are unknown for a while.
 The flops among them are the result FIFO's entries and the bus read-data
-register, which have no reset and are not written in that run, and the rest
-are the gates that they feed.
+register, which have no reset and are not written in that run. The rest are
+the read-data pins of SRAMs that have not yet been read, and the gates that
+these bits feed.
 
 We compute power with the layout tool and not with OpenSTA 3.1.0. The kit's
 flops list their clock pin energy in state-dependent groups plus one group
