@@ -89,7 +89,15 @@ module jura_stream_out
 
         always_ff @(posedge entry_clk) begin
             data <= data_next;
-            last <= last_next;
+        end
+
+        // tlast is a control output, so it is known from reset on
+        always_ff @(posedge entry_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                last <= 1'b0;
+            end else begin
+                last <= last_next;
+            end
         end
 
         assign entry_data[i] = data;
