@@ -446,6 +446,7 @@ module jura_tb;
     int     flags_newer_seen = 0;
     int     flags_older_seen = 0;
     int     packet_held_cycles = 0;
+    int     skid_events = 0;
 
     function automatic void accept_packet(int packet);
         logic [7:0] older = flags_after(packet - 5);
@@ -479,6 +480,8 @@ module jura_tb;
             pkt_valid = 1'b0;
         end
         if (packet_taken) begin
+            // pkt_ready low right after an acceptance: that packet waits in the skid register
+            if (pkt_ready === 1'b0 && !core_held && rst_n === 1'b1) skid_events++;
             packet_taken = 1'b0;
             packet_next++;
             pkt_valid = 1'b0;
@@ -1159,6 +1162,128 @@ module jura_tb;
         check_memory_file("memory after the program");
     endtask
 
+    // register sweep: every ring entry through the OUT field, the MOV source field and both
+    // ALU operands at once, with a pattern and then its complement; expected values follow
+    // from the slot encoding alone
+    function automatic logic [4:0] ring_register(int entry);
+        return {1'b1, 4'(entry)};
+    endfunction
+
+    function automatic logic [4:0] private_register(int entry);
+        return {1'b0, 4'(entry)};
+    endfunction
+
+    // bits 31 and 30 are equal, so twice the pattern fits in 32 bits
+    function automatic logic [31:0] sweep_pattern(int bank, int entry, int pass);
+        logic [13:0] low = 14'h2009 | 14'(bank << 9) | 14'(entry << 4);
+        logic [13:0] high = 14'h0A5A ^ 14'(bank << 8) ^ 14'(entry << 2);
+        logic [31:0] value = {high, {4{low[13]}}, low};
+        return pass == 0 ? value : ~value;
+    endfunction
+
+    function automatic void sweep_packet(logic [1:0] rotation, logic [23:0] slot0, logic [23:0] slot1,
+                                         logic [23:0] slot2, logic [23:0] slot3);
+        packet_file[packet_count] = {1'b1, 1'b0, rotation, slot3, slot2, slot1, slot0};
+        flags_file[packet_count] = 12'h800;
+        packet_count++;
+    endfunction
+
+    function automatic void sweep_result(logic last, logic [31:0] data);
+        result_file[result_count] = {1'b1, 2'b00, last, data};
+        result_count++;
+    endfunction
+
+    function automatic void build_register_sweep();
+        foreach (packet_file[i]) packet_file[i] = '0;
+        foreach (flags_file[i]) flags_file[i] = '0;
+        foreach (result_file[i]) result_file[i] = '0;
+        case_name = "register sweep";
+        packet_count = 0;
+        result_count = 0;
+        sample_count = 0;
+        memory_count = 0;
+        check_count = 0;
+        window_first = -1;
+        window_last = -1;
+
+        for (int pass = 0; pass < 2; pass++) begin
+            // LDI, then LDIH, into every ring entry; slot 0 reaches bank rotation, slot 1 the next
+            for (int high = 0; high < 2; high++) begin
+                for (int rotation = 0; rotation < 4; rotation += 2) begin
+                    for (int entry = 0; entry < REG_ENTRIES; entry++) begin
+                        logic [31:0] first = sweep_pattern(rotation, entry, pass);
+                        logic [31:0] second = sweep_pattern(rotation + 1, entry, pass);
+                        if (high == 0) begin
+                            sweep_packet(2'(rotation), {5'h04, ring_register(entry), first[13:0]},
+                                         {5'h04, ring_register(entry), second[13:0]}, '0, '0);
+                        end else begin
+                            sweep_packet(2'(rotation), {5'h05, ring_register(entry), first[31:18]},
+                                         {5'h05, ring_register(entry), second[31:18]}, '0, '0);
+                        end
+                    end
+                end
+            end
+
+            // OUT field
+            for (int rotation = 0; rotation < 4; rotation += 2) begin
+                for (int entry = 0; entry < REG_ENTRIES; entry++) begin
+                    logic last = entry == REG_ENTRIES - 1;
+                    sweep_packet(2'(rotation), {5'h08, ring_register(entry), last, 13'd0},
+                                 {5'h08, ring_register(entry), 1'b0, 13'd0}, '0, '0);
+                    sweep_result(last, sweep_pattern(rotation, entry, pass));
+                    sweep_result(1'b0, sweep_pattern(rotation + 1, entry, pass));
+                end
+            end
+
+            // MOV source field into the private banks, then OUT
+            for (int rotation = 0; rotation < 4; rotation += 2) begin
+                for (int entry = 0; entry < REG_ENTRIES; entry++) begin
+                    sweep_packet(2'(rotation), {5'h06, private_register(entry), ring_register(entry), 9'd0},
+                                 {5'h06, private_register(entry), ring_register(entry), 9'd0}, '0, '0);
+                end
+                for (int entry = 0; entry < REG_ENTRIES; entry++) begin
+                    sweep_packet(2'(rotation), {5'h08, private_register(entry), 1'b0, 13'd0},
+                                 {5'h08, private_register(entry), 1'b0, 13'd0}, '0, '0);
+                    sweep_result(1'b0, sweep_pattern(rotation, entry, pass));
+                    sweep_result(1'b0, sweep_pattern(rotation + 1, entry, pass));
+                end
+            end
+
+            // ADD with a and b on the same ring entry into an accumulator, MOV back to the ring, OUT
+            for (int rotation = 0; rotation < 4; rotation += 2) begin
+                int bank = (2 + rotation) % 4;
+                for (int entry = 0; entry < REG_ENTRIES; entry++) begin
+                    logic [23:0] add = {5'h01, private_register(entry), ring_register(entry), ring_register(entry), 4'd0};
+                    sweep_packet(2'(rotation), '0, '0, add, add);
+                end
+                for (int entry = 0; entry < REG_ENTRIES; entry++) begin
+                    logic [23:0] move = {5'h09, ring_register(entry), private_register(entry), 9'd0};
+                    sweep_packet(2'(rotation), '0, '0, move, move);
+                end
+                for (int entry = 0; entry < REG_ENTRIES; entry++) begin
+                    sweep_packet(2'(bank), {5'h08, ring_register(entry), 1'b0, 13'd0},
+                                 {5'h08, ring_register(entry), 1'b0, 13'd0}, '0, '0);
+                    sweep_result(1'b0, sweep_pattern(bank, entry, pass) << 1);
+                    sweep_result(1'b0, sweep_pattern(bank + 1, entry, pass) << 1);
+                end
+            end
+        end
+        repeat (4) sweep_packet(2'd0, '0, '0, '0, '0);
+        flags_count = packet_count;
+        $display("register sweep: %0d packets, %0d results", packet_count, result_count);
+    endfunction
+
+    task automatic core_reset_between_programs();
+        @(posedge clk);
+        #(clk_half_ns / 3.0);
+        rst_n = 1'b0;
+        wait (reset_low_edges >= 16);
+        @(posedge clk);
+        #(clk_half_ns / 2.0);
+        rst_n = 1'b1;
+        wait (!core_held);
+    endtask
+
     task automatic run_stress();
         prepare("random");
         collect_stable_words(1'b0);
@@ -1174,10 +1299,15 @@ module jura_tb;
         stop_background();
         $display("%0d bus sequences during the program", background_lists);
         check_memory_file("memory after the program");
+
+        core_reset_between_programs();
+        build_register_sweep();
+        start_traffic();
+        finish_program();
     endtask
 
     // core reset in mid-traffic
-    localparam int CORE_RESET_REPEATS = 5;
+    localparam int CORE_RESET_REPEATS = 6;
 
     task automatic interrupt_core(int repeat_index);
         int hold = 16 + random_below(RANDOM_RESET, 6);
@@ -1236,12 +1366,22 @@ module jura_tb;
         for (int repeat_index = 0; repeat_index < CORE_RESET_REPEATS; repeat_index++) begin
             int target = packet_count * (repeat_index + 1) / (CORE_RESET_REPEATS + 2) + random_below(RANDOM_RESET, 8);
             int taken;
+            int skids;
             if (target > packet_count - 1) target = packet_count - 1;
             wait (packet_generation == traffic_generation && packets_accepted >= target);
-            taken = bus_taken;
-            wait (bus_taken != taken);
-            #(hclk_half_ns + 23.0 * repeat_index + 0.001 * random_below(RANDOM_RESET, 7000));
-            $display("core reset %0d at %0.3f ns, packet %0d", repeat_index, $realtime, packets_accepted);
+            if (repeat_index % 2 == 0) begin
+                taken = bus_taken;
+                wait (bus_taken != taken);
+                #(hclk_half_ns + 11.5 * repeat_index + 0.001 * random_below(RANDOM_RESET, 7000));
+                $display("core reset %0d at %0.3f ns, packet %0d, during a bus access", repeat_index, $realtime, packets_accepted);
+            end else begin
+                skids = skid_events;
+                wait (skid_events != skids || packets_accepted >= packet_count);
+                if (skid_events == skids) fail("no packet waited in the skid register before the program ended");
+                #(clk_half_ns / 2.0);
+                $display("core reset %0d at %0.3f ns, packet %0d, with a packet in the skid register",
+                         repeat_index, $realtime, packets_accepted);
+            end
             interrupt_core(repeat_index);
         end
         finish_program();
