@@ -161,9 +161,8 @@ module scan_shift_tb;
                 $display("SCAN chain %0d length %0d, %0d bits compared, %0d of them pseudo-random",
                          chain, best_latency, best_count, cycles - flush_cycles - best_latency);
             end else begin
-                $display({"SCAN chain %0d length none: no latency up to %0d reproduces scan_in; ",
-                          "the longest agreement is %0d of %0d bits at latency %0d"},
-                         chain, max_length, best_count, cycles - best_latency, best_latency);
+                $display("SCAN chain %0d length none: at best %0d of %0d bits agree, at latency %0d of up to %0d",
+                         chain, best_count, cycles - best_latency, best_latency, max_length);
                 failures++;
             end
             if (unknown > 0) begin
