@@ -4,6 +4,7 @@ include tools/tools.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/checks.mk
+include tools/scan.mk
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
