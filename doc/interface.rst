@@ -608,4 +608,8 @@ With ``test_mode`` high the reset synchronizers are bypassed and ``rst_n`` and
 ``hresetn`` reach the registers directly. With ``scan_en`` high every clock
 gate is open and the flops form eight scan chains from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 hold the core domain and chain 7 the fabric
-domain. In functional use both ``scan_en`` and ``test_mode`` are 0.
+domain. Each chain shifts without inversion, so ``scan_out[i]`` repeats
+``scan_in[i]`` delayed by the chain's flop count, and chains 0 to 6 are
+balanced within one flop. ``clk`` and ``hclk`` come from the tester during
+shift and may run in phase. In functional use both ``scan_en`` and
+``test_mode`` are 0.
