@@ -1,13 +1,13 @@
-# Layout recipes: each stage runs laypnr on its script in flow/, pictures come from openroad
+# Layout recipes: each stage runs laypnr on its script in flow/, pictures come from openroad, the GDS from KLayout
 
 ifndef LAYOUT_TOOL
 include tools/tools.mk
 endif
 include flow/config.mk
 
-.PHONY: floorplan place ci-flow ci-equivalence groute-trial placement-picture FORCE
+.PHONY: floorplan place cts route eco gds views layout-picture ci-flow ci-equivalence groute-trial placement-picture FORCE
 
-PNR_DIR := build/pnr
+PNR_DIR ?= build/pnr
 PNR_RESULTS := $(PNR_DIR)/results
 PNR_REPORTS := $(PNR_DIR)/reports
 PNR_LOGS := $(PNR_DIR)/logs
@@ -20,11 +20,16 @@ PNR_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 PNR_CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 PNR_LEFS := $(PNR_TECH_LEF) $(PNR_CELL_LEF) $(SRAM_LEFS)
 PNR_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS_SLOW)
+PNR_LIBS_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIBS_FAST)
+PNR_LIBS_TYPICAL := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIBS_TYPICAL)
+# the kit's extraction rules, for the flow's own reports on routed wires
+RCX_RULES_FILE := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Every setting of flow/config.mk reaches the scripts as an environment variable.
 PNR_SETTINGS := $(shell sed -n 's/^\([A-Z_0-9]*\) *=.*/\1/p' flow/config.mk)
 PNR_ENV = FLOW_DIR=flow DESIGN_NAME=$(TOP) TECH_LEF=$(PNR_TECH_LEF) SC_LEF=$(PNR_CELL_LEF) \
-    ADDITIONAL_LEFS="$(SRAM_LEFS)" LIB_FILES="$(PNR_LIBS)" SRAM_CELLS="$(MACROS)" \
+    ADDITIONAL_LEFS="$(SRAM_LEFS)" LIB_FILES="$(PNR_LIBS)" LIB_FILES_FAST="$(PNR_LIBS_FAST)" \
+    LIB_FILES_TYPICAL="$(PNR_LIBS_TYPICAL)" SRAM_CELLS="$(MACROS)" SDC_SHIFT_FILE=$(SDC_SHIFT) RCX_RULES_FILE=$(RCX_RULES_FILE) \
     SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC_FUNC) RESULTS_DIR=$(PNR_RESULTS) REPORTS_DIR=$(PNR_REPORTS) \
     $(foreach setting,$(PNR_SETTINGS),$(setting)="$($(setting))")
 
@@ -37,7 +42,7 @@ $(PNR_KEYS)/$(1).key: FORCE $(3) $(if $(2),$(PNR_KEYS)/$(2).key)
 	@mkdir -p $$(@D)
 	@{ sha256sum flow/common.tcl flow/$(1).tcl $(3) $(if $(2),$(PNR_KEYS)/$(2).key); \
 	   echo $(foreach setting,$(4) NUM_CORES,$(setting)="$$($(setting))"); \
-	   sha256sum $(PNR_LEFS) $(PNR_LIBS); \
+	   sha256sum $(PNR_LEFS) $(PNR_LIBS) $(PNR_LIBS_FAST) $(PNR_LIBS_TYPICAL); \
 	   $(LAYOUT_TOOL) -version; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
@@ -62,11 +67,19 @@ SDC_FILES := $(SDC_FUNC) /opt/signoff/sdc.tcl
 $(eval $(call pnr_key,floorplan,,$(SYNTH_NETLIST) $(PIN_ORDER_FILE),$(FLOORPLAN_SETTINGS)))
 $(eval $(call pnr_key,scan_swap,floorplan,,SCAN_FLOP SCAN_FLOP_QN))
 $(eval $(call pnr_key,pdn,scan_swap,,$(PDN_SETTINGS)))
-$(eval $(call pnr_key,place,pdn,,PLACE_DENSITY))
+$(eval $(call pnr_key,place,pdn,,PLACE_DENSITY GROUTE_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 $(eval $(call pnr_key,scan_stitch,place,,$(SCAN_SETTINGS)))
 $(eval $(call pnr_key,repair_place,scan_stitch,$(SDC_FILES),TIE_SEPARATION))
 $(eval $(call pnr_key,ci_check,scan_stitch,$(SDC_FILES),))
 $(eval $(call pnr_key,groute_trial,repair_place,$(SDC_FILES),GROUTE_ADJUSTMENTS))
+CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_ROOT_BUFFER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+    GROUTE_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+$(eval $(call pnr_key,cts,repair_place,$(SDC_FILES),$(CTS_SETTINGS)))
+ROUTE_SETTINGS := GROUTE_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+    ANTENNA_DIODE ANTENNA_RATIO_MARGIN FILL_CELLS
+$(eval $(call pnr_key,route,cts,$(SDC_FILES) $(RCX_RULES_FILE),$(ROUTE_SETTINGS)))
+$(eval $(call pnr_key,eco,route,$(SDC_FILES) $(RCX_RULES_FILE),$(ROUTE_SETTINGS)))
+$(eval $(call pnr_key,views,eco,$(SDC_FILES) $(SDC_SHIFT) $(RCX_RULES_FILE),))
 
 # stages
 $(PNR_RESULTS)/1_floorplan.odb: $(PNR_KEYS)/floorplan.key
@@ -92,6 +105,42 @@ $(PNR_REPORTS)/groute_trial.done: $(PNR_KEYS)/groute_trial.key | $(PNR_RESULTS)/
 	sed -n '/Final congestion report/,/Total wirelength/p' $(PNR_LOGS)/groute_trial.log > $(PNR_REPORTS)/groute_trial.rpt
 	grep -q '^Total ' $(PNR_REPORTS)/groute_trial.rpt
 	touch $@
+
+$(PNR_RESULTS)/7_cts.odb: $(PNR_KEYS)/cts.key | $(PNR_RESULTS)/6_repair_place.odb
+	$(call pnr_run,cts)
+
+# The router takes an overflow above the adjusted capacity only where every edge still has free tracks.
+$(PNR_RESULTS)/8_route.odb: $(PNR_KEYS)/route.key | $(PNR_RESULTS)/7_cts.odb
+	$(call pnr_run,route)
+	@if grep -E 'GRT-9010\].*' $(PNR_LOGS)/route.log | grep -v 'all have free tracks'; then \
+	    echo "route: global route left edges short of tracks"; rm $@; exit 1; fi
+
+$(PNR_RESULTS)/9_eco.odb: $(PNR_KEYS)/eco.key | $(PNR_RESULTS)/8_route.odb
+	$(call pnr_run,eco)
+
+# GDS of the final DEF, with the kit's layouts of the cells and SRAMs
+LAYOUT_GDS := $(PNR_RESULTS)/$(TOP).gds
+CELL_GDS := $(KIT_VIEWS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+$(LAYOUT_GDS): $(PNR_RESULTS)/9_eco.odb flow/gds.py
+	$(PYTHON) flow/gds.py --def $(PNR_RESULTS)/9_eco.def --lef $(PNR_LEFS) --gds $(CELL_GDS) \
+	    --map $(PLATFORM_DIR)/sg13g2.map --top $(TOP) --out $@.new > $(PNR_LOGS)/gds.log 2>&1 \
+	    || { cat $(PNR_LOGS)/gds.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@cat $(PNR_LOGS)/gds.log
+
+# hand-off views, each kind in a session of its own
+VIEWS_DIR := build/views
+LIBERTY_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+VIEW_NAMES := abstract sdc_func sdc_shift $(addprefix liberty_,$(LIBERTY_CORNERS))
+$(VIEWS_DIR)/%.done: $(PNR_KEYS)/views.key flow/views.tcl | $(PNR_RESULTS)/9_eco.odb
+	@mkdir -p $(VIEWS_DIR) $(PNR_LOGS)
+	$(PNR_ENV) VIEW=$* VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_TOOL) -exit -no_init flow/views.tcl > $(PNR_LOGS)/view_$*.log 2>&1 \
+	    || { tail -20 $(PNR_LOGS)/view_$*.log; exit 1; }
+	touch $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 # checks of the stitched placement
 # An SDC line that matches nothing is only a warning of the timer: its log is searched for one.
@@ -133,6 +182,27 @@ placement-picture: $(PNR_RESULTS)/6_repair_place.odb
 	test -s doc/img/placement.png
 
 floorplan: $(PNR_RESULTS)/1_floorplan.odb
+
+cts: $(PNR_RESULTS)/7_cts.odb
+	@cat $(PNR_REPORTS)/cts_timing.rpt
+
+route: $(PNR_RESULTS)/8_route.odb
+	@cat $(PNR_REPORTS)/route_timing.rpt $(PNR_REPORTS)/8_route_route.rpt
+
+eco: $(PNR_RESULTS)/9_eco.odb
+	@cat $(PNR_REPORTS)/eco.rpt $(PNR_REPORTS)/eco_timing.rpt $(PNR_REPORTS)/9_eco_route.rpt
+
+gds: $(LAYOUT_GDS)
+
+views: $(VIEWS_DIR)/$(TOP).gds $(addprefix $(VIEWS_DIR)/,$(addsuffix .done,$(VIEW_NAMES)))
+	@ls -l $(VIEWS_DIR)
+
+# the small picture of the documents, the routed layout; its run is named where it is shown
+layout-picture: $(PNR_RESULTS)/9_eco.odb
+	@mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen $(PNR_ENV) IMAGE_DEF=$(PNR_RESULTS)/9_eco.def IMAGE_ROUTED_FILE=doc/img/layout.png \
+	    IMAGE_WIDTH=800 $(OPENROAD) -gui -exit -no_init flow/image.tcl > $(PNR_LOGS)/layout_picture.log 2>&1
+	test -s doc/img/layout.png
 
 place: $(PNR_RESULTS)/6_repair_place.odb $(PNR_REPORTS)/check_floorplan.txt \
         $(PNR_REPORTS)/check_placement_repaired.txt $(PNR_REPORTS)/placement.png
