@@ -45,9 +45,21 @@ PDN_MACRO_STRAP_PITCH = 20.0
 PLACE_DENSITY = 0.60
 TIE_SEPARATION = 5
 
-# trial global route
+# clock trees and their repair
+# Every net of a tree drives at most eight pins, the kit's fanout limit. The skew bound keeps the port
+# registers within 2% of the period of the mean arrival; the hold margin covers the SRAM inputs.
+CTS_CLUSTER_SIZE = 8
+CTS_MAX_SKEW = 0.15
+CTS_ROOT_BUFFER = sg13g2_buf_8
+SETUP_SLACK_MARGIN = 0.1
+HOLD_SLACK_MARGIN = 0.1
+
+# routing
 # Capacity held back on Metal2 to Metal5 for the detailed router
-GROUTE_ADJUSTMENTS = 0.65 0.5 0.15 0.15
+GROUTE_ADJUSTMENTS = 0.3 0.3 0.15 0.15
+ANTENNA_DIODE = sg13g2_antennanp
+ANTENNA_RATIO_MARGIN = 30
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # threads, pinned so that runs repeat
 NUM_CORES = 8

@@ -1,4 +1,4 @@
-# Pictures of a saved layout: the cells, and the placement density map
+# Pictures of a saved layout: the cells, the placement density map, or the routed layers
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -33,4 +33,17 @@ if {[info exists ::env(IMAGE_DENSITY_FILE)]} {
     gui::set_heatmap Placement ShowLegend 1
     gui::set_heatmap Placement rebuild
     save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_DENSITY_FILE)
+}
+
+# routed layout: macros, cells and the signal layers, without the grid's stripes
+if {[info exists ::env(IMAGE_ROUTED_FILE)]} {
+    gui::set_display_controls "Heat Maps/*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/StdCells/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Misc/Instances/*" visible false
+    save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_ROUTED_FILE)
 }

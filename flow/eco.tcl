@@ -1,0 +1,99 @@
+# ECO on the routed database: the last setup, hold and slew misses on extracted wires are repaired and
+# only the nets whose pins changed are routed again
+
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage_corners 8_route
+set ::clock_tree_built 1
+read_constraints
+set_routing_adjustments
+set block [ord::get_db_block]
+
+# Pins of each signal net with the places of their cells, to find the nets that the repair touches
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+
+# misses on extracted wires
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES_FILE)
+report_timing_by_corner eco_before
+set misses 0
+foreach corner {slow fast} {
+    foreach side {max min} {
+        incr misses [llength [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 \
+                                  -endpoint_path_count 1 -slack_max 0]]
+    }
+}
+set limits [sta::max_slew_violation_count]
+incr limits [sta::max_capacitance_violation_count]
+incr limits [sta::max_fanout_violation_count]
+set report [open [report_file eco.rpt] w]
+puts $report "before the ECO: $misses failing timing ends, $limits slew, capacitance and fanout violations"
+
+if {$misses || $limits} {
+    set before [net_pins]
+    remove_fillers
+    global_route -start_incremental
+
+    # repair
+    repair_design
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    detailed_placement
+
+    # Wires of the nets whose pins changed or moved are taken out and routed anew; the rest stay.
+    set touched 0
+    dict for {name terms} [net_pins] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
+            continue
+        }
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+    global_route -end_incremental
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_supply_pins
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -output_drc [report_file eco_drc.rpt]
+    if {[check_antennas -report_file [report_file eco_antennas.rpt]]} {
+        repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+        detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+            -output_drc [report_file eco_drc.rpt]
+    }
+    global_connect
+    check_supply_pins
+    check_placement -verbose -report_file_name [report_file eco_placement_faults.rpt]
+    puts $report "nets routed again: $touched"
+} else {
+    puts $report "nothing to repair; the routed database is taken as it is"
+}
+close $report
+
+run_hook POST_ECO_TCL
+save_stage 9_eco
+save_def 9_eco
+write_verilog $::env(RESULTS_DIR)/9_eco.v
+
+# reports on extracted wires
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES_FILE)
+report_timing_by_corner eco
+report_route 9_eco
+report_clock_skew -setup > [report_file eco_skew.rpt]
+report_clock_skew -hold >> [report_file eco_skew.rpt]
+report_design_area > [report_file eco_area.rpt]
