@@ -305,12 +305,119 @@ the reserved encodings.
 Timing budgets
 --------------
 
-@@BUDGETS@@
+All budgets are at slow_1p08V_125C with 5% OCV, and count from the mean
+clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Left for the logic
+   * - register to register, ``clk``
+     - 8.695 ns less 0.261 ns uncertainty
+     - 8.43 ns less clock-to-output and setup
+   * - SRAM read data to its capture register
+     - clock to ``A_DOUT`` 6.38 to 6.55 ns, 6.9 ns with the 5% derate
+     - about 1.3 ns for the wire and the setup, so no gate sits in between
+   * - packet inputs to the port register
+     - 3.5 ns input delay
+     - 4.9 ns
+   * - packet outputs (``pkt_ready``, ``pkt_flags``)
+     - 3.5 ns output delay
+     - 4.9 ns from the clock, driven straight from flops
+   * - stream ports
+     - 4.3 ns in and out
+     - 4.1 ns
+   * - AHB-Lite ports and ``hresetn`` recovery
+     - 9 ns of the 20 ns period, 0.6 ns uncertainty
+     - 10.4 ns
+   * - crossings between ``clk`` and ``hclk``
+     - ``set_max_delay`` of one ``clk`` period, hold cut
+     - into the first synchronizer stage or a qualified holding register
+   * - ``rst_n`` to the first synchronizer flop
+     - ``set_max_delay`` of one ``clk`` period
+     - asynchronous input
+   * - test ports, every port in shift
+     - 40% of the 40 ns shift period
+     - 24 ns less uncertainty
+
+The SRAM read path binds the M stage, which is why every read goes straight
+into a capture register at the macro pins. Hold into the SRAMs binds at the
+slow corner, where the address asks about 0.92 ns, and the flow repairs hold
+at both corners with a margin of 0.1 ns.
+
+The accumulate loop (bank read of the one-hot selected accumulator, 40-bit
+add, bank write) and the ring switch on the way from the port register to the
+SRAM address are the longest logic paths. Synthesis at 7.0 ns met every logic
+path, so the logic has about 1.7 ns to spare before layout.
 
 Floorplan
 ---------
 
-@@FLOORPLAN@@
+The outline is derived from the synthesized netlist at 12 entries (layout
+run p3). The standard-cell area, with every flop counted at the size of its
+scan flop, is 549,154 um2, and the six macros take 417,857 um2. At the
+starting utilization of 53%, the core must hold 417,857 + 549,154 / 0.53 =
+1,453,995 um2. A 1.6:1 rectangle of that area, rounded up to whole sites
+(0.48 um) and rows (3.78 um), gives a core of 1,525.44 x 956.34 um. With
+margins of 12.48 um east and west and 7.56 um north and south, the die is
+1,550.40 x 971.46 um. The utilization is then 52.8%.
+
+The six macros form one block, two columns wide and centred on the south
+edge. It is 2 x 416.64 + 30 = 863.28 um wide and 191.34 + 100 + 191.34 + 20 +
+118.78 = 621.46 um high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place in the block
+     - West column
+     - East column
+     - Orientation
+     - Pins face
+   * - bottom, flush with the core's south edge
+     - data bank 0
+     - data bank 2
+     - MX
+     - north, into the channel
+   * - above a 100 um channel
+     - data bank 1
+     - data bank 3
+     - R0
+     - south, into the channel
+   * - top, 20 um above
+     - coefficient bank 0
+     - coefficient bank 1
+     - MX
+     - north, into the logic band
+
+The pins of all four data banks face one channel, which holds the bank
+arbitration and the capture registers and opens west and east. The
+coefficient banks face the MAC units. Macros are never turned by 90 degrees,
+and each has a 15 um halo.
+
+The logic surrounds the block on three sides in one connected region. The
+band above the block is 334.88 um high and the side strips are 331.08 um
+wide, so no part of the free area is a narrow strip. At the first placement
+the density was 63.8% in the north band, 62.9% in each side strip and 66.2%
+in the channel, against 63.6% over the whole core (run p3, after repair).
+The placement itself puts the load/store units beside the channel's mouths,
+the port and decode at the north centre, and the MAC units over their
+coefficient banks, since timing-driven placement follows the data flow.
+
+The 288 pins lie on the north edge at a pitch of 4.80 um, on Metal2 and
+Metal4, in the sequencer's pin order from west to east: result and sample
+streams, ``clk`` and ``rst_n``, packet and flags, ``hclk`` and ``hresetn``
+with the AHB-Lite bus, then the test ports. The order is written in
+``flow/pin_order.txt``, which the floorplan reads.
+
+Signals use Metal2 to Metal5. The grid has Metal1 followpins, TopMetal1
+stripes 2.2 um wide at a pitch of 75.6 um, which are the block's supply pins,
+and Metal5 straps 2.0 um wide at a pitch of 20 um over the macros to reach
+their Metal4 supply pins. The top level joins the TopMetal1 stripes from
+TopMetal2. Static IR drop is at most 2% on each rail, and that budget is the
+block's own share, since the top level's drop adds to it.
 
 Test
 ----
@@ -337,4 +444,47 @@ registers of idle slots are not clocked, which isolates the multipliers.
 Verification
 ------------
 
-@@VERIFICATION@@
+The self-checking testbench in ``tb/`` was written from the interface
+document, separately from the RTL. The reference model writes each program
+with its expected results, flags and memory into ``tests/cases/``, and the
+bench checks the block against them at the ports only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``test=workload``
+     - FIR kernel with all four slots busy, results, ``FIGURE
+       macs_per_cycle`` over the steady-state window (at least 4.0), window
+       for power
+   * - ``test=idle``, ``test=partial``
+     - empty packets, one MAC unit busy; windows for power
+   * - ``test=random``, two seeds
+     - every opcode and field class against the model, with random gaps in
+       ``pkt_valid`` and random stream back-pressure
+   * - ``test=conflicts``
+     - both load/store slots on one bank in every combination, also right
+       after a pointer update
+   * - ``test=addressing``, ``test=arith``
+     - modulo and bit-reverse addressing, saturation and rounding at the
+       extremes
+   * - ``test=ahb``
+     - AHB reads of every bank while packet reads of the same bank wait, ID,
+       STATUS and every ERROR case
+   * - ``test=reset_core``
+     - ``rst_n`` alone in mid-traffic at every phase of the bus handshake,
+       also while a packet waits in the skid register; memory checked
+       afterwards; a packet and a bus access in the first cycle after release
+   * - ``test=reset_fabric``
+     - ``hresetn`` alone at every phase of the handshake while packets flow;
+       a bus access in the first cycle after release
+   * - ``test=stress``
+     - the random program with bus traffic and a register sweep over every
+       ring entry and read port
+
+Every run also checks the flags at each acceptance, the stream and bus
+protocols, and that no packet is accepted in reset. The project's own checks
+add a scan shift simulation through every chain, a four-state reset check of
+the control outputs, the clock-gated flop fraction and the power of the three
+workloads (see the power page).
