@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/jura_dsp.v"
-def = "build/pnr/results/6_repair_place.def"
+def = "build/pnr/results/9_eco.def"
+gds = "build/pnr/results/jura_dsp.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -31,3 +32,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "mux-D scan flops are swapped in after the floorplan and stitched after global placement"
+
+# AHB-Lite: htrans[1] tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY)
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave answers IDLE and BUSY alike and treats NONSEQ and SEQ alike, so only htrans[1] matters"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_ahb.flush_request", "u_ahb.ack", "u_ahb.flush_ack"]
+reason = "levels of the four-phase handshake and of the flush after a fabric reset, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.first_stage"]
+modes = ["func"]
+reason = "the core reset is synchronized on assertion and release, so the SRAM enables drop before any core flop is cleared"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.reset_stage"]
+reason = "the core reset reaches the fabric only as a level through a two-flop synchronizer, used there as a synchronous input"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.hold_address", "u_ahb.hold_data", "u_ahb.hold_write"]
+to = ["u_ahb.core_word_address", "u_ahb.core_write_data", "u_ahb.core_write"]
+reason = "held without reset from before the request rises until the acknowledge falls; the core copies them on the cycle after it sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.read_data"]
+to = ["u_ahb.hrdata"]
+reason = "the core's read word is written before its acknowledge rises and held until the next request; the fabric loads it once the synchronized acknowledge is high"
