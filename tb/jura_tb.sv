@@ -547,6 +547,7 @@ module jura_tb;
     int result_next = 0;
     int result_events = 0;
     int result_held_cycles = 0;
+    logic results_frozen = 1'b0;
 
     function automatic void take_result();
         if ($isunknown({m_axis_tlast, m_axis_tdata})) begin
@@ -567,7 +568,8 @@ module jura_tb;
             result_generation = traffic_generation;
             result_next = 0;
         end
-        m_axis_tready = traffic_enabled && !gap_now(RANDOM_RESULTS, result_stall_percent, result_stall_longest);
+        m_axis_tready = traffic_enabled && !results_frozen
+                        && !gap_now(RANDOM_RESULTS, result_stall_percent, result_stall_longest);
         if (m_axis_tvalid === 1'b1 && m_axis_tready) take_result();
         if (m_axis_tvalid === 1'b1 && !m_axis_tready) result_held_cycles++;
     end
@@ -587,6 +589,12 @@ module jura_tb;
         if (core_held && (pkt_ready !== 1'b0 || s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
             fail($sformatf("core in reset, yet pkt_ready %b, s_axis_tready %b, m_axis_tvalid %b",
                            pkt_ready, s_axis_tready, m_axis_tvalid));
+        end
+        // The core leaves reset at the third edge after rst_n rises, so its registered ready
+        // outputs are high after the fourth, with the skid register and sample FIFO empty
+        if (core_reset_seen && rst_n === 1'b1 && reset_high_edges == 4 && (pkt_ready !== 1'b1 || s_axis_tready !== 1'b1)) begin
+            fail($sformatf("core out of reset after the fourth edge, yet pkt_ready %b, s_axis_tready %b",
+                           pkt_ready, s_axis_tready));
         end
         if (events != watched_events) begin
             watched_events = events;
@@ -1163,8 +1171,8 @@ module jura_tb;
     endtask
 
     // register sweep: every ring entry through the OUT field, the MOV source field and both
-    // ALU operands at once, with a pattern and then its complement; expected values follow
-    // from the slot encoding alone
+    // ALU operands at once, with a pattern and then its complement, while MAC0 flips one flag
+    // in each packet that writes the patterns; expected values follow from the slot encoding
     function automatic logic [4:0] ring_register(int entry);
         return {1'b1, 4'(entry)};
     endfunction
@@ -1181,11 +1189,20 @@ module jura_tb;
         return pass == 0 ? value : ~value;
     endfunction
 
+    logic [7:0] sweep_flags;
+
     function automatic void sweep_packet(logic [1:0] rotation, logic [23:0] slot0, logic [23:0] slot1,
                                          logic [23:0] slot2, logic [23:0] slot3);
         packet_file[packet_count] = {1'b1, 1'b0, rotation, slot3, slot2, slot1, slot0};
-        flags_file[packet_count] = 12'h800;
+        flags_file[packet_count] = {4'h8, sweep_flags};
         packet_count++;
+    endfunction
+
+    // TST of a reserved register, which reads zero: condition 0 sets the flag, condition 2 clears it
+    function automatic logic [23:0] flag_toggle(int flag);
+        logic set = !sweep_flags[flag];
+        sweep_flags[flag] = set;
+        return {5'h06, 2'(flag), 3'd0, 5'h0F, set ? 2'd0 : 2'd2, 7'd0};
     endfunction
 
     function automatic void sweep_result(logic last, logic [31:0] data);
@@ -1205,6 +1222,8 @@ module jura_tb;
         check_count = 0;
         window_first = -1;
         window_last = -1;
+        sweep_flags = 8'h00;
+        if (REG_ENTRIES > 15) fail("register sweep needs index 15 to be reserved");
 
         for (int pass = 0; pass < 2; pass++) begin
             // LDI, then LDIH, into every ring entry; slot 0 reaches bank rotation, slot 1 the next
@@ -1213,12 +1232,13 @@ module jura_tb;
                     for (int entry = 0; entry < REG_ENTRIES; entry++) begin
                         logic [31:0] first = sweep_pattern(rotation, entry, pass);
                         logic [31:0] second = sweep_pattern(rotation + 1, entry, pass);
+                        logic [23:0] toggle = flag_toggle(entry % 4);
                         if (high == 0) begin
                             sweep_packet(2'(rotation), {5'h04, ring_register(entry), first[13:0]},
-                                         {5'h04, ring_register(entry), second[13:0]}, '0, '0);
+                                         {5'h04, ring_register(entry), second[13:0]}, toggle, '0);
                         end else begin
                             sweep_packet(2'(rotation), {5'h05, ring_register(entry), first[31:18]},
-                                         {5'h05, ring_register(entry), second[31:18]}, '0, '0);
+                                         {5'h05, ring_register(entry), second[31:18]}, toggle, '0);
                         end
                     end
                 end
@@ -1273,17 +1293,6 @@ module jura_tb;
         $display("register sweep: %0d packets, %0d results", packet_count, result_count);
     endfunction
 
-    task automatic core_reset_between_programs();
-        @(posedge clk);
-        #(clk_half_ns / 3.0);
-        rst_n = 1'b0;
-        wait (reset_low_edges >= 16);
-        @(posedge clk);
-        #(clk_half_ns / 2.0);
-        rst_n = 1'b1;
-        wait (!core_held);
-    endtask
-
     task automatic run_stress();
         prepare("random");
         collect_stable_words(1'b0);
@@ -1300,14 +1309,52 @@ module jura_tb;
         $display("%0d bus sequences during the program", background_lists);
         check_memory_file("memory after the program");
 
-        core_reset_between_programs();
+        // a core reset clears registers and flags for the sweep, and one more cuts the sweep
+        // in a lasting stall, after which it runs again from its first packet
+        traffic_enabled = 1'b0;
+        @(posedge clk);
+        #(clk_half_ns / 3.0);
+        core_reset_and_restart();
+        wait (!core_held);
         build_register_sweep();
         start_traffic();
+        wait (packet_generation == traffic_generation && packets_accepted >= 4 * REG_ENTRIES + 8);
+        wait_lasting_stall();
+        $display("core reset at %0.3f ns, sweep packet %0d, in a stall with a packet in the skid register",
+                 $realtime, packets_accepted);
+        core_reset_and_restart();
         finish_program();
     endtask
 
     // core reset in mid-traffic
     localparam int CORE_RESET_REPEATS = 6;
+
+    // Results are held back until pkt_ready stays low, which out of reset means that a packet
+    // waits in the skid register behind a stall that lasts through the core reset
+    task automatic wait_lasting_stall();
+        int low_cycles = 0;
+        results_frozen = 1'b1;
+        while (low_cycles < 4) begin
+            @(posedge clk);
+            #(clk_half_ns / 2.0);
+            low_cycles = pkt_ready === 1'b0 ? low_cycles + 1 : 0;
+            if (packets_accepted >= packet_count) begin
+                fail("no lasting stall before the program ended");
+                break;
+            end
+        end
+    endtask
+
+    // Traffic restarts from the first packet in the first cycle after the release
+    task automatic core_reset_and_restart();
+        rst_n = 1'b0;
+        wait (reset_low_edges >= 16);
+        @(posedge clk);
+        #(clk_half_ns / 2.0);
+        rst_n = 1'b1;
+        results_frozen = 1'b0;
+        traffic_generation++;
+    endtask
 
     task automatic interrupt_core(int repeat_index);
         int hold = 16 + random_below(RANDOM_RESET, 6);
@@ -1330,6 +1377,7 @@ module jura_tb;
         @(posedge clk);
         #(clk_half_ns / 2.0);
         rst_n = 1'b1;
+        results_frozen = 1'b0;
         traffic_generation++;
 
         list_length = 0;
@@ -1366,7 +1414,6 @@ module jura_tb;
         for (int repeat_index = 0; repeat_index < CORE_RESET_REPEATS; repeat_index++) begin
             int target = packet_count * (repeat_index + 1) / (CORE_RESET_REPEATS + 2) + random_below(RANDOM_RESET, 8);
             int taken;
-            int skids;
             if (target > packet_count - 1) target = packet_count - 1;
             wait (packet_generation == traffic_generation && packets_accepted >= target);
             if (repeat_index % 2 == 0) begin
@@ -1375,11 +1422,8 @@ module jura_tb;
                 #(hclk_half_ns + 11.5 * repeat_index + 0.001 * random_below(RANDOM_RESET, 7000));
                 $display("core reset %0d at %0.3f ns, packet %0d, during a bus access", repeat_index, $realtime, packets_accepted);
             end else begin
-                skids = skid_events;
-                wait (skid_events != skids || packets_accepted >= packet_count);
-                if (skid_events == skids) fail("no packet waited in the skid register before the program ended");
-                #(clk_half_ns / 2.0);
-                $display("core reset %0d at %0.3f ns, packet %0d, with a packet in the skid register",
+                wait_lasting_stall();
+                $display("core reset %0d at %0.3f ns, packet %0d, in a stall with a packet in the skid register",
                          repeat_index, $realtime, packets_accepted);
             end
             interrupt_core(repeat_index);
