@@ -1085,7 +1085,7 @@ module jura_tb;
     task automatic background_traffic(int mode);
         while (!background_stop) begin
             int falls = core_reset_falls;
-            repeat (random_below(RANDOM_BUS, 6)) @(negedge hclk);
+            repeat (random_below(RANDOM_BUS, mode == BACKGROUND_RESET ? 3 : 6)) @(negedge hclk);
             if (background_stop) break;
             build_background_list(mode);
             run_list(1'b0);
@@ -1361,7 +1361,9 @@ module jura_tb;
         int word = random_stable_word();
         int polls;
 
+        // bus traffic goes on for a few cycles, so that accesses also start while the reset crosses
         rst_n = 1'b0;
+        repeat (random_below(RANDOM_RESET, 5)) @(posedge hclk);
         stop_background();
 
         wait_status(0, 1'b1, 20, "core reset", polls);
