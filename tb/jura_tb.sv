@@ -1327,7 +1327,7 @@ module jura_tb;
     endtask
 
     // core reset in mid-traffic
-    localparam int CORE_RESET_REPEATS = 6;
+    localparam int CORE_RESET_REPEATS = 16;
 
     // Results are held back until pkt_ready stays low, which out of reset means that a packet
     // waits in the skid register behind a stall that lasts through the core reset
@@ -1418,10 +1418,11 @@ module jura_tb;
             int taken;
             if (target > packet_count - 1) target = packet_count - 1;
             wait (packet_generation == traffic_generation && packets_accepted >= target);
-            if (repeat_index % 2 == 0) begin
+            // three of four in 10 ns steps across a bus access, the fourth in a lasting stall
+            if (repeat_index % 4 != 3) begin
                 taken = bus_taken;
                 wait (bus_taken != taken);
-                #(hclk_half_ns + 11.5 * repeat_index + 0.001 * random_below(RANDOM_RESET, 7000));
+                #(hclk_half_ns + 10.0 * (repeat_index - repeat_index / 4) + 0.001 * random_below(RANDOM_RESET, 9900));
                 $display("core reset %0d at %0.3f ns, packet %0d, during a bus access", repeat_index, $realtime, packets_accepted);
             end else begin
                 wait_lasting_stall();
