@@ -78,7 +78,7 @@ $(eval $(call pnr_key,cts,repair_place,$(SDC_FILES),$(CTS_SETTINGS)))
 ROUTE_SETTINGS := GROUTE_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
     ANTENNA_DIODE ANTENNA_RATIO_MARGIN FILL_CELLS
 $(eval $(call pnr_key,route,cts,$(SDC_FILES) $(RCX_RULES_FILE),$(ROUTE_SETTINGS)))
-$(eval $(call pnr_key,eco,route,$(SDC_FILES) $(RCX_RULES_FILE),$(ROUTE_SETTINGS)))
+$(eval $(call pnr_key,eco,route,$(SDC_FILES) $(RCX_RULES_FILE),$(ROUTE_SETTINGS) ECO_SETUP_TARGET ECO_HOLD_TARGET))
 $(eval $(call pnr_key,views,eco,$(SDC_FILES) $(SDC_SHIFT) $(RCX_RULES_FILE),))
 
 # stages
