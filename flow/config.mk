@@ -61,5 +61,10 @@ ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_RATIO_MARGIN = 30
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
+# ECO
+# Setup and hold slack under which an end of the routed layout is repaired
+ECO_SETUP_TARGET = 0
+ECO_HOLD_TARGET = 0
+
 # threads, pinned so that runs repeat
 NUM_CORES = 8

@@ -27,20 +27,21 @@ proc net_pins {} {
 }
 
 # misses on extracted wires
+# An end counts as a miss below the target slack of its check, 0 unless a trial asks for more.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES_FILE)
 report_timing_by_corner eco_before
 set misses 0
 foreach corner {slow fast} {
-    foreach side {max min} {
+    foreach side {max min} target [list $::env(ECO_SETUP_TARGET) $::env(ECO_HOLD_TARGET)] {
         incr misses [llength [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 \
-                                  -endpoint_path_count 1 -slack_max 0]]
+                                  -endpoint_path_count 1 -slack_max $target]]
     }
 }
 set limits [sta::max_slew_violation_count]
 incr limits [sta::max_capacitance_violation_count]
 incr limits [sta::max_fanout_violation_count]
 set report [open [report_file eco.rpt] w]
-puts $report "before the ECO: $misses failing timing ends, $limits slew, capacitance and fanout violations"
+puts $report "before the ECO: $misses timing ends under the target, $limits slew, capacitance and fanout violations"
 
 if {$misses || $limits} {
     set before [net_pins]
