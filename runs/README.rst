@@ -3,12 +3,17 @@ Layout runs
 
 Each layout run that decided something has a row here and a short record
 beside this file. Slack is setup at the slow corner (slow_1p08V_125C) in the
-functional mode, with the SDC's 5% derates, ideal clocks and wires estimated
-from the placement, after repair and detailed placement. Hold is not timed
-before the clock tree. Overflow is that of the trial global route, counted
-against the capacity left by the adjustments in ``flow/config.mk`` (Metal2
-0.65, Metal3 0.5, Metal4 and Metal5 0.15). Area is that of the placed cells
-and macros. DRC is not counted before detailed routing.
+functional mode, with the SDC's 5% derates. Up to run p4 it is taken with
+ideal clocks and wires estimated from the placement, after repair and
+detailed placement, and hold is not timed. From run p5 on it is taken on the
+routed layout, with the trees built, and hold is the worst of the slow and
+fast corners: p5 from the flow's own extraction at nominal RC, p6 from
+sign-off's. Overflow is that of the global route (p1 to p4 the trial one),
+counted against the capacity left by the adjustments in ``flow/config.mk``
+(up to p4 Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15; from p5 0.3, 0.3,
+0.15, 0.15). Area is that of the placed cells and macros, fill cells left
+out. DRC is the router's count of violations, not counted before detailed
+routing.
 
 .. list-table::
    :header-rows: 1
@@ -58,5 +63,32 @@ and macros. DRC is not counted before detailed routing.
      - 175 to 1,239
      - not run
      - see record
+   * - `p5 <p5_first_route.rst>`_
+     - e6db543, RTL 02b6d4e, 12 register entries
+     - GDS and views
+     - +0.542
+     - 0
+     - +0.059
+     - 10 (free tracks on every edge)
+     - 0
+     - 1,048,511
+   * - `p6 <p6_first_signoff.rst>`_
+     - whole sign-off run on the p5 layout
+     - SIGNOFF FAIL: bench, coverage, mutants, structure, crossings, record
+     - +0.165
+     - 0
+     - +0.058
+     - as p5
+     - 0
+     - 1,048,511
+   * - `p7 <p7_eco_trial.rst>`_
+     - ECO stage on a copy of p5, hold target 0.1 ns
+     - ECO, detailed route
+     - +0.542
+     - 0
+     - +0.133
+     - as p5
+     - 0
+     - not taken
 
-The tools' own log lines of run p3 are in ``tools/logs/layout.txt``.
+The tools' own log lines of runs p3 and p5 are in ``tools/logs/layout.txt``.
