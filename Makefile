@@ -1,4 +1,4 @@
-# Jura-DSP: synthesis, layout through placement, and the checks that CI runs
+# Jura-DSP: synthesis, layout to GDS and the hand-off views, and the checks that CI runs
 
 include tools/tools.mk
 include tools/synth.mk
@@ -6,7 +6,7 @@ include tools/pnr.mk
 include tools/checks.mk
 include tools/scan.mk
 
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := views
 .DELETE_ON_ERROR:
 .PHONY: check test-model test-scripts ci-signoff ci-early scan-shift-ci
 
