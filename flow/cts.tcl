@@ -1,20 +1,12 @@
 # Clock trees, timing repair at the slow and fast corners, detailed placement
 #
-# Plan of the trees, from the placement of run p5 (5,160 sinks):
-# - clk enters on the north edge at x = 423 um, west of the centre, in the pin order's place. It reaches
-#   71 clock gates, 44 free-running flops and the six SRAM clock pins directly; 8 of its gates (the
-#   register banks' write gates) feed 12 entry gates each, so 167 gates in all, placed by the timing-driven
-#   placer beside their flops: their centroid is at (746, 626) um, over the top of the macro block, and
-#   the gated nets drive 3 to 102 flops, 31 on average.
-# - The root buffer stands near the pin and drives a trunk to the middle of the sinks; every net of the tree
-#   drives at most 8 pins (the kit's Liberty fanout limit binds clock nets too). The builder buffers the
-#   long trunk wires itself: a bound of 200 um between buffers only added a level (latency 1.83 to 2.02 ns
-#   against 1.57 to 1.75 ns) and no skew was gained by it.
-# - The SRAM clock pins are sinks like the flops' (the channel's pins at y = 199 and 299 um, the coefficient
-#   banks' at y = 629 um). Hold into them binds at the slow corner and is repaired below with a margin.
-# - hclk (north edge, x = 951 um) reaches 10 flops and 3 gates, 100 sinks behind them, in the AHB slave.
-# - Skew is bounded at 150 ps, within the 2% of the period (174 ps) in which the port registers must see the
-#   clock around its mean arrival.
+# Plan, from the placement of run p5: clk enters at x = 423 um on the north edge and reaches 167 clock
+# gates (71 on the port's net, 96 behind the eight register banks' bank gates), 44 free flops and the six SRAM
+# clock pins, which are sinks like the flops'. The gates stand beside their flops, centred over the top
+# of the macro block (746, 626 um), so the trunk runs from the pin to there. Every tree net drives at most
+# 8 pins, the kit's fanout limit; the builder buffers the long trunk itself (a 200 um bound between
+# buffers only added a level). Skew is bounded at 150 ps, within the 2% of the period (174 ps) around the
+# mean arrival that the port registers need. hclk (x = 951 um) reaches 10 flops and 3 gates in the AHB slave.
 
 source $::env(FLOW_DIR)/common.tcl
 
