@@ -152,7 +152,9 @@ The ECO stage found no failing end and no slew, load or fanout violation, and
 took the routed database as it is. Cell and macro area is 1,048,511 µm²,
 which puts the standard cells at 60.5% of the core less the macros (52.8% at
 the floorplan). The GDS holds the kit's cell and SRAM layouts, with the pins
-on datatype 2 and their labels on 25.
+on datatype 2 and their labels on 25. The merge stops where a cell has no
+layout: given the cells' GDS without the SRAMs', it stopped with ``gds: 2
+cells have no layout, such as RM_IHPSG13_1P_256x32_c2_bm_bist``.
 
 The picture in ``doc/img/layout.png`` is the routed layout of this run
 (``make layout-picture``). Not checked here: DRC and LVS of the GDS, IR drop,
