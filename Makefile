@@ -8,7 +8,7 @@ include tools/scan.mk
 
 .DEFAULT_GOAL := views
 .DELETE_ON_ERROR:
-.PHONY: check test-model test-scripts ci-signoff ci-early scan-shift-ci
+.PHONY: check test-model test-scripts ci-signoff ci-early scan-shift-ci signoff signoff-checks
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
@@ -38,3 +38,26 @@ ci-early: $(PNR_REPORTS)/ci_check.passed
 
 test-scripts: $(PNR_REPORTS)/ci_check.passed
 	LAYOUT_LEFS="$(PNR_LEFS)" $(PYTHON) -m pytest -q scripts
+
+# the whole sign-off: every level to GDS and the views, the sign-off command, then the
+# project's own checks on the routed layout
+ROUTED_NETLIST := $(PNR_RESULTS)/9_eco.v
+ROUTED_DB := $(PNR_RESULTS)/9_eco.odb
+ROUTED_SPEF := build/views/$(TOP).spef
+SIGNOFF_CHECKS := scan-shift xcheck gating power
+
+signoff: views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$step NETLIST=$(ROUTED_NETLIST) GATING_NETLIST=$(ROUTED_NETLIST) \
+	        POWER_STAGE=route POWER_NETLIST=$(ROUTED_NETLIST) POWER_DB=$(ROUTED_DB) POWER_SPEF=$(ROUTED_SPEF); \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "sign-off check $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
