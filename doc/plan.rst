@@ -360,9 +360,13 @@ run p3). The standard-cell area, with every flop counted at the size of its
 scan flop, is 549,154 um2, and the six macros take 417,857 um2. At the
 starting utilization of 53%, the core must hold 417,857 + 549,154 / 0.53 =
 1,453,995 um2. A 1.6:1 rectangle of that area, rounded up to whole sites
-(0.48 um) and rows (3.78 um), gives a core of 1,525.44 x 956.34 um. With
-margins of 12.48 um east and west and 7.56 um north and south, the die is
-1,550.40 x 971.46 um. The utilization is then 52.8%.
+(0.48 um) and rows (3.78 um), gives a core of 1,525.44 x 956.34 um. The netlist of
+the first routed layout (run p5) had 709 um2 more cells, which widened the
+core by two sites. That outline is frozen: the core is 1,526.40 x 956.34 um
+(``CORE_SIZE`` in ``flow/config.mk``), and with margins of 12.48 um east and
+west and 7.56 um north and south the die is 1,551.36 x 971.46 um. The
+utilization is 52.8% at the floorplan and 60.5% after the clock tree, repair
+and routing.
 
 The six macros form one block, two columns wide and centred on the south
 edge. It is 2 x 416.64 + 30 = 863.28 um wide and 191.34 + 100 + 191.34 + 20 +
@@ -402,9 +406,16 @@ band above the block is 334.88 um high and the side strips are 331.08 um
 wide, so no part of the free area is a narrow strip. At the first placement
 the density was 63.8% in the north band, 62.9% in each side strip and 66.2%
 in the channel, against 63.6% over the whole core (run p3, after repair).
-The placement itself puts the load/store units beside the channel's mouths,
-the port and decode at the north centre, and the MAC units over their
-coefficient banks, since timing-driven placement follows the data flow.
+Timing-driven placement puts the port and decode at the north centre and
+the MAC units over their coefficient banks, but it gathers the capture
+registers of all four data banks at the channel's east mouth rather than
+spreading the load/store units over both mouths. The 30 um gap between the
+macro columns then carries much of the traffic from the channel to the north
+band, and Metal5 routes cross over the macros, which block only Metal1 to
+Metal4. A gap of 60 um drew twice that traffic and more overflow, and
+placement regions for the units closed them to every other cell, so the
+30 um gap stays (layout runs p4 and p5). The router finished without a
+violation.
 
 The 288 pins lie on the north edge at a pitch of 4.80 um, on Metal2 and
 Metal4, in the sequencer's pin order from west to east: result and sample
@@ -418,6 +429,21 @@ and Metal5 straps 2.0 um wide at a pitch of 20 um over the macros to reach
 their Metal4 supply pins. The top level joins the TopMetal1 stripes from
 TopMetal2. Static IR drop is at most 2% on each rail, and that budget is the
 block's own share, since the top level's drop adds to it.
+
+Clock trees
+-----------
+
+``clk`` enters at x = 423 um on the north edge. It reaches 167 clock gates
+(71 on the port's net and 96 behind the register banks' bank gates), 44
+ungated flops and the six SRAM clock pins, which are sinks like the flops.
+The gates stand beside their flops, centred over the top of the macro block,
+so the trunk runs from the pin to there. Every tree net drives at most eight
+pins, the kit's fanout limit, and skew is bounded at 150 ps, inside the 2% of
+the period (174 ps) around the mean arrival that the port registers need.
+``hclk`` enters at x = 951 um and reaches 10 flops and 3 clock gates in the
+AHB-Lite slave. After the trees are built, the SDC is read again so that the
+port budgets follow the real arrival, and setup and hold are repaired at
+both corners.
 
 Test
 ----

@@ -11,7 +11,7 @@ PLACE_SITE = CoreSite
 CORE_UTILIZATION = 53
 CORE_ASPECT_RATIO = 0.625
 # Core width and height in um once the outline is frozen; empty derives them from the netlist.
-CORE_SIZE =
+CORE_SIZE = 1526.40 956.34
 CORE_MARGIN_X = 12.48
 CORE_MARGIN_Y = 7.56
 MACRO_PLACE_HALO = 15
