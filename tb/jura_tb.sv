@@ -1327,7 +1327,7 @@ module jura_tb;
     endtask
 
     // core reset in mid-traffic
-    localparam int CORE_RESET_REPEATS = 16;
+    localparam int CORE_RESET_REPEATS = 20;
 
     // Results are held back until pkt_ready stays low, which out of reset means that a packet
     // waits in the skid register behind a stall that lasts through the core reset
@@ -1414,16 +1414,30 @@ module jura_tb;
         start_traffic();
         start_background(BACKGROUND_RESET);
         for (int repeat_index = 0; repeat_index < CORE_RESET_REPEATS; repeat_index++) begin
-            int target = packet_count * (repeat_index + 1) / (CORE_RESET_REPEATS + 2) + random_below(RANDOM_RESET, 8);
+            int target = packet_count * (repeat_index + 1) / (CORE_RESET_REPEATS + 5) + random_below(RANDOM_RESET, 8);
             int taken;
+            int probe_delay;
             if (target > packet_count - 1) target = packet_count - 1;
             wait (packet_generation == traffic_generation && packets_accepted >= target);
-            // three of four in 10 ns steps across a bus access, the fourth in a lasting stall
-            if (repeat_index % 4 != 3) begin
+            // of each five: two in 15 ns steps across a bus access, two with an access that starts
+            // 0 to 7 hclk cycles after rst_n falls, and one in a lasting stall
+            if (repeat_index % 5 < 2) begin
                 taken = bus_taken;
                 wait (bus_taken != taken);
-                #(hclk_half_ns + 10.0 * (repeat_index - repeat_index / 4) + 0.001 * random_below(RANDOM_RESET, 9900));
+                #(hclk_half_ns + 15.0 * (repeat_index / 5 * 2 + repeat_index % 5) + 0.001 * random_below(RANDOM_RESET, 14900));
                 $display("core reset %0d at %0.3f ns, packet %0d, during a bus access", repeat_index, $realtime, packets_accepted);
+            end else if (repeat_index % 5 < 4) begin
+                probe_delay = repeat_index / 5 * 2 + repeat_index % 5 - 2;
+                stop_background();
+                @(negedge hclk);
+                rst_n = 1'b0;
+                repeat (probe_delay) @(negedge hclk);
+                list_length = 0;
+                add_stable_read(random_stable_word(), HTRANS_NONSEQ);
+                run_list(1'b1);
+                check_list("bus access starting as the core reset crosses", 1'b1);
+                $display("core reset %0d at %0.3f ns, packet %0d, bus access %0d hclk cycles later",
+                         repeat_index, $realtime, packets_accepted, probe_delay);
             end else begin
                 wait_lasting_stall();
                 $display("core reset %0d at %0.3f ns, packet %0d, in a stall with a packet in the skid register",
