@@ -533,7 +533,7 @@ alignment gets an ERROR response.
      - read; writes are ignored
    * - 0x3004
      - STATUS: bit 0 the core is in reset, bit 1 the crossing is being
-       flushed after a fabric reset
+       flushed after a fabric reset (power-on included), bits 31:2 zero
      - read; writes are ignored
    * - any other
      -
@@ -547,7 +547,9 @@ a fabric reset adds its own wait. Its order against
 packets is free: a packet that reads a word that the bus writes at about the
 same time may see either value. An ERROR response takes two cycles, with
 ``hreadyout`` low in the first and high in the second and ``hresp`` high in
-both.
+both. No wait state comes before them. Writes to ID and
+STATUS get a zero-wait OKAY. While ``hresetn`` is low, ``hreadyout`` is high
+and ``hresp`` is OKAY, as AHB-Lite asks of a slave in reset.
 
 Resets
 ------
@@ -566,7 +568,10 @@ either made in full or not at all. The core leaves reset at the third edge
 after ``rst_n`` rises.
 
 While the core is in reset, ``pkt_ready``, ``s_axis_tready`` and
-``m_axis_tvalid`` are low, so no transfer is lost. A packet presented in the
+``m_axis_tvalid`` are low, so no transfer is lost. They are low from the
+third edge after ``rst_n`` falls through the second edge after it rises, and
+``pkt_ready`` and ``s_axis_tready`` are high from the fourth edge after
+``rst_n`` rises when nothing holds them back. A packet presented in the
 first cycle after ``rst_n`` rises waits and is accepted once ``pkt_ready``
 rises. Packets and samples in flight when ``rst_n`` falls are lost, as are the
 words in both FIFOs. A store whose packet leaves R before the memory enables
