@@ -79,13 +79,13 @@ Results
      - 1.4%
      - 5.114
      - 24.3%
-   * - routed
-     - extracted
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
+   * - routed, layout run p5
+     - extracted, nominal RC
+     - 24.821
+     - 1.643
+     - 6.6%
+     - 7.002
+     - 28.2%
    * - limit
      -
      -
@@ -100,7 +100,17 @@ is that of the RTL at 689d673, and the placed netlist (SHA-256 e382e21b) is
 layout run p3's ``6_repair_place`` made from it. The macros add about 15.0 mW
 at full load, 0.22 mW idle and 3.2 mW partial, which the figures leave out.
 
-Every figure above is an estimate. The placed layout has no clock tree, and a
+The routed row comes from ``make signoff-checks`` at commit e937988, on the
+netlist of layout run p5 (``9_eco.v``, SHA-256 f419e05c) with the SPEF of
+the hand-off views, whose wires are extracted at nominal RC. The bench passed
+every run on it. With the clock tree built, idle rose from 1.4% to 6.6% of
+full load, still well inside its limit. The sign-off command's own power
+check on the same layout reports 45.4 mW for the workload, macros included
+(15.0 mW), so about 30.4 mW for the standard cells. The difference from our
+24.8 mW is mostly the flops' clock-pin power, which its timer counts twice
+(see the tools' log excerpts).
+
+The synthesized and placed rows are estimates. The placed layout has no clock tree, and a
 clock port's net counts as the driver's load outside the block, so the clock
 network that runs in every cycle is missing. It is idle's largest part once
 the tree is built, so the idle ratio will rise on the routed layout. The
