@@ -107,8 +107,9 @@ every run on it. With the clock tree built, idle rose from 1.4% to 6.6% of
 full load, still well inside its limit. The sign-off command's own power
 check on the same layout reports 45.4 mW for the workload, macros included
 (15.0 mW), so about 30.4 mW for the standard cells. The difference from our
-24.8 mW is mostly the flops' clock-pin power, which its timer counts twice
-(see the tools' log excerpts).
+24.8 mW was not analysed in full. On one flop, OpenSTA gives about twice the
+clock-pin power that our power step gives (see the tools' log excerpts), and
+the flops' clock pins are a large part of the total.
 
 The synthesized and placed rows are estimates. The placed layout has no clock tree, and a
 clock port's net counts as the driver's load outside the block, so the clock
