@@ -9,6 +9,9 @@ to the ALU/MAC units MAC0 and MAC1. The partition is hardened on IHP SG13G2 as
 one flat block, ``jura_dsp``, at 115 MHz, with six SRAM macros. There is one
 level and no sub-partition, so there is no flat-timing step across levels.
 
+The RTL, the pin order and the outline are frozen. A later change to any of
+them needs a reason from a report, a review or a failing test.
+
 What the ports and registers do is specified in the interface document
 (Jura-DSP interface). This document covers how the block is built: units,
 pipeline, memories, clocks and resets, timing budgets, floorplan, test and

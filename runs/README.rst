@@ -90,5 +90,14 @@ routing.
      - as p5
      - 0
      - not taken
+   * - `p8 <p8_frozen_signoff.rst>`_
+     - whole sign-off run on the frozen layout, f581de1
+     - every check passes; record row stale, then removed
+     - +0.165
+     - 0
+     - +0.058
+     - as p5
+     - 0
+     - 1,048,511
 
 The tools' own log lines of runs p3 and p5 are in ``tools/logs/layout.txt``.
