@@ -53,13 +53,16 @@ plusargs (``test=NAME``).
      - high
      - The macros form one block centred on the south edge, with the logic on
        three sides in one region.
-     - first placement: density per region from the floorplan check
+     - first placement: density per region from the floorplan check (run
+       p3: 62.9 to 66.2% in every region)
    * - 6
      - Routes from the logic band to the channel cross the upper macro row,
        where Metal5 is horizontal and Metal1 to Metal4 are blocked.
      - medium
      - All four data banks face one channel that opens west and east.
-     - first global route: overflow at the channel mouths
+     - first global route (runs p3 to p5): the overflow left was in the
+       gap between the macro columns, not at the mouths; detailed route
+       clean
    * - 7
      - Hold at the SRAM address is repaired at the fast corner and misses at
        the slow corner, where the macro asks 0.92 ns.
