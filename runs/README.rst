@@ -99,5 +99,14 @@ routing.
      - as p5
      - 0
      - 1,048,511
+   * - `p9 <p9_clean_signoff.rst>`_
+     - ``make signoff`` from a clean checkout of 44ef32f
+     - SIGNOFF PASS, own checks pass
+     - +0.165
+     - 0
+     - +0.058
+     - as p5
+     - 0
+     - 1,048,511
 
 The tools' own log lines of runs p3 and p5 are in ``tools/logs/layout.txt``.
