@@ -37,8 +37,10 @@ SRAM_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
 # design
 TOP := jura_dsp
-RTL_PACKAGE := rtl/jura_pkg.sv
-RTL_FILES := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+# RTL_DIR names the patched copy of an ECO
+RTL_DIR ?= rtl
+RTL_PACKAGE := $(RTL_DIR)/jura_pkg.sv
+RTL_FILES := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
