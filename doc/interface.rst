@@ -7,6 +7,11 @@ the memories, the streams, the AHB-Lite map and the resets. A testbench can be
 written from it alone. The reference model in ``model/`` follows it bit for
 bit.
 
+It describes two releases. Release 1.0 is the first. Release 1.1 is a
+functional ECO on the routed layout of release 1.0, and adds the SATURATION
+register at AHB address 0x3008. Ports, pins and every other behaviour are the
+same in both. Where they differ, the text names the release.
+
 Ports
 -----
 
@@ -160,7 +165,9 @@ It freezes for one cycle after a packet leaves R in these cases:
 * LS0 and LS1 of that packet address the same data bank. LS0's access is made
   as the packet leaves R, LS1's in the frozen cycle after it;
 * an AHB access to a data or coefficient bank takes the memory (one frozen
-  cycle for each access).
+  cycle for each access);
+* in release 1.1, an AHB read of SATURATION takes the memory grant like a bank
+  access (one frozen cycle for each read), although it enables no bank.
 
 Stalls change timing only. They never change results.
 
@@ -199,7 +206,7 @@ Registers
      - 3 x 8 (pointer, base, length)
      - its own ALU/MAC slot
 
-``REG_ENTRIES`` is 8 in this release (see the plan). A register specifier is
+``REG_ENTRIES`` is 12 in both releases (see the plan). A register specifier is
 5 bits. Bit 4 selects the ring bank of the slot (1) or the slot's private bank
 (0), and bits 3:0 are the index. An index at or above ``REG_ENTRIES`` is
 reserved: it reads as zero and a write to it is dropped. A pointer field (4
@@ -528,18 +535,25 @@ alignment gets an ERROR response.
      - coefficient bank 1, word ``haddr[9:2]``
      - read, write
    * - 0x3000
-     - ID: 0x4A44 in bits 31:16, version 0x01 in bits 15:8, ``REG_ENTRIES`` in
-       bits 7:0
+     - ID: 0x4A44 in bits 31:16, the version in bits 15:8 (0x01 in release
+       1.0, 0x02 in release 1.1), ``REG_ENTRIES`` in bits 7:0. It reads
+       0x4A44_010C in release 1.0 and 0x4A44_020C in release 1.1.
      - read; writes are ignored
    * - 0x3004
      - STATUS: bit 0 the core is in reset, bit 1 the crossing is being
        flushed after a fabric reset (power-on included), bits 31:2 zero
      - read; writes are ignored
+   * - 0x3008
+     - SATURATION (release 1.1 only; an unmapped address in release 1.0):
+       bit 0 MAC0 saturated a write-back since the last read, bit 1 the same
+       for MAC1, bits 31:2 zero
+     - read, which clears the bits; writes are ignored
    * - any other
      -
      - ERROR
 
-ID and STATUS answer with no wait state. A memory access crosses into the core
+ID and STATUS answer with no wait state. A memory access, and in release 1.1
+a read of SATURATION, crosses into the core
 clock domain and inserts wait states until it is done: at least six, when the
 core grants the memory at once. A frozen pipeline does not delay the grant,
 but a deferred LS1 access takes precedence for one cycle, and the flush after
@@ -548,8 +562,51 @@ packets is free: a packet that reads a word that the bus writes at about the
 same time may see either value. An ERROR response takes two cycles, with
 ``hreadyout`` low in the first and high in the second and ``hresp`` high in
 both. No wait state comes before them. Writes to ID and
-STATUS get a zero-wait OKAY. While ``hresetn`` is low, ``hreadyout`` is high
+STATUS, and in release 1.1 to SATURATION, get a zero-wait OKAY, also while the
+core is in reset. While ``hresetn`` is low, ``hreadyout`` is high
 and ``hresp`` is OKAY, as AHB-Lite asks of a slave in reset.
+
+SATURATION register (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software on the fabric side can learn whether a MAC unit saturated a
+write-back during a block of work without watching ``pkt_flags`` in every
+packet. Bit 0 belongs to MAC0 and bit 1 to MAC1. The register lives in the
+core clock domain.
+
+* A bit is set at the ``clk`` edge at which a packet leaves W with its MAC
+  unit's saturation flag at 1. That is the edge at which ``pkt_flags`` bit 4
+  (MAC0) or bit 5 (MAC1) is loaded with 1 (see Flags). It stays set until a
+  read clears it.
+* A read returns the bits and clears them at one ``clk`` edge, the edge at
+  which the core side loads the word that the crossing carries back to the
+  fabric. The read returns the bits as they were before that edge. A
+  saturation at that same edge is not in the word, stays set, and shows in the
+  next read.
+* So every saturation is returned by exactly one read, with two exceptions
+  below. A saturation whose packet leaves W before the read's address phase
+  is in that read or an earlier one. One whose packet leaves W after the
+  ``hclk`` edge that ends the read (``hreadyout`` high) is in a later read.
+  One in between is in this read or the next, never in both and never in
+  neither.
+* The core reset clears both bits. The fabric reset leaves them as they are.
+* A read that the core has taken when ``hresetn`` falls is completed in the
+  core and clears the bits, but the fabric never receives its word (see Fabric
+  reset). The saturations that it held are lost.
+* A write to 0x3008 is ignored and ends with a zero-wait OKAY.
+
+A read of SATURATION crosses into the core like a memory read. It inserts the
+same wait states, ends with ERROR while the core is in reset, waits during the
+flush after a fabric reset, and takes the memory grant with its one frozen
+pipeline cycle. It enables no bank. A read of SATURATION and a bank access
+are served in the order in which they reach the slave, one at a time, like any
+two memory accesses.
+
+For example, MAC0 saturates in packets that leave W at edges 100 and 140,
+and a read of SATURATION clears at edge 120. The read returns 0x1, and the
+next read returns 0x1 again. Had the second packet left W at edge 120 itself,
+the result would be the same: the first read returns 0x1 and the second 0x1.
+With no saturation after edge 100, the second read returns 0x0.
 
 Memory enables
 --------------
@@ -575,6 +632,9 @@ table gives, and in no other cycle.
    * - any bank
      - AHB read or write that ends with OKAY
      - its frozen cycle
+   * - no bank
+     - AHB read of SATURATION (release 1.1)
+     - none; the read still takes a frozen cycle
 
 IN and OUT use the FIFOs and never a bank. Every enabled cycle is exactly one
 read or one write, so the macros' write-through is never used. No bank is
@@ -626,6 +686,9 @@ are off is made; later ones are not.
    * - ``pkt_flags``
      - zero
      - ``pkt_flags``
+   * - SATURATION (release 1.1)
+     - zero
+     - AHB reads of 0x3008
    * - skid register, sample and result FIFOs
      - empty
      - ``pkt_ready``, ``s_axis_tready``, ``m_axis_tvalid``
@@ -646,7 +709,8 @@ set, or the core enters reset before it completes) ends with ERROR, and a
 write that ends so may or may not have been made. A memory access presented
 in the first cycles after ``rst_n`` rises may therefore end with ERROR, until
 STATUS bit 0 clears about three ``clk`` and two ``hclk`` cycles later. ID and
-STATUS accesses are never refused. The fabric needs the 16-cycle minimum of ``rst_n`` too,
+STATUS accesses, and writes to SATURATION, are never refused; a read of
+SATURATION is refused like a memory access. The fabric needs the 16-cycle minimum of ``rst_n`` too,
 since it must drop a waiting request before the core leaves reset. This
 holds for any ``hclk`` above about 30 MHz.
 
@@ -667,7 +731,9 @@ presented in the first cycle after ``hresetn`` rises therefore completes with
 OKAY and the right data. For up to two ``hclk`` cycles after ``hresetn`` rises,
 STATUS bit 0 reads 0 even if the core is in reset, and an access presented
 then ends with ERROR once the core reset shows. The core, the streams and the packet port are not
-affected by ``hresetn``.
+affected by ``hresetn``, and neither is SATURATION (release 1.1). A
+SATURATION read that the core has taken before ``hresetn`` falls still clears
+the bits in the core, and its word is thrown away with the flush.
 
 Test mode
 ---------
