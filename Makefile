@@ -81,3 +81,28 @@ SLACK_SIGNOFF_DIR ?= build/signoff/$(TOP)
 slack-comparison: $(PNR_RESULTS)/9_eco.odb
 	$(PYTHON) scripts/correlation/compare_slack.py --flow $(PNR_REPORTS)/eco_slacks \
 	    --signoff $(SLACK_SIGNOFF_DIR)/timing/func
+
+# ECO 1 (release 1.1). The RTL, model and bench of release 1.0 stay as they are; the patches in eco/
+# are applied to a copy, which synthesis, the bench and sign-off read through eco/design.json.
+.PHONY: eco-src eco-synth eco-eqcheck-synth
+ECO_DIR := build/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_CONFIG := signoff/$(TOP)_eco1.toml
+
+# The copy is refreshed by content, so unchanged files keep their dates.
+eco-src:
+	@rm -rf $(ECO_DIR)/src.new && mkdir -p $(ECO_DIR)/src.new $(ECO_SRC)
+	@rsync -a --exclude __pycache__ rtl model tb $(ECO_DIR)/src.new/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(ECO_DIR)/src.new < $$patch \
+	    || { echo "eco: $$patch does not apply"; exit 1; }; done
+	@rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/ && rm -rf $(ECO_DIR)/src.new
+	@echo "eco: $(ECO_PATCHES) applied in $(ECO_SRC)"
+
+eco-synth: eco-src
+	$(MAKE) --no-print-directory synth RTL_DIR=$(ECO_SRC)/rtl SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+eco-eqcheck-synth: eco-src
+	$(MAKE) --no-print-directory eqcheck-synth RTL_DIR=$(ECO_SRC)/rtl SYNTH_DIR=$(ECO_SYNTH_DIR)
