@@ -14,7 +14,9 @@ endif
 KIT_MODELS := $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SIM_OPTIONS := -DFUNCTIONAL -nospecify --seed 1 --threads 1 --repeat --build-threads $(THREADS)
-BENCH_FILES := $(filter-out tb/jura_tb.sv,$(sort $(wildcard tb/*.sv))) tb/jura_tb.sv
+# TB_DIR names the patched copy of an ECO
+TB_DIR ?= tb
+BENCH_FILES := $(filter-out $(TB_DIR)/jura_tb.sv,$(sort $(wildcard $(TB_DIR)/*.sv))) $(TB_DIR)/jura_tb.sv
 CLK_PERIOD_NS := 8.695
 
 # The layout's views, with the cells at the typical corner, where power is measured
@@ -157,7 +159,7 @@ power-selftest: $(POWER_DIR)/workload.power.rpt $(POWER_DIR)/partial.power.rpt $
 
 # Clock gating
 GATING_NETLIST ?= $(SYNTH_NETLIST)
-GATING_DIR := build/checks/gating
+GATING_DIR ?= build/checks/gating
 gating:
 	@test -f "$(GATING_NETLIST)" || { echo "gating: no netlist '$(GATING_NETLIST)'"; exit 1; }
 	mkdir -p $(GATING_DIR)
@@ -170,7 +172,7 @@ gating:
 # Control outputs after reset, in four states, on the RTL or on XCHECK_NETLIST
 XCHECK_NETLIST ?=
 XCHECK_DESIGN = $(if $(XCHECK_NETLIST),$(RTL_PACKAGE) $(XCHECK_NETLIST),$(RTL_FILES))
-XCHECK_DIR := build/checks/xcheck
+XCHECK_DIR ?= build/checks/xcheck
 
 # $(1) folder, $(2) design files
 define run_xcheck
@@ -204,7 +206,7 @@ xcheck-selftest:
 # 0.1646, 0.1867, 0.1878, 0.1903 and 0.1931 ns), and the script asks for
 # agreement within 0.5 ps. openroad gave sign-off's figures.
 .PHONY: timing-paths
-TIMING_PATHS_DIR := build/checks/timing_paths
+TIMING_PATHS_DIR ?= build/checks/timing_paths
 timing-paths:
 	$(PYTHON) scripts/timing/worst_paths.py $(SIGNOFF_DIR) --out $(TIMING_PATHS_DIR) --timer $(OPENROAD) \
 	    --threads $(THREADS)

@@ -145,16 +145,22 @@ $(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_GDS)
 	cp $< $@
 
 # The views against the routed layout and the netlist against the RTL, every check run and counted.
-# TopMetal2 belongs to the top level, so the abstract may hold nothing on it.
+# TopMetal2 belongs to the top level, so the abstract may hold nothing on it. An ECO's views give
+# VIEWS_CHECK_DEF, VIEWS_CHECK_TARGET and the released LEF, whose pins and outline they must keep.
 .PHONY: views-check
-views-check: views
+VIEWS_CHECK_DEF ?= $(PNR_RESULTS)/9_eco.def
+VIEWS_CHECK_TARGET ?= views
+VIEWS_REFERENCE_LEF ?=
+VIEWS_EQCHECK_DIR ?= build/eqcheck_views
+views-check: $(VIEWS_CHECK_TARGET)
 	@failed=0; \
-	$(PYTHON) scripts/views/check_abstract.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(PNR_RESULTS)/9_eco.def \
+	$(PYTHON) scripts/views/check_abstract.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(VIEWS_CHECK_DEF) \
+	    $(if $(VIEWS_REFERENCE_LEF),--reference-lef $(VIEWS_REFERENCE_LEF)) \
 	    --top $(TOP) --reserved-layer TopMetal2 || failed=$$((failed + 1)); \
 	$(PYTHON) scripts/views/check_timing_views.py --views $(VIEWS_DIR) --top $(TOP) --corners $(LIBERTY_CORNERS) \
 	    --sdc $(SDC_FUNC) $(SDC_SHIFT) --cap-scale "$(CORNER_CAP_SCALE)" || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory eqcheck-layout LAYOUT_NETLIST=$(VIEWS_DIR)/$(TOP).v \
-	    EQCHECK_LAYOUT_DIR=build/eqcheck_views || failed=$$((failed + 1)); \
+	    EQCHECK_LAYOUT_DIR=$(VIEWS_EQCHECK_DIR) || failed=$$((failed + 1)); \
 	echo "views check: $$failed of 3 failed"; \
 	test $$failed -eq 0
 
@@ -173,6 +179,14 @@ $(PNR_REPORTS)/check_floorplan.txt: scripts/check_floorplan.py flow/config.mk $(
 	    --lef $(PNR_LEFS) > $@.new || { cat $@.new; rm $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
+
+# the same checks on a routed layout, FLOORPLAN_CHECK_DEF
+.PHONY: floorplan-check
+FLOORPLAN_CHECK_DEF ?= $(PNR_RESULTS)/9_eco.def
+floorplan-check:
+	@test -f $(FLOORPLAN_CHECK_DEF) || { echo "floorplan check: no layout '$(FLOORPLAN_CHECK_DEF)'"; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) \
+	    --netlist-def $(PNR_RESULTS)/2_scan_swap.def --config flow/config.mk --lef $(PNR_LEFS)
 
 $(PNR_REPORTS)/check_placement_repaired.txt: scripts/check_floorplan.py flow/config.mk $(PIN_ORDER_FILE) \
         $(PNR_KEYS)/repair_place.key | $(PNR_RESULTS)/6_repair_place.odb
