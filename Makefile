@@ -9,13 +9,23 @@ include tools/sim.mk
 
 .DEFAULT_GOAL := views
 .DELETE_ON_ERROR:
-.PHONY: check test-model test-scripts ci-signoff ci-early scan-shift-ci signoff signoff-checks feed-points-check \
+.PHONY: check test-model test-scripts ci-signoff ci-signoff-eco1 ci-early scan-shift-ci signoff signoff-checks feed-points-check \
     slack-comparison
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
+# ECO 1 (release 1.1). The RTL, model and bench of release 1.0 stay as they are; the patches in eco/
+# are applied to a copy, which synthesis, the bench and sign-off read through eco/design.json.
+.PHONY: eco-src eco-synth eco-eqcheck-synth
+ECO_DIR := build/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_CONFIG := signoff/$(TOP)_eco1.toml
+
 # what CI runs on every landing, each step counted
-CHECK_STEPS := test-model ci-signoff bench-sim ci-flow ci-equivalence ci-early test-scripts gating xcheck scan-shift-ci
+CHECK_STEPS := test-model ci-signoff ci-signoff-eco1 eco-eqcheck-synth bench-sim ci-flow ci-equivalence ci-early \
+    test-scripts gating xcheck scan-shift-ci
 
 check:
 	@passed=0; failed=0; \
@@ -32,6 +42,10 @@ test-model:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
+# the patched bench through the ECO's configuration
+ci-signoff-eco1: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1
+
 scan-shift-ci: $(PNR_REPORTS)/ci_check.passed
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(PNR_RESULTS)/5_scan_stitch.v
 
@@ -41,28 +55,66 @@ ci-early: $(PNR_REPORTS)/ci_check.passed
 test-scripts: $(PNR_REPORTS)/ci_check.passed
 	LAYOUT_LEFS="$(PNR_LEFS)" $(PYTHON) -m pytest -q scripts
 
-# the whole sign-off: every level to GDS and the views, the sign-off command, then the
-# project's own checks on the routed layout
+# The whole sign-off: release 1.0 and the ECO of release 1.1 to GDS and their views, both sign-off
+# configurations side by side, and meanwhile the project's own checks on each routed layout. The
+# worst-path tables and the flow-to-sign-off slack comparison follow as reports and are not counted.
+SIGNOFF_CHECKS := scan-shift xcheck gating power floorplan-check feed-points-check views-check
+SIGNOFF_REPORTS := timing-paths slack-comparison
+SIGNOFF_THREADS := 8
+
 ROUTED_NETLIST := $(PNR_RESULTS)/9_eco.v
 ROUTED_DB := $(PNR_RESULTS)/9_eco.odb
+ROUTED_DEF := $(PNR_RESULTS)/9_eco.def
 ROUTED_SPEF := build/views/$(TOP)_typ_1p20V_25C.spef
-SIGNOFF_CHECKS := scan-shift xcheck gating power feed-points-check views-check timing-paths slack-comparison
+RELEASE_CHECK_VARS := NETLIST=$(ROUTED_NETLIST) GATING_NETLIST=$(ROUTED_NETLIST) POWER_STAGE=route \
+    POWER_NETLIST=$(ROUTED_NETLIST) POWER_DB=$(ROUTED_DB) POWER_SPEF=$(ROUTED_SPEF) FEED_DEF=$(ROUTED_DEF) \
+    FEED_CONFIG=$(SIGNOFF_CONFIG) FLOORPLAN_CHECK_DEF=$(ROUTED_DEF) SIGNOFF_DIR=build/signoff/$(TOP)
 
-signoff: views
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+ECO_RESULTS := $(ECO_DIR)/pnr/results
+ECO_NETLIST := $(ECO_RESULTS)/eco1.v
+ECO_DEF := $(ECO_RESULTS)/eco1.def
+ECO_CHECK_VARS := RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb SYNTH_DIR=$(ECO_SYNTH_DIR) NETLIST=$(ECO_NETLIST) \
+    GATING_NETLIST=$(ECO_NETLIST) GATING_DIR=build/checks/gating_eco1 XCHECK_DIR=build/checks/xcheck_eco1 \
+    POWER_STAGE=eco1_route POWER_NETLIST=$(ECO_NETLIST) POWER_DB=$(ECO_RESULTS)/eco1.odb \
+    POWER_SPEF=$(ECO_DIR)/views/$(TOP)_typ_1p20V_25C.spef FEED_DEF=$(ECO_DEF) FEED_CONFIG=$(ECO_CONFIG) \
+    FLOORPLAN_CHECK_DEF=$(ECO_DEF) VIEWS_DIR=$(ECO_DIR)/views VIEWS_CHECK_DEF=$(ECO_DEF) VIEWS_CHECK_TARGET=eco-views \
+    VIEWS_REFERENCE_LEF=build/views/$(TOP).lef VIEWS_EQCHECK_DIR=build/eqcheck_views_eco1 \
+    SIGNOFF_DIR=build/signoff/$(TOP)_eco1 SLACK_FLOW=$(ECO_DIR)/pnr/reports/eco1_slacks
+
+.PHONY: signoff-checks-eco1 signoff-reports signoff-reports-eco1
+signoff: views eco-views
+	@mkdir -p build/signoff; status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/release.log 2>&1 & release=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/eco1.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-checks-eco1 || status=1; \
+	wait $$release || status=1; wait $$eco || status=1; \
+	cat build/signoff/release.log build/signoff/eco1.log; \
+	$(MAKE) --no-print-directory signoff-reports signoff-reports-eco1; \
 	exit $$status
 
-signoff-checks:
+# $(1) variables of the layout
+define own_checks
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$step NETLIST=$(ROUTED_NETLIST) GATING_NETLIST=$(ROUTED_NETLIST) \
-	        POWER_STAGE=route POWER_NETLIST=$(ROUTED_NETLIST) POWER_DB=$(ROUTED_DB) POWER_SPEF=$(ROUTED_SPEF); \
+	    if $(MAKE) --no-print-directory $$step $(1); \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "sign-off check $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+signoff-checks:
+	$(call own_checks,$(RELEASE_CHECK_VARS))
+
+signoff-checks-eco1:
+	$(call own_checks,$(ECO_CHECK_VARS))
+
+signoff-reports:
+	-$(MAKE) --no-print-directory $(SIGNOFF_REPORTS) $(RELEASE_CHECK_VARS)
+
+signoff-reports-eco1:
+	-$(MAKE) --no-print-directory $(SIGNOFF_REPORTS) $(ECO_CHECK_VARS) TIMING_PATHS_DIR=build/checks/timing_paths_eco1
 
 # capacitance of the decap cells that the flow's settings list
 .PHONY: decap-capacitance
@@ -73,24 +125,19 @@ decap-capacitance:
 	grep -E '^decap[48]_farad' build/decap/decap_capacitance.log
 
 # the supply feed points of the sign-off configuration against the routed layout's stripes
-feed-points-check: $(PNR_RESULTS)/9_eco.odb
-	$(PYTHON) scripts/grid/feed_points.py --def $(PNR_RESULTS)/9_eco.def --check $(SIGNOFF_CONFIG)
+FEED_DEF ?= $(PNR_RESULTS)/9_eco.def
+FEED_CONFIG ?= $(SIGNOFF_CONFIG)
+feed-points-check:
+	@test -f $(FEED_DEF) || { echo "feed points: no layout '$(FEED_DEF)'"; exit 1; }
+	$(PYTHON) scripts/grid/feed_points.py --def $(FEED_DEF) --check $(FEED_CONFIG)
 
 # the flow's slack on the routed layout against that of a sign-off run, end by end
-SLACK_SIGNOFF_DIR ?= build/signoff/$(TOP)
-slack-comparison: $(PNR_RESULTS)/9_eco.odb
-	$(PYTHON) scripts/correlation/compare_slack.py --flow $(PNR_REPORTS)/eco_slacks \
-	    --signoff $(SLACK_SIGNOFF_DIR)/timing/func
+SLACK_SIGNOFF_DIR ?= $(or $(SIGNOFF_DIR),build/signoff/$(TOP))
+SLACK_FLOW ?= $(PNR_REPORTS)/eco_slacks
+slack-comparison:
+	$(PYTHON) scripts/correlation/compare_slack.py --flow $(SLACK_FLOW) --signoff $(SLACK_SIGNOFF_DIR)/timing/func
 
-# ECO 1 (release 1.1). The RTL, model and bench of release 1.0 stay as they are; the patches in eco/
-# are applied to a copy, which synthesis, the bench and sign-off read through eco/design.json.
-.PHONY: eco-src eco-synth eco-eqcheck-synth
-ECO_DIR := build/eco1
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_CONFIG := signoff/$(TOP)_eco1.toml
-
+# ECO 1: the patched copy and its synthesis
 # The copy is refreshed by content, so unchanged files keep their dates.
 eco-src:
 	@rm -rf $(ECO_DIR)/src.new && mkdir -p $(ECO_DIR)/src.new $(ECO_SRC)
