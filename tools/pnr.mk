@@ -5,7 +5,7 @@ include tools/tools.mk
 endif
 include flow/config.mk
 
-.PHONY: floorplan place cts route eco gds views layout-picture ci-flow ci-equivalence groute-trial placement-picture layout-trial FORCE
+.PHONY: floorplan place cts route timing-eco gds views layout-picture ci-flow ci-equivalence groute-trial placement-picture layout-trial FORCE
 
 PNR_DIR ?= build/pnr
 PNR_RESULTS := $(PNR_DIR)/results
@@ -137,6 +137,15 @@ $(VIEWS_DIR)/%.done: $(PNR_KEYS)/views.key flow/views.tcl | $(PNR_RESULTS)/9_eco
 	    || { tail -20 $(PNR_LOGS)/view_$*.log; exit 1; }
 	touch $@
 
+# The SPEF comes from openroad's extractor on the DEF, as sign-off's does. laypnr's own extractor gave
+# 2.1% more capacitance than sign-off's with the same rules, cut resistances and settings.
+$(VIEWS_DIR)/parasitics.done: $(PNR_KEYS)/views.key flow/views.tcl | $(PNR_RESULTS)/9_eco.odb
+	@mkdir -p $(VIEWS_DIR) $(PNR_LOGS)
+	$(PNR_ENV) VIEW=parasitics VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNERS="$(LIBERTY_CORNERS)" \
+	    $(OPENROAD) -no_splash -exit -no_init flow/views.tcl > $(PNR_LOGS)/view_parasitics.log 2>&1 \
+	    || { tail -20 $(PNR_LOGS)/view_parasitics.log; exit 1; }
+	touch $@
+
 # each corner's timing view is timed on that corner's SPEF
 $(addprefix $(VIEWS_DIR)/liberty_,$(addsuffix .done,$(LIBERTY_CORNERS))): $(VIEWS_DIR)/parasitics.done
 
@@ -219,7 +228,7 @@ cts: $(PNR_RESULTS)/7_cts.odb
 route: $(PNR_RESULTS)/8_route.odb
 	@cat $(PNR_REPORTS)/route_timing.rpt $(PNR_REPORTS)/8_route_route.rpt
 
-eco: $(PNR_RESULTS)/9_eco.odb
+timing-eco: $(PNR_RESULTS)/9_eco.odb
 	@cat $(PNR_REPORTS)/eco.rpt $(PNR_REPORTS)/eco_timing.rpt $(PNR_REPORTS)/9_eco_route.rpt
 
 gds: $(LAYOUT_GDS)
