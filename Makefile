@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tools/synth.mk
+include tools/mutant.mk
 include tools/pnr.mk
 include tools/checks.mk
 include tools/scan.mk

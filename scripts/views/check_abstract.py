@@ -108,8 +108,12 @@ def read_lef(path, top):
     if not size:
         raise ParseError(f"LEF macro {top} has no SIZE")
     origin = re.search(r"^\s*ORIGIN (\S+) (\S+) ;", body, re.M)
-    if origin and (Fraction(origin.group(1)) != 0 or Fraction(origin.group(2)) != 0):
-        raise ParseError(f"LEF macro {top} has an origin other than 0 0")
+    origin = (Fraction(origin.group(1)), Fraction(origin.group(2))) if origin else (Fraction(0), Fraction(0))
+    # The macro's CLASS stands ahead of its pins, whose ports may have a CLASS of their own.
+    first_pin = re.search(r"^\s*(PIN|OBS)\b", body, re.M)
+    header = body[:first_pin.start()] if first_pin else body
+    macro_class = re.search(r"^\s*CLASS ([^;]*);", header, re.M)
+    macro_class = " ".join(macro_class.group(1).split()) if macro_class else None
     pins = {}
     obstructions = set()
     for match in re.finditer(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\s*$", body, re.S | re.M):
@@ -150,7 +154,7 @@ def read_lef(path, top):
             else:
                 obstructions.add((layer, lef_rect(words, "obstruction")))
     size = (Fraction(size.group(1)), Fraction(size.group(2)))
-    return size, pins, obstructions
+    return {"size": size, "origin": origin, "class": macro_class, "pins": pins, "obstructions": obstructions}
 
 
 def microns(value):
@@ -159,7 +163,12 @@ def microns(value):
 
 def check(lef_path, def_path, top, reserved_layers):
     design, die, def_pins = read_def(def_path)
-    size, lef_pins, obstructions = read_lef(lef_path, top)
+    lef = read_lef(lef_path, top)
+    if lef["origin"] != (0, 0):
+        raise ParseError(f"LEF macro {top} has an origin other than 0 0")
+    size = lef["size"]
+    lef_pins = lef["pins"]
+    obstructions = lef["obstructions"]
     faults = []
 
     # outline
@@ -215,6 +224,49 @@ def check(lef_path, def_path, top, reserved_layers):
     return faults, len(def_pins), len(signal_pins)
 
 
+def shown(value):
+    if isinstance(value, tuple):
+        return " ".join(microns(part) for part in value)
+    return str(value)
+
+
+def compare_reference(lef, reference):
+    """Pins and outline of the abstract against those of a reference abstract, such as the released one."""
+    faults = []
+
+    # outline
+    for key, keyword in (("class", "CLASS"), ("size", "SIZE"), ("origin", "ORIGIN")):
+        if lef[key] != reference[key]:
+            faults.append(f"{keyword} {shown(lef[key])} differs from the reference LEF's {shown(reference[key])}")
+    layers = {layer for layer, _ in lef["obstructions"]}
+    reference_layers = {layer for layer, _ in reference["obstructions"]}
+    for layer in sorted(reference_layers - layers):
+        faults.append(f"the reference LEF has an obstruction on {layer}, the LEF has none")
+    for layer in sorted(layers - reference_layers):
+        faults.append(f"the LEF has an obstruction on {layer}, the reference LEF has none")
+
+    # pins
+    pins = lef["pins"]
+    reference_pins = reference["pins"]
+    for name in sorted(set(reference_pins) - set(pins)):
+        faults.append(f"pin {name} of the reference LEF is missing from the LEF")
+    for name in sorted(set(pins) - set(reference_pins)):
+        faults.append(f"pin {name} of the LEF is not in the reference LEF")
+    for name in sorted(set(pins) & set(reference_pins)):
+        pin = pins[name]
+        reference_pin = reference_pins[name]
+        for field in ("direction", "use"):
+            if pin[field] != reference_pin[field]:
+                faults.append(f"pin {name}: {field} {pin[field]} in the LEF, {reference_pin[field]} in the reference LEF")
+        for layer, rect in sorted(reference_pin["shapes"] - pin["shapes"]):
+            faults.append(f"pin {name}: reference shape on {layer} at ({', '.join(microns(v) for v in rect)}) "
+                          "is not in the LEF")
+        for layer, rect in sorted(pin["shapes"] - reference_pin["shapes"]):
+            faults.append(f"pin {name}: LEF shape on {layer} at ({', '.join(microns(v) for v in rect)}) "
+                          "is not in the reference LEF")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
@@ -222,9 +274,12 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--reserved-layer", action="append", required=True,
                         help="layer on which the abstract may hold no shape")
+    parser.add_argument("--reference-lef", help="abstract whose pins and outline the LEF must keep")
     args = parser.parse_args()
     try:
         faults, pins, signals = check(args.lef, args.def_file, args.top, args.reserved_layer)
+        if args.reference_lef:
+            faults += compare_reference(read_lef(args.lef, args.top), read_lef(args.reference_lef, args.top))
     except (OSError, ParseError, ValueError, IndexError) as error:
         print(f"abstract check: cannot run: {error}")
         return 2
@@ -234,7 +289,8 @@ def main():
         print(f"abstract check: FAIL, {len(faults)} faults")
         return 1
     print(f"abstract check: pass, {pins} pins ({signals} signal pins on the north edge), "
-          f"nothing on {' '.join(args.reserved_layer)}")
+          f"nothing on {' '.join(args.reserved_layer)}"
+          + (f", pins and outline as in {args.reference_lef}" if args.reference_lef else ""))
     return 0
 
 

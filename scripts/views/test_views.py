@@ -419,3 +419,112 @@ def test_missing_spef_cannot_pass(tmp_path):
 def test_clock_not_a_netlist_input_cannot_pass(tmp_path):
     timing_fails(tmp_path, edited("func.sdc", "[get_ports hclk]", "[get_ports fclk]"),
                  "clock fclk is not an input of the netlist", code=2)
+
+
+# abstract against a reference abstract
+
+def check_against_reference(folder, reference_edit=None):
+    reference = LEF if reference_edit is None else reference_edit("blk_reference.lef", LEF)
+    (folder / "blk_reference.lef").write_text(reference)
+    command = [sys.executable, str(SCRIPTS / "check_abstract.py"), "--lef", str(folder / "blk.lef"),
+               "--def", str(folder / "blk.def"), "--top", "blk", "--reserved-layer", "TopMetal2",
+               "--reference-lef", str(folder / "blk_reference.lef")]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def reference_fails(tmp_path, reference_edit, message):
+    write_views(tmp_path)
+    result = check_against_reference(tmp_path, reference_edit)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert message in result.stdout, result.stdout
+
+
+def test_same_as_reference_passes(tmp_path):
+    write_views(tmp_path)
+    result = check_against_reference(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "pins and outline as in" in result.stdout
+
+
+def test_pin_moved_against_reference_fails(tmp_path):
+    reference_fails(tmp_path, edited("blk_reference.lef", "RECT  20.1 49.28 20.3 50 ;", "RECT  20.58 49.28 20.78 50 ;"),
+                    "pin data[0]: reference shape on Metal4 at (20.580, 49.280, 20.780, 50.000) is not in the LEF")
+
+
+def test_pin_direction_against_reference_fails(tmp_path):
+    reference_fails(tmp_path, edited("blk_reference.lef", "DIRECTION OUTPUT", "DIRECTION INPUT"),
+                    "pin ready: direction OUTPUT in the LEF, INPUT in the reference LEF")
+
+
+def test_pin_missing_from_reference_fails(tmp_path):
+    start = LEF.index("  PIN data[1]")
+    end = LEF.index("  END data[1]\n") + len("  END data[1]\n")
+    reference_fails(tmp_path, edited("blk_reference.lef", LEF[start:end], ""),
+                    "pin data[1] of the LEF is not in the reference LEF")
+
+
+def test_outline_against_reference_fails(tmp_path):
+    def edit(name, text):
+        return text.replace("CLASS BLOCK ;", "CLASS BLOCK BLACKBOX ;").replace("SIZE 100 BY 50 ;", "SIZE 100 BY 50.4 ;") \
+            .replace("  SIZE", "  ORIGIN 1 0 ;\n  SIZE")
+    write_views(tmp_path)
+    result = check_against_reference(tmp_path, edit)
+    assert result.returncode == 1, result.stdout + result.stderr
+    for message in ("CLASS BLOCK differs from the reference LEF's BLOCK BLACKBOX",
+                    "SIZE 100.000 50.000 differs from the reference LEF's 100.000 50.400",
+                    "ORIGIN 0.000 0.000 differs from the reference LEF's 1.000 0.000"):
+        assert message in result.stdout, result.stdout
+
+
+def test_obstruction_layer_against_reference_fails(tmp_path):
+    reference_fails(tmp_path, edited("blk_reference.lef", "    LAYER TopMetal1 ;\n     RECT  0 0 100 50 ;\n", ""),
+                    "the LEF has an obstruction on TopMetal1, the reference LEF has none")
+
+
+def test_unreadable_reference_cannot_pass(tmp_path):
+    write_views(tmp_path)
+    result = check_against_reference(tmp_path, edited("blk_reference.lef", "MACRO blk", "MACRO other"))
+    assert result.returncode == 2
+    assert "abstract check: cannot run: LEF has no macro blk" in result.stdout
+
+
+# SPEF against a reference SPEF of the same layout
+
+def compare_spef(folder, edit=None):
+    reference = SPEF.replace("SCALE", "1")
+    spef = reference if edit is None else edit(reference)
+    (folder / "reference.spef").write_text(reference)
+    (folder / "blk.spef").write_text(spef)
+    command = [sys.executable, str(SCRIPTS / "compare_spef.py"), "--spef", str(folder / "blk.spef"),
+               "--reference", str(folder / "reference.spef")]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def test_same_spef_passes(tmp_path):
+    result = compare_spef(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "SPEF comparison: pass, 1 nets, total 0.0102 pF against 0.0102 pF (ratio 1.00000)" in result.stdout
+
+
+def test_net_capacitance_differs_fails(tmp_path):
+    result = compare_spef(tmp_path, lambda text: text.replace("*D_NET *1 0.0101907", "*D_NET *1 0.0103907"))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "net _001_: 10.3907 fF against 10.1907 fF" in result.stdout
+
+
+def test_scaled_unit_fails(tmp_path):
+    result = compare_spef(tmp_path, lambda text: text.replace("*C_UNIT 1 PF", "*C_UNIT 1.12 PF"))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "(ratio 1.12000)" in result.stdout
+
+
+def test_net_missing_fails(tmp_path):
+    result = compare_spef(tmp_path, lambda text: text.replace("*1 _001_", "*1 _002_"))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "net _001_ of the reference is missing" in result.stdout
+
+
+def test_spef_without_unit_cannot_pass(tmp_path):
+    result = compare_spef(tmp_path, lambda text: text.replace("*C_UNIT 1 PF\n", ""))
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert "SPEF comparison: cannot run" in result.stdout
