@@ -72,12 +72,21 @@ target can also be made alone, for example
      - typ_1p20V_25C
      - ``liberty_typ_1p20V_25C.done``
 
-The parasitics are extracted the way sign-off extracts them. The wires are
-extracted once with the kit's rules at nominal RC, with the cut resistances
-of the technology LEF, and each corner's SPEF is that extraction with its
-capacitance unit scaled. Resistance is the same at every corner. Each timing
-view is written in a session that holds only its own corner's libraries and
-reads only its own corner's SPEF. We do it that way because with several
+The parasitics are extracted as sign-off extracts them, by OpenROAD's
+extractor from the routed DEF. The wires are extracted once with the kit's
+rules at nominal RC, with the cut resistances of the technology LEF and a
+0.1 fF coupling threshold. Each corner's SPEF is that extraction with its
+capacitance unit scaled, and resistance is the same at every corner. On the
+layout of release 1.0 the three SPEF files hold the same 38,439 nets as
+sign-off's SPEF of run p11, with the same capacitance on every net (431.31 pF
+in all at nominal, 483.06 pF at slow and 379.55 pF at fast), as
+``scripts/views/compare_spef.py`` shows. The views of release 1.0 were first
+extracted by the layout tool's own extractor, which gave 2.1% more
+capacitance (median +6.6% per net). Their Liberty arcs differ from the
+present ones by up to 55 ps (slow setup at ``pkt_slot[1]``), and their pin
+capacitances by up to 1.6 fF. Each timing view is written in a session that
+holds only its own corner's libraries and reads only its own corner's SPEF.
+We do it that way because with several
 corners loaded the fast view would get the slow clock-to-output, which hides
 hold misses at the top. The views are written from the functional SDC
 without the ports' driving cells, which would otherwise count into every arc.
@@ -95,7 +104,10 @@ runs every check even when one fails.
      - Every pin of the routed DEF is in the LEF with the same direction, use,
        layer and shapes, and the LEF has no other pin. The LEF's size is the
        die. Every signal pin reaches the north edge, there is a power and a
-       ground pin, and no pin shape or obstruction is on TopMetal2.
+       ground pin, and no pin shape or obstruction is on TopMetal2. With a
+       reference LEF (the released one, for an ECO), the pins' names,
+       directions, uses, layers and shapes, the CLASS, SIZE and ORIGIN, and
+       the obstructions' layers must also equal the reference's.
    * - timing views
      - At each corner, the Liberty view has exactly the netlist's ports with
        their directions and bus ranges, its clock pins are the clocks of both

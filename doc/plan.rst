@@ -658,3 +658,17 @@ bank or entry clock opens. The reset values in the interface document's
 table are read at the ports. After each core reset of ``test=stress``, the
 register sweep first reads every ring entry, private entry and accumulator as
 zero, and each coefficient pointer at word 0 and then word 1.
+
+We also tried to prove it with the equivalence checker (``make
+mutant-proof``). The mutant's netlist, which the checker first proves equal to
+the mutant's own RTL, was compared with the unchanged RTL. Both designs were
+reset together and compared at every port from then on. The checker gave no
+answer (exit 2, inconclusive, no relation between the registers found in
+1,353 of 1,800 s), and it gave none with the test inputs held low either.
+Mutant 5 therefore stays listed as argued, not proved. The argument needs a
+relation that holds only while every W-stage write enable is clear, and the
+checker looks for relations register by register. Letting the checker choose
+the unreset register's start value would assume what is in question, so that
+option was not used. The same recipe finds a mutant that the ports show
+(``pkt_flags`` leaving reset as 0x01) not equivalent (``make
+mutant-proof-selftest``).
