@@ -1183,6 +1183,16 @@ def simulate(case, entries):
     return model
 
 
+# data bank of each load/store slot's LD or ST: bank in bits 1:0 (LS0) and 3:2
+# (LS1), and bits 4 and 5 set when the slot makes the access
+def bank_bits(banks):
+    bits = 0
+    for slot, bank in enumerate(banks):
+        if bank is not None:
+            bits |= (bank << (2 * slot)) | (1 << (4 + slot))
+    return bits
+
+
 def write_case(case, directory, entries):
     program = case.program
     packets = program.packets
@@ -1197,9 +1207,10 @@ def write_case(case, directory, entries):
         "mem": present_lines([(1 << 47) | (word << 32) | value for word, value in sorted(program.memory.items())], 12),
         "chk": present_lines([(1 << 47) | (word << 32) | value for word, value in sorted(model.known_words().items())], 12),
         "flg": present_lines([(1 << 11) | flags for flags in model.flag_trace], 3),
+        "bnk": present_lines([(1 << 7) | bank_bits(banks) for banks in model.bank_trace], 2),
         "win": [format(case.window[0], "08x"), format(case.window[1], "08x")],
     }
-    limits = {"pkt": PACKET_LIMIT}
+    limits = {"pkt": PACKET_LIMIT, "bnk": PACKET_LIMIT}
     for kind, lines in files.items():
         limit = limits.get(kind, ENTRY_LIMIT) + 1
         if kind != "win" and len(lines) > limit:

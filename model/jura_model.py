@@ -122,6 +122,7 @@ class JuraModel:
         self.samples = deque(samples)
         self.results = []
         self.flag_trace = []
+        self.bank_trace = []
         self.packet_count = 0
         self.in_flight = deque()
 
@@ -189,6 +190,7 @@ class JuraModel:
     def step(self, rot, slots):
         record = {"writes": [], "flags": []}
         pointer_writes = []
+        self.bank_trace.append([None, None])
         for slot in (0, 1):
             self.execute_ls(slot, rot, slots[slot], record, pointer_writes)
         for slot in (2, 3):
@@ -238,6 +240,8 @@ class JuraModel:
             step = signed(word, 8)
             address = pointer & 0x7FF
             length = (pointer >> 18) & 0x7FF
+            if code in (1, 2):
+                self.bank_trace[-1][slot] = address & 0x3
             if code == 1:
                 value = self.dmem[address]
                 if value is None:

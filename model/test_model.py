@@ -240,6 +240,20 @@ def test_same_word_order(first, second, loads, stored):
     assert model.dmem[0] == stored
 
 
+def test_bank_trace_names_the_bank_of_each_access():
+    program = [
+        packet(ls0=ls_ldi(private(0), 0x106), ls1=ls_ldi(private(0), 0x20B)),
+        *SETTLE,
+        packet(ls0=ls_ld(ring(0), private(0), MODE_LINEAR, 1), ls1=ls_st(ring(1), private(0))),
+        packet(ls0=ls_modp(private(0), MODE_LINEAR, 1), ls1=ls_ld(ring(2), private(0))),
+        packet(ls0=ls_st(ring(0), private(0)), ls1=ls_out(ring(0))),
+    ]
+    model = run(program, memory={0x106: 1, 0x20B: 2})
+    assert model.bank_trace[:4] == [[None, None]] * 4
+    assert model.bank_trace[4:7] == [[2, 3], [None, 3], [0, None]]
+    assert len(model.bank_trace) == len(program) + len(DRAIN)
+
+
 def test_load_of_unknown_word_is_an_error():
     with pytest.raises(ModelError):
         run([packet(ls0=ls_ld(ring(0), private(0)))])
@@ -467,7 +481,7 @@ def test_case_files_are_current(tmp_path, cases):
 
 
 def test_case_file_format():
-    widths = {"pkt": 25, "smp": 9, "res": 9, "mem": 12, "chk": 12, "flg": 3, "win": 8}
+    widths = {"pkt": 25, "smp": 9, "res": 9, "mem": 12, "chk": 12, "flg": 3, "bnk": 2, "win": 8}
     for path in sorted((gen_cases.ROOT / "tests" / "cases").iterdir()):
         lines = path.read_text().splitlines()
         assert lines[0] == gen_cases.HEADER
@@ -479,7 +493,7 @@ def test_case_file_format():
             continue
         assert body[-1] == "0" * widths[kind]
         assert all(int(line, 16) >> (4 * widths[kind] - 1) for line in body[:-1]), path.name
-        limit = 8192 if kind == "pkt" else 4096
+        limit = 8192 if kind in ("pkt", "bnk") else 4096
         assert len(body) <= limit
 
 

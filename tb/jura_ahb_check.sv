@@ -7,6 +7,9 @@ module jura_ahb_check (
     output int   errors
 );
 
+    timeunit 1ns;
+    timeprecision 1ps;
+
     logic reset_seen = 1'b0;
     logic reset_before = 1'b0;
     logic error_first_cycle = 1'b0;

@@ -8,14 +8,35 @@ module jura_memory_check #(
     input logic read
 );
 
+    timeunit 1ns;
+    timeprecision 1ps;
+
     // Reset edges are counted here, on the macro clock, so that the window
     // does not race the bench's own count at the same edge.
     int   low_edges = 0;
     int   high_edges = 0;
     int   last_low_run = 0;
     logic reset_seen = 1'b0;
+    int   bank = -1;
 
-    initial jura_tb.memory_monitor_bound = 1'b1;
+    // The bind reaches every macro of a kind alike, so the bank number comes
+    // from the instance path, g_bank[k] in RTL and netlist alike.
+    function automatic int bank_from_path(string path);
+        for (int i = 0; i + 8 < path.len(); i++) begin
+            if (path.substr(i, i + 6) == "g_bank[" && path[i + 8] == "]" && path[i + 7] >= "0" && path[i + 7] <= "9") begin
+                return path[i + 7] - "0";
+            end
+        end
+        return -1;
+    endfunction
+
+    initial begin
+        jura_tb.memory_monitor_bound = 1'b1;
+        bank = bank_from_path($sformatf("%m"));
+        if (bank < 0 || bank >= (COEFFICIENT ? jura_tb.COEFFICIENT_BANKS : jura_tb.DATA_BANKS)) begin
+            jura_tb.fail($sformatf("%m: memory monitor finds no bank number in its path"));
+        end
+    end
 
     always @(posedge clk) begin
         logic reset_window;
@@ -43,11 +64,11 @@ module jura_memory_check #(
                 jura_tb.fail($sformatf("%m: enabled cycle with write %b and read %b, not exactly one of them", write, read));
             end
 
-            if (enable === 1'b1) begin
+            if (enable === 1'b1 && bank >= 0) begin
                 if (COEFFICIENT) begin
-                    jura_tb.coefficient_enables++;
+                    jura_tb.coefficient_enables[bank]++;
                 end else begin
-                    jura_tb.data_enables++;
+                    jura_tb.data_enables[bank]++;
                 end
             end
         end

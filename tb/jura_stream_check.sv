@@ -11,6 +11,9 @@ module jura_stream_check #(
     output int          errors
 );
 
+    timeunit 1ns;
+    timeprecision 1ps;
+
     logic        waiting = 1'b0;
     logic [32:0] waiting_word = '0;
 

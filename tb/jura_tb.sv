@@ -1,6 +1,11 @@
 // Self-checking top-level testbench of jura_dsp
 module jura_tb;
 
+    // The kit's cell models set `timescale 1ns/10ps, which would round the
+    // clock edges when they are read before this file.
+    timeunit 1ns;
+    timeprecision 1ps;
+
     import jura_pkg::REG_ENTRIES;
 
     localparam int PACKET_ENTRIES = 8192;
@@ -52,6 +57,7 @@ module jura_tb;
     int seed = 1;
     real clk_period_ns = 8.695;
     real clk_half_ns = 4.3475;
+    longint clk_period_ps = 8695;
     real hclk_half_ns = 10.0;
     real hclk_start_ns = 0.0;
     real time_limit_ns = 4.0e6;
@@ -225,11 +231,12 @@ module jura_tb;
     longint clk_edges = 0;
     longint hclk_edges = 0;
 
+    // Each edge falls on a whole picosecond, so that every period is the same
     initial begin : core_clock
         wait (settings_ready);
         forever begin
             clk_edges++;
-            #(clk_edges * clk_half_ns - $realtime);
+            #(real'((clk_edges * clk_period_ps + 1) / 2) / 1000.0 - $realtime);
             clk = ~clk;
         end
     end
@@ -242,6 +249,29 @@ module jura_tb;
             hclk = ~hclk;
         end
     end
+
+    // clock period as simulated, which a coarser time precision would round
+    real clk_last_rise_ns = -1.0;
+    real clk_shortest_ns = 1.0e9;
+    real clk_longest_ns = 0.0;
+
+    always @(posedge clk) begin : period_measure
+        real period;
+        if (clk_last_rise_ns >= 0.0) begin
+            period = $realtime - clk_last_rise_ns;
+            if (period < clk_shortest_ns) clk_shortest_ns = period;
+            if (period > clk_longest_ns) clk_longest_ns = period;
+        end
+        clk_last_rise_ns = $realtime;
+    end
+
+    function automatic void check_clock_period();
+        real wanted = real'(clk_period_ps) / 1000.0;
+        $display("clk period as simulated: %0.4f to %0.4f ns", clk_shortest_ns, clk_longest_ns);
+        if (clk_shortest_ns < wanted - 0.0005 || clk_longest_ns > wanted + 0.0005) begin
+            fail($sformatf("clk period %0.4f to %0.4f ns, not the %0.3f ns asked for", clk_shortest_ns, clk_longest_ns, wanted));
+        end
+    endfunction
 
     // core reset tracking
     longint clk_cycle = 0;
@@ -272,6 +302,7 @@ module jura_tb;
     // case files
     logic [99:0] packet_file [PACKET_ENTRIES];
     logic [11:0] flags_file [PACKET_ENTRIES];
+    logic [7:0]  bank_file [PACKET_ENTRIES];
     logic [35:0] sample_file [WORD_ENTRIES];
     logic [35:0] result_file [WORD_ENTRIES];
     logic [47:0] memory_file [WORD_ENTRIES];
@@ -280,6 +311,7 @@ module jura_tb;
 
     int packet_count = 0;
     int flags_count = 0;
+    int bank_count = 0;
     int sample_count = 0;
     int result_count = 0;
     int memory_count = 0;
@@ -308,6 +340,7 @@ module jura_tb;
 
         foreach (packet_file[i]) packet_file[i] = '0;
         foreach (flags_file[i]) flags_file[i] = '0;
+        foreach (bank_file[i]) bank_file[i] = '0;
         foreach (sample_file[i]) sample_file[i] = '0;
         foreach (result_file[i]) result_file[i] = '0;
         foreach (memory_file[i]) memory_file[i] = '0;
@@ -321,6 +354,7 @@ module jura_tb;
 
         if (!file_exists({base, ".pkt"})) missing = {missing, " .pkt"};
         if (!file_exists({base, ".flg"})) missing = {missing, " .flg"};
+        if (!file_exists({base, ".bnk"})) missing = {missing, " .bnk"};
         if (!file_exists({base, ".smp"})) missing = {missing, " .smp"};
         if (!file_exists({base, ".res"})) missing = {missing, " .res"};
         if (!file_exists({base, ".mem"})) missing = {missing, " .mem"};
@@ -333,6 +367,7 @@ module jura_tb;
 
         $readmemh({base, ".pkt"}, packet_file);
         $readmemh({base, ".flg"}, flags_file);
+        $readmemh({base, ".bnk"}, bank_file);
         $readmemh({base, ".smp"}, sample_file);
         $readmemh({base, ".res"}, result_file);
         $readmemh({base, ".mem"}, memory_file);
@@ -344,6 +379,8 @@ module jura_tb;
         while (packet_count < PACKET_ENTRIES && packet_file[packet_count][99] === 1'b1) packet_count++;
         flags_count = 0;
         while (flags_count < PACKET_ENTRIES && flags_file[flags_count][11] === 1'b1) flags_count++;
+        bank_count = 0;
+        while (bank_count < PACKET_ENTRIES && bank_file[bank_count][7] === 1'b1) bank_count++;
         sample_count = 0;
         while (sample_count < WORD_ENTRIES && sample_file[sample_count][35] === 1'b1) sample_count++;
         result_count = 0;
@@ -358,6 +395,9 @@ module jura_tb;
         if (packet_count == 0) fail("case has no packets");
         if (flags_count != packet_count) begin
             fail($sformatf("case has flags for %0d packets but %0d packets", flags_count, packet_count));
+        end
+        if (bank_count != packet_count) begin
+            fail($sformatf("case has data banks for %0d packets but %0d packets", bank_count, packet_count));
         end
         if ($isunknown(window_file[0]) || $isunknown(window_file[1])
                 || window_first < 0 || window_last < window_first || window_last >= packet_count) begin
@@ -421,42 +461,54 @@ module jura_tb;
         return macs;
     endfunction
 
-    // Memory accesses as the ports see them. With the memory monitor bound to
-    // the macros (RTL runs only), each checkpoint compares them with the
-    // enabled cycles at the macro pins since the last one, unless a reset of
-    // either domain came between, which may cut accesses in flight.
+    // Memory accesses as the ports see them, for each bank. With the memory
+    // monitor bound to the macros (RTL runs only), each checkpoint compares
+    // them with the enabled cycles at the macro pins since the last one,
+    // unless a reset of either domain came between, which may cut accesses
+    // in flight.
+    localparam int DATA_BANKS = 4;
+    localparam int COEFFICIENT_BANKS = 2;
+
     logic memory_monitor_bound = 1'b0;
     logic accesses_exact = 1'b0;
-    int   data_accesses = 0;
-    int   coefficient_accesses = 0;
-    int   data_enables = 0;
-    int   coefficient_enables = 0;
+    int   data_accesses [DATA_BANKS];
+    int   coefficient_accesses [COEFFICIENT_BANKS];
+    int   data_enables [DATA_BANKS];
+    int   coefficient_enables [COEFFICIENT_BANKS];
     int   checkpoints_compared = 0;
 
     always @(rst_n or hresetn) accesses_exact = 1'b0;
 
+    // The model gives the data bank of each LD and ST, since it follows the pointers
     function automatic void count_packet_accesses(int packet);
         for (int slot = 0; slot < 2; slot++) begin
-            logic [4:0] opcode = packet_file[packet][24 * slot + 19 +: 5];
-            if (opcode == 5'h01 || opcode == 5'h02) data_accesses++;
+            if (bank_file[packet][4 + slot]) data_accesses[bank_file[packet][2 * slot +: 2]]++;
         end
         for (int slot = 2; slot < 4; slot++) begin
-            if (packet_file[packet][24 * slot + 23] && !packet_file[packet][24 * slot + 7]) coefficient_accesses++;
+            if (packet_file[packet][24 * slot + 23] && !packet_file[packet][24 * slot + 7]) coefficient_accesses[slot - 2]++;
         end
     endfunction
 
     function automatic void memory_checkpoint(string step);
         if (memory_monitor_bound && accesses_exact) begin
-            if (data_enables != data_accesses || coefficient_enables != coefficient_accesses) begin
-                fail($sformatf("%s: data banks enabled in %0d cycles for %0d accesses, coefficient banks in %0d for %0d",
-                               step, data_enables, data_accesses, coefficient_enables, coefficient_accesses));
+            for (int bank = 0; bank < DATA_BANKS; bank++) begin
+                if (data_enables[bank] != data_accesses[bank]) begin
+                    fail($sformatf("%s: data bank %0d enabled in %0d cycles for %0d accesses",
+                                   step, bank, data_enables[bank], data_accesses[bank]));
+                end
+            end
+            for (int bank = 0; bank < COEFFICIENT_BANKS; bank++) begin
+                if (coefficient_enables[bank] != coefficient_accesses[bank]) begin
+                    fail($sformatf("%s: coefficient bank %0d enabled in %0d cycles for %0d accesses",
+                                   step, bank, coefficient_enables[bank], coefficient_accesses[bank]));
+                end
             end
             checkpoints_compared++;
         end
-        data_accesses = 0;
-        coefficient_accesses = 0;
-        data_enables = 0;
-        coefficient_enables = 0;
+        foreach (data_accesses[bank]) data_accesses[bank] = 0;
+        foreach (coefficient_accesses[bank]) coefficient_accesses[bank] = 0;
+        foreach (data_enables[bank]) data_enables[bank] = 0;
+        foreach (coefficient_enables[bank]) coefficient_enables[bank] = 0;
         accesses_exact = 1'b1;
     endfunction
 
@@ -729,9 +781,9 @@ module jura_tb;
         logic [13:0] address = list_address[i];
         if (!list_select[i] || !list_trans[i][1] || list_size[i] != 3'd2 || address[1:0] != 2'd0 || hresp !== 1'b0) return;
         if (address < 14'h2000) begin
-            data_accesses++;
+            data_accesses[address[3:2]]++;
         end else if (address < 14'h2800) begin
-            coefficient_accesses++;
+            coefficient_accesses[address[10]]++;
         end
     endfunction
 
@@ -1285,6 +1337,7 @@ module jura_tb;
                                          logic [23:0] slot2, logic [23:0] slot3);
         packet_file[packet_count] = {1'b1, 1'b0, rotation, slot3, slot2, slot1, slot0};
         flags_file[packet_count] = {4'h8, sweep_flags};
+        bank_file[packet_count] = 8'h80;
         packet_count++;
     endfunction
 
@@ -1382,6 +1435,7 @@ module jura_tb;
     function automatic void build_register_sweep();
         foreach (packet_file[i]) packet_file[i] = '0;
         foreach (flags_file[i]) flags_file[i] = '0;
+        foreach (bank_file[i]) bank_file[i] = '0;
         foreach (result_file[i]) result_file[i] = '0;
         case_name = "register sweep";
         packet_count = 0;
@@ -1813,6 +1867,7 @@ module jura_tb;
             clk_period_ns = 8.695;
         end
         clk_half_ns = clk_period_ns / 2.0;
+        clk_period_ps = longint'(clk_period_ns * 1000.0);
         seed_random();
         foreach (gap_left[i]) gap_left[i] = 0;
         hclk_start_ns = 0.5 + 0.001 * random_below(RANDOM_CLOCKS, 19000);
@@ -1820,7 +1875,8 @@ module jura_tb;
         $display("test %s, seed %0d, clk period %0.3f ns, hclk starts at %0.3f ns", test_name, seed, clk_period_ns, hclk_start_ns);
 
         run_test();
-        if (memory_monitor_bound) $display("memory enables matched the accesses at %0d checkpoints", checkpoints_compared);
+        check_clock_period();
+        if (memory_monitor_bound) $display("memory enables compared with the accesses at %0d checkpoints", checkpoints_compared);
         finish_run();
     end
 
