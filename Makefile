@@ -10,7 +10,7 @@ include tools/sim.mk
 
 .DEFAULT_GOAL := views
 .DELETE_ON_ERROR:
-.PHONY: check test-model test-scripts ci-signoff ci-signoff-eco1 ci-early scan-shift-ci signoff signoff-checks feed-points-check \
+.PHONY: check test-model test-model-eco1 test-scripts ci-signoff ci-signoff-eco1 ci-early scan-shift-ci signoff signoff-checks feed-points-check \
     slack-comparison
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -25,7 +25,7 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_CONFIG := signoff/$(TOP)_eco1.toml
 
 # what CI runs on every landing, each step counted
-CHECK_STEPS := test-model ci-signoff ci-signoff-eco1 eco-eqcheck-synth bench-sim ci-flow ci-equivalence ci-early \
+CHECK_STEPS := test-model test-model-eco1 ci-signoff ci-signoff-eco1 eco-eqcheck-synth bench-sim ci-flow ci-equivalence ci-early \
     test-scripts gating xcheck scan-shift-ci
 
 check:
@@ -39,6 +39,10 @@ check:
 
 test-model:
 	$(PYTHON) -m pytest -q model
+
+# the patched model's tests, in the ECO's copy
+test-model-eco1: eco-src
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -143,6 +147,7 @@ slack-comparison:
 eco-src:
 	@rm -rf $(ECO_DIR)/src.new && mkdir -p $(ECO_DIR)/src.new $(ECO_SRC)
 	@rsync -a --exclude __pycache__ rtl model tb $(ECO_DIR)/src.new/
+	@rsync -aR tests/cases $(ECO_DIR)/src.new/
 	@for patch in $(ECO_PATCHES); do \
 	    patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(ECO_DIR)/src.new < $$patch \
 	    || { echo "eco: $$patch does not apply"; exit 1; }; done

@@ -175,3 +175,17 @@ scheme = "qualified"
 from = ["u_ahb.read_data"]
 to = ["u_ahb.hrdata"]
 reason = "the core's read word is written before its acknowledge rises and held until the next request; the fabric loads it once the synchronized acknowledge is high"
+
+# Mutants of the ECO's logic that the patched bench must catch. All thirteen in tests/faults/ run
+# under the simulator in make eco-faults; these three also run here.
+[[fault]]
+patch = "tests/faults/saturation_set_lost_at_clear.patch"
+fails = "bench:run/test=ahb"
+
+[[fault]]
+patch = "tests/faults/saturation_read_not_frozen.patch"
+fails = "bench:run/test=ahb"
+
+[[fault]]
+patch = "tests/faults/saturation_kept_in_core_reset.patch"
+fails = "bench:run/test=ahb"
