@@ -99,3 +99,43 @@ bench-sim-selftest:
 	grep -qE '^test=arith +FAIL' $(BENCH_BAD_DIR)/summary.txt
 	! $(call bench_sim_passed,$(BENCH_BAD_DIR))
 	@echo "bench recipe fails on the copy with the changed rounding, as it must"
+
+# Mutants of the ECO's patched RTL, one patch each in tests/faults/, written against the copy in
+# build/eco1/src. Each must fail some run of the patched bench, with the memory monitor bound, and
+# the copy without a patch must pass every run. Runs under the simulator, about 20 s a mutant.
+.PHONY: eco-faults
+ECO_FAULT_PATCHES := $(sort $(wildcard tests/faults/*.patch))
+ECO_FAULTS_DIR := build/eco_faults
+ECO_FAULT_MONITOR := build/eco1/src/tb/jura_memory_check.sv
+
+# one copy: ECO_FAULT_NAME, and ECO_FAULT_PATCH unless it is the clean copy
+ECO_FAULT_NAME ?= clean
+ECO_FAULT_PATCH ?=
+ECO_FAULT_DIR = $(ECO_FAULTS_DIR)/$(ECO_FAULT_NAME)
+.PHONY: eco-fault
+eco-fault:
+	rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)/build/eco1/src
+	rsync -a build/eco1/src/rtl build/eco1/src/tb $(ECO_FAULT_DIR)/build/eco1/src/
+	$(if $(ECO_FAULT_PATCH),cd $(ECO_FAULT_DIR) && patch -p1 -s --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$(ECO_FAULT_PATCH))
+	$(PYTHON) -c 'import json, sys; root, monitor = sys.argv[1], sys.argv[2]; \
+	    design = json.load(open("eco/design.json")); \
+	    moved = lambda name: name.replace("build/eco1/src", root + "/build/eco1/src"); \
+	    design["files"] = [moved(name) for name in design["files"]]; \
+	    design["bench"]["files"] = [moved(name) for name in design["bench"]["files"] + [monitor]]; \
+	    json.dump(design, open(root + "/design.json", "w"), indent=2)' $(ECO_FAULT_DIR) $(ECO_FAULT_MONITOR)
+	-$(MAKE) --no-print-directory bench-sim BENCH_DESIGN=$(ECO_FAULT_DIR)/design.json \
+	    BENCH_SIM_DIR=$(ECO_FAULT_DIR)/sim > $(ECO_FAULT_DIR)/summary.log 2>&1
+	echo "$(ECO_FAULT_NAME): $$(tail -1 $(ECO_FAULT_DIR)/sim/rtl/summary.txt)" >> $(ECO_FAULTS_DIR)/verdicts.txt
+
+eco-faults:
+	@test -f $(ECO_FAULT_MONITOR) || { echo "eco faults: no patched copy, run make eco-src"; exit 1; }
+	@mkdir -p $(ECO_FAULTS_DIR) && rm -f $(ECO_FAULTS_DIR)/verdicts.txt
+	$(MAKE) --no-print-directory eco-fault ECO_FAULT_NAME=clean
+	for patch in $(ECO_FAULT_PATCHES); do \
+	    $(MAKE) --no-print-directory eco-fault ECO_FAULT_NAME=$$(basename $$patch .patch) ECO_FAULT_PATCH=$$patch || exit 1; \
+	done
+	@cat $(ECO_FAULTS_DIR)/verdicts.txt
+	@grep -qx 'clean: 12 passed, 0 failed' $(ECO_FAULTS_DIR)/verdicts.txt || { echo "eco faults: the clean copy fails"; exit 1; }
+	@test "$$(grep -v '^clean:' $(ECO_FAULTS_DIR)/verdicts.txt | grep -cE ' [1-9][0-9]* failed$$')" -eq $(words $(ECO_FAULT_PATCHES)) \
+	    || { echo "eco faults: a mutant passes every run"; exit 1; }
+	@echo "eco faults: all $(words $(ECO_FAULT_PATCHES)) mutants caught"
