@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each fault below has a failing case, and the plan was fixed
 before the RTL was written. Rows 1 to 8 come from the first review and rows 9
-to 14 from a second reading of the plan. Bench runs are named by their
+to 14 from a second reading of the plan. Rows E1 to E4 come from the review
+of the change of release 1.1 (the SATURATION register), which worked cases
+through the plan's change section and the released specification and RTL. Bench runs are named by their
 plusargs (``test=NAME``).
 
 .. list-table::
@@ -125,3 +127,49 @@ plusargs (``test=NAME``).
      - Held address, data and direction have no reset. Each foreign reset is
        used only as a synchronized level.
      - ``test=reset_fabric``, ``test=reset_core``; crossing check in sign-off
+   * - E1
+     - With a write-one-to-clear register, software reads 1 (block k
+       saturated), a MAC0 packet of block k+1 saturates while the bit is
+       still 1, and the write of 1 clears the bit about 20 core cycles after
+       the read. The next read shows 0, and block k+1's saturation is lost.
+       Bus accesses are unordered against packets, so this is the common
+       case with saturating data.
+     - serious
+     - A read returns the bits and clears them at the edge that loads the
+       crossing's core-side read word, and a set at that edge stays set.
+       Writes to 0x3008 are ignored. The loss of the bits of a read that a
+       fabric-reset flush throws away is written down in the interface
+       document.
+     - ``test=ahb`` (saturations between two reads, a packet swept across
+       the clearing edge), ``test=random`` (reads in mid-traffic of
+       saturating packets), ``test=reset_fabric``; mutants in
+       ``tests/faults/`` (``make eco-faults``)
+   * - E2
+     - A SATURATION read raises the bus grant, which freezes the pipeline
+       for one cycle, but the stall lists and the memory-enables table name
+       only bank accesses, so a bench written from the specification would
+       flag the stall or miss it.
+     - minor
+     - A read of 0x3008 takes the grant and one frozen cycle like a bank
+       access and enables no bank. The stall list and the enables table of
+       the interface document name it.
+     - ``test=ahb`` (frozen cycle of each swept read) and the memory monitor
+       (no bank enabled); mutants ``saturation_read_not_frozen`` and
+       ``saturation_read_enables_bank``
+   * - E3
+     - The rule "do not lengthen the SRAM read path" also allows joining the
+       value at the fabric's ``hrdata`` select, which samples live ``clk``
+       flops on ``hclk`` behind a clock-wide ``set_max_delay`` that timing
+       accepts and the crossing check does not judge.
+     - minor
+     - The value joins at the D input of ``u_ahb.read_data``, selected by
+       the held ``core_word_address``, and crosses held like a memory word.
+     - crossings check of the ECO's sign-off run; worst setup path
+       unchanged (run records of the ECO)
+   * - E4
+     - The interface document said that ``REG_ENTRIES`` is 8 in this
+       release, while the RTL and the plan have 12, so the ID value
+       0x4A44_020C disagrees with the specification.
+     - minor
+     - The sentence now gives 12, with the ID's version per release.
+     - ``test=ahb`` (ID read against 0x4A44_020C in release 1.1)

@@ -608,7 +608,9 @@ bench checks the block against them at the ports only.
      - empty packets, one MAC unit busy; windows for power
    * - ``test=random``, two seeds
      - every opcode and field class against the model, with random gaps in
-       ``pkt_valid`` and random stream back-pressure
+       ``pkt_valid`` and random stream back-pressure; in release 1.1 about 200
+       SATURATION reads in mid-traffic, while both MAC units saturate, and
+       one after the drain
    * - ``test=conflicts``
      - both load/store slots on one bank in every combination, also right
        after a pointer update
@@ -617,20 +619,34 @@ bench checks the block against them at the ports only.
        extremes
    * - ``test=ahb``
      - AHB reads of every bank while packet reads of the same bank wait, ID,
-       STATUS and every ERROR case
+       STATUS and every ERROR case; in release 1.1 the ID value 0x4A44_020C,
+       writes to 0x3008 ignored with a zero-wait OKAY, saturations between
+       two reads, a saturating packet swept one ``clk`` edge at a time across
+       a read's window at two phases of the clocks, the frozen cycle of each
+       read, the bits kept by a fabric reset and cleared by a core reset in
+       mid-traffic, with a read in the first cycle after each
    * - ``test=reset_core``
      - ``rst_n`` alone in mid-traffic at every phase of the bus handshake,
        also while a packet waits in the skid register; memory checked
-       afterwards; a packet and a bus access in the first cycle after release
+       afterwards; a packet and a bus access in the first cycle after
+       release; in release 1.1 a SATURATION read ends with ERROR and a write
+       to it with a zero-wait OKAY during each reset, and every third release
+       has a SATURATION read in its first cycle
    * - ``test=reset_fabric``
      - ``hresetn`` alone at every phase of the handshake while packets flow;
-       a bus access in the first cycle after release
+       a bus access in the first cycle after release; in release 1.1 a
+       SATURATION read cut by ``hresetn`` at each of those points, with a
+       SATURATION read in the first cycle after release
    * - ``test=stress``
      - the random program with bus traffic and a register sweep over every
-       ring entry and read port
+       ring entry and read port; in release 1.1 SATURATION reads and writes
+       among the bus traffic
 
 Every run also checks the flags at each acceptance, the stream and bus
-protocols, and that no packet is accepted in reset. The project's own checks
+protocols, and that no packet is accepted in reset. Every bench file sets its
+time unit and precision (1 ns and 1 ps), so the kit's cell models, read
+first in the power runs, cannot round the bench's edges to 10 ps, and the
+bench checks every simulated ``clk`` period to within 0.5 ps. The project's own checks
 add a scan shift simulation through every chain, a four-state reset check of
 the control outputs, the clock-gated flop fraction and the power of the three
 workloads (see the power page).
@@ -672,3 +688,68 @@ the unreset register's start value would assume what is in question, so that
 option was not used. The same recipe finds a mutant that the ports show
 (``pkt_flags`` leaving reset as 0x01) not equivalent (``make
 mutant-proof-selftest``).
+
+SATURATION checks (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench cannot see the edge at which a read clears SATURATION, nor the
+edge at which a packet leaves W. It takes a packet's saturations from its
+ALU/MAC slots and the model's flags after it (a unit saturates when its slot
+writes the unit's flag with 1), and a unit test of the model holds this rule
+to the model's own record for every case. Each saturation is then kept with
+bounds on its W edge: not before the edge after the third packet behind it
+is accepted, and not after the edge before the fifth is accepted. Since a
+read clears at one edge between its address phase and the ``hclk`` edge
+that ends it, the saturations returned so far are always the first ones of
+the list. For each unit the bench keeps the range of their number, and each
+read narrows it: a read that returns 1 must take at least one more, and one
+that returns 0 none, while every saturation bounded before the address
+phase must be in it or an earlier read and none bounded after its end may
+be. A read that a fabric reset cuts off widens the range up to the next
+read, and a core reset empties the list. An empty range fails the run, so a
+saturation that no read returns, one returned twice, or one in a read
+outside the window rule are all caught wherever the bounds decide.
+
+The bounds are exact only with packets back to back, so ``test=ahb`` adds
+programs of the bench's own: SHL of 1 by 31 into a ring register
+saturates, MOV of 1 into it does not (a unit test of the model holds these
+packets to it too). A single saturating packet of both units is moved one
+``clk`` edge at a time across a read that starts at a fixed phase of the two
+clocks, 28 steps at each of two phases. Each saturation must be in exactly
+one of the read and the next, the read must hold back-to-back packets for
+exactly one cycle, and the saturation must move from the first read to the
+second somewhere in the sweep, so the step at which it leaves W at the
+clearing edge itself is run. The memory monitor checks that no bank is
+enabled for these reads. In ``test=reset_fabric`` the read in the first cycle
+after each reset must find the bits at some points of the sweep and have
+lost them at others, once the core has taken the cut read.
+
+Each new check was seen to fail on a deliberate test bug in
+``tests/faults/`` (each a patch of the patched RTL copy, run by ``make
+eco-faults``, three of them also as sign-off faults): a set at the
+clearing edge lost or returned twice, no clear, a clear on any read through
+the crossing, a write to 0x3008 that crosses or clears, a bank enabled for a
+SATURATION read, a read served without the frozen cycle, the fabric reset's
+flush clearing the bits, the core reset not clearing them, a read not
+refused in core reset, the two bits swapped, and the ID version left at
+0x01.
+
+Memory monitor
+~~~~~~~~~~~~~~
+
+The memory monitor counts enabled cycles for each of the four data banks
+and two coefficient banks, and the bench counts accesses for each bank: the
+model gives the data bank of every packet's LD and ST (``.bnk`` case files),
+the coefficient bank follows from the MAC unit, and a bus access from its
+address. It still has these weaknesses:
+
+* counts are compared only over stretches without a reset of either
+  domain, so accesses cut by a reset are not checked;
+* a coefficient base that resets to 1 instead of 0 is seen neither at the
+  ports nor by the monitor;
+* it binds inside the design, so it runs on RTL only, and under sign-off only
+  in the runs of its extra bench (``test=workload``, ``test=conflicts``,
+  ``test=ahb``);
+* it compares the number of enabled cycles of each bank, not the cycle in
+  which each access is made; only the core reset window and one read or
+  write per enabled cycle are checked cycle by cycle.
