@@ -76,18 +76,18 @@ RELEASE_CHECK_VARS := NETLIST=$(ROUTED_NETLIST) GATING_NETLIST=$(ROUTED_NETLIST)
     FEED_CONFIG=$(SIGNOFF_CONFIG) FLOORPLAN_CHECK_DEF=$(ROUTED_DEF) SIGNOFF_DIR=build/signoff/$(TOP)
 
 ECO_RESULTS := $(ECO_DIR)/pnr/results
-ECO_NETLIST := $(ECO_RESULTS)/eco1.v
+ECO_ROUTED_NETLIST := $(ECO_RESULTS)/eco1.v
 ECO_DEF := $(ECO_RESULTS)/eco1.def
-ECO_CHECK_VARS := RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb SYNTH_DIR=$(ECO_SYNTH_DIR) NETLIST=$(ECO_NETLIST) \
-    GATING_NETLIST=$(ECO_NETLIST) GATING_DIR=build/checks/gating_eco1 XCHECK_DIR=build/checks/xcheck_eco1 \
-    POWER_STAGE=eco1_route POWER_NETLIST=$(ECO_NETLIST) POWER_DB=$(ECO_RESULTS)/eco1.odb \
+ECO_CHECK_VARS := RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb SYNTH_DIR=$(ECO_SYNTH_DIR) NETLIST=$(ECO_ROUTED_NETLIST) \
+    GATING_NETLIST=$(ECO_ROUTED_NETLIST) GATING_DIR=build/checks/gating_eco1 XCHECK_DIR=build/checks/xcheck_eco1 \
+    POWER_STAGE=eco1_route POWER_NETLIST=$(ECO_ROUTED_NETLIST) POWER_DB=$(ECO_RESULTS)/eco1.odb \
     POWER_SPEF=$(ECO_DIR)/views/$(TOP)_typ_1p20V_25C.spef FEED_DEF=$(ECO_DEF) FEED_CONFIG=$(ECO_CONFIG) \
     FLOORPLAN_CHECK_DEF=$(ECO_DEF) VIEWS_DIR=$(ECO_DIR)/views VIEWS_CHECK_DEF=$(ECO_DEF) VIEWS_CHECK_TARGET=eco-views \
     VIEWS_REFERENCE_LEF=build/views/$(TOP).lef VIEWS_EQCHECK_DIR=build/eqcheck_views_eco1 \
     SIGNOFF_DIR=build/signoff/$(TOP)_eco1 SLACK_FLOW=$(ECO_DIR)/pnr/reports/eco1_slacks
 
 .PHONY: signoff-checks-eco1 signoff-reports signoff-reports-eco1
-signoff: views eco-views
+signoff: views eco eco-views
 	@mkdir -p build/signoff; status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/release.log 2>&1 & release=$$!; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/eco1.log 2>&1 & eco=$$!; \
@@ -159,3 +159,6 @@ eco-synth: eco-src
 
 eco-eqcheck-synth: eco-src
 	$(MAKE) --no-print-directory eqcheck-synth RTL_DIR=$(ECO_SRC)/rtl SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+# ECO 1: its layout from release 1.0's routed database, its views and picture
+include tools/eco.mk

@@ -81,3 +81,18 @@ ECO_HOLD_TARGET = 0.03
 
 # threads, pinned so that runs repeat
 NUM_CORES = 8
+
+# ECO 1 (release 1.1)
+# The routed layout that the ECO starts from. Random patterns tell changed logic from unchanged; each
+# entry below holds its value in a random half of them, so that a transfer to SATURATION (0x3008 on
+# the bus, word 0xC02 in the crossing's address registers), which uniform patterns would almost never
+# give, is simulated. Each entry has patterns of its own, so that the address is simulated with and
+# without a transfer too. The solver settles what the patterns miss, such as the ID and STATUS words.
+ECO_START_DB = build/pnr/results/9_eco.odb
+ECO_BIAS = haddr=0x3008 hsel=1 htrans=2 hready=1 u_ahb.phase_address=0xC02 u_ahb.hold_address=0xC02 \
+    u_ahb.core_word_address=0xC02
+# A new load further than this (um) from a kept net's driver is fed by a buffer placed at the driver.
+ECO_TAP_DISTANCE = 150
+ECO_TAP_BUFFER = sg13g2_buf_2
+# A new cell whose output net spans more than this (um, half perimeter) takes its strongest drive.
+ECO_STRONG_SPAN = 200

@@ -13,11 +13,21 @@ gds = "build/eco1/pnr/results/jura_dsp.gds"
 start = "build/pnr/results/9_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "a functional ECO on the released layout: ports, pins, outline, the place of every kept cell and the clock tree stay as released"
+# Taken from the ECO stage's list of removed cells and new registers:
+# the gates of the old decode and ID cones that the ECO leaves without loads, and the two SATURATION
+# registers, which join the core clock tree's leaf nets.
+except = ["_33228_", "_33405_", "_33442_", "_33443_", "_33444_", "_49702_", "_49703_", "_49722_",
+    "u_ahb.saturation[0]$_DFF_PP0_", "u_ahb.saturation[1]$_DFF_PP0_"]
 
-# ECO targets
+# ECO targets: no kept cell moves, and at most one buffer for each cell of the synthesized change
+# (65 copied gates and 2 registers), for a tap at a far driver or a repair of its output.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 134
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
