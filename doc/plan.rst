@@ -10,7 +10,9 @@ one flat block, ``jura_dsp``, at 115 MHz, with six SRAM macros. There is one
 level and no sub-partition, so there is no flat-timing step across levels.
 
 The RTL, the pin order and the outline are frozen. A later change to any of
-them needs a reason from a report, a review or a failing test.
+them needs a reason from a report, a review or a failing test. Release 1.1
+is such a change: the SATURATION register, made as a functional ECO on the
+routed layout of release 1.0 (see Release 1.1: saturation status).
 
 What the ports and registers do is specified in the interface document
 (Jura-DSP interface). This document covers how the block is built: units,
@@ -153,7 +155,9 @@ AHB memory accesses
 
 An AHB access to a data or coefficient bank is given a frozen cycle of its
 own, set from a flop, in which the bank is driven from the core's copy of the
-request. A deferred LS1 access and an AHB access never share a cycle.
+request. A deferred LS1 access and an AHB access never share a cycle. In
+release 1.1 a read of SATURATION takes the same grant and frozen cycle and
+enables no bank.
 
 Arithmetic
 ----------
@@ -558,7 +562,9 @@ Test
 Full scan uses mux-D flops (``sg13g2_sdfrbpq_1``), swapped in after the
 floorplan and stitched by location after global placement. There are eight
 chains. Chains 0 to 6 hold the core domain, balanced within one flop, and
-chain 7 holds the fabric domain, so no chain changes clock. No chain ends on
+chain 7 holds the fabric domain, so no chain changes clock. Release 1.0 has
+722 flops in each core chain and 100 in chain 7; release 1.1 adds one to
+chains 3 and 5. No chain ends on
 a synchronizer's first stage. ``scan_en`` reaches the flops through a buffer
 tree.
 
@@ -586,6 +592,84 @@ the MAC units' and the ring's, then the rest. On layout run p11 that gave
 8,674 cells near the clock tree, 5,508 among the MAC and ring logic and 4,900
 elsewhere, 19,082 in all. Fill cells take the gaps that are left. Each decap
 cell leaks 0.8 nW at the typical corner.
+
+Release 1.1: saturation status
+------------------------------
+
+Software on the fabric side needs to know whether a MAC unit saturated a
+write-back during a block of work, without watching ``pkt_flags`` in every
+packet. Release 1.1 adds the SATURATION register at AHB address 0x3008 for
+this (see the interface document, SATURATION register). It is a functional
+ECO on the routed layout of release 1.0: ports, pins, pin order, outline,
+macros, grid and the place of every cell of release 1.0 are kept.
+
+Logic
+~~~~~
+
+The two bits live in ``u_ahb``, in the core clock domain, outside any clock
+gate. Each is set by ``advance`` with its MAC unit's W-stage saturation write
+and value, the same terms that load ``pkt_flags`` bits 4 and 5. A read of
+0x3008 is decoded on the fabric side as a crossing access, so it gets the
+request, the wait states, the ERROR in core reset and the flush of a memory
+access. In the core it takes ``ahb_grant`` and its frozen cycle. The word
+address 0xC02 hits neither the data banks (bit 11 set) nor the coefficient
+pages (bits 11:8 are 0xC), so no bank is enabled. Its value joins the read
+word at the D input of ``u_ahb.read_data``, selected by the held
+``core_word_address``, and the same ``core_read_valid`` edge clears the bits.
+The word then crosses to ``hrdata`` as a memory word does, by the qualified
+crossing that already serves it, and no ``hclk`` register samples the live
+bits. ``u_dmem.ahb_read_data``, which ends release 1.0's worst setup path, is
+not touched.
+
+We rejected a write-one-to-clear register. Software reads 1, a packet of the
+next block saturates while the bit is still 1, and the write that follows
+clears both, so that saturation is never seen (review E1).
+
+The ID version becomes 0x02. The two new flops are scan flops, one in each of
+two core chains, so chains 0 to 6 hold 723, 723 and five times 722 flops.
+They stand outside the clock gates: 5,100 of 5,156 flops are gated (98.9%,
+against 5,100 of 5,154 in release 1.0).
+
+Both revisions
+~~~~~~~~~~~~~~
+
+Release 1.0's RTL, model, bench and layout scripts stay as they are, and
+``make`` still rebuilds its database. The RTL, model and bench changes of
+release 1.1 are patches in ``eco/``, which ``make eco-src`` applies to a copy
+in ``build/eco1/src``; ``eco/design.json`` describes that copy. ``make
+eco-synth`` synthesizes it, and ``make eco`` builds the ECO layout from release
+1.0's routed database. Release 1.1 has its own sign-off configuration,
+``signoff/jura_dsp_eco1.toml``, with the same locked limits, a ``[frozen]``
+table and the ECO's own targets.
+
+The ECO layout
+~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so ``make eco`` finds the changed logic
+itself. It compares the synthesized netlists of both releases endpoint by
+endpoint, by function: random patterns, half of them holding a transfer to
+SATURATION, find the candidates, and a solver settles each match with a small
+enough cone. Synthesis rebuilt much of the register-file multiplexing
+without changing it, so a comparison by structure would copy about 17,000
+gates where the change needs 65. The gates of the changed cones are copied
+into the routed database with every kept cell locked, the gates left without
+loads are swept, and the two registers become scan flops in two core chains
+and join the nearest clock-tree leaves with room under the fanout limit of 8.
+New cells go into free sites, a kept net's far driver feeds new loads
+through a tap buffer at the driver, and only the nets whose pins changed are
+routed again. Run p13 records the figures: 118 cells added, 8 removed, none
+moved or resized, no decap removed.
+
+The ECO's sign-off configuration keeps ports, pins, pin order, outline,
+placement and the clock tree frozen against release 1.0's routed DEF. Its
+``except`` list names the 8 removed gates and the 2 new registers, which
+join the clock tree. Its own targets are that no kept cell moves and that at
+most 134 cells are added, one buffer for each of the 67 cells of the
+synthesized change.
+
+The worst setup path is still the bank read into ``u_dmem.ahb_read_data``.
+Its cells and wires are unchanged, but new wires beside its Metal3 route
+cost it 56 ps of coupling (+0.066 ns at slow, run p13).
 
 Verification
 ------------

@@ -42,17 +42,14 @@ foreach name $names {
     lappend ys [$box yMin] [$box yMax]
 }
 
-# The cells are too small to see at this scale: each gets a cross of rulers 12 um wide.
+# added cells highlighted over the kept ones
 foreach name $names {
-    set box [[$block findInst $name] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    gui::add_ruler [expr {$x - 6}] $y [expr {$x + 6}] $y ""
-    gui::add_ruler $x [expr {$y - 6}] $x [expr {$y + 6}] ""
+    select -type Inst -name $name -highlight 0
 }
 
 gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/StdCells/*" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/StdCells/*" visible true
 gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/names" visible false
