@@ -104,8 +104,10 @@ eco-views: $(ECO_VIEWS_DIR)/$(TOP).gds $(addprefix $(ECO_VIEWS_DIR)/,$(addsuffix
 	@ls -l $(ECO_VIEWS_DIR)
 
 # the ECO's picture for the run record: the new cells highlighted on the routed layout
+ECO_PICTURE ?= $(ECO_REPORTS)/eco1.png
+ECO_PICTURE_WIDTH ?= 1600
 eco-picture: $(ECO_RESULTS)/eco1.odb flow/eco1_image.tcl
-	QT_QPA_PLATFORM=offscreen $(PNR_ENV) IMAGE_DEF=$(ECO_RESULTS)/eco1.def IMAGE_FILE=$(ECO_REPORTS)/eco1.png \
-	    IMAGE_WIDTH=1600 ECO_REPORT=$(ECO_REPORTS)/eco1.rpt \
+	QT_QPA_PLATFORM=offscreen $(PNR_ENV) IMAGE_DEF=$(ECO_RESULTS)/eco1.def IMAGE_FILE=$(ECO_PICTURE) \
+	    IMAGE_WIDTH=$(ECO_PICTURE_WIDTH) ECO_REPORT=$(ECO_REPORTS)/eco1.rpt \
 	    $(OPENROAD) -gui -exit -no_init flow/eco1_image.tcl > $(ECO_LOGS)/picture.log 2>&1
-	test -s $(ECO_REPORTS)/eco1.png
+	test -s $(ECO_PICTURE)
