@@ -14,8 +14,9 @@ endif
 KIT_MODELS := $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SIM_OPTIONS := -DFUNCTIONAL -nospecify --seed 1 --threads 1 --repeat --build-threads $(THREADS)
-# TB_DIR names the patched copy of an ECO
+# TB_DIR and POWER_PACKAGE name the patched copy of an ECO
 TB_DIR ?= tb
+POWER_PACKAGE ?= $(RTL_PACKAGE)
 BENCH_FILES := $(filter-out $(TB_DIR)/jura_tb.sv,$(sort $(wildcard $(TB_DIR)/*.sv))) $(TB_DIR)/jura_tb.sv
 CLK_PERIOD_NS := 8.695
 
@@ -63,7 +64,7 @@ $(POWER_DIR)/inputs.key: FORCE
 	@$(if $(POWER_DB),cp $(POWER_DB) $(POWER_DIR)/staged/layout.odb)
 	@$(if $(POWER_DEF),cp $(POWER_DEF) $(POWER_DIR)/staged/layout.def)
 	@$(if $(POWER_SPEF),cp $(POWER_SPEF) $(POWER_DIR)/staged/layout.spef)
-	@{ sha256sum $(POWER_DIR)/staged/* $(RTL_PACKAGE) $(BENCH_FILES) \
+	@{ sha256sum $(POWER_DIR)/staged/* $(POWER_PACKAGE) $(BENCH_FILES) \
 	    $(wildcard $(foreach case,fir idle partial,tests/cases/$(case).*)) $(POWER_SCRIPTS) $(SDC_FUNC) \
 	    /opt/signoff/sdc.tcl $(SETRC_FILE) $(KIT_MODELS) $(CHECK_LEFS) $(CHECK_LIBS_TYPICAL); \
 	  echo "$(POWER_NETLIST) $(POWER_DB) $(POWER_DEF) $(POWER_SPEF) THREADS=$(THREADS)"; \
@@ -72,7 +73,7 @@ $(POWER_DIR)/inputs.key: FORCE
 	else rm -rf $(POWER_DESIGN) && mv $(POWER_DIR)/staged $(POWER_DESIGN) && mv $@.new $@; fi
 
 $(POWER_DIR)/files.f: $(POWER_DIR)/inputs.key
-	printf '%s\n' $(KIT_MODELS) $(RTL_PACKAGE) $(POWER_DESIGN)/netlist.v $(BENCH_FILES) > $@
+	printf '%s\n' $(KIT_MODELS) $(POWER_PACKAGE) $(POWER_DESIGN)/netlist.v $(BENCH_FILES) > $@
 
 # The simulator dumps the whole design. Its exit code and the bench's verdict
 # are kept in the log and judged by the summary, so that a failing run still
@@ -171,7 +172,10 @@ gating:
 
 # Control outputs after reset, in four states, on the RTL or on XCHECK_NETLIST
 XCHECK_NETLIST ?=
-XCHECK_DESIGN = $(if $(XCHECK_NETLIST),$(RTL_PACKAGE) $(XCHECK_NETLIST),$(RTL_FILES))
+# XCHECK_RTL_DIR names an ECO's patched RTL
+XCHECK_RTL_DIR ?= $(RTL_DIR)
+XCHECK_RTL_FILES = $(XCHECK_RTL_DIR)/jura_pkg.sv $(filter-out %/jura_pkg.sv,$(sort $(wildcard $(XCHECK_RTL_DIR)/*.sv)))
+XCHECK_DESIGN = $(if $(XCHECK_NETLIST),$(XCHECK_RTL_DIR)/jura_pkg.sv $(XCHECK_NETLIST),$(XCHECK_RTL_FILES))
 XCHECK_DIR ?= build/checks/xcheck
 
 # $(1) folder, $(2) design files
