@@ -78,11 +78,15 @@ RELEASE_CHECK_VARS := NETLIST=$(ROUTED_NETLIST) GATING_NETLIST=$(ROUTED_NETLIST)
 ECO_RESULTS := $(ECO_DIR)/pnr/results
 ECO_ROUTED_NETLIST := $(ECO_RESULTS)/eco1.v
 ECO_DEF := $(ECO_RESULTS)/eco1.def
-ECO_CHECK_VARS := RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb SYNTH_DIR=$(ECO_SYNTH_DIR) NETLIST=$(ECO_ROUTED_NETLIST) \
+# The ECO's RTL and synthesis folders are passed to the steps that read them and never as RTL_DIR or
+# SYNTH_DIR, which would make release 1.0's layout rebuild from the patched netlist. Its views are
+# built before the checks.
+ECO_CHECK_VARS := XCHECK_RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb POWER_PACKAGE=$(ECO_SRC)/rtl/jura_pkg.sv \
+    VIEWS_EQCHECK_VARS="RTL_DIR=$(ECO_SRC)/rtl SYNTH_DIR=$(ECO_SYNTH_DIR)" NETLIST=$(ECO_ROUTED_NETLIST) \
     GATING_NETLIST=$(ECO_ROUTED_NETLIST) GATING_DIR=build/checks/gating_eco1 XCHECK_DIR=build/checks/xcheck_eco1 \
     POWER_STAGE=eco1_route POWER_NETLIST=$(ECO_ROUTED_NETLIST) POWER_DB=$(ECO_RESULTS)/eco1.odb \
     POWER_SPEF=$(ECO_DIR)/views/$(TOP)_typ_1p20V_25C.spef FEED_DEF=$(ECO_DEF) FEED_CONFIG=$(ECO_CONFIG) \
-    FLOORPLAN_CHECK_DEF=$(ECO_DEF) VIEWS_DIR=$(ECO_DIR)/views VIEWS_CHECK_DEF=$(ECO_DEF) VIEWS_CHECK_TARGET=eco-views \
+    FLOORPLAN_CHECK_DEF=$(ECO_DEF) VIEWS_DIR=$(ECO_DIR)/views VIEWS_CHECK_DEF=$(ECO_DEF) VIEWS_CHECK_TARGET= \
     VIEWS_REFERENCE_LEF=build/views/$(TOP).lef VIEWS_EQCHECK_DIR=build/eqcheck_views_eco1 \
     SIGNOFF_DIR=build/signoff/$(TOP)_eco1 SLACK_FLOW=$(ECO_DIR)/pnr/reports/eco1_slacks
 
