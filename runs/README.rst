@@ -137,6 +137,16 @@ routing.
      - 0
      - 1,058,841
 
+   * - `p13 <p13_eco1_saturation.rst>`_
+     - ECO 1 (SATURATION register) on the routed layout of p12, ac28250
+     - ECO layout; sign-off layout checks and LVS
+     - +0.066
+     - 0
+     - +0.080
+     - incremental route, 277 nets rerouted
+     - 0
+     - 1,059,862
+
 From run p10 on, WNS and hold are sign-off's, on its own extraction, and the
 area leaves out the decap cells as well as the fill.
 
