@@ -132,6 +132,12 @@ plans, which took nets as equal on random patterns alone, failed
 equivalence on 3 to 16 ``u_ahb`` registers, which is why the solver now
 settles each match it can.
 
+The detailed placer found no free site near 46 of the new cells and moved
+them up to 201 um from where their pins pulled them (``DPL-9537``); no decap
+was taken out to make room nearer. The repair on placement estimates left
+warnings (``RSZ-0062``, ``RSZ-0064``) that the extracted timing above does
+not confirm.
+
 Not checked here: about 1,219 matches per round have cones too large for the
 solver and rest on the patterns and on the equivalence check of the finished
 netlist, which passed. The setting ``ECO_BIAS`` names this design's
