@@ -73,7 +73,11 @@ foreach line [split [read $file] "\n"] {
             lappend plan_cells [lrange $line 1 end]
         }
         flop {
-            lappend plan_flops [lrange $line 1 end]
+            # Registers take the released ones' form of name, brackets escaped, or the parasitics
+            # written for them do not find them again.
+            set entry [lrange $line 1 end]
+            lset entry 0 [string map {[ {\[} ] {\]}} [lindex $entry 0]]
+            lappend plan_flops $entry
         }
         rewire {
             lappend plan_rewires [lrange $line 1 end]
