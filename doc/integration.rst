@@ -6,6 +6,24 @@ one flat hard macro with six SRAMs inside. Its behaviour at the ports is
 given in the interface document (Jura-DSP interface), and its construction
 in the specification (Jura-DSP partition specification).
 
+Release 1.1
+-----------
+
+Release 1.1 adds the SATURATION register at AHB address 0x3008 (Jura-DSP
+interface) as an ECO on the routed layout of release 1.0. For the top level
+nothing moves. The LEF's pins, their shapes and the outline equal release
+1.0's (the views check, with the released LEF as reference), and the grid,
+the macros and every kept cell stay where they were. ``make eco-views``
+writes its views into ``build/eco1/views/``, under the same names and by the
+same sessions as the table below. These differ from release 1.0's:
+
+* the netlist, with 118 cells added and 8 removed (run p13);
+* the SPEF and the Liberty timing views, since new wires run beside kept
+  ones; the worst setup slack inside the block is +0.066 ns at the slow
+  corner, against +0.126 ns in release 1.0;
+* the scan chains, where chains 3 and 5 hold 723 flops;
+* the power figures, in the table of the Power section.
+
 Views
 -----
 
@@ -204,7 +222,37 @@ the power page takes that apart.
      - 60%
 
 These come from layout run p11 at commit 706a242 (``make power power-table``
-with ``POWER_SPEF=build/views/jura_dsp_typ_1p20V_25C.spef``).
+with ``POWER_SPEF=build/views/jura_dsp_typ_1p20V_25C.spef``), whose SPEF was
+still the layout tool's extraction. With the SPEF view that equals
+sign-off's extraction, the same layout gives 24.647 mW at full load, 1.595 mW
+idle (6.5%) and 6.765 mW at partial load (27.4%), at commit 69d5371.
+
+Release 1.1 on its own layout and SPEF view (own checks of the ECO, commit
+1b400fc, ``make signoff-checks-eco1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Standard cells (mW)
+     - Macros (mW)
+     - Standard cells / full load
+     - Limit
+   * - Full load
+     - 24.676
+     - 15.040
+     -
+     -
+   * - Idle
+     - 1.607
+     - 0.219
+     - 6.5%
+     - 15%
+   * - Partial load
+     - 6.779
+     - 3.189
+     - 27.5%
+     - 60%
 
 Clocks as built
 ---------------
@@ -299,7 +347,8 @@ Test
 
 There are eight scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 to 6 hold the core domain, 722 flops each, and chain 7 the fabric domain,
-100 flops. Shift with ``scan_en`` and ``test_mode`` high and both resets
+100 flops. In release 1.1 chains 3 and 5 hold 723 flops, with the two
+SATURATION registers. Shift with ``scan_en`` and ``test_mode`` high and both resets
 inactive. ``test_mode`` also bypasses the reset synchronizers, so that the
 tester controls the resets directly.
 

@@ -138,6 +138,15 @@ was taken out to make room nearer. The repair on placement estimates left
 warnings (``RSZ-0062``, ``RSZ-0064``) that the extracted timing above does
 not confirm.
 
+The first whole sign-off run of this layout stopped at the parasitics
+check: 10 nets, all on the pins of the two new registers, were only partly
+annotated. The stage had created the registers with plain brackets in their
+names (``u_ahb.saturation[0]$_DFF_PP0_``), where every released register has
+them escaped, and the SPEF written for them named instances that its reader
+then could not find. Commit 197e944 names them as the released registers are
+named. The rebuilt layout has the same cells, places, wires and slacks, and
+the parasitics check passes (3 of 3).
+
 Not checked here: about 1,219 matches per round have cones too large for the
 solver and rest on the patterns and on the equivalence check of the finished
 netlist, which passed. The setting ``ECO_BIAS`` names this design's
