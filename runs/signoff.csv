@@ -19,3 +19,23 @@ jura_dsp,setup_slack_ns,0.126477
 jura_dsp,synth_cells,30033
 jura_dsp,timed_endpoints,31192
 jura_dsp,wire_length_um,2.65253e+06
+jura_dsp_eco1,bench_idle_from_ns,621.692
+jura_dsp_eco1,bench_idle_to_ns,4230.12
+jura_dsp_eco1,bench_macs_per_cycle,4
+jura_dsp_eco1,bench_partial_from_ns,44801
+jura_dsp_eco1,bench_partial_to_ns,48444.2
+jura_dsp_eco1,bench_workload_from_ns,36932
+jura_dsp_eco1,bench_workload_to_ns,40531.7
+jura_dsp_eco1,cell_area_um2,642005
+jura_dsp_eco1,core_area_um2,1.45976e+06
+jura_dsp_eco1,die_area_um2,1.50708e+06
+jura_dsp_eco1,excepted_endpoints,9806
+jura_dsp_eco1,exceptions,14
+jura_dsp_eco1,hold_slack_ns,0.079579
+jura_dsp_eco1,max_delays_ns,8.695
+jura_dsp_eco1,period_ns,8.695
+jura_dsp_eco1,power_mw,45.4096
+jura_dsp_eco1,setup_slack_ns,0.066261
+jura_dsp_eco1,synth_cells,30110
+jura_dsp_eco1,timed_endpoints,31204
+jura_dsp_eco1,wire_length_um,2.66615e+06
