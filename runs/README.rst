@@ -147,6 +147,16 @@ routing.
      - 0
      - 1,059,862
 
+   * - `p14 <p14_eco1_signoff.rst>`_
+     - whole sign-off of both releases in the working tree, 1.1 recorded
+     - SIGNOFF PASS for each configuration
+     - +0.066 (1.1), +0.126 (1.0)
+     - 0
+     - +0.080 (1.1), +0.071 (1.0)
+     - as p13 and p12
+     - 0
+     - 1,059,862 (1.1)
+
 From run p10 on, WNS and hold are sign-off's, on its own extraction, and the
 area leaves out the decap cells as well as the fill.
 

@@ -92,7 +92,7 @@ routing, antenna, equiv, structure, slack, electrical, clocks`` in 7 min):
      - Flow, release 1.0
      - Flow, ECO
      - Sign-off, ECO
-     - Sign-off, release 1.0 (p12)
+     - Sign-off, release 1.0 (p14)
    * - setup, slow
      - +0.116 ns
      - +0.065 ns
@@ -102,12 +102,12 @@ routing, antenna, equiv, structure, slack, electrical, clocks`` in 7 min):
      - +0.227 ns
      - +0.245 ns
      - +0.253 ns
-     - +0.245 ns
+     - +0.226 ns
    * - setup, fast
      - +2.932 ns
      - +2.935 ns
      - +2.923 ns
-     - +2.920 ns
+     - +2.924 ns
    * - hold, fast
      - +0.070 ns
      - +0.069 ns
