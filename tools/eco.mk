@@ -13,7 +13,11 @@ ECO_GDS := $(ECO_RESULTS)/$(TOP).gds
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 ECO_SCRIPTS := scripts/eco/find_changes.py scripts/eco/netlist.py
 
-.PHONY: eco eco-layout eco-views eco-picture
+.PHONY: eco eco-layout eco-views eco-picture eco-equivalence
+
+# the patched synthesis against the patched RTL
+eco-equivalence: eco-src
+	$(MAKE) --no-print-directory eqcheck-synth RTL_DIR=$(ECO_SRC)/rtl SYNTH_DIR=$(ECO_SYNTH_DIR)
 
 # The synthesis of the patched copy is brought up to date first, so that the keys below hash the
 # netlist that it leaves.

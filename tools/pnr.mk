@@ -160,10 +160,10 @@ $(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_GDS)
 VIEWS_CHECK_DEF ?= $(PNR_RESULTS)/9_eco.def
 VIEWS_CHECK_TARGET ?= views
 VIEWS_REFERENCE_LEF ?=
-VIEWS_EQCHECK_DIR ?= build/eqcheck_views
+VIEWS_EQUIVALENCE_DIR ?= build/eqcheck_views
 # An ECO's RTL and synthesis folders reach the netlist's equivalence check only, so that no other
 # step rebuilds release 1.0 from them.
-VIEWS_EQCHECK_VARS ?=
+VIEWS_EQUIVALENCE_VARS ?=
 views-check: $(VIEWS_CHECK_TARGET)
 	@failed=0; \
 	$(PYTHON) scripts/views/check_abstract.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(VIEWS_CHECK_DEF) \
@@ -172,7 +172,7 @@ views-check: $(VIEWS_CHECK_TARGET)
 	$(PYTHON) scripts/views/check_timing_views.py --views $(VIEWS_DIR) --top $(TOP) --corners $(LIBERTY_CORNERS) \
 	    --sdc $(SDC_FUNC) $(SDC_SHIFT) --cap-scale "$(CORNER_CAP_SCALE)" || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory eqcheck-layout LAYOUT_NETLIST=$(VIEWS_DIR)/$(TOP).v \
-	    EQCHECK_LAYOUT_DIR=$(VIEWS_EQCHECK_DIR) $(VIEWS_EQCHECK_VARS) || failed=$$((failed + 1)); \
+	    EQCHECK_LAYOUT_DIR=$(VIEWS_EQUIVALENCE_DIR) $(VIEWS_EQUIVALENCE_VARS) || failed=$$((failed + 1)); \
 	echo "views check: $$failed of 3 failed"; \
 	test $$failed -eq 0
 
