@@ -17,7 +17,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 # ECO 1 (release 1.1). The RTL, model and bench of release 1.0 stay as they are; the patches in eco/
 # are applied to a copy, which synthesis, the bench and sign-off read through eco/design.json.
-.PHONY: eco-src eco-synth eco-eqcheck-synth
+.PHONY: eco-src eco-synth
 ECO_DIR := build/eco1
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -25,7 +25,7 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_CONFIG := signoff/$(TOP)_eco1.toml
 
 # what CI runs on every landing, each step counted
-CHECK_STEPS := test-model test-model-eco1 ci-signoff ci-signoff-eco1 eco-eqcheck-synth bench-sim ci-flow ci-equivalence ci-early \
+CHECK_STEPS := test-model test-model-eco1 ci-signoff ci-signoff-eco1 eco-equivalence bench-sim ci-flow ci-equivalence ci-early \
     test-scripts gating xcheck scan-shift-ci
 
 check:
@@ -82,12 +82,12 @@ ECO_DEF := $(ECO_RESULTS)/eco1.def
 # SYNTH_DIR, which would make release 1.0's layout rebuild from the patched netlist. Its views are
 # built before the checks.
 ECO_CHECK_VARS := XCHECK_RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb POWER_PACKAGE=$(ECO_SRC)/rtl/jura_pkg.sv \
-    VIEWS_EQCHECK_VARS="RTL_DIR=$(ECO_SRC)/rtl SYNTH_DIR=$(ECO_SYNTH_DIR)" NETLIST=$(ECO_ROUTED_NETLIST) \
+    VIEWS_EQUIVALENCE_VARS="RTL_DIR=$(ECO_SRC)/rtl SYNTH_DIR=$(ECO_SYNTH_DIR)" NETLIST=$(ECO_ROUTED_NETLIST) \
     GATING_NETLIST=$(ECO_ROUTED_NETLIST) GATING_DIR=build/checks/gating_eco1 XCHECK_DIR=build/checks/xcheck_eco1 \
     POWER_STAGE=eco1_route POWER_NETLIST=$(ECO_ROUTED_NETLIST) POWER_DB=$(ECO_RESULTS)/eco1.odb \
     POWER_SPEF=$(ECO_DIR)/views/$(TOP)_typ_1p20V_25C.spef FEED_DEF=$(ECO_DEF) FEED_CONFIG=$(ECO_CONFIG) \
     FLOORPLAN_CHECK_DEF=$(ECO_DEF) VIEWS_DIR=$(ECO_DIR)/views VIEWS_CHECK_DEF=$(ECO_DEF) VIEWS_CHECK_TARGET= \
-    VIEWS_REFERENCE_LEF=build/views/$(TOP).lef VIEWS_EQCHECK_DIR=build/eqcheck_views_eco1 \
+    VIEWS_REFERENCE_LEF=build/views/$(TOP).lef VIEWS_EQUIVALENCE_DIR=build/equivalence_views_eco1 \
     SIGNOFF_DIR=build/signoff/$(TOP)_eco1 SLACK_FLOW=$(ECO_DIR)/pnr/reports/eco1_slacks
 
 .PHONY: signoff-checks-eco1 signoff-reports signoff-reports-eco1
@@ -161,8 +161,6 @@ eco-src:
 eco-synth: eco-src
 	$(MAKE) --no-print-directory synth RTL_DIR=$(ECO_SRC)/rtl SYNTH_DIR=$(ECO_SYNTH_DIR)
 
-eco-eqcheck-synth: eco-src
-	$(MAKE) --no-print-directory eqcheck-synth RTL_DIR=$(ECO_SRC)/rtl SYNTH_DIR=$(ECO_SYNTH_DIR)
 
 # ECO 1: its layout from release 1.0's routed database, its views and picture
 include tools/eco.mk
