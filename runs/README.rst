@@ -157,6 +157,16 @@ routing.
      - 0
      - 1,059,862 (1.1)
 
+   * - `p15 <p15_release_signoff.rst>`_
+     - ``make signoff`` from a clean checkout (built at 3582b3c, run at e232d71)
+     - SIGNOFF PASS for both configurations with the lock, own checks pass on both layouts
+     - +0.066 (1.1), +0.126 (1.0)
+     - 0
+     - +0.080 (1.1), +0.071 (1.0)
+     - as p13 and p12
+     - 0
+     - 1,059,862 (1.1)
+
 From run p10 on, WNS and hold are sign-off's, on its own extraction, and the
 area leaves out the decap cells as well as the fill.
 

@@ -24,11 +24,18 @@ saturated a write-back since the last read, cleared by the read) as a
 functional ECO on the routed layout of release 1.0. Its layout is built by
 `make eco` at commit 197e944 from release 1.0's routed database; the RTL,
 model and bench changes are patches in `eco/`, and its sign-off configuration
-is `signoff/jura_dsp_eco1.toml`. Its whole sign-off in the working tree (run p14, `runs/p14_eco1_signoff.rst`) gave **SIGNOFF PASS** with the lock compared, 31 checks, and the project's own checks passed on its layout, 7 of 7.
+is `signoff/jura_dsp_eco1.toml`. `make signoff` from a clean checkout, with the lock folder beside it (run
+p15, `runs/p15_release_signoff.rst`: built at 3582b3c, run at e232d71, which
+adds only the sign-off record), gave **SIGNOFF PASS** for both configurations:
+32 checks for release 1.1, record compared with run p14's figures, and 30 for
+release 1.0. The project's own checks passed on both layouts, 7 of 7 each.
+The commits after e232d71 change documents, records, this README and the
+names of make targets and variables (CI ran on the final tree).
 
 **Release 1.0** is unchanged: its RTL, scripts and layout (commit 18db639, run
 p12) are rebuilt by `make` as before, and `signoff/jura_dsp.toml` still passes
-on it. Its whole sign-off ran again in run p14, with this release's bench fixes: **SIGNOFF PASS**, 30 checks, its record compared with p12's figures.
+on it (run p15, with this release's bench fixes; every recorded figure
+within 2% of p12's).
 
 Closed in release 1.1:
 
@@ -57,7 +64,7 @@ Open, none of them a miss of a target:
 
 | Item | Figure | Reason |
 |---|---|---|
-| Sign-off's power figure | 45.38 mW for 1.0 (30.34 mW of standard cells) against the project's 24.65 mW on the same inputs; 45.41 mW for 1.1 against 24.68 + 15.04 mW (p14) | The command's timer counts the flops' unconditioned internal-power groups in every state. It stands in `signoff/pending` as a fault of the command (tried again with signoff 1.6d: the same figure), and the project's figures are the hand-off's. |
+| Sign-off's power figure | 45.38 mW for 1.0 (30.34 mW of standard cells) against the project's 24.65 mW on the same inputs; 45.41 mW for 1.1 against 24.68 + 15.04 mW (p15) | The command's timer counts the flops' unconditioned internal-power groups in every state. It stands in `signoff/pending` as a fault of the command (tried again with signoff 1.6d: the same figure), and the project's figures are the hand-off's. |
 | Worst setup path of 1.1 | +0.066 ns against +0.126 ns in 1.0 (run p13) | The bank read into `u_dmem.ahb_read_data` is untouched, but new wires beside its Metal3 route add coupling; the ECO keeps no new wire away from it. |
 | One mutant survives | 29 of 30 caught, in both releases | The W-stage rotation register without its reset. The equivalence checker gave no answer in 1,353 s (`make mutant-proof`), so it stays argued in writing. |
 | ECO logic comparison | about 1,219 matches a round rest on random patterns | Their cones are too large for the solver; the equivalence check of the finished netlist (sign-off equiv) passed. |
@@ -69,7 +76,10 @@ Open, none of them a miss of a target:
 
 ## Targets and results
 
-Release 1.0's sign-off figures are from run p14 (the layout of p12, signed off again at e23e215) and release 1.1's from runs p13 and p14. The power, gating, scan and reset rows come from the project's own checks: for 1.0 at 69d5371, with the SPEF view that equals sign-off's extraction, and for 1.1 at 1b400fc. Records of every run are in `runs/`.
+Every figure is from run p15, the sign-off of both releases from a clean
+checkout, unless the row names another source; the ECO's cell counts are
+from its frozen check (runs p13 to p15). Release 1.0's power now uses the SPEF
+view that equals sign-off's extraction. Records of every run are in `runs/`.
 
 | Target (specification) | Limit | Release 1.0 | Release 1.1 | Source |
 |---|---|---|---|---|
