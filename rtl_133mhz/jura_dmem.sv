@@ -5,7 +5,9 @@
 // the deferred flag itself causes. A granted bus access takes its bank in
 // its own frozen cycle, never in the deferred one. Every read lands in a
 // capture register at the macro pins owned by its requester, at the edge
-// after the read, whatever the pipeline does at that edge.
+// after the read, whatever the pipeline does at that edge. The bus owns one
+// such register at each of the six macros, and the bus read word selects
+// among them in the cycle after.
 module jura_dmem
     import jura_pkg::*;
 (
@@ -29,7 +31,7 @@ module jura_dmem
     input  logic ahb_write,
     input  logic [11:0] ahb_word_address,
     input  logic [DATA_WIDTH-1:0] ahb_write_data,
-    input  logic [CMEM_BANKS-1:0][DATA_WIDTH-1:0] coefficient_bank_data,
+    input  logic [CMEM_BANKS-1:0][DATA_WIDTH-1:0] coefficient_ahb_data,
     output logic ahb_read_valid,
     output logic [DATA_WIDTH-1:0] ahb_read_data
 );
@@ -130,19 +132,24 @@ module jura_dmem
 
     // reads launched at this edge, one flag per requester and bank
     logic [1:0][DMEM_BANKS-1:0] read_launched;
+    logic [DMEM_BANKS-1:0] ahb_bank_read_launched;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_launched <= '0;
+            ahb_bank_read_launched <= '0;
         end else begin
             for (int k = 0; k < DMEM_BANKS; k++) begin
                 read_launched[0][k] <= advance && ls0_hit[k] && !write[0];
                 read_launched[1][k] <= (advance && ls1_hit[k] && !write[1] && !conflict) || (deferred_hit[k] && !deferred_write);
+                ahb_bank_read_launched[k] <= ahb_hit[k] && !ahb_write;
             end
         end
     end
 
     // capture registers at the macro pins
+    logic [DMEM_BANKS-1:0][DATA_WIDTH-1:0] ahb_bank_data;
+
     for (genvar k = 0; k < DMEM_BANKS; k++) begin : g_capture
         for (genvar u = 0; u < 2; u++) begin : g_unit
             logic capture_clk;
@@ -165,14 +172,35 @@ module jura_dmem
 
             assign load_word[u][k] = captured;
         end
+
+        logic ahb_capture_clk;
+        logic [DATA_WIDTH-1:0] ahb_captured;
+
+        jura_clock_gate u_ahb_capture_gate (
+            .clk         (clk),
+            .enable      (ahb_bank_read_launched[k]),
+            .test_enable (scan_en),
+            .gated_clk   (ahb_capture_clk)
+        );
+
+        always_ff @(posedge ahb_capture_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                ahb_captured <= '0;
+            end else begin
+                ahb_captured <= bank_read_data[k];
+            end
+        end
+
+        assign ahb_bank_data[k] = ahb_captured;
     end
 
-    // bus read: one capture register behind a multiplexer over all six banks
+    // bus read word
+    // The six bus capture registers sit at their macros, so the select that
+    // follows them has a whole cycle to reach the crossing's read register.
     logic ahb_read_launched;
     logic ahb_source_coefficient;
     logic [1:0] ahb_source_bank;
     logic ahb_source_clk;
-    logic ahb_capture_clk;
 
     jura_clock_gate u_ahb_source_gate (
         .clk         (clk),
@@ -201,20 +229,11 @@ module jura_dmem
         end
     end
 
-    jura_clock_gate u_ahb_capture_gate (
-        .clk         (clk),
-        .enable      (ahb_read_launched),
-        .test_enable (scan_en),
-        .gated_clk   (ahb_capture_clk)
-    );
-
-    always_ff @(posedge ahb_capture_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ahb_read_data <= '0;
-        end else if (ahb_source_coefficient) begin
-            ahb_read_data <= coefficient_bank_data[ahb_source_bank[0]];
+    always_comb begin
+        if (ahb_source_coefficient) begin
+            ahb_read_data = coefficient_ahb_data[ahb_source_bank[0]];
         end else begin
-            ahb_read_data <= bank_read_data[ahb_source_bank];
+            ahb_read_data = ahb_bank_data[ahb_source_bank];
         end
     end
 

@@ -242,7 +242,7 @@ module jura_dsp
     logic [DATA_WIDTH-1:0] core_write_data;
     logic core_read_valid;
     logic [DATA_WIDTH-1:0] core_read_data;
-    logic [CMEM_BANKS-1:0][DATA_WIDTH-1:0] coefficient_bank_data;
+    logic [CMEM_BANKS-1:0][DATA_WIDTH-1:0] coefficient_ahb_data;
 
     jura_dmem u_dmem (
         .clk                   (clk),
@@ -261,25 +261,25 @@ module jura_dsp
         .ahb_write             (core_write),
         .ahb_word_address      (core_word_address),
         .ahb_write_data        (core_write_data),
-        .coefficient_bank_data (coefficient_bank_data),
+        .coefficient_ahb_data  (coefficient_ahb_data),
         .ahb_read_valid        (core_read_valid),
         .ahb_read_data         (core_read_data)
     );
 
     jura_cmem u_cmem (
-        .clk              (clk),
-        .rst_n            (core_rst_n),
-        .scan_en          (scan_en),
-        .mem_enable       (mem_enable),
-        .advance          (advance),
-        .read_request     (coefficient_read),
-        .read_address     (coefficient_address),
-        .coefficient_word (coefficient_word),
-        .ahb_grant        (ahb_grant),
-        .ahb_write        (core_write),
-        .ahb_word_address (core_word_address),
-        .ahb_write_data   (core_write_data),
-        .bank_read_data   (coefficient_bank_data)
+        .clk               (clk),
+        .rst_n             (core_rst_n),
+        .scan_en           (scan_en),
+        .mem_enable        (mem_enable),
+        .advance           (advance),
+        .read_request      (coefficient_read),
+        .read_address      (coefficient_address),
+        .coefficient_word  (coefficient_word),
+        .ahb_grant         (ahb_grant),
+        .ahb_write         (core_write),
+        .ahb_word_address  (core_word_address),
+        .ahb_write_data    (core_write_data),
+        .ahb_captured_data (coefficient_ahb_data)
     );
 
     // stream FIFOs
