@@ -4,6 +4,11 @@ ifndef LAYOUT_TOOL
 include tools/tools.mk
 endif
 include flow/config.mk
+# A derived grade names a file of its own settings, read after the release's.
+FLOW_SETTINGS ?=
+ifneq ($(FLOW_SETTINGS),)
+include $(FLOW_SETTINGS)
+endif
 
 .PHONY: floorplan place cts route timing-eco gds views layout-picture ci-flow ci-equivalence groute-trial placement-picture layout-trial FORCE
 
@@ -24,7 +29,7 @@ PNR_LIBS_TYPICAL := $(CELL_LIB_TYPICAL) $(SRAM_LIBS_TYPICAL)
 RCX_RULES_FILE := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Every setting of flow/config.mk reaches the scripts as an environment variable.
-PNR_SETTINGS := $(shell sed -n 's/^\([A-Z_0-9]*\) *=.*/\1/p' flow/config.mk)
+PNR_SETTINGS := $(sort $(shell sed -n 's/^\([A-Z_0-9]*\) *=.*/\1/p' flow/config.mk $(FLOW_SETTINGS)))
 PNR_ENV = FLOW_DIR=flow DESIGN_NAME=$(TOP) TECH_LEF=$(PNR_TECH_LEF) SC_LEF=$(PNR_CELL_LEF) \
     ADDITIONAL_LEFS="$(SRAM_LEFS)" LIB_FILES="$(PNR_LIBS)" LIB_FILES_FAST="$(PNR_LIBS_FAST)" \
     LIB_FILES_TYPICAL="$(PNR_LIBS_TYPICAL)" SRAM_CELLS="$(MACROS)" SDC_SHIFT_FILE=$(SDC_SHIFT) RCX_RULES_FILE=$(RCX_RULES_FILE) \
@@ -33,12 +38,14 @@ PNR_ENV = FLOW_DIR=flow DESIGN_NAME=$(TOP) TECH_LEF=$(PNR_TECH_LEF) SC_LEF=$(PNR
 
 # A stage runs again only when the content of what it reads changes: its key holds the hashes of
 # its scripts and files, its settings, the kit views, the tool's version and the key of the stage
-# before. The key file is rewritten only when that text changes, so dates play no part.
+# before. The key file is rewritten only when that text changes, so dates play no part. A setting
+# that names a script or constraint file (a hook, the clock plan) brings that file's hash in too.
 # $(1) stage, $(2) stage before, $(3) files read, $(4) settings read
+pnr_setting_files = $(strip $(foreach setting,$(1),$(filter %.tcl %.sdc,$($(setting)))))
 define pnr_key
-$(PNR_KEYS)/$(1).key: FORCE $(3) $(if $(2),$(PNR_KEYS)/$(2).key)
+$(PNR_KEYS)/$(1).key: FORCE $(3) $(if $(2),$(PNR_KEYS)/$(2).key) $(call pnr_setting_files,$(4))
 	@mkdir -p $$(@D)
-	@{ sha256sum flow/common.tcl flow/$(1).tcl $(3) $(if $(2),$(PNR_KEYS)/$(2).key); \
+	@{ sha256sum flow/common.tcl flow/$(1).tcl $(3) $(if $(2),$(PNR_KEYS)/$(2).key) $(call pnr_setting_files,$(4)); \
 	   echo $(foreach setting,$(4) NUM_CORES CORNER_CAP_SCALE VIA_RESISTANCE,$(setting)="$$($(setting))"); \
 	   sha256sum $(PNR_LEFS) $(PNR_LIBS) $(PNR_LIBS_FAST) $(PNR_LIBS_TYPICAL); \
 	   $(LAYOUT_TOOL) -version; } > $$@.new
@@ -62,16 +69,20 @@ SCAN_SETTINGS := SCAN_FLOP SCAN_FLOP_QN SCAN_CORE_CHAINS SCAN_CORE_CLOCK SCAN_FA
 PDN_SETTINGS := PDN_RAIL_WIDTH PDN_STRIPE_WIDTH PDN_STRIPE_PITCH PDN_MACRO_STRAP_WIDTH PDN_MACRO_STRAP_PITCH
 SDC_FILES := $(SDC_FUNC) /opt/signoff/sdc.tcl
 
-$(eval $(call pnr_key,floorplan,,$(SYNTH_NETLIST) $(PIN_ORDER_FILE),$(FLOORPLAN_SETTINGS)))
+# Settings that only a derived grade gives: hooks at the end of a stage, and the planned clock
+# arrivals that placement is judged with before the tree is built.
+GRADE_PLACE_SETTINGS := $(filter CLOCK_PLAN_FILE CAPTURE_ROW_GAP CAPTURE_ROWS,$(PNR_SETTINGS))
+$(eval $(call pnr_key,floorplan,,$(SYNTH_NETLIST) $(PIN_ORDER_FILE),$(FLOORPLAN_SETTINGS) $(filter POST_FLOORPLAN_TCL,$(PNR_SETTINGS))))
 $(eval $(call pnr_key,scan_swap,floorplan,,SCAN_FLOP SCAN_FLOP_QN))
-$(eval $(call pnr_key,pdn,scan_swap,,$(PDN_SETTINGS)))
-$(eval $(call pnr_key,place,pdn,,PLACE_DENSITY GROUTE_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+$(eval $(call pnr_key,pdn,scan_swap,,$(PDN_SETTINGS) $(filter POST_PDN_TCL CAPTURE_ROW_GAP CAPTURE_ROWS,$(PNR_SETTINGS))))
+$(eval $(call pnr_key,place,pdn,,PLACE_DENSITY GROUTE_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER $(GRADE_PLACE_SETTINGS)))
 $(eval $(call pnr_key,scan_stitch,place,,$(SCAN_SETTINGS)))
-$(eval $(call pnr_key,repair_place,scan_stitch,$(SDC_FILES),TIE_SEPARATION))
-$(eval $(call pnr_key,ci_check,scan_stitch,$(SDC_FILES),))
+$(eval $(call pnr_key,repair_place,scan_stitch,$(SDC_FILES),TIE_SEPARATION $(GRADE_PLACE_SETTINGS)))
+$(eval $(call pnr_key,ci_check,scan_stitch,$(SDC_FILES),$(GRADE_PLACE_SETTINGS)))
 $(eval $(call pnr_key,groute_trial,repair_place,$(SDC_FILES),GROUTE_ADJUSTMENTS))
 CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_ROOT_BUFFER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
-    GROUTE_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+    GROUTE_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+    $(filter CLOCK_PLAN_FILE POST_CLOCK_TREE_TCL CLOCK_DELAY_CELL,$(PNR_SETTINGS))
 $(eval $(call pnr_key,cts,repair_place,$(SDC_FILES),$(CTS_SETTINGS)))
 ROUTE_SETTINGS := GROUTE_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
     ANTENNA_DIODE ANTENNA_RATIO_MARGIN FILL_CELLS DECAP_CELLS DECAP_TARGET_PF DECAP_CLOCK_DISTANCE
