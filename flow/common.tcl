@@ -209,9 +209,13 @@ proc decap_rank {x y reach bin clock_cells unit_cells} {
 }
 
 # The test ports are left free in the flow, so that scan shift paths are timed and repaired too.
+# A grade with planned clock arrivals gives them in CLOCK_PLAN_FILE, read after the SDC.
 proc read_constraints {} {
     set ::leave_test_ports_free 1
     read_sdc $::env(SDC_FILE)
+    if {[info exists ::env(CLOCK_PLAN_FILE)] && $::env(CLOCK_PLAN_FILE) ne ""} {
+        source $::env(CLOCK_PLAN_FILE)
+    }
 }
 
 # Capacity held back for the detailed router. Placement and its repair see the same capacity as the

@@ -36,6 +36,7 @@ foreach clock {clk hclk} {
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+run_hook POST_CLOCK_TREE_TCL
 
 # repair
 repair_design
