@@ -1,0 +1,69 @@
+# Wait states of single bus accesses against the phase of hclk, in poppy
+#
+# make wait-states           the sweep on release 1.1's RTL at 8.695 ns and on release 2.0's at 7.5 ns
+# make wait-states-selftest  the 7.5 ns sweep given release 1.1's write minimum, which must fail
+
+ifndef SIMULATOR
+include tools/tools.mk
+endif
+
+.PHONY: wait-states wait-states-selftest
+
+WAIT_STATES_DIR := build/wait_states
+WAIT_STATES_BENCH := tb/jura_wait_states_tb.sv
+WAIT_STATES_TOP := jura_wait_states_tb
+WAIT_STATES_STEP_PS := 5
+# seconds a run may take; each took about 8
+WAIT_STATES_TIMEOUT := 300
+
+# release 1.1 is the patched copy, release 2.0 its own folder
+WAIT_STATES_RTL_1_1 = $(ECO_SRC)/rtl
+WAIT_STATES_RTL_2_0 := rtl_133mhz
+
+# The figures that the interface document derives (section Release 2.0 (133 MHz
+# grade)): fewest, most and mean (in thousandths) wait states of a bank write,
+# a bank read and a SATURATION read.
+WAIT_STATES_EXPECT_1_1 := +write_min=6 +write_max=6 +write_mean_milli=6000 \
+    +read_min=6 +read_max=7 +read_mean_milli=6099 +saturation_min=6 +saturation_max=7 +saturation_mean_milli=6099
+WAIT_STATES_EXPECT_2_0 := +write_min=5 +write_max=6 +write_mean_milli=5667 \
+    +read_min=6 +read_max=6 +read_mean_milli=6000 +saturation_min=6 +saturation_max=6 +saturation_mean_milli=6000
+WAIT_STATES_EXPECT_WRONG := $(subst +write_min=5,+write_min=6,$(WAIT_STATES_EXPECT_2_0))
+
+# The cell models come last, as in the top-level bench, so that their timescale
+# reaches no other file.
+WAIT_STATES_MODELS := $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+WAIT_STATES_OPTIONS := -DFUNCTIONAL -nospecify --timescale 1ns/1ps --top $(WAIT_STATES_TOP) \
+    --seed 1 --threads 1 --build-threads $(THREADS)
+
+# $(1) run folder, $(2) RTL folder, $(3) clk period in ns, $(4) expected figures.
+# The run leaves its log and exit code; a run passes when the simulator exits 0
+# and the log's last line is BENCH PASS with no BENCH FAIL before it.
+define wait_states_run
+	@rm -rf $(1) && mkdir -p $(1)
+	@test -f $(2)/jura_pkg.sv || { echo "wait states: no RTL in $(2)"; exit 1; }
+	@{ echo $(2)/jura_pkg.sv; ls $(2)/*.sv | grep -v '/jura_pkg\.sv$$'; echo $(WAIT_STATES_BENCH); \
+	    printf '%s\n' $(WAIT_STATES_MODELS); } > $(1)/files.f
+	@timeout $(WAIT_STATES_TIMEOUT) $(SIMULATOR) sim -f $(1)/files.f $(WAIT_STATES_OPTIONS) --cache $(1)/cache \
+	    +period_ns=$(3) +step_ps=$(WAIT_STATES_STEP_PS) $(4) > $(1)/sim.log 2>&1; echo $$? > $(1)/exit.txt
+	@last=$$(grep -v '^\s*$$' $(1)/sim.log | grep -v '^poppy: warning' | tail -1); \
+	if [ "$$(cat $(1)/exit.txt)" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1)/sim.log; then \
+	    echo PASS > $(1)/verdict.txt; else echo FAIL > $(1)/verdict.txt; fi
+	@echo "wait states at $(3) ns on $(2): $$(cat $(1)/verdict.txt) (exit $$(cat $(1)/exit.txt), log $(1)/sim.log)"
+	@grep -E '^(wait states:|ERROR)' $(1)/sim.log | head -20 | sed 's/^/    /'
+endef
+
+wait-states: eco-src
+	$(call wait_states_run,$(WAIT_STATES_DIR)/release_1_1,$(WAIT_STATES_RTL_1_1),8.695,$(WAIT_STATES_EXPECT_1_1))
+	$(call wait_states_run,$(WAIT_STATES_DIR)/release_2_0,$(WAIT_STATES_RTL_2_0),7.5,$(WAIT_STATES_EXPECT_2_0))
+	@grep -qx PASS $(WAIT_STATES_DIR)/release_1_1/verdict.txt && grep -qx PASS $(WAIT_STATES_DIR)/release_2_0/verdict.txt
+
+# The bench must fail on a wrong expectation, and say which figure was wrong.
+wait-states-selftest:
+	$(call wait_states_run,$(WAIT_STATES_DIR)/selftest,$(WAIT_STATES_RTL_2_0),7.5,$(WAIT_STATES_EXPECT_WRONG))
+	@grep -qx FAIL $(WAIT_STATES_DIR)/selftest/verdict.txt \
+	    && grep -q 'data bank write: 5 to 6 wait states, expected 6 to 6' $(WAIT_STATES_DIR)/selftest/sim.log \
+	    && echo "wait states self-test: the wrong minimum fails, as it must" \
+	    || { echo "wait states self-test: the wrong minimum was not caught"; exit 1; }
