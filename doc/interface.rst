@@ -10,7 +10,9 @@ bit.
 It describes two releases. Release 1.0 is the first. Release 1.1 is a
 functional ECO on the routed layout of release 1.0, and adds the SATURATION
 register at AHB address 0x3008. Ports, pins and every other behaviour are the
-same in both. Where they differ, the text names the release.
+same in both. Where they differ, the text names the release. Release 2.0 is a
+133 MHz grade of release 1.1, and its section at the end gives all that
+differs in it.
 
 Ports
 -----
@@ -30,7 +32,7 @@ the floorplan (see the plan).
      - in
      - 1
      -
-     - core clock, 115 MHz
+     - core clock, 115 MHz (133 MHz in release 2.0)
    * - ``rst_n``
      - in
      - 1
@@ -554,8 +556,9 @@ alignment gets an ERROR response.
 
 ID and STATUS answer with no wait state. A memory access, and in release 1.1
 a read of SATURATION, crosses into the core
-clock domain and inserts wait states until it is done: at least six, when the
-core grants the memory at once. A frozen pipeline does not delay the grant,
+clock domain and inserts wait states until it is done: at least six in
+releases 1.0 and 1.1 (five in release 2.0, section Release 2.0 (133 MHz
+grade)), when the core grants the memory at once. A frozen pipeline does not delay the grant,
 but a deferred LS1 access takes precedence for one cycle, and the flush after
 a fabric reset adds its own wait. Its order against
 packets is free: a packet that reads a word that the bus writes at about the
@@ -711,8 +714,9 @@ in the first cycles after ``rst_n`` rises may therefore end with ERROR, until
 STATUS bit 0 clears about three ``clk`` and two ``hclk`` cycles later. ID and
 STATUS accesses, and writes to SATURATION, are never refused; a read of
 SATURATION is refused like a memory access. The fabric needs the 16-cycle minimum of ``rst_n`` too,
-since it must drop a waiting request before the core leaves reset. This
-holds for any ``hclk`` above about 30 MHz.
+since it must drop a waiting request before the core leaves reset. In
+releases 1.0 and 1.1 this holds for any ``hclk`` above about 30 MHz (release
+2.0: above about 25 MHz, section Release 2.0 (133 MHz grade)).
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -747,3 +751,79 @@ domain. Each chain shifts without inversion, so ``scan_out[i]`` repeats
 balanced within one flop. ``clk`` and ``hclk`` come from the tester during
 shift and may run in phase. In functional use both ``scan_en`` and
 ``test_mode`` are 0.
+
+Release 2.0 (133 MHz grade)
+---------------------------
+
+Release 2.0 runs ``clk`` at 7.5 ns (133 MHz) instead of 8.695 ns (115 MHz).
+``hclk`` stays at 20 ns. Everything else that this document gives is release
+1.1's: the ports and pins, the AHB-Lite map, the function of packets,
+registers, flags and streams, the frozen cycles of bus accesses and bank
+conflicts, the data, the responses and the order of accesses. The ID register
+reads 0x4A44_020C, as in release 1.1. Inside, each SRAM has its own bus
+capture register and the bus read word is selected from them in the next
+cycle, so a bus access takes as many ``clk`` cycles as in release 1.1.
+
+Wait states
+~~~~~~~~~~~
+
+The core's part of a memory access is a fixed number of ``clk`` cycles, and
+the fabric counts it in ``hclk`` cycles, so the wait states depend on the
+``clk`` period and on the phase of ``hclk`` against ``clk``. With the grant at
+once, the request rises at the ``hclk`` edge after the address phase. The
+core's two-flop synchronizer takes it at the first two ``clk`` edges after it,
+the core copies it at the third edge and grants the memory at the fourth, and
+the acknowledge rises at the sixth edge for a write and the seventh for a
+read, a read of SATURATION included. The fabric's two-flop synchronizer takes
+the acknowledge at the first two ``hclk`` edges after it, and ``hreadyout``
+rises at the third. With d the time from the request to the first ``clk``
+edge (0 < d <= one ``clk`` period T), an access has
+
+    wait states = 4 + floor((d + N x T) / 20 ns), N = 5 for a write, 6 for a read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - ``clk`` 8.695 ns (releases 1.0 and 1.1)
+     - ``clk`` 7.5 ns (release 2.0)
+   * - write to a data or coefficient bank
+     - 6 (6 to 6, mean 6.00)
+     - 5 to 6, mean 5.67
+   * - read of a data or coefficient bank
+     - 6 to 7, mean 6.10
+     - 6 (6 to 6, mean 6.00)
+   * - read of SATURATION (releases 1.1 and 2.0)
+     - 6 to 7, mean 6.10
+     - 6 (6 to 6, mean 6.00)
+
+The mean is over a uniform phase. At 8.695 ns a read takes 7 wait states when
+d is 7.83 ns or more, in about one phase in ten. At 7.5 ns a write takes 5 when
+d is below 2.5 ns, in one phase in three, and a read never takes 7. So a memory
+access takes at least five wait states in release 2.0, against six in releases
+1.0 and 1.1. A grant held back by a deferred LS1 access, and the flush after a
+fabric reset, add to these counts as in section AHB-Lite slave.
+
+The table's figures come from ``make wait-states``, whose bench sweeps the
+address phase across a whole ``clk`` period in 5 ps steps (1,739 phases at
+8.695 ns on release 1.1's RTL, 1,500 at 7.5 ns on release 2.0's), with single
+writes and reads of a data bank, of both coefficient banks and of SATURATION
+on an idle core. It checks each access's count against the formula at its
+phase, and the fewest, the most and the mean of each kind against the table.
+Release 1.0 was not run: its bank access path through the crossing is the same
+RTL as release 1.1's.
+
+Core reset minimum
+~~~~~~~~~~~~~~~~~~
+
+The fabric drops a waiting request at the third ``hclk`` edge after the core
+reset falls inside the block: two edges for its synchronizer and one to act on
+it. The core's request synchronizer is held in reset with the core, and
+samples the request first at the ``clk`` edge after the core leaves reset. The
+core reset lasts as many ``clk`` cycles as ``rst_n`` is sampled low, which for
+an asynchronous ``rst_n`` held for the 16-cycle minimum may be 15. The request
+is therefore dropped in time when three ``hclk`` periods are shorter than 16
+``clk`` periods, less the synchronizers' setup windows. At 7.5 ns that holds
+for any ``hclk`` above about 25 MHz (40 ns). The same count at 8.695 ns gives
+about 21.6 MHz, so the 30 MHz stated for releases 1.0 and 1.1 (section Core
+reset) holds with margin.
