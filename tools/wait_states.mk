@@ -10,7 +10,7 @@ endif
 .PHONY: wait-states wait-states-selftest
 
 WAIT_STATES_DIR := build/wait_states
-WAIT_STATES_BENCH := tb/jura_wait_states_tb.sv
+WAIT_STATES_BENCH := tb/wait_states/jura_wait_states_tb.sv
 WAIT_STATES_TOP := jura_wait_states_tb
 WAIT_STATES_STEP_PS := 5
 # seconds a run may take; each took about 8
