@@ -23,11 +23,15 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The flow sets leave_test_ports_free so that the shift paths get timed and
-# repaired for hold. Sign-off reads the file without it.
+# Functional use holds both test inputs low. The flow sets
+# leave_test_ports_free so that the shift paths get timed and repaired for
+# hold, but it holds test_mode too: test_mode only selects the reset bypass,
+# and left free it would time its 40% port budget against the recovery check
+# of every core flop at this clock, a path that no mode has. Sign-off reads
+# the file without the flag.
+set_case_analysis 0 [get_ports test_mode]
 if {!([info exists ::leave_test_ports_free] && $::leave_test_ports_free)} {
-    # functional use holds both test inputs low
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # port drivers and loads
