@@ -60,9 +60,10 @@ ci-early: $(PNR_REPORTS)/ci_check.passed
 test-scripts: $(PNR_REPORTS)/ci_check.passed
 	LAYOUT_LEFS="$(PNR_LEFS)" $(PYTHON) -m pytest -q scripts
 
-# The whole sign-off: release 1.0 and the ECO of release 1.1 to GDS and their views, both sign-off
-# configurations side by side, and meanwhile the project's own checks on each routed layout. The
-# worst-path tables and the flow-to-sign-off slack comparison follow as reports and are not counted.
+# The whole sign-off: release 1.0, the ECO of release 1.1 and the 133 MHz grade of release 2.0 to GDS
+# and their views, the three sign-off configurations side by side, and meanwhile the project's own
+# checks on each routed layout. The worst-path tables and the flow-to-sign-off slack comparison follow
+# as reports and are not counted.
 SIGNOFF_CHECKS := scan-shift xcheck gating power floorplan-check feed-points-check views-check
 SIGNOFF_REPORTS := timing-paths slack-comparison
 SIGNOFF_THREADS := 8
@@ -91,15 +92,17 @@ ECO_CHECK_VARS := XCHECK_RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb POWER_PACKA
     SIGNOFF_DIR=build/signoff/$(TOP)_eco1 SLACK_FLOW=$(ECO_DIR)/pnr/reports/eco1_slacks
 
 .PHONY: signoff-checks-eco1 signoff-reports signoff-reports-eco1
-signoff: views eco eco-views
+signoff: views eco eco-views grade-views
 	@mkdir -p build/signoff; status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/release.log 2>&1 & release=$$!; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/eco1.log 2>&1 & eco=$$!; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/133mhz.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-checks-eco1 || status=1; \
-	wait $$release || status=1; wait $$eco || status=1; \
-	cat build/signoff/release.log build/signoff/eco1.log; \
-	$(MAKE) --no-print-directory signoff-reports signoff-reports-eco1; \
+	$(MAKE) --no-print-directory signoff-checks-133mhz || status=1; \
+	wait $$release || status=1; wait $$eco || status=1; wait $$grade || status=1; \
+	cat build/signoff/release.log build/signoff/eco1.log build/signoff/133mhz.log; \
+	$(MAKE) --no-print-directory signoff-reports signoff-reports-eco1 signoff-reports-133mhz; \
 	exit $$status
 
 # $(1) variables of the layout
@@ -164,3 +167,54 @@ eco-synth: eco-src
 
 # ECO 1: its layout from release 1.0's routed database, its views and picture
 include tools/eco.mk
+
+# wait states of single bus accesses against the hclk phase, at 8.695 ns and 7.5 ns
+include tools/wait_states.mk
+
+# Release 2.0, the 133 MHz grade: its own RTL, constraints and settings through the same flow, in a
+# folder of its own. Any target runs for the grade as grade-TARGET, such as grade-place or grade-views.
+GRADE_DIR := build/grade_133mhz
+GRADE_CONFIG := signoff/$(TOP)_133mhz.toml
+GRADE_VARS := RTL_DIR=rtl_133mhz SYNTH_DIR=$(GRADE_DIR)/synth SDC_FUNC=constraints/grade_133mhz/func.sdc \
+    SDC_SHIFT=constraints/grade_133mhz/shift.sdc PNR_DIR=$(GRADE_DIR)/pnr VIEWS_DIR=$(GRADE_DIR)/views \
+    FLOW_SETTINGS=flow/config_133mhz.mk
+.PHONY: grade
+grade: grade-views
+
+grade-%:
+	$(MAKE) --no-print-directory $* $(GRADE_VARS)
+
+# the grade's own checks read its routed layout, its views and the patched bench of release 1.1
+GRADE_RESULTS := $(GRADE_DIR)/pnr/results
+GRADE_ROUTED_NETLIST := $(GRADE_RESULTS)/9_eco.v
+GRADE_DEF := $(GRADE_RESULTS)/9_eco.def
+GRADE_CHECK_VARS := $(GRADE_VARS) TB_DIR=$(ECO_SRC)/tb NETLIST=$(GRADE_ROUTED_NETLIST) SCAN_DIR=build/scan/grade_133mhz \
+    GATING_NETLIST=$(GRADE_ROUTED_NETLIST) GATING_DIR=build/checks/gating_133mhz XCHECK_DIR=build/checks/xcheck_133mhz \
+    POWER_STAGE=grade_133mhz_route POWER_NETLIST=$(GRADE_ROUTED_NETLIST) POWER_DB=$(GRADE_RESULTS)/9_eco.odb \
+    POWER_SPEF=$(GRADE_DIR)/views/$(TOP)_typ_1p20V_25C.spef CLK_PERIOD_NS=7.48 FEED_DEF=$(GRADE_DEF) \
+    FEED_CONFIG=$(GRADE_CONFIG) FLOORPLAN_CHECK_DEF=$(GRADE_DEF) VIEWS_CHECK_DEF=$(GRADE_DEF) \
+    VIEWS_REFERENCE_LEF=build/views/$(TOP).lef VIEWS_EQUIVALENCE_DIR=build/equivalence_views_133mhz \
+    SIGNOFF_DIR=build/signoff/$(TOP)_133mhz SLACK_FLOW=$(GRADE_DIR)/pnr/reports/eco_slacks \
+    TIMING_PATHS_DIR=build/checks/timing_paths_133mhz
+
+.PHONY: signoff-checks-133mhz signoff-reports-133mhz ci-signoff-133mhz ci-early-133mhz
+signoff-checks-133mhz: eco-src
+	$(call own_checks,$(GRADE_CHECK_VARS))
+
+signoff-reports-133mhz:
+	-$(MAKE) --no-print-directory $(SIGNOFF_REPORTS) $(GRADE_CHECK_VARS)
+
+# the grade's RTL through the patched bench of release 1.1
+ci-signoff-133mhz: eco-src
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_133mhz
+
+ci-early-133mhz:
+	$(MAKE) --no-print-directory ci-flow $(GRADE_VARS)
+	signoff run $(GRADE_CONFIG) --early $(GRADE_RESULTS)/5_scan_stitch.def --out build/signoff/early_133mhz
+
+# Release 1.1's routed layout timed at the grade's period, its failing ends by class
+.PHONY: probe-133mhz
+probe-133mhz: eco
+	PROBE_DB=$(ECO_RESULTS)/eco1.odb $(MAKE) --no-print-directory layout-trial TRIAL_SCRIPT=flow/probe_period.tcl \
+	    TRIAL_DIR=$(GRADE_DIR)/probe SDC_FUNC=constraints/grade_133mhz/func.sdc
+	$(PYTHON) scripts/timing/end_classes.py $(GRADE_DIR)/probe/probe_slacks_slow.tsv | tee $(GRADE_DIR)/probe/end_classes.txt
