@@ -195,11 +195,14 @@ $(PNR_REPORTS)/ci_check.passed: $(PNR_KEYS)/ci_check.key | $(PNR_RESULTS)/5_scan
 	    echo "constraints: a line of $(SDC_FUNC) matches nothing"; exit 1; fi
 	touch $@
 
-$(PNR_REPORTS)/check_floorplan.txt: scripts/check_floorplan.py flow/config.mk $(PIN_ORDER_FILE) \
+# A grade in the released outline gives its own bounds on utilization and region density.
+FLOORPLAN_CHECK_OPTIONS := $(if $(FLOORPLAN_UTILIZATION_TOLERANCE),--utilization-tolerance $(FLOORPLAN_UTILIZATION_TOLERANCE)) \
+    $(if $(FLOORPLAN_DENSITY_SPREAD),--density-spread $(FLOORPLAN_DENSITY_SPREAD))
+$(PNR_REPORTS)/check_floorplan.txt: scripts/check_floorplan.py flow/config.mk $(FLOW_SETTINGS) $(PIN_ORDER_FILE) \
         $(PNR_KEYS)/scan_stitch.key | $(PNR_RESULTS)/5_scan_stitch.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_RESULTS)/5_scan_stitch.def \
 	    --netlist-def $(PNR_RESULTS)/2_scan_swap.def --config flow/config.mk \
-	    --lef $(PNR_LEFS) > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	    --lef $(PNR_LEFS) $(FLOORPLAN_CHECK_OPTIONS) > $@.new || { cat $@.new; rm $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
 
@@ -209,13 +212,13 @@ FLOORPLAN_CHECK_DEF ?= $(PNR_RESULTS)/9_eco.def
 floorplan-check:
 	@test -f $(FLOORPLAN_CHECK_DEF) || { echo "floorplan check: no layout '$(FLOORPLAN_CHECK_DEF)'"; exit 1; }
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) \
-	    --netlist-def $(PNR_RESULTS)/2_scan_swap.def --config flow/config.mk --lef $(PNR_LEFS)
+	    --netlist-def $(PNR_RESULTS)/2_scan_swap.def --config flow/config.mk --lef $(PNR_LEFS) $(FLOORPLAN_CHECK_OPTIONS)
 
-$(PNR_REPORTS)/check_placement_repaired.txt: scripts/check_floorplan.py flow/config.mk $(PIN_ORDER_FILE) \
+$(PNR_REPORTS)/check_placement_repaired.txt: scripts/check_floorplan.py flow/config.mk $(FLOW_SETTINGS) $(PIN_ORDER_FILE) \
         $(PNR_KEYS)/repair_place.key | $(PNR_RESULTS)/6_repair_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_RESULTS)/6_repair_place.def \
 	    --netlist-def $(PNR_RESULTS)/2_scan_swap.def --config flow/config.mk \
-	    --lef $(PNR_LEFS) > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	    --lef $(PNR_LEFS) $(FLOORPLAN_CHECK_OPTIONS) > $@.new || { cat $@.new; rm $@.new; exit 1; }
 	mv $@.new $@
 
 # pictures
@@ -251,11 +254,12 @@ views: $(VIEWS_DIR)/$(TOP).gds $(addprefix $(VIEWS_DIR)/,$(addsuffix .done,$(VIE
 	@ls -l $(VIEWS_DIR)
 
 # the small picture of the documents, the routed layout; its run is named where it is shown
+LAYOUT_PICTURE ?= doc/img/layout.png
 layout-picture: $(PNR_RESULTS)/9_eco.odb
-	@mkdir -p doc/img
-	QT_QPA_PLATFORM=offscreen $(PNR_ENV) IMAGE_DEF=$(PNR_RESULTS)/9_eco.def IMAGE_ROUTED_FILE=doc/img/layout.png \
+	@mkdir -p $(dir $(LAYOUT_PICTURE))
+	QT_QPA_PLATFORM=offscreen $(PNR_ENV) IMAGE_DEF=$(PNR_RESULTS)/9_eco.def IMAGE_ROUTED_FILE=$(LAYOUT_PICTURE) \
 	    IMAGE_WIDTH=480 $(OPENROAD) -gui -exit -no_init flow/image.tcl > $(PNR_LOGS)/layout_picture.log 2>&1
-	test -s doc/img/layout.png
+	test -s $(LAYOUT_PICTURE)
 
 place: $(PNR_RESULTS)/6_repair_place.odb $(PNR_REPORTS)/check_floorplan.txt \
         $(PNR_REPORTS)/check_placement_repaired.txt $(PNR_REPORTS)/placement.png
