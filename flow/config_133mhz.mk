@@ -19,3 +19,11 @@ POST_CLOCK_TREE_TCL = flow/clock_skew.tcl
 CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 # skew and insertion delay of each clock group once the tree is repaired
 POST_CTS_TCL = scripts/timing/clock_groups.tcl
+
+# floorplan check
+# The outline is release 1.0's, derived at 53% utilization from its netlist, and the grade's netlist
+# fills 54.4% of it (run p17), so the check allows two points. The channel holds the capture registers
+# of all four data banks by constraint and reads 79.8% against 65.5% overall (run p17); it routed with
+# no global-route edge short of tracks, so the check allows 15 points there.
+FLOORPLAN_UTILIZATION_TOLERANCE = 2.0
+FLOORPLAN_DENSITY_SPREAD = 15
