@@ -26,7 +26,7 @@ ECO_CONFIG := signoff/$(TOP)_eco1.toml
 
 # what CI runs on every landing, each step counted
 CHECK_STEPS := test-model test-model-eco1 ci-signoff ci-signoff-eco1 eco-equivalence bench-sim ci-flow ci-equivalence ci-early \
-    test-scripts gating xcheck scan-shift-ci
+    test-scripts gating xcheck scan-shift-ci ci-signoff-133mhz grade-ci-flow grade-ci-equivalence ci-early-133mhz wait-states
 
 check:
 	@passed=0; failed=0; \
