@@ -6,8 +6,10 @@ through it. Each fault below has a failing case, and the plan was fixed
 before the RTL was written. Rows 1 to 8 come from the first review and rows 9
 to 14 from a second reading of the plan. Rows E1 to E4 come from the review
 of the change of release 1.1 (the SATURATION register), which worked cases
-through the plan's change section and the released specification and RTL. Bench runs are named by their
-plusargs (``test=NAME``).
+through the plan's change section and the released specification and RTL. Rows S1 to S4 come from
+the review of the 133 MHz grade (release 2.0), which read the plan with its grade section, the
+released specification and the SRAM's slow-corner Liberty. Bench runs are named by their plusargs
+(``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +175,57 @@ plusargs (``test=NAME``).
      - minor
      - The sentence now gives 12, with the ID's version per release.
      - ``test=ahb`` (ID read against 0x4A44_020C in release 1.1)
+   * - S1
+     - At exactly 7.5 ns, 20 ns is 8/3 of the ``clk`` period and the bench
+       puts every edge on a whole picosecond, so ``hclk`` falls at only
+       three ``clk`` phases, repeating every 60 ns. The SATURATION sweep of
+       ``test=ahb`` then finds no falling edge in its 0.6 to 0.8 window and
+       fails (at 7.497 ns too), and every crossing test sees three phase
+       relations instead of all.
+     - serious
+     - The grade's bench runs at a ``clk`` period of 7.48 ns
+       (``period_ns``), while ``target_ns`` and the constraints stay at
+       7.5 ns.
+     - sign-off bench of the grade, all twelve runs with ``test=ahb``
+       (run p18)
+   * - S2
+     - A select of the six macros timed over two cycles into the bus read
+       word: the packet held in R leaves at the edge after the bus access
+       and may load from the same macro, whose output then changes before a
+       capture two edges later, so the bus returns the packet's word.
+     - serious
+     - No two-cycle select. Each macro has its own bus capture register at
+       its pins, loaded at the edge after the bus access, and the six-way
+       select runs in the next cycle into ``u_ahb.read_data``, with no
+       exception.
+     - ``test=ahb``, ``test=conflicts``; sign-off timing with no exception
+       on the new registers (run p18)
+   * - S3
+     - At 7.5 ns the read capture has about 0.18 ns, 0.1 ns after OCV on
+       unshared clock paths; one buffer between pin and register takes its
+       196 ends below zero, and placement with ideal clocks shows more
+       margin than sign-off will.
+     - serious
+     - ``A_DOUT`` drives its capture registers directly, placed beside the
+       macro by the flow before placement. Each SRAM's clock leads its
+       capture registers' by at least 0.35 ns, a target written in the
+       grade's clock plan and built after the tree; placement is timed with
+       the planned arrivals.
+     - capture class at the slow corner, clock plan and per-group arrivals
+       (runs p17 and p18)
+   * - S4
+     - The core part of a bus access is a fixed number of ``clk`` cycles, so
+       at 7.5 ns some phases lose a wait state, and the interface figures
+       derived at 115 MHz (the fewest wait states, the mean, the lowest
+       ``hclk`` for the ``rst_n`` minimum) no longer hold. The bench
+       measures wait states but does not check them.
+     - minor
+     - Cycle-for-cycle equality at the packet, flag and stream ports; at the
+       AHB port the same data, responses, order and frozen cycles. The
+       interface document's release 2.0 section gives the wait states per
+       access at 7.5 ns and the ``hclk`` floor, derived from the RTL. The
+       floor comes out at about 25 MHz, not the review's estimate of
+       35 MHz.
+     - ``make wait-states`` (a phase sweep at 8.695 and 7.5 ns, checked
+       against the derived counts); ``test=ahb`` and ``test=reset_core`` of
+       the grade's bench

@@ -671,6 +671,134 @@ The worst setup path is still the bank read into ``u_dmem.ahb_read_data``.
 Its cells and wires are unchanged, but new wires beside its Metal3 route
 cost it 56 ps of coupling (+0.066 ns at slow, run p13).
 
+Release 2.0: the 133 MHz grade
+------------------------------
+
+A higher-rate terminal needs more DSP throughput from the same partition.
+Release 2.0 runs ``clk`` at 7.5 ns (133.3 MHz, 533 M MAC/s at four MACs a
+cycle) with the function of release 1.1 and the same ports, pins, pin order,
+outline and supply stripes, so that the top level takes it in place of
+release 1.1 and changes only its timing views. The fabric and shift clocks
+and the port budgets in ns are unchanged. Releases 1.0 and 1.1 keep their
+sources, layouts and sign-off.
+
+Sources
+~~~~~~~
+
+The grade's RTL is a folder of complete files, ``rtl_133mhz/``, which began
+as release 1.1's RTL. It has one change. In releases 1.x the bus read word
+``u_dmem.ahb_read_data`` selected among all six macros ahead of its register,
+so its path was the SRAM access plus about 600 µm of wire and a six-way
+multiplexer. That was the worst path of release 1.0, and at 7.5 ns it misses
+by 1.09 ns (run p16). Now each macro has its own bus capture register
+(``ahb_captured``) at its pins, loaded at the edge after the bus access, and
+the six-way select runs in the next cycle into ``u_ahb.read_data``, the
+register that already took the word a cycle later. A bus access so keeps
+its cycle count. A select timed over two cycles was not used: the packet
+held in R leaves at the edge after the bus access and may load from the same
+macro, whose output then changes before a second capture edge (review S2).
+
+The model, the bench and the cases are release 1.1's. The grade's design
+file, ``design_133mhz.json``, runs the bench with ``clk`` at 7.48 ns and
+gives 7.5 ns as its target. At exactly 7.5 ns the bench's ``hclk`` falls at
+only three ``clk`` phases and the SATURATION sweep of ``test=ahb`` fails
+(review S1). The wait states that a bus access takes at 7.5 ns, and the
+lowest ``hclk`` for the ``rst_n`` minimum, are in the interface document's
+release 2.0 section.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/grade_133mhz/`` holds the SDC of each mode, each from one
+variable, ``core_period``: the clock, its 3% setup uncertainty, the test
+ports' 40% budgets and the one-period bounds on the reset and the crossings
+follow it. The functional SDC holds ``test_mode`` low in the flow as well as
+in sign-off. The flow leaves the test ports free so that shift paths get
+hold repair, but ``test_mode`` only selects the reset bypass, and left free
+it timed its 3.0 ns input budget against the recovery check of every core
+flop at 7.5 ns, a path that no mode has. Placement then strung chains of
+more than 40 buffers on the reset and ended at -2.67 ns (run p17).
+
+Read capture
+~~~~~~~~~~~~
+
+At 7.5 ns the data banks' read capture is the hard limit. At a load of about
+15 fF the rising access is 6.78 ns with OCV and the scan flop's setup about
+0.31 ns, which leaves about 0.18 ns. In release 1.x almost every ``A_DOUT``
+drove one ``sg13g2_buf_1`` and a long wire, and the macro's clock led its
+capture registers' by only 0.02 to 0.23 ns (run p16).
+
+Two things fix it. First, ``flow/capture_place.tcl`` puts every register on
+an ``A_DOUT`` net in the five rows right outside the macro's halo, in the
+order of its pin, before global placement, and keeps it there. ``A_DOUT``
+then drives its registers directly, at most 42.6 µm away. Second, every
+SRAM's clock leads its capture registers' by at least 0.35 ns (useful
+skew). The targets are in ``constraints/grade_133mhz/clock_plan.sdc``, which
+only the flow reads. Before the tree they are ideal latencies, so that
+placement and its repair are timed with them. After the tree,
+``flow/clock_skew.tcl`` builds them and fails the stage if a lead is short.
+
+The lead is taken where it costs nothing. Paths that start at the data
+banks' capture registers had at least 3.4 ns of slack, so the data banks'
+capture gates get their clock through delay cells (30
+``sg13g2_dlygate4sd1_1`` in run p17), and the paths into those macros keep
+all their room. Paths that start at the coefficient banks' capture
+registers, the multiply into ``x_word`` and ``w_word``, had only 0.18 ns,
+while the paths into those macros had more than 5 ns. So each coefficient
+bank's clock pin is moved up the tree, four levels behind a buffer of its
+own, and arrives early. The plan had asked for the R-stage paths into all
+macros to be shortened first to make room for an early macro clock. With
+the lead at the data banks taken from the capture side, those paths keep
+their room, and on run p17 the worst of them (``A_ADDR``, +0.186 ns, and
+``A_DIN``, +0.306 ns) closed without a change to the R stage.
+
+``scripts/timing/clock_groups.tcl`` reports the insertion delay and skew of
+each clock group (the registers of each clock gate, each SRAM, the free
+registers of each clock) at both corners, after the tree's repair.
+
+Path classes
+~~~~~~~~~~~~
+
+The R-stage classes that missed in run p16 (``m_value`` -0.83 ns, the result
+FIFO's data -0.68 ns, ``m_b`` -0.49 ns, store data into ``A_DIN`` -0.46 ns,
+the load/store private banks -0.20 ns) had slow edges on long wires of a
+layout repaired for 8.695 ns. Synthesis, placement and repair at 7.5 ns
+closed them with the RTL of release 1.1. So the pre-decoding into the port
+register, the one-hot bank selects and the cloning of ``advance`` by region
+that the plan held in reserve were not needed, and the R stage is release
+1.1's. Run p17 gives the classes before and after. Its worst end is the bus
+read word, +0.179 ns on the flow's extraction, whose select crosses about
+1,000 µm from the SRAMs to the crossing's read register.
+
+Floorplan
+~~~~~~~~~
+
+The outline, pins, macro block, halos and grid are release 1.0's. The
+grade's netlist has 30,641 cells (29,124 logic) against 30,116 and fills
+54.4% of the core less the macros, and the channel, which holds the capture
+registers of all four data banks, reads 79.8% against 65.5% overall. The
+floorplan check allows the grade two points of utilization and 15 points of
+region density, with the reasons in ``flow/config_133mhz.mk``. The channel
+routed with no global-route edge short of tracks.
+
+Power and test
+~~~~~~~~~~~~~~
+
+Full load rises with the clock: 29.87 mW of standard cells at 133.7 MHz
+(the bench's 7.48 ns) against 24.68 mW for release 1.1 at 115 MHz, with
+17.43 mW of macros. Idle is 6.5% of full load and partial load 26.5% (limits
+15% and 60%). 5,260 of 5,322 flops are gated (98.8%). The chains hold 746
+flops each in the core and 100 in the fabric domain.
+
+Sign-off
+~~~~~~~~
+
+``signoff/jura_dsp_133mhz.toml`` includes the grade's locked limits and
+takes the design file above. Its ``[frozen]`` table keeps ports, pins, pin
+order and outline against release 1.0's routed DEF; cells and macros may
+move inside. ``make grade-views`` builds the layout and the views, and
+``make signoff`` signs off all three releases.
+
 Verification
 ------------
 
