@@ -89,17 +89,40 @@ for {set chain 0} {$chain < $::env(SCAN_CORE_CHAINS)} {incr chain} {
 lappend chains [lmap entry [lsort -integer -index 0 [dict get $domains $::env(SCAN_FABRIC_CLOCK)]] {lindex $entry 1}]
 
 # No chain may end on a synchronizer's first stage, whose scan output would then leave the block
-# unsynchronized: such a flop moves back past its neighbours.
+# unsynchronized. A grade may also keep flops off both ends of a chain (SCAN_END_AVOID), since the
+# ends are port registers. The last flop that may end a chain moves to its end, and the first that
+# may start one to its start.
+proc matches_any {inst patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+set end_avoid [list $::env(SCAN_SYNC_FIRST_STAGE)]
+set start_avoid {}
+if {[info exists ::env(SCAN_END_AVOID)]} {
+    lappend end_avoid {*}$::env(SCAN_END_AVOID)
+    lappend start_avoid {*}$::env(SCAN_END_AVOID)
+}
 set ordered {}
 foreach flops $chains {
-    set last [expr {[llength $flops] - 1}]
-    while {$last > 0 && [string match $::env(SCAN_SYNC_FIRST_STAGE) [[lindex $flops end] getName]]} {
-        set flops [lreplace $flops $last - 1 $last [lindex $flops $last] [lindex $flops $last - 1]]
-        incr last -1
+    for {set last [expr {[llength $flops] - 1}]} {$last >= 0} {incr last -1} {
+        if {![matches_any [lindex $flops $last] $end_avoid]} {
+            break
+        }
     }
-    if {[string match $::env(SCAN_SYNC_FIRST_STAGE) [[lindex $flops end] getName]]} {
-        error "scan: every flop of a chain is a synchronizer's first stage"
+    if {$last < 0} {
+        error "scan: no flop of a chain may end it"
     }
+    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+    for {set first 0} {$first < [llength $flops] - 1} {incr first} {
+        if {![matches_any [lindex $flops $first] $start_avoid]} {
+            break
+        }
+    }
+    set flops [concat [list [lindex $flops $first]] [lreplace $flops $first $first]]
     lappend ordered $flops
 }
 
