@@ -218,6 +218,16 @@ proc read_constraints {} {
     }
 }
 
+# Hold repair. A grade that gives HOLD_SETUP_MARGIN keeps the padding off paths whose setup slack
+# would fall below it, so that padding lands on the short paths only.
+proc repair_hold {} {
+    if {[info exists ::env(HOLD_SETUP_MARGIN)] && $::env(HOLD_SETUP_MARGIN) ne ""} {
+        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
+    } else {
+        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    }
+}
+
 # Capacity held back for the detailed router. Placement and its repair see the same capacity as the
 # global router, so that the room they leave for routes is what the router will find.
 proc set_routing_adjustments {} {

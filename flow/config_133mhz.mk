@@ -13,10 +13,26 @@ CAPTURE_ROW_GAP = 0
 # Placement is timed with the clock arrivals that the tree is then built to.
 CLOCK_PLAN_FILE = constraints/grade_133mhz/clock_plan.sdc
 
+# scan stitch
+# The data banks' capture registers take their clock late by the clock plan, so none of them may end
+# or start a chain, whose ends are port registers held near the mean clock arrival.
+SCAN_END_AVOID = *u_dmem.g_capture*
+# The core reset's net gets a tree by location once placement has buffered it (flow/reset_tree.tcl).
+# A root with at least RESET_TREE_MIN_LOADS clears is the core reset.
+POST_SCAN_STITCH_TCL = flow/reset_tree.tcl
+RESET_TREE_BUFFER = sg13g2_buf_4
+RESET_TREE_INVERTER = sg13g2_inv_2
+RESET_TREE_FANOUT = 8
+RESET_TREE_MIN_LOADS = 1000
+
 # clock trees
 POST_CLOCK_TREE_TCL = flow/clock_skew.tcl
 # Delay cell put in front of a data bank's capture gates, one at a time, until the clock plan's lead is met
 CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
+# Hold padding goes only where setup keeps this much slack (ns). Without it, padding for the data
+# banks' slow-corner hold went onto the store data's long path, three buffers at A_DIN, and that
+# end missed setup by 0.019 ns after routing (run p20).
+HOLD_SETUP_MARGIN = 0.4
 # skew and insertion delay of each clock group once the tree is repaired
 POST_CTS_TCL = scripts/timing/clock_groups.tcl
 

@@ -41,7 +41,7 @@ run_hook POST_CLOCK_TREE_TCL
 # repair
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold
 
 # legalize
 detailed_placement

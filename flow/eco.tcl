@@ -51,7 +51,7 @@ if {$misses || $limits} {
     # repair
     repair_design
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    repair_hold
     detailed_placement
 
     # Wires of the nets whose pins changed or moved are taken out and routed anew; the rest stay.

@@ -18,7 +18,7 @@ report_timing_by_corner global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
