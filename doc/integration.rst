@@ -24,6 +24,32 @@ same sessions as the table below. These differ from release 1.0's:
 * the scan chains, where chains 3 and 5 hold 723 flops;
 * the power figures, in the table of the Power section.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 133 MHz grade of release 1.1: the same function, ports,
+pins, pin order, outline and TopMetal1 stripes, with ``clk`` at 7.5 ns. The
+top level takes it in place of release 1.1 and changes only its timing
+views and its ``clk`` constraint. ``make grade-views`` writes the views into
+``build/grade_133mhz/views/``, under the same names and by the same sessions
+as the table below; the views check holds its LEF's pins, their shapes and
+the outline equal to release 1.0's.
+
+For the top level:
+
+* ``clk`` runs at 7.5 ns; ``hclk`` and the scan clocks are unchanged, and so
+  are the port budgets in ns (packet and flags 3.5 ns, streams 4.3 ns, AHB
+  9 ns), so the sequencer and the stream front end keep their timing.
+* The layout inside is new: every cell and net differs, so the netlist,
+  SPEF, Liberty and the scan chains (746 flops in each core chain) are the
+  grade's own. The SDC of each mode comes from one period variable in
+  ``constraints/grade_133mhz/``.
+* A bus write may take five wait states instead of six, a read never takes
+  seven, and the lowest ``hclk`` at which the 16-cycle ``rst_n`` minimum
+  holds is about 25 MHz (Jura-DSP interface, Release 2.0).
+* Power at full load rises with the clock; the Power section gives the
+  figures.
+
 Views
 -----
 
