@@ -25,13 +25,17 @@ RESET_TREE_INVERTER = sg13g2_inv_2
 RESET_TREE_FANOUT = 8
 RESET_TREE_MIN_LOADS = 1000
 
-# clock trees
+# clock trees and their repair
+# Repair aims at 0.4 ns of setup slack, not the release's 0.1: at 7.5 ns the extracted wires took
+# 0.06 to 0.54 ns from the slack that repair had left on the global routes (runs p17 and p19),
+# and with 0.1 the layout ended at +0.038 ns after the ECO stage, with 0.4 at +0.338 ns (run p20).
+SETUP_SLACK_MARGIN = 0.4
 POST_CLOCK_TREE_TCL = flow/clock_skew.tcl
 # Delay cell put in front of a data bank's capture gates, one at a time, until the clock plan's lead is met
 CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 # Hold padding goes only where setup keeps this much slack (ns). Without it, padding for the data
 # banks' slow-corner hold went onto the store data's long path, three buffers at A_DIN, and that
-# end missed setup by 0.019 ns after routing (run p20).
+# end missed setup by 0.019 ns after routing (run p19).
 HOLD_SETUP_MARGIN = 0.4
 # skew and insertion delay of each clock group once the tree is repaired
 POST_CTS_TCL = scripts/timing/clock_groups.tcl

@@ -2,8 +2,9 @@ p19: first sign-off of the grade, and the fixes it led to
 =========================================================
 
 ``signoff run signoff/jura_dsp_133mhz.toml -j 8`` on the layout of run p17
-(commit 1ceb419) passed 28 of its checks, bench, coverage, mutants, DRC, LVS,
-antennas and IR drop among them, and failed two:
+(commit 1ceb419) passed 28 of its checks, bench, coverage, mutants, LVS,
+antennas and IR drop among them, and failed two. It was stopped during DRC,
+once the fixes below had changed the layout, so DRC was not judged on it.
 
 .. code-block:: text
 
