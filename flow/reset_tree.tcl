@@ -132,7 +132,7 @@ set inverters 0
 foreach iterm $inverted {
     set name reset_tree_inverter_[incr inverters]
     set inverter [odb::dbInst_create $block $inverter_master $name]
-    set inverted_net [odb::dbNet_create $block $name]
+    set inverted_net [odb::dbNet_create $block ${name}_net]
     [$inverter findITerm A] connect $root_net
     [$inverter findITerm Y] connect $inverted_net
     $iterm disconnect
@@ -143,6 +143,7 @@ foreach iterm $inverted {
 }
 
 # the tree, level by level from the loads up
+# A net takes its buffer's name with _net: a netlist may not give a wire and a cell one name.
 set sinks {}
 foreach load $direct {
     set iterm [lindex $load 0]
@@ -156,7 +157,7 @@ while {[llength $sinks] > $::env(RESET_TREE_FANOUT)} {
     foreach group [split_sinks $sinks $::env(RESET_TREE_FANOUT)] {
         set name reset_tree_[incr count]
         set buffer [odb::dbInst_create $block $reset_buffer $name]
-        set group_net [odb::dbNet_create $block $name]
+        set group_net [odb::dbNet_create $block ${name}_net]
         [$buffer findITerm X] connect $group_net
         set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]

@@ -231,7 +231,7 @@ proc buffer_net {net fanout master} {
         foreach group [split_sinks $sinks $fanout] {
             set name scan_enable_[incr ::scan_enable_buffers]
             set buffer [odb::dbInst_create $block $master $name]
-            set group_net [odb::dbNet_create $block $name]
+            set group_net [odb::dbNet_create $block ${name}_net]
             [$buffer findITerm X] connect $group_net
             set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
