@@ -19,6 +19,27 @@ jura_dsp,setup_slack_ns,0.126477
 jura_dsp,synth_cells,30033
 jura_dsp,timed_endpoints,31192
 jura_dsp,wire_length_um,2.65253e+06
+jura_dsp_133mhz,bench_idle_from_ns,504.9
+jura_dsp_133mhz,bench_idle_to_ns,3609.1
+jura_dsp_133mhz,bench_macs_per_cycle,4
+jura_dsp_133mhz,bench_partial_from_ns,39812.3
+jura_dsp_133mhz,bench_partial_to_ns,42946.4
+jura_dsp_133mhz,bench_workload_from_ns,32766.1
+jura_dsp_133mhz,bench_workload_to_ns,35862.9
+jura_dsp_133mhz,cell_area_um2,691811
+jura_dsp_133mhz,core_area_um2,1.45976e+06
+jura_dsp_133mhz,die_area_um2,1.50708e+06
+jura_dsp_133mhz,excepted_endpoints,10138
+jura_dsp_133mhz,exceptions,15
+jura_dsp_133mhz,hold_slack_ns,0.116653
+jura_dsp_133mhz,max_delays_ns,7.5
+jura_dsp_133mhz,peak_mmacs,533.333
+jura_dsp_133mhz,period_ns,7.5
+jura_dsp_133mhz,power_mw,55.0298
+jura_dsp_133mhz,setup_slack_ns,0.416622
+jura_dsp_133mhz,synth_cells,30635
+jura_dsp_133mhz,timed_endpoints,32210
+jura_dsp_133mhz,wire_length_um,2.86882e+06
 jura_dsp_eco1,bench_idle_from_ns,621.692
 jura_dsp_eco1,bench_idle_to_ns,4230.12
 jura_dsp_eco1,bench_macs_per_cycle,4
