@@ -280,6 +280,35 @@ Release 1.1 on its own layout and SPEF view (own checks of the ECO, commit
      - 27.5%
      - 60%
 
+Release 2.0 at 133 MHz, on its own layout and SPEF view (own checks of the
+grade at commit 5824f33, ``make signoff-checks-133mhz``). The bench runs
+``clk`` at 7.48 ns, 0.27% faster than the grade's 7.5 ns, so these figures
+err on the high side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Standard cells (mW)
+     - Macros (mW)
+     - Standard cells / full load
+     - Limit
+   * - Full load
+     - 30.764
+     - 17.426
+     -
+     -
+   * - Idle
+     - 2.065
+     - 0.254
+     - 6.7%
+     - 15%
+   * - Partial load
+     - 8.623
+     - 3.699
+     - 28.0%
+     - 60%
+
 Clocks as built
 ---------------
 
@@ -349,6 +378,16 @@ sign-off run p11 (``make timing-paths``).
 The six SRAM clock pins are sinks of the ``clk`` tree like the flops. The 170
 clock gates are reached 0.85 to 1.1 ns before their registers at the slow
 corner, which leaves their enables at least 1.18 ns of setup slack.
+
+In release 2.0 (sign-off run p20, ``make signoff-reports-133mhz``) the
+``clk`` registers' arrival is 1.734 ns on average at the slow corner, 1.098 ns
+at typical and 0.733 ns at fast; the port registers lie within 0.130 ns of
+the mean at slow (limit 0.5 ns), and the worst clock slew at a register is
+84.1 ps at slow and 54.2 ps at typical. The registers span 1.603 to 2.449 ns
+at slow because the data banks' capture registers are clocked about 0.4 ns
+late on purpose, and the coefficient banks' clock pins sit four levels up
+the tree (Jura-DSP partition specification, Release 2.0). ``hclk`` arrives at
+0.911 ns on average at slow.
 
 Resets
 ------

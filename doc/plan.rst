@@ -766,16 +766,45 @@ layout repaired for 8.695 ns. Synthesis, placement and repair at 7.5 ns
 closed them with the RTL of release 1.1. So the pre-decoding into the port
 register, the one-hot bank selects and the cloning of ``advance`` by region
 that the plan held in reserve were not needed, and the R stage is release
-1.1's. Run p17 gives the classes before and after. Its worst end is the bus
-read word, +0.179 ns on the flow's extraction, whose select crosses about
-1,000 µm from the SRAMs to the crossing's read register.
+1.1's. Run p17 gives the classes before and after, and run p18 the
+pre-decode as measured at placement. On the signed-off layout (run p20) the
+flow's worst ends are the store data into ``A_DIN`` (+0.338 ns), the bus read
+word (+0.398 ns), whose select crosses about 1,000 µm from the SRAMs to the
+crossing's read register, and the result FIFO's data (+0.448 ns); sign-off
+gives +0.417 ns of setup slack and +0.117 ns of hold.
+
+Reset, scan ends and repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three things that release 1.0 met with room to spare needed work at 7.5 ns
+(run p19):
+
+* The core reset. Timing-driven placement buffers the reset net for its
+  slack one move at a time and left a chain up to 57 buffers deep. In scan
+  shift, ``rst_n`` reaches every core clear through it and must do so within
+  one functional period, a path that the flow does not time since it holds
+  ``test_mode`` low. ``flow/reset_tree.tcl`` takes the chain out after the
+  scan stitch and builds a tree by location, eight loads a net (701 buffers
+  in four levels for 4,895 clears); one load that takes the reset inverted,
+  the fabric's synchronizer of the core reset level, gets an inverter of its
+  own.
+* The ends of the scan chains. A chain's last flop drives ``scan_out`` and
+  its first takes ``scan_in``, so both are port registers, held within 0.5 ns
+  of the mean clock arrival. The data banks' capture registers are clocked
+  late on purpose, so none of them may end or start a chain
+  (``SCAN_END_AVOID``).
+* Repair. At 7.5 ns extraction took up to 0.54 ns from the slack that repair
+  had left on the global routes, and hold padding for the data banks'
+  slow-corner hold (0.92 ns on the address) landed on the store data's long
+  path. Repair now aims at 0.4 ns of setup slack, and hold padding goes only
+  where setup keeps 0.4 ns, so that it sits on the short paths.
 
 Floorplan
 ~~~~~~~~~
 
 The outline, pins, macro block, halos and grid are release 1.0's. The
-grade's netlist has 30,641 cells (29,124 logic) against 30,116 and fills
-54.4% of the core less the macros, and the channel, which holds the capture
+grade's netlist has 30,635 cells against 30,116 and fills 54.4% of the core
+less the macros, and the channel, which holds the capture
 registers of all four data banks, reads 79.8% against 65.5% overall. The
 floorplan check allows the grade two points of utilization and 15 points of
 region density, with the reasons in ``flow/config_133mhz.mk``. The channel
@@ -784,11 +813,12 @@ routed with no global-route edge short of tracks.
 Power and test
 ~~~~~~~~~~~~~~
 
-Full load rises with the clock: 29.87 mW of standard cells at 133.7 MHz
+Full load rises with the clock: 30.76 mW of standard cells at 133.7 MHz
 (the bench's 7.48 ns) against 24.68 mW for release 1.1 at 115 MHz, with
-17.43 mW of macros. Idle is 6.5% of full load and partial load 26.5% (limits
-15% and 60%). 5,260 of 5,322 flops are gated (98.8%). The chains hold 746
-flops each in the core and 100 in the fabric domain.
+17.43 mW of macros (run p20). Idle is 6.7% of full load and partial load
+28.0% (limits 15% and 60%). 5,260 of 5,322 flops are gated (98.8%). The
+chains hold 746 flops each in the core and 100 in the fabric domain. Static
+IR drop is 0.40% on VDD and 0.42% on VSS.
 
 Sign-off
 ~~~~~~~~

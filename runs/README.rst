@@ -167,6 +167,52 @@ routing.
      - 0
      - 1,059,862 (1.1)
 
+   * - `p16 <p16_grade_probe.rst>`_
+     - release 1.1's routed layout timed at 7.5 ns (the flow's extraction)
+     - probe of the routed layout
+     - -1.094
+     - -143.5
+     - +0.069
+     - as p13
+     - 0
+     - 1,059,862
+   * - `p17 <p17_grade_layout.rst>`_
+     - release 2.0 laid out anew (RTL bb5a17b, flow 431b5d8), the flow's figures
+     - ECO stage
+     - +0.179
+     - 0
+     - +0.117
+     - 291 tracks on 235 edges, all with free tracks
+     - 0
+     - 1,101,682
+   * - `p18 <p18_r_stage_trial.rst>`_
+     - R-stage pre-decode on a copy of the RTL, against the unchanged RTL, no grade hooks
+     - placement
+     - -0.420 before, -0.911 after (scan-enable ends)
+     - -4.49, -7.01
+     - not timed
+     - not run
+     - not run
+     - cell area +1.2%
+   * - `p19 <p19_grade_first_signoff.rst>`_
+     - sign-off of p17's layout, then trials a2 and a3 of its fixes
+     - sign-off without DRC (stopped): slack and clocks fail
+     - -0.039 (shift recovery)
+     - -0.157
+     - not read
+     - as p17
+     - not judged
+     - as p17
+   * - `p20 <p20_grade_signoff.rst>`_
+     - release 2.0 at 5824f33, whole sign-off recorded
+     - SIGNOFF PASS (30 checks)
+     - +0.417
+     - 0
+     - +0.117
+     - 198 tracks on 178 edges, all with free tracks
+     - 0
+     - 1,109,667
+
 From run p10 on, WNS and hold are sign-off's, on its own extraction, and the
 area leaves out the decap cells as well as the fill.
 

@@ -7,17 +7,53 @@ accumulators, four ring register banks behind a 4x4 switch, four interleaved
 512x32 data banks and two 256x32 coefficient banks. It takes one decoded
 four-slot packet per cycle from the program sequencer, streams samples in
 and results out on AXI4-Stream, and is loaded over AHB-Lite on its own
-clock. The block `jura_dsp` is hardened on IHP SG13G2 at 115 MHz.
+clock. The block `jura_dsp` is hardened on IHP SG13G2 at 115 MHz (releases
+1.0 and 1.1) and at 133 MHz (release 2.0, the speed grade).
 
-<img src="doc/img/layout.png" width="480" alt="jura_dsp as the top level sees it: six SRAMs in a block on the south edge, standard-cell rows around them, the TopMetal1 supply stripes, and the span of the 288 signal pins on the north edge">
+<img src="doc/img/layout_133mhz.png" width="480" alt="jura_dsp release 2.0 as the top level sees it: six SRAMs in a block on the south edge, standard-cell rows around them, the TopMetal1 supply stripes, and the span of the 288 signal pins on the north edge">
 
-The picture shows the routed layout of release 1.0 (run p11) without its
-signal wires: the six SRAMs (red, the two coefficient banks on top), the
-standard-cell rows (grey), the VDD and VSS stripes on TopMetal1 (blue) and the
-span of the signal pins on the north edge. Release 1.1 looks the same at this
-scale; its 118 new cells are shown in `runs/p13_eco1_saturation.rst`.
+The picture shows the routed layout of release 2.0 (run p17; run p20's
+looks the same at this scale) without its signal wires: the six SRAMs (red,
+the two coefficient banks on top), the standard-cell rows (grey), the VDD and
+VSS stripes on TopMetal1 (blue) and the span of the signal pins on the north
+edge. Releases 1.0 and 1.1 have the same outline, macros, grid and pins; the
+picture of release 1.0 is `doc/img/layout.png`, and release 1.1's 118 new
+cells are shown in `runs/p13_eco1_saturation.rst`.
 
 ## Status
+
+**Release 2.0** is the 133 MHz speed grade of release 1.1: `clk` at 7.5 ns
+(533 M MAC/s peak), the function of release 1.1 (SATURATION, ID 0x4A44_020C)
+and the same ports, pins, pin order, outline and supply stripes, so the top
+level takes it in place of 1.1 with new timing views. Its RTL is
+`rtl_133mhz/` (release 1.1's, with one bus capture register at each SRAM),
+its constraints `constraints/grade_133mhz/`, its layout settings
+`flow/config_133mhz.mk`, and its sign-off configuration
+`signoff/jura_dsp_133mhz.toml`; `make grade-views` builds it. The whole
+sign-off in the working tree (run p20, `runs/p20_grade_signoff.rst`, layout
+of commit 5824f33, recorded at 08974a0) gave **SIGNOFF PASS** for
+jura_dsp_133mhz, 30 checks, and the project's own checks passed 7 of 7.
+RELEASE_RUN_LINE
+
+Closed in release 2.0:
+
+- Probe of release 1.1 at 7.5 ns: 499 ends failed, worst -1.094 ns, by class
+  (run p16).
+- Bus read: a capture register at each SRAM and the six-way select a cycle
+  later into `u_ahb.read_data`, with the same cycle count (review S2).
+- Read capture: the 512 capture registers placed beside the SRAM pins before
+  placement, and a clock plan in the constraints with every SRAM's clock at
+  least 0.35 ns ahead of its capture registers', built after the tree and
+  checked (review S3). The load capture class went from -0.918 to +0.654 ns
+  (run p17).
+- Constraints of both modes from one period variable; the bench at 7.48 ns
+  with 7.5 ns as the target (review S1); the interface document's release
+  2.0 section with the wait states at 7.5 ns and the `hclk` floor for the
+  `rst_n` minimum, from a phase-sweep bench (`make wait-states`, review S4).
+- Core reset distribution rebuilt as a tree, scan chain ends kept off the
+  late-clocked registers, hold padding kept off long paths, repair aimed at
+  0.4 ns (run p19).
+- Review rows S1 to S4 in `doc/design_review.rst`, each with what covers it.
 
 **Release 1.1** adds the SATURATION register (AHB 0x3008: which MAC unit
 saturated a write-back since the last read, cleared by the read) as a
@@ -29,8 +65,10 @@ p15, `runs/p15_release_signoff.rst`: built at 3582b3c, run at e232d71, which
 adds only the sign-off record), gave **SIGNOFF PASS** for both configurations:
 32 checks for release 1.1, record compared with run p14's figures, and 30 for
 release 1.0. The project's own checks passed on both layouts, 7 of 7 each.
-The commits after e232d71 change documents, records, this README and the
-names of make targets and variables (CI ran on the final tree).
+The flow scripts that release 2.0 changed (hooks, the chain-end rule, hold
+repair) leave both layouts as they were: a clean clone at 5824f33 built
+release 1.0's DEF (sha256 51c9ccdc...) and release 1.1's (aef456f4...) bit
+for bit.
 
 **Release 1.0** is unchanged: its RTL, scripts and layout (commit 18db639, run
 p12) are rebuilt by `make` as before, and `signoff/jura_dsp.toml` still passes
@@ -64,7 +102,10 @@ Open, none of them a miss of a target:
 
 | Item | Figure | Reason |
 |---|---|---|
-| Sign-off's power figure | 45.38 mW for 1.0 (30.34 mW of standard cells) against the project's 24.65 mW on the same inputs; 45.41 mW for 1.1 against 24.68 + 15.04 mW (p15) | The command's timer counts the flops' unconditioned internal-power groups in every state. It stands in `signoff/pending` as a fault of the command (tried again with signoff 1.6d: the same figure), and the project's figures are the hand-off's. |
+| Sign-off's power figure | 45.38 mW for 1.0 (30.34 mW of standard cells) against the project's 24.65 mW on the same inputs; 45.41 mW for 1.1 against 24.68 + 15.04 mW (p15); 55.03 mW for 2.0 against 30.76 + 17.43 mW (p20) | The command's timer counts the flops' unconditioned internal-power groups in every state. It stands in `signoff/pending` as a fault of the command (tried again with signoff 1.6d: the same figure), and the project's figures are the hand-off's. |
+| R stage of release 2.0 | release 1.1's | The pre-decode into the port register that the plan held in reserve was built on a copy and measured at placement (run p18); the layout closed without it, so it was not taken. `advance` was not cloned by region either. |
+| Floorplan check of release 2.0 | utilization 54.4% (53 +- 2 allowed), channel density 79.8% against 65.5% (15 points allowed) | The outline is release 1.0's and the grade's netlist is larger; the channel holds the data banks' capture registers by constraint. Both bounds and their reasons are in `flow/config_133mhz.mk`. |
+| `hclk` floor for the `rst_n` minimum | about 25 MHz at 7.5 ns, derived from the RTL | The review's estimate was 35 MHz; the same derivation gives 21.6 MHz at 8.695 ns, below the 30 MHz that the interface document keeps for releases 1.0 and 1.1. |
 | Worst setup path of 1.1 | +0.066 ns against +0.126 ns in 1.0 (run p13) | The bank read into `u_dmem.ahb_read_data` is untouched, but new wires beside its Metal3 route add coupling; the ECO keeps no new wire away from it. |
 | One mutant survives | 29 of 30 caught, in both releases | The W-stage rotation register without its reset. The equivalence checker gave no answer in 1,353 s (`make mutant-proof`), so it stays argued in writing. |
 | ECO logic comparison | about 1,219 matches a round rest on random patterns | Their cones are too large for the solver; the equivalence check of the finished netlist (sign-off equiv) passed. |
@@ -76,31 +117,33 @@ Open, none of them a miss of a target:
 
 ## Targets and results
 
-Every figure is from run p15, the sign-off of both releases from a clean
-checkout, unless the row names another source; the ECO's cell counts are
-from its frozen check (runs p13 to p15). Release 1.0's power now uses the SPEF
-view that equals sign-off's extraction. Records of every run are in `runs/`.
+Release 2.0's figures are from run p20 (sign-off recorded at 08974a0, own
+checks at 5824f33) unless the row names another source; releases 1.0 and 1.1
+are from run p15, the sign-off of both from a clean checkout, and the ECO's
+cell counts from its frozen check (runs p13 to p15). Records of every run are
+in `runs/`.
 
-| Target (specification) | Limit | Release 1.0 | Release 1.1 | Source |
-|---|---|---|---|---|
-| core clock, setup at slow_1p08V_125C, 5% OCV, 3% uncertainty | 8.695 ns, slack >= 0 | +0.126 ns | +0.066 ns | sign-off slack |
-| hold at slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.071 ns (fast) | +0.080 ns (fast) | sign-off slack |
-| fabric clock, scan shift clock | 20 ns, 40 ns | met in both modes | met in both modes | sign-off slack |
-| port budgets (packet 3.5 ns, streams 4.3 ns, AHB 9 ns, test 40%) | as given | met | met | sign-off sdc and clocks |
-| size | about 30,000 cells | 30,033 synthesized (28,335 without buffers and ties) | 30,110 synthesized (28,369) | sign-off size |
-| throughput | 4 MACs per cycle | 4.000 | 4.000 | bench `test=workload` |
-| outline | rectangle 1.6:1, long edge north, frozen | die 1,551.36 x 971.46 um (1,507,084 um2, goal at most 1,507,100) | the same | sign-off goals, frozen |
-| pins | every interface on the north edge | 288 on the north edge in the pin order | the same pins and shapes | views check, floorplan check, sign-off frozen |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals Metal2 to Metal5, nothing on TopMetal2 | the same | sign-off routing; views check |
-| static IR drop | 2% per rail, 1% of it the block's | 0.30% VDD, 0.32% VSS | 0.30% VDD, 0.33% VSS | sign-off ir |
-| idle power | at most 15% of full load | 6.5% (1.595 of 24.647 mW) | 6.5% (1.607 of 24.676 mW) | `make power` on the routed layout |
-| partial-load power | at most 60% of full load | 27.4% (6.765 of 24.647 mW) | 27.5% (6.779 of 24.676 mW) | `make power` on the routed layout |
-| flops behind clock gates | at least 90% | 99.0% (5,100 of 5,154) | 98.9% (5,100 of 5,156) | `make gating` |
-| full scan | eight chains, core chains balanced | 7 x 722 and 100, shift passes | 723, 723, 5 x 722 and 100, shift passes | `make scan-shift` |
-| control outputs after reset | never unknown | none unknown | none unknown | `make xcheck` |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | sign-off drc, lvs, antenna |
-| testbench | every run passes, coverage 90%, mutants 85% and 70% | 12 runs pass; 100% and 99.1%; 29 of 30 and 20 of 20 | 12 runs pass; 100% and 99.1%; 29 of 30 and 20 of 20 | sign-off bench, coverage, mutants |
-| ECO targets | no kept cell moved; at most 134 cells added | | 0 moved, 118 added, 8 removed | sign-off frozen and goals |
+| Target (specification) | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Source |
+|---|---|---|---|---|---|
+| core clock, setup at slow_1p08V_125C, 5% OCV, 3% uncertainty | 8.695 ns (1.x), 7.5 ns (2.0), slack >= 0 | +0.126 ns | +0.066 ns | +0.417 ns | sign-off slack |
+| hold at slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.071 ns (fast) | +0.080 ns (fast) | +0.117 ns (fast) | sign-off slack |
+| fabric clock, scan shift clock | 20 ns, 40 ns | met in both modes | met in both modes | met in both modes | sign-off slack |
+| port budgets (packet 3.5 ns, streams 4.3 ns, AHB 9 ns, test 40%) | as given | met | met | met | sign-off sdc and clocks |
+| size | about 30,000 cells | 30,033 synthesized (28,335 without buffers and ties) | 30,110 synthesized (28,369) | 30,635 synthesized | sign-off size |
+| throughput | 4 MACs per cycle; 533 M MAC/s for 2.0 | 4.000 | 4.000 | 4.000, 533.3 M MAC/s | bench `test=workload`, sign-off goals |
+| outline | rectangle 1.6:1, long edge north, frozen | die 1,551.36 x 971.46 um (1,507,084 um2, goal at most 1,507,100) | the same | the same | sign-off goals, frozen |
+| pins | every interface on the north edge | 288 on the north edge in the pin order | the same pins and shapes | the same pins and shapes | views check, floorplan check, sign-off frozen |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals Metal2 to Metal5, nothing on TopMetal2 | the same | the same | sign-off routing; views check |
+| static IR drop | 2% per rail, 1% of it the block's | 0.30% VDD, 0.32% VSS | 0.30% VDD, 0.33% VSS | 0.40% VDD, 0.42% VSS | sign-off ir |
+| idle power | at most 15% of full load | 6.5% (1.595 of 24.647 mW) | 6.5% (1.607 of 24.676 mW) | 6.7% (2.065 of 30.764 mW) | `make power` on the routed layout |
+| partial-load power | at most 60% of full load | 27.4% (6.765 of 24.647 mW) | 27.5% (6.779 of 24.676 mW) | 28.0% (8.623 of 30.764 mW) | `make power` on the routed layout |
+| flops behind clock gates | at least 90% | 99.0% (5,100 of 5,154) | 98.9% (5,100 of 5,156) | 98.8% (5,260 of 5,322) | `make gating` |
+| full scan | eight chains, core chains balanced | 7 x 722 and 100, shift passes | 723, 723, 5 x 722 and 100, shift passes | 7 x 746 and 100, shift passes | `make scan-shift` |
+| control outputs after reset | never unknown | none unknown | none unknown | none unknown | `make xcheck` |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off drc, lvs, antenna |
+| testbench | every run passes, coverage 90%, mutants 85% and 70% | 12 runs pass; 100% and 99.1%; 29 of 30 and 20 of 20 | 12 runs pass; 100% and 99.1%; 29 of 30 and 20 of 20 | 12 runs pass at 7.48 ns; 100% and 99.1%; all 90.0%, control 100% | sign-off bench, coverage, mutants |
+| ECO targets | no kept cell moved; at most 134 cells added | | 0 moved, 118 added, 8 removed | | sign-off frozen and goals |
+| read capture lead (2.0 plan) | each SRAM clock at least 0.3 ns ahead of its capture registers | | | 0.37 to 0.48 ns at the data banks, 0.39 to 0.58 ns at the coefficient banks, as built after the tree | `clock_plan.rpt` of the flow (run p20) |
 
 ## Documents
 
@@ -125,12 +168,15 @@ and is installed on the build machine.
 
 | Command | Result |
 |---|---|
-| `make check` | the test command of CI: model tests, the bench with coverage and mutants for both releases, the patched synthesis's equivalence, the bench in the simulator, the flow through stitched global placement, equivalence of its netlist, early sign-off, the floorplan, scan, gating and reset checks, the scripts' own tests |
+| `make check` | the test command of CI: model tests, the bench with coverage and mutants for all three releases, the patched synthesis's equivalence, the bench in the simulator, the flow of releases 1.0 and 2.0 through stitched global placement, equivalence of their netlists, early sign-off, the floorplan, scan, gating and reset checks, the wait-state sweep, the scripts' own tests |
 | `make synth` | synthesized netlist and cell counts in `build/synth/` |
 | `make place` | floorplan to detailed placement in `build/pnr/` |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and the SDC of each mode in `build/views/` |
 | `make eco`, `make eco-views` | release 1.1 from release 1.0's routed database, and its views in `build/eco1/views/` |
-| `make signoff` | both releases from a clean checkout to GDS and views, both sign-off configurations and the project's own checks on both layouts |
+| `make grade-views`, `make grade-TARGET` | release 2.0 to GDS and its views in `build/grade_133mhz/`; any flow target for the grade |
+| `make probe-133mhz` | release 1.1's routed layout timed at 7.5 ns, its failing ends by class |
+| `make wait-states` | the bus wait states swept across the `hclk` phase, at 8.695 ns and 7.5 ns |
+| `make signoff` | all three releases from a clean checkout to GDS and views, the three sign-off configurations and the project's own checks on each layout |
 | `python3 model/gen_cases.py` | the bench's cases in `tests/cases/`, from the reference model |
 
 `build/` can be a link to a cache folder; everything in it is rebuilt from
