@@ -65,3 +65,18 @@ flow on the pessimistic side; hold at fast, +0.117 ns in both. The
 comparison script marks the 78 ps as beyond its 30 ps, so that report ends
 with an error; the cause was not looked for. The timing-path tables of the
 same report agree with sign-off's figures.
+
+Clock groups after the tree's repair (``clock_groups.rpt`` of the clock tree
+stage; earliest early and latest late arrival with derates, no CRPR, so the
+skew reads wider than same-edge skew), an excerpt in ns:
+
+.. code-block:: text
+
+   group                                          sinks   slow min   max   skew   fast min   max   skew
+   free registers of clk                             52      1.616  1.851  0.235     0.723  0.845  0.122
+   gate u_port.g_slot[0].u_slot_gate                 24      1.619  1.840  0.220     0.720  0.818  0.098
+   gate u_cmem.g_bank[0].u_capture_gate              32      1.648  1.824  0.176     0.746  0.827  0.081
+   gate u_dmem.g_capture[0].g_unit[0].u_capture_gate 32      2.220  2.461  0.240     0.961  1.067  0.106
+   SRAM u_cmem.g_bank[0]                              1      1.140  1.260  0.120     0.523  0.578  0.055
+   SRAM u_dmem.g_bank[0]                              1      1.546  1.709  0.163     0.723  0.799  0.076
+   largest skew within a group of registers: 0.245 ns at slow, 0.122 ns at fast
