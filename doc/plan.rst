@@ -799,6 +799,14 @@ Three things that release 1.0 met with room to spare needed work at 7.5 ns
   path. Repair now aims at 0.4 ns of setup slack, and hold padding goes only
   where setup keeps 0.4 ns, so that it sits on the short paths.
 
+The closing ECO stage reroutes the nets that its repairs touch (1,015 in
+run p20). Release 1.1's review asked that a later ECO keep new wires off the
+tracks beside nets within 0.2 ns of failing. This stage does not: the router
+has no spacing rule between chosen pairs of nets, and a non-default rule of
+double spacing on every rerouted net, the nearest means, was not tried. After
+the stage no end is within 0.2 ns of failing (+0.338 ns in the flow,
++0.417 ns at sign-off), so no such net remains on the released layout.
+
 Floorplan
 ~~~~~~~~~
 
