@@ -212,6 +212,15 @@ routing.
      - 198 tracks on 178 edges, all with free tracks
      - 0
      - 1,109,667
+   * - `p21 <p21_release_signoff.rst>`_
+     - ``make signoff`` from a clean checkout (built at 5824f33, run at 08974a0)
+     - SIGNOFF PASS for all three configurations with the lock and record, own checks pass on each layout
+     - +0.417 (2.0), +0.066 (1.1), +0.126 (1.0)
+     - 0
+     - +0.117 (2.0), +0.080 (1.1), +0.071 (1.0)
+     - as p20, p13 and p12
+     - 0
+     - 1,109,667 (2.0)
 
 From run p10 on, WNS and hold are sign-off's, on its own extraction, and the
 area leaves out the decap cells as well as the fill.

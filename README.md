@@ -33,7 +33,13 @@ its constraints `constraints/grade_133mhz/`, its layout settings
 sign-off in the working tree (run p20, `runs/p20_grade_signoff.rst`, layout
 of commit 5824f33, recorded at 08974a0) gave **SIGNOFF PASS** for
 jura_dsp_133mhz, 30 checks, and the project's own checks passed 7 of 7.
-RELEASE_RUN_LINE
+`make signoff` from a clean checkout with the lock folder beside it (run
+p21, `runs/p21_release_signoff.rst`: built at 5824f33, run at 08974a0, which
+adds only the record) then gave **SIGNOFF PASS** for all three
+configurations, each with the lock and the record compared: jura_dsp (30
+checks), jura_dsp_eco1 (32) and jura_dsp_133mhz (31). The own checks passed
+7 of 7 on each layout. The commits after 08974a0 change only documents and
+run records.
 
 Closed in release 2.0:
 
@@ -105,6 +111,8 @@ Open, none of them a miss of a target:
 | Sign-off's power figure | 45.38 mW for 1.0 (30.34 mW of standard cells) against the project's 24.65 mW on the same inputs; 45.41 mW for 1.1 against 24.68 + 15.04 mW (p15); 55.03 mW for 2.0 against 30.76 + 17.43 mW (p20) | The command's timer counts the flops' unconditioned internal-power groups in every state. It stands in `signoff/pending` as a fault of the command (tried again with signoff 1.6d: the same figure), and the project's figures are the hand-off's. |
 | R stage of release 2.0 | release 1.1's | The pre-decode into the port register that the plan held in reserve was built on a copy and measured at placement (run p18); the layout closed without it, so it was not taken. `advance` was not cloned by region either. |
 | Floorplan check of release 2.0 | utilization 54.4% (53 +- 2 allowed), channel density 79.8% against 65.5% (15 points allowed) | The outline is release 1.0's and the grade's netlist is larger; the channel holds the data banks' capture registers by constraint. Both bounds and their reasons are in `flow/config_133mhz.mk`. |
+| Flow against sign-off, release 2.0 | the flow's worst setup slack +0.338 ns against sign-off's +0.417 ns (78 ps) | The comparison report marks it beyond its 30 ps; the flow is the pessimistic side, and the cause was not looked for. |
+| CI time | 44 min for `make check` on a clean clone while three sign-off runs shared the machine (26 min earlier under a lighter load) | Release 2.0 added its bench, coverage, mutants, flow to global placement, equivalence, early sign-off and the wait-state sweep; the aim is 20 minutes. |
 | `hclk` floor for the `rst_n` minimum | about 25 MHz at 7.5 ns, derived from the RTL | The review's estimate was 35 MHz; the same derivation gives 21.6 MHz at 8.695 ns, below the 30 MHz that the interface document keeps for releases 1.0 and 1.1. |
 | Worst setup path of 1.1 | +0.066 ns against +0.126 ns in 1.0 (run p13) | The bank read into `u_dmem.ahb_read_data` is untouched, but new wires beside its Metal3 route add coupling; the ECO keeps no new wire away from it. |
 | One mutant survives | 29 of 30 caught, in both releases | The W-stage rotation register without its reset. The equivalence checker gave no answer in 1,353 s (`make mutant-proof`), so it stays argued in writing. |
@@ -117,8 +125,8 @@ Open, none of them a miss of a target:
 
 ## Targets and results
 
-Release 2.0's figures are from run p20 (sign-off recorded at 08974a0, own
-checks at 5824f33) unless the row names another source; releases 1.0 and 1.1
+Release 2.0's figures are from run p21 (the clean-checkout sign-off at
+08974a0, the same as run p20's) unless the row names another source; releases 1.0 and 1.1
 are from run p15, the sign-off of both from a clean checkout, and the ECO's
 cell counts from its frozen check (runs p13 to p15). Records of every run are
 in `runs/`.
@@ -143,7 +151,7 @@ in `runs/`.
 | DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off drc, lvs, antenna |
 | testbench | every run passes, coverage 90%, mutants 85% and 70% | 12 runs pass; 100% and 99.1%; 29 of 30 and 20 of 20 | 12 runs pass; 100% and 99.1%; 29 of 30 and 20 of 20 | 12 runs pass at 7.48 ns; 100% and 99.1%; all 90.0%, control 100% | sign-off bench, coverage, mutants |
 | ECO targets | no kept cell moved; at most 134 cells added | | 0 moved, 118 added, 8 removed | | sign-off frozen and goals |
-| read capture lead (2.0 plan) | each SRAM clock at least 0.3 ns ahead of its capture registers | | | 0.37 to 0.48 ns at the data banks, 0.39 to 0.58 ns at the coefficient banks, as built after the tree | `clock_plan.rpt` of the flow (run p20) |
+| read capture lead (2.0 plan) | each SRAM clock at least 0.3 ns ahead of its capture registers | | | 0.37 to 0.48 ns at the data banks, 0.39 to 0.58 ns at the coefficient banks, as built after the tree | `clock_plan.rpt` of the flow (runs p20, p21) |
 
 ## Documents
 
