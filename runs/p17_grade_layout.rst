@@ -23,6 +23,9 @@ for the flow and constraints. The stages, their settings in
    :width: 480
    :alt: routed layout of release 2.0: the six SRAMs in one block on the south edge, logic on three sides
 
+The picture is of the final layout of run p20; this run's looks the same at
+this scale.
+
 A first placement failed
 ------------------------
 

@@ -12,8 +12,8 @@ clock. The block `jura_dsp` is hardened on IHP SG13G2 at 115 MHz (releases
 
 <img src="doc/img/layout_133mhz.png" width="480" alt="jura_dsp release 2.0 as the top level sees it: six SRAMs in a block on the south edge, standard-cell rows around them, the TopMetal1 supply stripes, and the span of the 288 signal pins on the north edge">
 
-The picture shows the routed layout of release 2.0 (run p17; run p20's
-looks the same at this scale) without its signal wires: the six SRAMs (red,
+The picture shows the routed layout of release 2.0 (run p20, the layout
+that run p21 signed off) without its signal wires: the six SRAMs (red,
 the two coefficient banks on top), the standard-cell rows (grey), the VDD and
 VSS stripes on TopMetal1 (blue) and the span of the signal pins on the north
 edge. Releases 1.0 and 1.1 have the same outline, macros, grid and pins; the
