@@ -112,7 +112,7 @@ Open, none of them a miss of a target:
 | R stage of release 2.0 | release 1.1's | The pre-decode into the port register that the plan held in reserve was built on a copy and measured at placement (run p18); the layout closed without it, so it was not taken. `advance` was not cloned by region either. |
 | Floorplan check of release 2.0 | utilization 54.4% (53 +- 2 allowed), channel density 79.8% against 65.5% (15 points allowed) | The outline is release 1.0's and the grade's netlist is larger; the channel holds the data banks' capture registers by constraint. Both bounds and their reasons are in `flow/config_133mhz.mk`. |
 | Flow against sign-off, release 2.0 | the flow's worst setup slack +0.338 ns against sign-off's +0.417 ns (78 ps) | The comparison report marks it beyond its 30 ps; the flow is the pessimistic side, and the cause was not looked for. |
-| CI time | 44 min for `make check` on a clean clone while three sign-off runs shared the machine (26 min earlier under a lighter load) | Release 2.0 added its bench, coverage, mutants, flow to global placement, equivalence, early sign-off and the wait-state sweep; the aim is 20 minutes. |
+| CI time | 20.8 min for `make check` on a clean clone of f75fb63 with the machine to itself (18 steps passed); 44 min while three sign-off runs shared it | Release 2.0 added its bench, coverage, mutants, flow to global placement, equivalence, early sign-off and the wait-state sweep; the aim is 20 minutes. |
 | `hclk` floor for the `rst_n` minimum | about 25 MHz at 7.5 ns, derived from the RTL | The review's estimate was 35 MHz; the same derivation gives 21.6 MHz at 8.695 ns, below the 30 MHz that the interface document keeps for releases 1.0 and 1.1. |
 | Worst setup path of 1.1 | +0.066 ns against +0.126 ns in 1.0 (run p13) | The bank read into `u_dmem.ahb_read_data` is untouched, but new wires beside its Metal3 route add coupling; the ECO keeps no new wire away from it. |
 | One mutant survives | 29 of 30 caught, in both releases | The W-stage rotation register without its reset. The equivalence checker gave no answer in 1,353 s (`make mutant-proof`), so it stays argued in writing. |
