@@ -207,7 +207,17 @@ module jura_ahb
     end
 
     // read data
-    assign register_value = status_hit ? {30'd0, flushing, core_in_reset} : ID_VALUE;
+    // The ID word's version field is read from its constant cells.
+    logic [7:0] version;
+
+    jura_version_field #(
+        .VALUE (ID_VERSION)
+    ) u_version (
+        .version (version)
+    );
+
+    assign register_value = status_hit ? {30'd0, flushing, core_in_reset}
+                                       : {ID_VALUE[31:16], version, ID_VALUE[7:0]};
 
     jura_clock_gate u_hrdata_gate (
         .clk         (hclk),

@@ -57,7 +57,10 @@ package jura_pkg;
     localparam logic [13:0] AHB_ID_ADDR = 14'h3000;
     localparam logic [13:0] AHB_STATUS_ADDR = 14'h3004;
     localparam logic [13:0] AHB_SATURATION_ADDR = 14'h3008;
-    localparam logic [31:0] ID_VALUE = {16'h4A44, 8'h02, 8'(REG_ENTRIES)};
+    // The version field, ID bits 15:8, comes from constant cells that a change in metal
+    // alone can rewire (jura_version_field); the ID word keeps its value.
+    localparam logic [7:0] ID_VERSION = 8'h02;
+    localparam logic [31:0] ID_VALUE = {16'h4A44, ID_VERSION, 8'(REG_ENTRIES)};
 
     // AHB map, core word addresses (haddr[13:2])
     localparam logic [3:0] CORE_CMEM0_PAGE = 4'h8;
