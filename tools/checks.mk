@@ -167,7 +167,7 @@ gating:
 	LEF_FILES="$(CHECK_LEFS)" LIB_FILES="$(CHECK_LIBS_TYPICAL)" DESIGN_TOP=$(TOP) NETLIST=$(GATING_NETLIST) \
 	    REPORT_FILE=$(GATING_DIR)/gating.txt $(LAYOUT_TOOL) -threads $(THREADS) -no_init -exit \
 	    scripts/power/clock_gating.tcl > $(GATING_DIR)/gating.log 2>&1; \
-	    status=$$?; grep -E '^(domain|flops|gated|unresolved|share)' $(GATING_DIR)/gating.txt; \
+	    status=$$?; grep -E '^(domain|flops|gated|unresolved|share|spare)' $(GATING_DIR)/gating.txt; \
 	    tail -1 $(GATING_DIR)/gating.log; test $$status -eq 0
 
 # Control outputs after reset, in four states, on the RTL or on XCHECK_NETLIST

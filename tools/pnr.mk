@@ -41,7 +41,7 @@ PNR_ENV = FLOW_DIR=flow DESIGN_NAME=$(TOP) TECH_LEF=$(PNR_TECH_LEF) SC_LEF=$(PNR
 # before. The key file is rewritten only when that text changes, so dates play no part. A setting
 # that names a script or constraint file (a hook, the clock plan) brings that file's hash in too.
 # $(1) stage, $(2) stage before, $(3) files read, $(4) settings read
-pnr_setting_files = $(strip $(foreach setting,$(1),$(filter %.tcl %.sdc,$($(setting)))))
+pnr_setting_files = $(strip $(foreach setting,$(1),$(filter %.tcl %.sdc %.txt,$($(setting)))))
 define pnr_key
 $(PNR_KEYS)/$(1).key: FORCE $(3) $(if $(2),$(PNR_KEYS)/$(2).key) $(call pnr_setting_files,$(4))
 	@mkdir -p $$(@D)
@@ -75,7 +75,10 @@ GRADE_PLACE_SETTINGS := $(filter CLOCK_PLAN_FILE CAPTURE_ROW_GAP CAPTURE_ROWS,$(
 $(eval $(call pnr_key,floorplan,,$(SYNTH_NETLIST) $(PIN_ORDER_FILE),$(FLOORPLAN_SETTINGS) $(filter POST_FLOORPLAN_TCL,$(PNR_SETTINGS))))
 $(eval $(call pnr_key,scan_swap,floorplan,,SCAN_FLOP SCAN_FLOP_QN))
 $(eval $(call pnr_key,pdn,scan_swap,,$(PDN_SETTINGS) $(filter POST_PDN_TCL CAPTURE_ROW_GAP CAPTURE_ROWS,$(PNR_SETTINGS))))
-$(eval $(call pnr_key,place,pdn,,PLACE_DENSITY GROUTE_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER $(GRADE_PLACE_SETTINGS)))
+# Release 2.1 adds its spare islands at the end of global placement.
+SPARE_PLACE_SETTINGS := $(filter POST_GLOBAL_PLACE_TCL SPARE_%,$(PNR_SETTINGS))
+$(eval $(call pnr_key,place,pdn,,PLACE_DENSITY GROUTE_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER $(GRADE_PLACE_SETTINGS) \
+    $(SPARE_PLACE_SETTINGS)))
 $(eval $(call pnr_key,scan_stitch,place,,$(SCAN_SETTINGS) \
     $(filter SCAN_END_AVOID POST_SCAN_STITCH_TCL RESET_TREE_BUFFER RESET_TREE_INVERTER RESET_TREE_FANOUT RESET_TREE_MIN_LOADS,$(PNR_SETTINGS))))
 $(eval $(call pnr_key,repair_place,scan_stitch,$(SDC_FILES),TIE_SEPARATION $(GRADE_PLACE_SETTINGS)))
@@ -199,7 +202,8 @@ $(PNR_REPORTS)/ci_check.passed: $(PNR_KEYS)/ci_check.key | $(PNR_RESULTS)/5_scan
 
 # A grade in the released outline gives its own bounds on utilization and region density.
 FLOORPLAN_CHECK_OPTIONS := $(if $(FLOORPLAN_UTILIZATION_TOLERANCE),--utilization-tolerance $(FLOORPLAN_UTILIZATION_TOLERANCE)) \
-    $(if $(FLOORPLAN_DENSITY_SPREAD),--density-spread $(FLOORPLAN_DENSITY_SPREAD))
+    $(if $(FLOORPLAN_DENSITY_SPREAD),--density-spread $(FLOORPLAN_DENSITY_SPREAD)) \
+    $(if $(FLOORPLAN_UTILIZATION_TOLERANCE_SPARES),--utilization-tolerance-spares $(FLOORPLAN_UTILIZATION_TOLERANCE_SPARES))
 $(PNR_REPORTS)/check_floorplan.txt: scripts/check_floorplan.py flow/config.mk $(FLOW_SETTINGS) $(PIN_ORDER_FILE) \
         $(PNR_KEYS)/scan_stitch.key | $(PNR_RESULTS)/5_scan_stitch.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_RESULTS)/5_scan_stitch.def \

@@ -32,6 +32,13 @@ if {[llength $gate_outputs]} {
     set_dont_touch [get_cells -of_objects $gate_outputs]
 }
 
+# Constant cells that the RTL instantiates (release 2.1's version field) are
+# kept in the same way, one pair per bit; ties that synthesis makes come later.
+set tie_outputs [concat [get_pins -quiet -hierarchical */L_HI] [get_pins -quiet -hierarchical */L_LO]]
+if {[llength $tie_outputs]} {
+    set_dont_touch [get_cells -of_objects $tie_outputs]
+}
+
 # The flow's constraints leave the test inputs free.
 set leave_test_ports_free 1
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
