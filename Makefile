@@ -212,6 +212,20 @@ ci-early-133mhz:
 	$(MAKE) --no-print-directory ci-flow $(GRADE_VARS)
 	signoff run $(GRADE_CONFIG) --early $(GRADE_RESULTS)/5_scan_stitch.def --out build/signoff/early_133mhz
 
+# Release 2.1: the grade with spare-cell islands and a metal-programmable version field in its base
+# layers; its own RTL, the grade's settings and then its own, and a folder of its own. Any target runs
+# for it as spares-TARGET, such as spares-place or spares-views.
+SPARES_DIR := build/spares
+SPARES_CONFIG := signoff/$(TOP)_133mhz_spares.toml
+SPARES_VARS := RTL_DIR=rtl_133mhz_spares SYNTH_DIR=$(SPARES_DIR)/synth SDC_FUNC=constraints/grade_133mhz/func.sdc \
+    SDC_SHIFT=constraints/grade_133mhz/shift.sdc PNR_DIR=$(SPARES_DIR)/pnr VIEWS_DIR=$(SPARES_DIR)/views \
+    FLOW_SETTINGS="flow/config_133mhz.mk flow/config_spares.mk"
+.PHONY: spares
+spares: spares-views
+
+spares-%:
+	$(MAKE) --no-print-directory $* $(SPARES_VARS)
+
 # Release 1.1's routed layout timed at the grade's period, its failing ends by class
 .PHONY: probe-133mhz
 probe-133mhz: eco

@@ -245,9 +245,12 @@ proc save_def {name} {
     write_def $::env(RESULTS_DIR)/$name.def
 }
 
+# A hook setting names one script or several, sourced in turn.
 proc run_hook {variable} {
-    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-        source $::env($variable)
+    if {[info exists ::env($variable)]} {
+        foreach script $::env($variable) {
+            source $script
+        }
     }
 }
 

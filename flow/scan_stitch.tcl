@@ -65,6 +65,10 @@ foreach inst [$block getInsts] {
     if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm CLK] eq "NULL"} {
         continue
     }
+    # Spare flops (release 2.1) are on no chain; a change that takes one splices it in.
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     set port [clock_port_of $inst]
     if {![dict exists $domains $port]} {
         error "scan: [$inst getName] is clocked from $port"
