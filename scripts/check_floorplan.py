@@ -19,6 +19,18 @@ MACRO_TABLE = {
     (SRAM_256, 1): (2, 1, "FS"),
 }
 BANK_INDEX = re.compile(r"bank\\?\[?(\d+)\\?\]?[./]")
+# Spare cells, and the tie cells that serve them, carry instance names spare_<island>_<role><k>.
+SPARE_PREFIX = "spare_"
+FILL_MASTER = re.compile(r"_(fill|decap)_")
+
+
+def is_spare(name):
+    return name.startswith(SPARE_PREFIX)
+
+
+def island_of(name):
+    parts = name.split("_")
+    return parts[1] if len(parts) > 2 else name
 
 
 def read_settings(path):
@@ -44,6 +56,7 @@ class Lef:
         self.size = {}
         self.block = set()
         self.directions = {}
+        self.spacers = set()
         for path in paths:
             self.read(path)
 
@@ -69,6 +82,8 @@ class Lef:
                 self.size[macro] = (float(words[1]), float(words[3]))
             elif words[0] == "CLASS" and words[1] == "BLOCK":
                 self.block.add(macro)
+            elif words[0] == "CLASS" and "SPACER" in words:
+                self.spacers.add(macro)
             elif words[0] == "PIN":
                 pin = words[1]
             elif words[0] == "DIRECTION" and pin is not None:
@@ -286,25 +301,57 @@ class Checker:
             self.fail(f"{inside} cells stand in macro keep-outs")
 
     def check_utilization(self):
+        # The netlist's standard cells before placement, spares out should the netlist hold any: the
+        # spares are counted from the placed layout.
         cell_area = 0.0
         macro_area = 0.0
         for name, (master, placed) in self.netlist_layout.components.items():
             width, height = self.lef.size[master]
             if master in self.lef.block:
                 macro_area += width * height
-            else:
+            elif not is_spare(name):
                 cell_area += width * height
+        spare_area = 0.0
+        spare_count = 0
+        placed_area = 0.0
+        islands = set()
+        for name, (master, placed) in self.layout.components.items():
+            if master not in self.lef.size or master in self.lef.block:
+                continue
+            width, height = self.lef.size[master]
+            if is_spare(name):
+                spare_area += width * height
+                spare_count += 1
+                islands.add(island_of(name))
+            if master not in self.lef.spacers and not FILL_MASTER.search(master):
+                placed_area += width * height
         core = [self.microns(v) for v in self.core_box]
         core_area = (core[2] - core[0]) * (core[3] - core[1])
-        utilization = 100.0 * cell_area / (core_area - macro_area)
+        free_area = core_area - macro_area
+        utilization = 100.0 * cell_area / free_area
         target = float(self.settings["CORE_UTILIZATION"])
         tolerance = self.tolerance
-        print(f"utilization: {utilization:.1f}% of the core less the macros (target {target:.0f} +- {tolerance:.1f})")
+        if not spare_count:
+            print(f"utilization: {utilization:.1f}% of the core less the macros (target {target:.0f} +- {tolerance:.1f})")
+            print("spares: 0 cells in the placed layout")
+        else:
+            with_spares = 100.0 * (cell_area + spare_area) / free_area
+            tolerance = self.tolerance_spares
+            print(f"utilization: {utilization:.1f}% of the core less the macros by the netlist before placement, "
+                  f"without the spares (not checked)")
+            print(f"spares: {spare_count} cells in {len(islands)} islands in the placed layout, "
+                  f"{spare_area:.1f} um2, {100.0 * spare_area / free_area:.2f}% of the core less the macros")
+            print(f"utilization: {with_spares:.1f}% of the core less the macros with the spares "
+                  f"(target {target:.0f} +- {tolerance:.1f})")
+            print(f"utilization: {100.0 * placed_area / free_area:.1f}% of the core less the macros by the placed "
+                  f"layout's standard cells, fill and decap out (not checked)")
+            utilization = with_spares
         print(f"core: {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
               f"die: {self.microns(self.layout.die[2] - self.layout.die[0]):.2f} x "
               f"{self.microns(self.layout.die[3] - self.layout.die[1]):.2f} um")
         if abs(utilization - target) > tolerance:
-            self.fail(f"utilization {utilization:.1f}% is not within {tolerance} of {target}%")
+            self.fail(f"utilization {utilization:.1f}%{' with the spares' if spare_count else ''} "
+                      f"is not within {tolerance} of {target}%")
 
     def regions(self):
         halo = float(self.settings["MACRO_PLACE_HALO"]) * self.units
@@ -444,6 +491,8 @@ class Checker:
                 self.pin_nets[(instance, pin)] = net
         flops = {name for name, (master, _) in self.layout.components.items()
                  if "SCD" in self.lef.directions.get(master, {})}
+        # Spare flops are scan flops by their cell and stay off the chains by the specification.
+        spares = {name for name in flops if is_spare(name)}
         chains = int(self.settings["SCAN_CORE_CHAINS"]) + 1
         lengths = []
         seen = set()
@@ -482,6 +531,9 @@ class Checker:
             strays = [flop for flop in members if self.clock_port(flop) != clock]
             if strays:
                 self.fail(f"chain {chain} holds {len(strays)} flops not clocked by {clock}, such as {strays[0]}")
+            chained_spares = sorted(spares & set(members))
+            if chained_spares:
+                self.fail(f"chain {chain} holds {len(chained_spares)} spare flops, such as {chained_spares[0]}")
             again = seen & set(members)
             if again:
                 self.fail(f"chain {chain} shares {len(again)} flops with another chain")
@@ -491,9 +543,12 @@ class Checker:
         core_lengths = lengths[:-1]
         if core_lengths and max(core_lengths) - min(core_lengths) > 1:
             self.fail(f"chains 0 to {chains - 2} differ by {max(core_lengths) - min(core_lengths)} flops")
-        left = flops - seen
+        left = flops - spares - seen
         if left:
             self.fail(f"{len(left)} scan flops are on no chain, such as {sorted(left)[0]}")
+        off_chain = spares - seen
+        print(f"{len(off_chain)} spare flops in {len({island_of(name) for name in off_chain})} islands, "
+              f"on no chain, as the specification has them")
 
 
 def main():
@@ -505,6 +560,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--utilization-tolerance", type=float, default=1.0,
                         help="allowed distance from the target utilization, in points")
+    parser.add_argument("--utilization-tolerance-spares", type=float,
+                        help="allowed distance of the utilization with the spares from the target, in points, "
+                             "when the placed layout holds spares (default: --utilization-tolerance)")
     parser.add_argument("--density-spread", type=float, default=10.0,
                         help="allowed distance of a region's density from the whole core's, in points")
     arguments = parser.parse_args()
@@ -513,6 +571,8 @@ def main():
     pin_order = read_pin_order(Path(arguments.config).parent.parent / settings["PIN_ORDER_FILE"])
     checker = Checker(Def(arguments.layout), Lef(arguments.lef), settings, pin_order, Def(arguments.netlist_def))
     checker.tolerance = arguments.utilization_tolerance
+    checker.tolerance_spares = (arguments.utilization_tolerance if arguments.utilization_tolerance_spares is None
+                                else arguments.utilization_tolerance_spares)
     checker.spread = arguments.density_spread
     checker.run()
     for fault in checker.faults:

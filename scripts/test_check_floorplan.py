@@ -24,11 +24,13 @@ def placed_text():
     return PLACED.read_text()
 
 
+def run_command(layout):
+    return [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--def", str(layout),
+            "--netlist-def", str(NETLIST), "--config", str(ROOT / "flow" / "config.mk"), "--lef", *LEFS]
+
+
 def run_check(layout):
-    command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--def", str(layout),
-               "--netlist-def", str(NETLIST), "--config", str(ROOT / "flow" / "config.mk"),
-               "--lef", *LEFS]
-    return subprocess.run(command, capture_output=True, text=True)
+    return subprocess.run(run_command(layout), capture_output=True, text=True)
 
 
 def checked(tmp_path, text):
@@ -78,3 +80,72 @@ def test_pin_on_west_edge_fails(tmp_path, placed_text):
     result = checked(tmp_path, placed_text.replace(statement, moved))
     assert result.returncode == 1
     assert "m_axis_tvalid is not on the north edge" in result.stdout
+
+
+# spare cells: an island of spares added to the placement, off the chains or spliced into one
+
+SPARES = [("spare_s00_ff0", "sg13g2_sdfrbpq_1"), ("spare_s00_ff1", "sg13g2_sdfrbpq_1"),
+          ("spare_s01_ff0", "sg13g2_sdfrbpq_1"), ("spare_s00_cg0", "sg13g2_slgcp_1"),
+          ("spare_s00_inv0", "sg13g2_inv_1"), ("spare_s00_tielo0", "sg13g2_tielo")]
+
+
+def with_spares(text, spares=SPARES):
+    # each spare stands on the place of a placed scan flop, clear of the keep-outs
+    place = re.search(r"^    - \S+ sg13g2_sdfrbpq_1 (\+ PLACED \( \d+ \d+ \) \w+) ;$", text, re.M)
+    assert place, "no placed scan flop in the DEF"
+    lines = "".join(f"    - {name} {master} {place.group(1)} ;\n" for name, master in spares)
+    assert text.count("END COMPONENTS") == 1
+    return text.replace("END COMPONENTS", lines + "END COMPONENTS")
+
+
+def test_good_placement_reports_no_spares(placed_text):
+    result = run_check(PLACED)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "spares: 0 cells in the placed layout" in result.stdout.splitlines()
+    assert "0 spare flops in 0 islands, on no chain, as the specification has them" in result.stdout.splitlines()
+
+
+def test_spares_off_the_chains_pass(tmp_path, placed_text):
+    result = checked(tmp_path, with_spares(placed_text))
+    assert result.returncode == 0, result.stdout + result.stderr
+    lines = result.stdout.splitlines()
+    assert "3 spare flops in 2 islands, on no chain, as the specification has them" in lines
+    assert any(line.startswith("spares: 6 cells in 2 islands in the placed layout") for line in lines)
+    assert any(re.fullmatch(r"utilization: [\d.]+% of the core less the macros with the spares \(target 53 \+- 1\.0\)",
+                            line) for line in lines)
+    assert any("by the placed layout's standard cells, fill and decap out (not checked)" in line for line in lines)
+    assert "scan flops are on no chain" not in result.stdout
+
+
+def test_spare_flop_on_a_chain_fails(tmp_path, placed_text):
+    # The spare flop is spliced into a chain in front of a scan flop: it takes that flop's scan input
+    # net and drives the flop's SCD from its Q.
+    text = with_spares(placed_text)
+    nets = text.index("\nNETS ")
+    pin = re.compile(r"\( (\S+) SCD \)")
+    match = pin.search(text, nets)
+    assert match, "no SCD connection in the DEF's nets"
+    flop = match.group(1)
+    text = text[:match.start()] + "( spare_s00_ff0 SCD )" + text[match.end():]
+    text = text.replace("END NETS", f"    - spare_splice ( spare_s00_ff0 Q ) ( {flop} SCD ) + USE SIGNAL ;\nEND NETS")
+    result = checked(tmp_path, text)
+    assert result.returncode == 1
+    assert re.search(r"^FAIL: chain \d+ holds 1 spare flops, such as spare_s00_ff0$", result.stdout, re.M), result.stdout
+    assert "2 spare flops in 2 islands, on no chain, as the specification has them" in result.stdout.splitlines()
+
+
+def test_spares_count_in_the_utilization(tmp_path, placed_text):
+    layout = tmp_path / "spares.def"
+    layout.write_text(with_spares(placed_text))
+    result = run_check(layout)
+    assert result.returncode == 0, result.stdout
+    figures = {}
+    for line in result.stdout.splitlines():
+        match = re.match(r"utilization: ([\d.]+)% of the core less the macros (by the netlist|with the spares)", line)
+        if match:
+            figures[match.group(2)] = float(match.group(1))
+    assert set(figures) == {"by the netlist", "with the spares"}, result.stdout
+    # A bound of 0 points for the figure with the spares fails it, and names it.
+    tight = subprocess.run(run_command(layout) + ["--utilization-tolerance-spares", "0"], capture_output=True, text=True)
+    assert tight.returncode == 1
+    assert re.search(r"^FAIL: utilization [\d.]+% with the spares is not within 0.0 of 53.0%$", tight.stdout, re.M), tight.stdout

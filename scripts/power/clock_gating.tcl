@@ -38,7 +38,11 @@ proc clock_source {net} {
 }
 
 # flops, without the macros' clock pins
+# Spare flops (instance names spare_<island>_<role><k>) are counted as gated sinks like any flop, and
+# apart, so that the share is also given without them.
 set flop_count 0
+set spare_count 0
+set spare_gated 0
 set flops {}
 set gated {}
 set problems {}
@@ -49,6 +53,8 @@ foreach clock_pin [all_registers -edge_triggered -clock_pins] {
         continue
     }
     incr flop_count
+    set spare [string match spare_* [get_full_name $flop]]
+    incr spare_count $spare
     set clock_net [get_nets -quiet -of_objects $clock_pin]
     if {$clock_net eq ""} {
         lappend problems "[get_full_name $flop]: clock pin unconnected"
@@ -62,6 +68,7 @@ foreach clock_pin [all_registers -edge_triggered -clock_pins] {
     dict incr flops $port
     if {$gate ne ""} {
         dict incr gated $port
+        incr spare_gated $spare
     } else {
         lappend ungated "[get_full_name $flop] ($port)"
     }
@@ -83,6 +90,16 @@ puts $report "unresolved [llength $problems]"
 set share [expr {$flop_count ? double($gated_count) / $flop_count : 0.0}]
 puts $report [format "share %.4f" $share]
 puts $report [format "limit %.2f" $share_limit]
+puts $report "spare flops $spare_count"
+set plain_count [expr {$flop_count - $spare_count}]
+set plain_gated [expr {$gated_count - $spare_gated}]
+set plain_share [expr {$plain_count ? double($plain_gated) / $plain_count : 0.0}]
+if {$spare_count > 0} {
+    puts $report "spare gated $spare_gated"
+    puts $report "flops without spares $plain_count"
+    puts $report "gated without spares $plain_gated"
+    puts $report [format "share without spares %.4f" $plain_share]
+}
 foreach flop $ungated {
     puts $report "ungated $flop"
 }
@@ -96,8 +113,17 @@ set verdict PASS
 if {$flop_count == 0 || [llength $problems] > 0 || $share < $share_limit} {
     set verdict FAIL
 }
-puts [format "clock gating %s: %d of %d flops behind gates (%.1f%%, limit %.0f%%), %d unresolved" \
-    $verdict $gated_count $flop_count [expr {100.0 * $share}] [expr {100.0 * $share_limit}] [llength $problems]]
+if {$spare_count > 0 && ($plain_count == 0 || $plain_share < $share_limit)} {
+    set verdict FAIL
+}
+set without_spares ""
+if {$spare_count > 0} {
+    set without_spares [format "; without the %d spare flops %d of %d (%.1f%%)" \
+        $spare_count $plain_gated $plain_count [expr {100.0 * $plain_share}]]
+}
+puts [format "clock gating %s: %d of %d flops behind gates (%.1f%%, limit %.0f%%), %d unresolved%s" \
+    $verdict $gated_count $flop_count [expr {100.0 * $share}] [expr {100.0 * $share_limit}] [llength $problems] \
+    $without_spares]
 if {$verdict ne "PASS"} {
     exit 1
 }

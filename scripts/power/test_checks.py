@@ -200,17 +200,24 @@ endmodule
 """
 
 
-def gating_netlist(clocks):
+def gating_netlist(clocks, spare_clocks=()):
     flops = []
     for index, clock in enumerate(clocks):
         flops.append(f"  sg13g2_dfrbpq_1 flop_{index} (.CLK({clock}), .D(d[{index}]), "
                      f".RESET_B(rst_n), .Q(q[{index}]));")
+    if spare_clocks:
+        # a spare island: its clock gate and scan flops, their inputs on a spare tie-low
+        flops.append("  wire spare_low;\n  wire spare_gclk;\n  sg13g2_tielo spare_s00_tielo0 (.L_LO(spare_low));\n"
+                     "  sg13g2_slgcp_1 spare_s00_cg0 (.CLK(clk), .GATE(spare_low), .SCE(scan_en), .GCLK(spare_gclk));")
+    for index, clock in enumerate(spare_clocks):
+        flops.append(f"  sg13g2_sdfrbpq_1 spare_s00_ff{index} (.CLK({clock}), .D(spare_low), .SCD(spare_low), "
+                     f".SCE(scan_en), .RESET_B(rst_n), .Q());")
     return GATING_NETLIST.replace("@FLOPS@", "\n".join(flops))
 
 
-def gating(tmp_path, clocks):
+def gating(tmp_path, clocks, spare_clocks=()):
     netlist = tmp_path / "gating_case.v"
-    netlist.write_text(gating_netlist(clocks))
+    netlist.write_text(gating_netlist(clocks, spare_clocks))
     report = tmp_path / "gating.txt"
     environment = dict(os.environ)
     environment.update({
@@ -249,3 +256,40 @@ def test_gating_fails_on_a_clock_from_logic(tmp_path):
     assert result.returncode == 1
     assert "unresolved 1" in report
     assert "clock_logic (sg13g2_nand2_1)" in report
+
+
+def test_gating_reports_no_spares(tmp_path):
+    result, report = gating(tmp_path, GOOD_CLOCKS)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "spare flops 0" in report.splitlines()
+    assert "without spares" not in report
+    assert "clock gating PASS: 9 of 10 flops behind gates (90.0%, limit 90%), 0 unresolved" in result.stdout.splitlines()
+
+
+def test_gating_gives_the_share_with_and_without_spares(tmp_path):
+    result, report = gating(tmp_path, GOOD_CLOCKS, ["spare_gclk"] * 2)
+    assert result.returncode == 0, result.stdout + result.stderr
+    lines = report.splitlines()
+    for line in ("flops 12", "gated 11", "share 0.9167", "spare flops 2", "spare gated 2", "flops without spares 10",
+                 "gated without spares 9", "share without spares 0.9000", "domain clk flops 11 gated 10 share 0.9091"):
+        assert line in lines, report
+    assert ("clock gating PASS: 11 of 12 flops behind gates (91.7%, limit 90%), 0 unresolved; "
+            "without the 2 spare flops 9 of 10 (90.0%)") in result.stdout.splitlines()
+
+
+def test_gating_fails_when_only_the_spares_lift_the_share(tmp_path):
+    # eight of ten functional flops gated, ten gated spares: 18 of 20 with them, 8 of 10 without
+    result, report = gating(tmp_path, ["clk"] + GOOD_CLOCKS[1:-1] + ["clk"], ["spare_gclk"] * 10)
+    assert result.returncode == 1
+    assert "share 0.9000" in report.splitlines()
+    assert "share without spares 0.8000" in report.splitlines()
+    assert result.stdout.splitlines()[-1].startswith("clock gating FAIL: 18 of 20 flops behind gates (90.0%")
+
+
+def test_gating_counts_an_ungated_spare_flop(tmp_path):
+    # the spare flop on the core clock past its island's gate: 9 of 11 with the spares
+    result, report = gating(tmp_path, GOOD_CLOCKS, ["clk"])
+    assert result.returncode == 1
+    assert "share 0.8182" in report.splitlines()
+    assert "share without spares 0.9000" in report.splitlines()
+    assert "ungated spare_s00_ff0 (clk)" in report.splitlines()

@@ -19,6 +19,8 @@ TOKEN = re.compile(
     re.S,
 )
 PLAIN_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
+# Spare cells carry instance names spare_<island>_<role><k>; a spare scan flop stays off the chains.
+SPARE_PREFIX = "spare_"
 DECLARATIONS = {"input", "output", "inout", "wire", "supply0", "supply1"}
 
 
@@ -221,6 +223,8 @@ class Design:
         self.flops = [instance for instance in netlist.instances if self.is_flop(instance)]
         self.scan_flops = [instance for instance in self.flops if "SCD" in self.cells[instance.cell].inputs]
         self.scan_flop_set = set(self.scan_flops)
+        self.spare_flops = [instance for instance in self.scan_flops if instance.name.startswith(SPARE_PREFIX)]
+        self.spare_flop_set = set(self.spare_flops)
 
     def is_flop(self, instance):
         cell = self.cells[instance.cell]
@@ -323,10 +327,12 @@ def expect(arguments):
     chain_count = sum(len(chains) for chains in domains.values())
     faults = []
 
-    # flops by clock domain
+    # flops by clock domain; the spare flops are counted apart, as they belong on no chain
     clock = {flop: design.clock_of(flop) for flop in design.scan_flops}
     domain_flops = {name: 0 for name in domains}
     for flop in design.scan_flops:
+        if flop in design.spare_flop_set:
+            continue
         if clock[flop] in domain_flops:
             domain_flops[clock[flop]] += 1
         else:
@@ -347,15 +353,20 @@ def expect(arguments):
             if foreign:
                 faults.append(f"chain {index}: flops not clocked from {clock_name}: {len(foreign)}, "
                               f"{', '.join(foreign[:3])} among them")
+            spares = [flop.name for flop in flops if flop in design.spare_flop_set]
+            if spares:
+                faults.append(f"chain {index}: spare flops on the chain: {len(spares)}, "
+                              f"{', '.join(spares[:3])} among them")
             for flop in flops:
                 if flop in owner:
                     faults.append(f"{flop.name} is on chains {owner[flop]} and {index}")
                 owner[flop] = index
             chains.append({"index": index, "clock": clock_name, "traced": None if fault else len(flops),
                            "first": flops[0].name if flops else None, "last": flops[-1].name if flops else None})
-    unchained = [flop.name for flop in design.scan_flops if flop not in owner]
+    unchained = [flop.name for flop in design.scan_flops if flop not in owner and flop not in design.spare_flop_set]
     if unchained:
         faults.append(f"scan flops on no chain: {len(unchained)}, {', '.join(unchained[:3])} among them")
+    spares_off_chain = [flop.name for flop in design.spare_flops if flop not in owner]
     width = design.netlist.ports.get(arguments.scan_out, (None, None))[1]
     if width is None or len(width) != chain_count:
         faults.append(f"{arguments.scan_out} is not a port of {chain_count} bits")
@@ -365,6 +376,8 @@ def expect(arguments):
         "sha256": hashlib.sha256(Path(arguments.netlist).read_bytes()).hexdigest(),
         "flops": len(design.flops),
         "scan_flops": len(design.scan_flops),
+        "spare_flops": len(design.spare_flops),
+        "spare_flops_off_chain": len(spares_off_chain),
         "domain_flops": domain_flops,
         "chains": sorted(chains, key=lambda chain: chain["index"]),
         "faults": faults,
@@ -374,9 +387,10 @@ def expect(arguments):
     out.mkdir(parents=True, exist_ok=True)
     (out / "expected.json").write_text(json.dumps(expected, indent=1) + "\n")
     (out / "plusargs.f").write_text(f"+max_length={len(design.scan_flops)} +seed={arguments.seed}\n")
-    print(f"traced {len(chains)} chains over {len(design.scan_flops)} scan flops "
+    print(f"traced {len(chains)} chains over {len(design.scan_flops) - len(design.spare_flops)} scan flops "
           f"({', '.join(f'{name} {count}' for name, count in domain_flops.items())}), "
           f"{len(faults)} structural faults")
+    print(f"spare flops on no chain: {len(spares_off_chain)}")
     return 0
 
 
@@ -450,6 +464,7 @@ def judge(arguments):
         if max(lengths) - min(lengths) > 1:
             faults.append(f"{clock} chains differ by {max(lengths) - min(lengths)} flops, more than one")
 
+    print(f"spare flops on no chain: {expected['spare_flops_off_chain']}")
     for fault in faults:
         print(f"fault: {fault}")
     print(f"scan shift of {expected['netlist']}: {'FAIL' if faults else 'PASS'}"

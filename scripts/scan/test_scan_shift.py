@@ -164,3 +164,65 @@ def test_judge_fails_on_unbalanced_chains(tmp_path):
     result = judge(tmp_path, shift_log([3, 1, 1]))
     assert result.returncode == 1
     assert "fault: clk chains differ by 2 flops, more than one" in result.stdout.splitlines()
+
+
+# spare flops: an island of two spare flops behind their own clock gate, their inputs on a spare tie-low
+
+SPARE_ISLAND = """ wire spare_gclk;
+ wire spare_low;
+ sg13g2_tielo spare_s00_tielo0 (.L_LO(spare_low));
+ sg13g2_slgcp_1 spare_s00_cg0 (.GATE(spare_low), .SCE(scan_en), .CLK(clk), .GCLK(spare_gclk));
+ sg13g2_sdfrbpq_1 spare_s00_ff0 (.Q(), .CLK(spare_gclk), .RESET_B(1'b1), .D(spare_low), .SCD(spare_low), .SCE(scan_en));
+ sg13g2_sdfrbpq_1 spare_s00_ff1 (.Q(), .CLK(spare_gclk), .RESET_B(1'b1), .D(spare_low), .SCD(spare_low), .SCE(scan_en));
+endmodule
+"""
+SPARE_NETLIST = NETLIST.replace("endmodule\n", SPARE_ISLAND)
+
+
+def test_trace_and_judge_report_no_spares(tmp_path):
+    netlist = tmp_path / "netlist.v"
+    netlist.write_text(NETLIST)
+    result = run("expect", "--netlist", str(netlist), "--models", *MODELS, "--top", "chip", *DOMAINS,
+                 "--out", str(tmp_path))
+    assert result.returncode == 0, result.stderr
+    assert result.stdout.splitlines() == ["traced 3 chains over 5 scan flops (clk 4, hclk 1), 0 structural faults",
+                                          "spare flops on no chain: 0"]
+    lines = judge(tmp_path, shift_log([2, 2, 1])).stdout.splitlines()
+    assert "spare flops on no chain: 0" in lines
+    assert lines[-1].endswith(": PASS")
+
+
+def test_spare_flops_off_the_chains_pass(tmp_path):
+    expected = expect(tmp_path, SPARE_NETLIST)
+    assert expected["faults"] == []
+    assert expected["domain_flops"] == {"clk": 4, "hclk": 1}
+    assert expected["spare_flops_off_chain"] == 2
+    # the latency search still reaches over every scan flop, the spares included
+    result = judge(tmp_path, shift_log([2, 2, 1]).replace("up to 5", "up to 7"))
+    assert result.returncode == 0, result.stdout
+    assert "spare flops on no chain: 2" in result.stdout.splitlines()
+
+
+def test_spare_flop_on_a_chain_fails(tmp_path):
+    # spare_s00_ff1 spliced into chain 2 in front of the fabric flop e
+    text = SPARE_NETLIST.replace(".SCD(scan_in[2])", ".SCD(spare_q)")
+    text = text.replace(" sg13g2_sdfrbpq_1 spare_s00_ff1 (.Q(), .CLK(spare_gclk), .RESET_B(1'b1), .D(spare_low), "
+                        ".SCD(spare_low)",
+                        " wire spare_q;\n sg13g2_sdfrbpq_1 spare_s00_ff1 (.Q(spare_q), .CLK(spare_gclk), .RESET_B(1'b1), "
+                        ".D(spare_low), .SCD(scan_in[2])")
+    expected = expect(tmp_path, text)
+    assert "chain 2: spare flops on the chain: 1, spare_s00_ff1 among them" in expected["faults"]
+    assert expected["spare_flops_off_chain"] == 1
+    result = judge(tmp_path, shift_log([2, 2, 2]).replace("up to 5", "up to 7"))
+    assert result.returncode == 1
+    assert "fault: netlist: chain 2: spare flops on the chain: 1, spare_s00_ff1 among them" in result.stdout.splitlines()
+
+
+def test_judge_refuses_a_trace_without_the_spare_count(tmp_path):
+    expect(tmp_path, NETLIST)
+    expected = json.loads((tmp_path / "expected.json").read_text())
+    del expected["spare_flops_off_chain"]
+    (tmp_path / "expected.json").write_text(json.dumps(expected))
+    result = judge(tmp_path, shift_log([2, 2, 1]))
+    assert result.returncode == 2
+    assert "spare_flops_off_chain" in result.stderr
