@@ -1,0 +1,1140 @@
+#!/usr/bin/env python3
+"""Spare-cell check of a placed or routed layout (release 2.1 spare-cell islands).
+
+Reads the layout's DEF, the technology, cell and macro LEF files and the spare targets table, and
+checks, following the release 2.1 spare-cell conventions (names, kinds, connections, targets):
+
+1. islands: every spare island and cell is present (against the flow's spare map with --map), and
+   each island holds a clock gate, spare flops and tie cells;
+2. spare inputs: logic and buffer inputs on a tie of their island; flop D and SCD and clock-gate
+   GATE on a tie-low; flop CLK on its island gate; flop RESET_B on the reset tree of its domain;
+   SCE on the scan-enable tree; clock-gate CLK on the clock tree of its domain;
+3. spare outputs: no load on a logic, buffer or flop output; a gate drives only its island's flops;
+   a spare tie drives only spare pins, at most 8;
+4. inventory: every register of each target group sees the row's spare inventory within the row's
+   distance (Manhattan distance between cell centres); registers in a capture channel between two
+   macros (each widened by its halo) are reported apart with the distance at which their inventory would be met.
+
+Anything that cannot be read (a missing file, an unparsed DEF, LEF, map or targets line, an unknown
+master, an empty group) is a failure, never a skip. Exit status 0 only on PASS.
+"""
+
+import argparse
+import fnmatch
+import math
+import re
+import statistics
+import sys
+import time
+from collections import Counter, defaultdict
+from pathlib import Path
+
+MAP_HEADER = ["island", "clock", "x_um", "y_um", "cells"]
+TARGET_COLUMNS = ["group", "registers", "distance_um", "logic", "inverter", "inversion", "buffer",
+                  "flop", "clock"]
+KINDS = ("logic", "inverter", "inversion", "buffer", "flop")
+TIE_LIMIT = 8
+CHANNEL_GAP_UM = 140.0
+# Each macro's x extent is widened by its halo (the flow's MACRO_PLACE_HALO), so that the
+# channel also spans the gap between two macro columns, which their halos fill.
+CHANNEL_HALO_UM = 15.0
+ISLAND_NAME = re.compile(r"^([sh])\d{2,}$")
+ISLAND_CLOCK = {"s": "clk", "h": "hclk"}
+HCLK_RESET_PORT = "hresetn"
+SCAN_ENABLE_PORT = "scan_en"
+CORE_CLOCK_PORT = "clk"
+
+TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
+TIE_LOW = "sg13g2_tielo"
+CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
+SPARE_CLOCK_GATE = re.compile(r"^sg13g2_slgcp_\d+$")
+REGISTER = re.compile(r"^sg13g2_(s?df|dl[hl])")
+SPARE_FLOP = re.compile(r"^sg13g2_sdfrbpq_\d+$")
+BUFFER = re.compile(r"^sg13g2_buf_\d+$")
+INVERTER_USABLE = re.compile(r"^sg13g2_(inv|nand2|nor2|nand2b|nor2b)_\d+$")
+INVERSION = re.compile(r"^sg13g2_(inv|nand2b|nor2b)_\d+$")
+# cells a tree is traced through: buffers (delay cells included), inverters, clock gates
+TRACE_BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate4sd\d_\d+)$")
+TRACE_INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
+
+class InputError(Exception):
+    """An input that cannot be read: the check fails."""
+
+
+# ----------------------------------------------------------------------------------------- LEF
+class Macro:
+    def __init__(self, name):
+        self.name = name
+        self.cls = None
+        self.size = None
+        self.pins = {}  # name -> [direction, use]
+
+
+LEF_TOKEN = re.compile(r'"[^"]*"|#[^\n]*|[^\s"]+')
+LEF_OPENERS = {
+    None: {"LAYER", "VIA", "VIARULE", "SITE", "MACRO", "NONDEFAULTRULE", "UNITS",
+           "PROPERTYDEFINITIONS", "SPACING", "ARRAY", "NOISETABLE", "CORRECTIONTABLE"},
+    "MACRO": {"PIN", "OBS"},
+    "PIN": {"PORT"},
+    "NONDEFAULTRULE": {"LAYER", "VIA", "SPACING"},
+}
+LEF_UNNAMED = {"UNITS", "PROPERTYDEFINITIONS", "SPACING", "OBS", "PORT"}
+LEF_NAME_OPTIONS = {"GENERATE", "DEFAULT"}
+
+
+def read_lef(paths):
+    macros = {}
+    for path in paths:
+        path = Path(path)
+        if not path.is_file():
+            raise InputError(f"LEF file {path} not found")
+        text = path.read_text()
+        toks = [(m.group(0), m.start()) for m in LEF_TOKEN.finditer(text)
+                if not m.group(0).startswith("#")]
+
+        def fail(message, offset):
+            line = text.count("\n", 0, offset) + 1
+            raise InputError(f"{path}:{line}: unparsed LEF: {message}")
+
+        stack = []  # (keyword, name, object)
+        i = 0
+        ended = False
+        while i < len(toks):
+            word, offset = toks[i]
+            key = word.upper()
+            if ended:
+                fail(f"'{word}' after END LIBRARY", offset)
+            context = stack[-1][0] if stack else None
+            if key == "END":
+                arg = toks[i + 1][0] if i + 1 < len(toks) else None
+                if not stack:
+                    if arg is not None and arg.upper() == "LIBRARY":
+                        ended = True
+                        i += 2
+                        continue
+                    fail("END outside a block", offset)
+                keyword, name, _ = stack.pop()
+                if keyword in ("PORT", "OBS"):
+                    i += 1
+                elif name is None:
+                    if arg is None or arg.upper() != keyword:
+                        fail(f"END {arg} closes {keyword}", offset)
+                    i += 2
+                else:
+                    if arg != name:
+                        fail(f"END {arg} closes {keyword} {name}", offset)
+                    i += 2
+                continue
+            if key in LEF_OPENERS.get(context, ()):
+                j = i + 1
+                name = None
+                if key not in LEF_UNNAMED:
+                    if j >= len(toks):
+                        fail(f"{word} without a name", offset)
+                    name = toks[j][0]
+                    j += 1
+                    while j < len(toks) and toks[j][0].upper() in LEF_NAME_OPTIONS:
+                        j += 1
+                if j < len(toks) and toks[j][0] != ";":
+                    obj = None
+                    if key == "MACRO":
+                        if name in macros:
+                            fail(f"MACRO {name} defined twice", offset)
+                        obj = macros[name] = Macro(name)
+                    elif key == "PIN":
+                        obj = stack[-1][2].pins[name] = [None, "SIGNAL"]
+                    stack.append((key, name, obj))
+                    i = j
+                    continue
+            # a statement: tokens up to ';'
+            j = i
+            while j < len(toks) and toks[j][0] != ";":
+                j += 1
+            if j >= len(toks):
+                fail(f"statement '{word}' not ended by ';'", offset)
+            statement = [t for t, _ in toks[i:j]]
+            i = j + 1
+            if context == "MACRO":
+                macro = stack[-1][2]
+                if key == "CLASS":
+                    macro.cls = statement[1].upper() if len(statement) > 1 else None
+                elif key == "SIZE":
+                    if len(statement) != 4 or statement[2].upper() != "BY":
+                        fail("SIZE w BY h expected", offset)
+                    try:
+                        macro.size = (float(statement[1]), float(statement[3]))
+                    except ValueError:
+                        fail("SIZE w BY h expected", offset)
+            elif context == "PIN":
+                pin = stack[-1][2]
+                if key == "DIRECTION":
+                    pin[0] = statement[1].upper() if len(statement) > 1 else None
+                elif key == "USE":
+                    pin[1] = statement[1].upper() if len(statement) > 1 else None
+        if stack:
+            fail(f"{stack[-1][0]} {stack[-1][1] or ''} not closed", len(text))
+    for macro in macros.values():
+        if macro.size is None:
+            raise InputError(f"LEF macro {macro.name} has no SIZE")
+    return macros
+
+
+# ----------------------------------------------------------------------------------------- DEF
+class Design:
+    def __init__(self):
+        self.dbu = None
+        self.comps = {}     # name -> [master, x, y, orient] (x, y None when unplaced)
+        self.ports = {}     # port name -> [net, direction]
+        self.nets = {}      # net name -> list of (instance or None for a port, pin)
+        self.pin_net = {}   # (instance or None, pin) -> net
+        self.scan_tokens = set()
+
+
+HEADER_STATEMENTS = {"VERSION", "NAMESCASESENSITIVE", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN",
+                     "TECHNOLOGY", "UNITS", "HISTORY", "DIEAREA", "ROW", "TRACKS", "GCELLGRID"}
+COUNTED_SECTIONS = {"VIAS", "NONDEFAULTRULES", "SPECIALNETS", "BLOCKAGES", "REGIONS", "GROUPS",
+                    "FILLS", "SLOTS", "STYLES", "SCANCHAINS", "PINPROPERTIES", "COMPONENTS",
+                    "PINS", "NETS", "COMPONENTMASKSHIFT"}
+NET_ONE_ARG = {"USE", "NONDEFAULTRULE", "SOURCE", "WEIGHT", "ORIGINAL", "PATTERN", "ESTCAP",
+               "FREQUENCY", "SHIELDNET", "XTALK"}
+NET_ROUTING = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
+ROUTING_CHARACTERS = ("abcdefghijklmnopqrstuvwxyzABCDEFGHIJKLMNOPQRSTUVWXYZ0123456789_"
+                      " \t\r\n()*.-[]\\$/").encode()
+PIN_KEYWORDS = {"NET", "SPECIAL", "DIRECTION", "USE", "PORT", "LAYER", "POLYGON", "VIA", "PLACED",
+                "FIXED", "COVER", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY", "NETEXPR", "MUSTJOIN",
+                "ANTENNAPINPARTIALMETALAREA", "ANTENNAPINPARTIALMETALSIDEAREA",
+                "ANTENNAPINPARTIALCUTAREA", "ANTENNAPINDIFFAREA", "ANTENNAMODEL",
+                "ANTENNAPINGATEAREA", "ANTENNAPINMAXAREACAR", "ANTENNAPINMAXSIDEAREACAR",
+                "ANTENNAPINMAXCUTCAR"}
+
+
+def def_statements(text):
+    """(offset, text) of each statement, without its ';'; END lines come as their own statement."""
+    pos = 0
+    size = len(text)
+    while True:
+        while pos < size and text[pos] in " \t\r\n":
+            pos += 1
+        if pos >= size:
+            return
+        if text[pos] == "#":
+            end = text.find("\n", pos)
+            pos = size if end < 0 else end + 1
+            continue
+        if text.startswith("END", pos) and (pos + 3 >= size or text[pos + 3] in " \t\r\n"):
+            end = text.find("\n", pos)
+            end = size if end < 0 else end
+            yield pos, text[pos:end]
+            pos = end
+            continue
+        semi = text.find(";", pos)
+        if semi < 0:
+            yield pos, None
+            return
+        yield pos, text[pos:semi]
+        pos = semi + 1
+
+
+def excerpt(text, size=100):
+    """The start of a statement on one line, for a message."""
+    words = " ".join(text[:size * 2].split())
+    return words if len(words) <= size else words[:size] + " ..."
+
+
+def read_def(path):
+    path = Path(path)
+    if not path.is_file():
+        raise InputError(f"DEF file {path} not found")
+    text = path.read_text()
+    design = Design()
+
+    def fail(offset, message):
+        line = text.count("\n", 0, offset) + 1
+        raise InputError(f"{path}:{line}: unparsed DEF: {message}")
+
+    section = None
+    declared = 0
+    found = 0
+    ended = False
+    for offset, statement in def_statements(text):
+        if statement is None:
+            fail(offset, "statement not ended by ';'")
+        if ended:
+            fail(offset, "text after END DESIGN")
+        if statement.count('"') % 2:
+            fail(offset, "unbalanced quote")
+        if statement.startswith("END"):
+            words = statement.split()
+            if len(words) != 2:
+                fail(offset, f"'{excerpt(statement)}'")
+            if words[1] == "DESIGN" and section is None:
+                ended = True
+                continue
+            if words[1] != section:
+                fail(offset, f"END {words[1]} inside {section or 'the header'}")
+            if section in COUNTED_SECTIONS and found != declared:
+                fail(offset, f"{section} declares {declared} items but holds {found}")
+            section = None
+            continue
+        if section is None:
+            words = statement.split()
+            key = words[0]
+            if key in COUNTED_SECTIONS:
+                if len(words) != 2 or not words[1].isdigit():
+                    fail(offset, f"'{excerpt(statement)}'")
+                section, declared, found = key, int(words[1]), 0
+            elif key == "PROPERTYDEFINITIONS":
+                # no count and no ';' on the opening line: its first definition follows it
+                section, declared, found = key, 0, 0
+                rest = statement.strip()[len(key):].strip()
+                if rest and not rest.split()[0] in ("DESIGN", "COMPONENT", "NET", "SPECIALNET",
+                                                      "GROUP", "ROW", "COMPONENTPIN",
+                                                      "REGION", "NONDEFAULTRULE"):
+                    fail(offset, f"'{rest[:60]}'")
+            elif key in HEADER_STATEMENTS:
+                if key == "UNITS":
+                    if words[1:3] != ["DISTANCE", "MICRONS"] or len(words) != 4:
+                        fail(offset, f"'{excerpt(statement)}'")
+                    design.dbu = int(words[3])
+            else:
+                fail(offset, f"'{excerpt(statement)}'")
+            continue
+        found += 1
+        if section == "PROPERTYDEFINITIONS":
+            continue
+        body = statement.lstrip()
+        if not body.startswith("- ") and not body.startswith("-\t") and not body.startswith("-\n"):
+            fail(offset, f"item of {section} does not start with '-': '{excerpt(body)}'")
+        try:
+            if section == "COMPONENTS":
+                parse_component(design, body)
+            elif section == "NETS":
+                parse_net(design, body)
+            elif section == "PINS":
+                parse_pin(design, body)
+            elif section == "SCANCHAINS":
+                design.scan_tokens.update(body.split())
+        except (IndexError, ValueError, InputError) as error:
+            fail(offset, f"{section} item '{excerpt(body)}': {error}")
+    if section is not None:
+        fail(len(text), f"{section} not closed by END {section}")
+    if not ended:
+        fail(len(text), "no END DESIGN")
+    if design.dbu is None:
+        fail(0, "no UNITS DISTANCE MICRONS")
+    for port, (net, _) in design.ports.items():
+        if net is None:
+            raise InputError(f"{path}: unparsed DEF: port {port} has no NET")
+    return design
+
+
+def parse_component(design, body):
+    toks = body.split()
+    name, master = toks[1], toks[2]
+    if name in design.comps:
+        raise InputError(f"component {name} twice")
+    entry = [master, None, None, None]
+    i = 3
+    while i < len(toks):
+        if toks[i] != "+":
+            raise InputError(f"unexpected '{toks[i]}'")
+        key = toks[i + 1]
+        i += 2
+        if key in ("PLACED", "FIXED", "COVER"):
+            if toks[i] != "(" or toks[i + 3] != ")" or toks[i + 4] not in ORIENTS:
+                raise InputError("placement ( x y ) orient expected")
+            entry[1:] = [int(toks[i + 1]), int(toks[i + 2]), toks[i + 4]]
+            i += 5
+        elif key == "UNPLACED":
+            pass
+        elif key in ("SOURCE", "WEIGHT", "REGION", "EEQMASTER", "MASKSHIFT"):
+            i += 1
+        elif key == "HALO":
+            i += 5 if toks[i] == "SOFT" else 4
+        elif key == "ROUTEHALO":
+            i += 3
+        elif key in ("PROPERTY", "GENERATE"):
+            while i < len(toks) and toks[i] != "+":
+                i += 1
+        else:
+            raise InputError(f"unknown keyword + {key}")
+    if i != len(toks):
+        raise InputError("truncated item")
+    design.comps[name] = entry
+
+
+def plus_segments(body):
+    """The statement split at its '+' keywords (a '+' between white space)."""
+    segments = []
+    start = 0
+    pos = body.find("+")
+    while pos >= 0:
+        if (pos == 0 or body[pos - 1] in " \t\r\n") and (
+                pos + 1 < len(body) and body[pos + 1] in " \t\r\n"):
+            segments.append(body[start:pos])
+            start = pos + 1
+        pos = body.find("+", pos + 1)
+    segments.append(body[start:])
+    return segments
+
+
+def parse_net(design, body):
+    segments = plus_segments(body)
+    head = segments[0]
+    keywords = []
+    for segment in segments[1:]:
+        words = segment.split(None, 1)
+        if not words:
+            raise InputError("empty '+' keyword")
+        if words[0] == "SYNTHESIZED" and not keywords:
+            head += " + " + segment
+        else:
+            keywords.append(words)
+    toks = head.split()
+    name = toks[1]
+    if name in design.nets:
+        raise InputError(f"net {name} twice")
+    conns = []
+    i = 2
+    while i < len(toks):
+        if toks[i] != "(":
+            raise InputError(f"unexpected '{toks[i]}'")
+        inst, pin = toks[i + 1], toks[i + 2]
+        i += 3
+        if toks[i] == "+" and toks[i + 1] == "SYNTHESIZED":
+            i += 2
+        if toks[i] != ")":
+            raise InputError(f"connection ( {inst} {pin} ... not closed")
+        i += 1
+        if inst == "*":
+            raise InputError("wildcard connection ( * pin ) in a signal net")
+        conns.append((None if inst == "PIN" else inst, pin))
+    for words in keywords:
+        if words[0] in NET_ROUTING:
+            # the wiring itself is not used; it may hold only layer and via names, numbers,
+            # '*', brackets and the keywords NEW, RECT, MASK, VIRTUAL, TAPER, TAPERRULE, STYLE
+            if len(words) > 1 and words[1].encode().translate(None, ROUTING_CHARACTERS):
+                raise InputError(f"unexpected text in + {words[0]}")
+        else:
+            parse_net_keywords(["+"] + " ".join(words).split())
+    design.nets[name] = conns
+    for conn in conns:
+        if conn in design.pin_net:
+            raise InputError(f"pin {conn[0] or 'PIN'} {conn[1]} on two nets")
+        design.pin_net[conn] = name
+
+
+def parse_net_keywords(toks):
+    i = 0
+    while i < len(toks):
+        if toks[i] != "+":
+            raise InputError(f"unexpected '{toks[i]}'")
+        key = toks[i + 1]
+        i += 2
+        if key in NET_ONE_ARG:
+            toks[i]  # noqa: B018 - the argument must be there
+            i += 1
+        elif key == "FIXEDBUMP":
+            pass
+        elif key == "PROPERTY":
+            while i < len(toks) and toks[i] != "+":
+                i += 1
+        else:
+            raise InputError(f"unknown keyword + {key}")
+
+
+def parse_pin(design, body):
+    toks = body.split()
+    name = toks[1]
+    entry = design.ports.setdefault(name, [None, None])
+    i = 2
+    while i < len(toks):
+        if toks[i] != "+":
+            raise InputError(f"unexpected '{toks[i]}'")
+        key = toks[i + 1]
+        if key not in PIN_KEYWORDS:
+            raise InputError(f"unknown keyword + {key}")
+        j = i + 2
+        while j < len(toks) and toks[j] != "+":
+            j += 1
+        if key == "NET":
+            entry[0] = toks[i + 2]
+        elif key == "DIRECTION":
+            entry[1] = toks[i + 2]
+        i = j
+
+
+# ----------------------------------------------------------------------------------------- inputs
+def read_targets(path):
+    path = Path(path)
+    if not path.is_file():
+        raise InputError(f"targets file {path} not found")
+    rows = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        words = line.split()
+        if len(words) != len(TARGET_COLUMNS):
+            raise InputError(f"{path}:{number}: unparsed targets line (expected "
+                             f"{len(TARGET_COLUMNS)} columns: {' '.join(TARGET_COLUMNS)})")
+        try:
+            row = {"group": words[0], "registers": words[1], "distance_um": float(words[2]),
+                   "clock": words[8]}
+            for column, word in zip(TARGET_COLUMNS[3:8], words[3:8]):
+                row[column] = int(word)
+        except ValueError:
+            raise InputError(f"{path}:{number}: unparsed targets line (a number expected)")
+        if row["distance_um"] <= 0 or min(row[k] for k in KINDS) < 0:
+            raise InputError(f"{path}:{number}: distance must be positive, counts not negative")
+        rows.append(row)
+    if not rows:
+        raise InputError(f"{path}: no target rows")
+    return rows
+
+
+def read_map(path):
+    path = Path(path)
+    if not path.is_file():
+        raise InputError(f"spare map {path} not found")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t") != MAP_HEADER:
+        raise InputError(f"{path}:1: spare map header is not '{chr(9).join(MAP_HEADER)}'")
+    islands = {}
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(MAP_HEADER):
+            raise InputError(f"{path}:{number}: unparsed spare map line ({len(fields)} fields)")
+        island, clock, x_um, y_um, cells = fields
+        try:
+            float(x_um), float(y_um)
+        except ValueError:
+            raise InputError(f"{path}:{number}: unparsed spare map line (x_um, y_um)")
+        members = {}
+        for item in cells.split():
+            if item.count(":") != 1 or not all(item.split(":")):
+                raise InputError(f"{path}:{number}: unparsed spare map cell '{item}'")
+            name, master = item.split(":")
+            members[name] = master
+        if island in islands:
+            raise InputError(f"{path}:{number}: island {island} twice")
+        if not members:
+            raise InputError(f"{path}:{number}: island {island} without cells")
+        islands[island] = (clock, members)
+    if not islands:
+        raise InputError(f"{path}: no islands")
+    return islands
+
+
+# ----------------------------------------------------------------------------------------- netlist
+class Netlist:
+    def __init__(self, design, macros):
+        self.design = design
+        self.macros = macros
+        self.dbu = design.dbu
+
+    def master(self, inst):
+        return self.design.comps[inst][0]
+
+    def direction(self, conn):
+        inst, pin = conn
+        if inst is None:
+            entry = self.design.ports.get(pin)
+            if entry is None:
+                return None
+            return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(entry[1], entry[1])
+        comp = self.design.comps.get(inst)
+        if comp is None:
+            return None
+        macro = self.macros.get(comp[0])
+        info = macro.pins.get(pin) if macro else None
+        return info[0] if info else None
+
+    def drivers(self, net):
+        return [c for c in self.design.nets.get(net, ()) if self.direction(c) in ("OUTPUT", "INOUT")]
+
+    def trace(self, conn, through):
+        """Root of the tree feeding an input pin: ('port', name, parity), ('cell', inst, pin,
+        parity) or ('none', reason, parity), through the cell classes in `through`."""
+        parity = 0
+        seen = set()
+        net = self.design.pin_net.get(conn)
+        while True:
+            if net is None:
+                return ("none", "unconnected", parity)
+            drivers = self.drivers(net)
+            if len(drivers) != 1:
+                return ("none", f"net {net} has {len(drivers)} drivers", parity)
+            inst, pin = drivers[0]
+            if inst is None:
+                return ("port", pin, parity)
+            master = self.master(inst)
+            step = None
+            if "buf" in through and TRACE_BUFFER.match(master):
+                step = "A"
+            elif "inv" in through and TRACE_INVERTER.match(master):
+                step = "A"
+                parity ^= 1
+            elif "gate" in through and CLOCK_GATE.match(master):
+                step = "CLK"
+            if step is None or inst in seen:
+                return ("cell", inst, pin, parity)
+            seen.add(inst)
+            net = self.design.pin_net.get((inst, step))
+
+    def centre(self, inst):
+        master, x, y, orient = self.design.comps[inst]
+        width, height = self.macros[master].size
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return (x / self.dbu + width / 2.0, y / self.dbu + height / 2.0)
+
+    def outline(self, inst):
+        master, x, y, orient = self.design.comps[inst]
+        width, height = self.macros[master].size
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x0, y0 = x / self.dbu, y / self.dbu
+        return (x0, y0, x0 + width, y0 + height)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def unit_of(name):
+    return re.split(r"[./]", plain(name), maxsplit=1)[0]
+
+
+def describe_root(root):
+    if root[0] == "port":
+        text = f"port {root[1]}"
+    elif root[0] == "cell":
+        text = f"{plain(root[1])}/{root[2]}"
+    else:
+        text = root[1]
+    return text + (" (inverted)" if root[-1] else "")
+
+
+# ----------------------------------------------------------------------------------------- check
+class Check:
+    def __init__(self, netlist, targets, spare_map):
+        self.n = netlist
+        self.design = netlist.design
+        self.targets = targets
+        self.spare_map = spare_map
+        self.problems = []
+        self.lines = []
+
+    def problem(self, text):
+        self.problems.append(text)
+
+    def out(self, text=""):
+        self.lines.append(text)
+
+    # -------------------------------------------------------------- classification
+    def classify(self):
+        comps = self.design.comps
+        for inst, (master, x, _, _) in comps.items():
+            if master not in self.n.macros:
+                self.problem(f"component {plain(inst)}: master {master} is in no LEF file")
+        # every connection of a net names a component and a pin of its master, or a port
+        unknown = []
+        for net, conns in self.design.nets.items():
+            for inst, pin in conns:
+                if inst is None:
+                    if pin not in self.design.ports:
+                        unknown.append(f"net {net}: port {pin} is not in PINS")
+                elif inst not in comps:
+                    unknown.append(f"net {net}: component {plain(inst)} is not in COMPONENTS")
+                elif comps[inst][0] in self.n.macros and pin not in self.n.macros[comps[inst][0]].pins:
+                    unknown.append(f"net {net}: {plain(inst)} ({comps[inst][0]}) has no pin {pin}")
+        for text in unknown[:10]:
+            self.problem(text)
+        if len(unknown) > 10:
+            self.problem(f"{len(unknown) - 10} more connections to unknown components, pins or "
+                         f"ports")
+        self.spares = {}  # name -> island
+        for inst in comps:
+            if inst.startswith("spare_"):
+                words = inst.split("_")
+                if len(words) < 3 or not words[2] or not ISLAND_NAME.match(words[1]):
+                    self.problem(f"spare {plain(inst)}: name is not spare_<island>_<role><k> "
+                                 f"with island s<nn> or h<nn>")
+                    continue
+                if comps[inst][0] not in self.n.macros:
+                    continue
+                if comps[inst][1] is None:
+                    self.problem(f"spare {inst}: not placed")
+                    continue
+                self.spares[inst] = words[1]
+        self.islands = defaultdict(list)
+        for inst, island in sorted(self.spares.items()):
+            self.islands[island].append(inst)
+        self.kind = {}
+        for inst in self.spares:
+            master = comps[inst][0]
+            if TIE.match(master):
+                kind = "tie"
+            elif CLOCK_GATE.match(master):
+                kind = "gate"
+            elif REGISTER.match(master):
+                kind = "flop"
+            elif BUFFER.match(master):
+                kind = "buffer"
+            else:
+                kind = "logic"
+                pins = self.n.macros[master].pins.values()
+                if not any(d == "OUTPUT" and u == "SIGNAL" for d, u in pins):
+                    self.problem(f"spare {inst}: master {master} has no signal output")
+            self.kind[inst] = kind
+        # functional registers and their clock roots
+        self.registers = {}
+        for inst, (master, x, _, _) in comps.items():
+            if inst.startswith("spare_") or not REGISTER.match(master):
+                continue
+            if master not in self.n.macros:
+                continue
+            if x is None:
+                self.problem(f"register {plain(inst)}: not placed")
+                continue
+            pin = "CLK" if "CLK" in self.n.macros[master].pins else (
+                "GATE" if "GATE" in self.n.macros[master].pins else "GATE_N")
+            root = self.n.trace((inst, pin), {"buf", "inv", "gate"})
+            self.registers[inst] = root[1] if root[0] == "port" else None
+
+    # -------------------------------------------------------------- check 1
+    def check_islands(self):
+        if not self.spares:
+            self.problem("no spare islands in the DEF (no placed component named spare_<island>_...)")
+        for island, members in sorted(self.islands.items()):
+            kinds = Counter(self.kind[m] for m in members)
+            masters = [self.n.master(m) for m in members]
+            if not any(SPARE_CLOCK_GATE.match(m) for m in masters):
+                self.problem(f"island {island}: no clock gate (sg13g2_slgcp)")
+            if kinds["flop"] == 0:
+                self.problem(f"island {island}: no spare flop")
+            if kinds["tie"] == 0:
+                self.problem(f"island {island}: no tie cell")
+        if self.spare_map is None:
+            return
+        for island, (clock, members) in sorted(self.spare_map.items()):
+            if island not in self.islands:
+                self.problem(f"map island {island}: not in the DEF")
+            letter = island[:1]
+            if ISLAND_NAME.match(island) and clock != ISLAND_CLOCK[letter]:
+                self.problem(f"map island {island}: clock {clock}, the island's domain is "
+                             f"{ISLAND_CLOCK[letter]}")
+            for name, master in sorted(members.items()):
+                comp = self.design.comps.get(name)
+                if comp is None:
+                    self.problem(f"map island {island}: cell {name} ({master}) is not in the DEF")
+                elif comp[0] != master:
+                    self.problem(f"map island {island}: cell {name} is {comp[0]} in the DEF, "
+                                 f"{master} in the map")
+                elif name.split("_")[1:2] != [island]:
+                    self.problem(f"map island {island}: cell {name} is named for another island")
+        mapped = {name for _, members in self.spare_map.values() for name in members}
+        for inst in sorted(i for i in self.design.comps if i.startswith("spare_")):
+            if inst not in mapped:
+                self.problem(f"spare {inst}: in the DEF, not in the spare map")
+
+    # -------------------------------------------------------------- check 2 and 3
+    def tie_driver(self, inst, pin, low_only):
+        """Problem text if the pin is not on a net driven only by a spare tie of its island."""
+        net = self.design.pin_net.get((inst, pin))
+        if net is None:
+            return "floating (on no net)"
+        conns = self.design.nets[net]
+        if any(i is None for i, _ in conns):
+            return f"on net {net}, which has a port"
+        drivers = self.n.drivers(net)
+        if len(drivers) != 1:
+            return f"on net {net} with {len(drivers)} drivers"
+        driver = drivers[0][0]
+        master = self.n.master(driver)
+        wanted = TIE_LOW if low_only else "a tie"
+        if not TIE.match(master) or (low_only and master != TIE_LOW):
+            return f"on net {net} driven by {plain(driver)}/{drivers[0][1]} ({master}), not {wanted}"
+        if driver not in self.spares:
+            return f"on net {net} driven by {plain(driver)}, which is not a spare tie"
+        if self.spares[driver] != self.spares[inst]:
+            return f"on net {net} driven by {driver}, a tie of island {self.spares[driver]}"
+        return None
+
+    def gate_clock(self, gate):
+        root = self.n.trace((gate, "CLK"), {"buf", "inv"})
+        return root[1] if root[0] == "port" else None, root
+
+    def flop_gate(self, flop):
+        """The spare clock gate of the flop's island that drives its CLK, or a problem text."""
+        net = self.design.pin_net.get((flop, "CLK"))
+        if net is None:
+            return None, "floating (on no net)"
+        drivers = self.n.drivers(net)
+        if len(drivers) != 1:
+            return None, f"on net {net} with {len(drivers)} drivers"
+        inst, pin = drivers[0]
+        if inst is None:
+            return None, f"on net {net} driven by port {pin}, not its island's clock gate"
+        if not (inst in self.spares and SPARE_CLOCK_GATE.match(self.n.master(inst))
+                and pin == "GCLK" and self.spares[inst] == self.spares[flop]):
+            return None, (f"on net {net} driven by {plain(inst)}/{pin} ({self.n.master(inst)}), "
+                          f"not a spare sg13g2_slgcp of island {self.spares[flop]}")
+        return inst, None
+
+    def check_connections(self):
+        reset_roots = Counter()
+        for inst, clock in self.registers.items():
+            if clock == CORE_CLOCK_PORT and "RESET_B" in self.n.macros[self.n.master(inst)].pins:
+                reset_roots[self.n.trace((inst, "RESET_B"), {"buf", "inv"})] += 1
+        self.core_reset = None
+        if reset_roots:
+            self.core_reset = reset_roots.most_common(1)[0][0]
+        elif self.spares:
+            self.problem("no functional core-clock register with RESET_B: the core reset root "
+                         "cannot be found")
+        hclk_reset = ("port", HCLK_RESET_PORT, 0)
+        if self.core_reset is not None:
+            self.out(f"Core reset root: {describe_root(self.core_reset)} (RESET_B of "
+                     f"{reset_roots[self.core_reset]} of {sum(reset_roots.values())} functional "
+                     f"core-clock registers); hclk island reset root: port {HCLK_RESET_PORT}")
+        self.flop_clock = {}
+        for inst in sorted(self.spares):
+            island = self.spares[inst]
+            domain = ISLAND_CLOCK[island[0]]
+            master = self.n.master(inst)
+            kind = self.kind[inst]
+            if kind == "flop" and not SPARE_FLOP.match(master):
+                self.problem(f"spare {inst}: flop master {master}, not sg13g2_sdfrbpq")
+            if kind == "gate" and not SPARE_CLOCK_GATE.match(master):
+                self.problem(f"spare {inst}: clock gate master {master}, not sg13g2_slgcp")
+            for pin, (direction, use) in sorted(self.n.macros[master].pins.items()):
+                if use in ("POWER", "GROUND"):
+                    continue
+                where = f"spare {inst} ({master}) {pin}"
+                if direction == "INPUT":
+                    if kind in ("logic", "buffer"):
+                        text = self.tie_driver(inst, pin, False)
+                    elif kind == "flop" and pin in ("D", "SCD"):
+                        text = self.tie_driver(inst, pin, True)
+                    elif kind == "gate" and pin == "GATE":
+                        text = self.tie_driver(inst, pin, True)
+                    elif kind == "flop" and pin == "CLK":
+                        gate, text = self.flop_gate(inst)
+                        if gate is not None:
+                            self.flop_clock[inst] = self.gate_clock(gate)[0]
+                    elif kind in ("flop", "gate") and pin == "SCE":
+                        # buffers, or inverters in pairs (the tree's repair uses both)
+                        root = self.n.trace((inst, pin), {"buf", "inv"})
+                        text = None if root == ("port", SCAN_ENABLE_PORT, 0) else (
+                            f"traces to {describe_root(root)}, not the {SCAN_ENABLE_PORT} port "
+                            f"through buffers")
+                    elif kind == "flop" and pin == "RESET_B":
+                        wanted = self.core_reset if island[0] == "s" else hclk_reset
+                        root = self.n.trace((inst, pin), {"buf", "inv"})
+                        if root[0] == "none" and root[1] == "unconnected":
+                            text = "floating (on no net)"
+                        elif wanted is None:
+                            text = "core reset root unknown"
+                        else:
+                            text = None if root == wanted else (
+                                f"traces to {describe_root(root)}, not the reset root of its "
+                                f"domain, {describe_root(wanted)}")
+                    elif kind == "gate" and pin == "CLK":
+                        clock, root = self.gate_clock(inst)
+                        text = None if clock == domain and root[2] == 0 else (
+                            f"traces to {describe_root(root)}, not the {domain} port through "
+                            f"clock buffers/inverters")
+                    else:
+                        text = "an input the conventions do not provide for"
+                    if text:
+                        self.problem(f"{where}: {text}")
+                elif direction == "OUTPUT":
+                    self.check_output(inst, pin, kind, where)
+                else:
+                    self.problem(f"{where}: signal pin of direction {direction}")
+        scanned = sorted(t for t in self.design.scan_tokens if t in self.spares)
+        for inst in scanned:
+            self.problem(f"spare {inst}: on a scan chain of the DEF's SCANCHAINS")
+
+    def check_output(self, inst, pin, kind, where):
+        net = self.design.pin_net.get((inst, pin))
+        if net is None:
+            return
+        others = [c for c in self.design.nets[net] if c != (inst, pin)]
+        ports = [p for i, p in others if i is None]
+        if kind in ("logic", "buffer", "flop"):
+            if others:
+                loads = ", ".join(f"port {p}" if i is None else f"{plain(i)}/{p}"
+                                  for i, p in others[:4])
+                self.problem(f"{where}: output loaded on net {net} ({len(others)} pins: {loads}"
+                             f"{', ...' if len(others) > 4 else ''})")
+        elif kind == "gate":
+            bad = [c for c in others if not (c[0] in self.spares and self.kind[c[0]] == "flop"
+                                             and c[1] == "CLK"
+                                             and self.spares[c[0]] == self.spares[inst])]
+            if bad:
+                self.problem(f"{where}: drives {len(bad)} pins that are not CLK of its island's "
+                             f"spare flops (e.g. {bad[0][0] or 'port'}/{bad[0][1]})")
+        elif kind == "tie":
+            bad = [c for c in others if c[0] not in self.spares]
+            if ports or bad:
+                first = bad[0] if bad else (None, ports[0])
+                self.problem(f"{where}: drives {len(bad)} non-spare pins (e.g. "
+                             f"{'port' if first[0] is None else plain(first[0])}/{first[1]})")
+            if len(others) > TIE_LIMIT:
+                self.problem(f"{where}: drives {len(others)} pins, more than {TIE_LIMIT}")
+
+    # -------------------------------------------------------------- check 4
+    def spare_vectors(self):
+        """(x, y, tuple of (kind index)) of each spare counted for a clock or none."""
+        vectors = []
+        for inst in self.spares:
+            master = self.n.master(inst)
+            flags = []
+            if self.kind[inst] == "logic":
+                flags.append(0)
+            if INVERTER_USABLE.match(master):
+                flags.append(1)
+            if INVERSION.match(master):
+                flags.append(2)
+            if self.kind[inst] == "buffer":
+                flags.append(3)
+            clock = self.flop_clock.get(inst) if self.kind[inst] == "flop" else None
+            x, y = self.n.centre(inst)
+            vectors.append((x, y, tuple(flags), clock))
+        return vectors
+
+    def groups(self, row):
+        spec = row["registers"]
+        if spec == "UNIT":
+            units = defaultdict(list)
+            for inst in self.registers:
+                units[unit_of(inst)].append(inst)
+            return [(f"unit {unit}", sorted(members)) for unit, members in sorted(units.items())]
+        if spec.startswith("CLOCK:"):
+            port = spec[len("CLOCK:"):]
+            return [(f"clock {port}", sorted(i for i, c in self.registers.items() if c == port))]
+        return [(f"registers {spec}",
+                 sorted(i for i in self.registers if fnmatch.fnmatchcase(plain(i), spec)))]
+
+    def channel_of(self, inst, blocks):
+        x, y = self.n.centre(inst)
+        halo = CHANNEL_HALO_UM
+        below = [b for b in blocks if b[0] - halo <= x <= b[2] + halo and b[3] <= y]
+        above = [b for b in blocks if b[0] - halo <= x <= b[2] + halo and b[1] >= y]
+        if not below or not above:
+            return False
+        gap = min(b[1] for b in above) - max(b[3] for b in below)
+        return gap <= CHANNEL_GAP_UM
+
+    def check_inventory(self):
+        vectors = self.spare_vectors()
+        blocks = [self.n.outline(i) for i, (m, x, _, _) in self.design.comps.items()
+                  if m in self.n.macros and self.n.macros[m].cls == "BLOCK" and x is not None]
+        channel = {}
+        self.channel_rows = []
+        for row in self.targets:
+            need = [row[k] for k in KINDS]
+            distance = row["distance_um"]
+            clock = row["clock"]
+            if clock not in self.design.ports:
+                self.problem(f"target row {row['group']}: clock {clock} is not a port of the DEF")
+            grid = defaultdict(list)
+            for x, y, flags, flop_clock in vectors:
+                if flop_clock == clock:
+                    flags = flags + (4,)
+                if flags:
+                    grid[(int(x // distance), int(y // distance))].append((x, y, flags))
+            groups = self.groups(row)
+            if not groups:
+                self.problem(f"target row {row['group']} ({row['registers']}): no group of "
+                             f"registers")
+            self.out(f"Row {row['group']} ({row['registers']}, within {distance:g} um: "
+                     + ", ".join(f"{k} {n}" for k, n in zip(KINDS, need)) + f", flops on {clock})")
+            for label, members in groups:
+                if not members:
+                    self.problem(f"target row {row['group']}, {label}: empty group")
+                    self.out(f"  {label}: no registers")
+                    continue
+                held, channel_regs, misses = 0, [], []
+                worst = None
+                for inst in members:
+                    if inst not in channel:
+                        channel[inst] = self.channel_of(inst, blocks)
+                    x, y = self.n.centre(inst)
+                    if channel[inst]:
+                        channel_regs.append(inst)
+                        continue
+                    held += 1
+                    counts = [0] * len(KINDS)
+                    bx, by = int(x // distance), int(y // distance)
+                    for gx in (bx - 1, bx, bx + 1):
+                        for gy in (by - 1, by, by + 1):
+                            for sx, sy, flags in grid.get((gx, gy), ()):
+                                if abs(sx - x) + abs(sy - y) <= distance:
+                                    for k in flags:
+                                        counts[k] += 1
+                    ratio = min((c / n for c, n in zip(counts, need) if n), default=math.inf)
+                    key = (ratio, sum(counts), plain(inst))
+                    if worst is None or key < worst[0]:
+                        worst = (key, inst, counts)
+                    if any(c < n for c, n in zip(counts, need)):
+                        misses.append(inst)
+                text = (f"  {label}: {len(members)} registers, {held - len(misses)} of {held} "
+                        f"meet the row")
+                if channel_regs:
+                    text += f", {len(channel_regs)} in a capture channel (apart)"
+                self.out(text)
+                if worst is not None:
+                    _, inst, counts = worst
+                    x, y = self.n.centre(inst)
+                    self.out(f"    worst {plain(inst)} at ({x:.1f}, {y:.1f}): "
+                             + ", ".join(f"{k} {c}/{n}" for k, c, n in zip(KINDS, counts, need)))
+                if held == 0:
+                    self.problem(f"target row {row['group']}, {label}: no register held to the "
+                                 f"table (all {len(members)} in a capture channel)")
+                if misses:
+                    _, inst, counts = worst
+                    self.problem(f"target row {row['group']}, {label}: {len(misses)} of {held} "
+                                 f"registers miss the inventory within {distance:g} um; worst "
+                                 f"{plain(inst)}: "
+                                 + ", ".join(f"{k} {c}/{n}" for k, c, n in
+                                             zip(KINDS, counts, need) if c < n))
+                if channel_regs:
+                    reach = [(self.reach(inst, need, clock, vectors), inst) for inst in channel_regs]
+                    far = max(reach, key=lambda r: (r[0], plain(r[1])))
+                    self.out(f"    capture channel: {len(channel_regs)} registers, inventory met "
+                             f"within {fmt_um(far[0])} at most ({plain(far[1])}), median "
+                             f"{fmt_um(statistics.median(r[0] for r in reach))}")
+                    self.channel_rows.extend((row["group"], label, plain(i), r)
+                                             for r, i in reach)
+
+    def reach(self, inst, need, clock, vectors):
+        """Smallest distance within which the register would see the row's inventory."""
+        x, y = self.n.centre(inst)
+        distances = [[] for _ in KINDS]
+        for sx, sy, flags, flop_clock in vectors:
+            d = abs(sx - x) + abs(sy - y)
+            for k in flags:
+                distances[k].append(d)
+            if flop_clock == clock:
+                distances[4].append(d)
+        result = 0.0
+        for k, n in enumerate(need):
+            if n == 0:
+                continue
+            if len(distances[k]) < n:
+                return math.inf
+            result = max(result, sorted(distances[k])[n - 1])
+        return result
+
+    # -------------------------------------------------------------- report
+    def island_table(self):
+        self.out(f"Islands: {len(self.islands)}")
+        header = ["island", "clock", "cells", "logic", "inverter", "inversion", "buffer", "flop",
+                  "gate", "tie", "area_um2"]
+        self.out("  " + " ".join(f"{h:>9}" for h in header))
+        total_cells = 0
+        total_area = 0.0
+        for island, members in sorted(self.islands.items()):
+            counts = Counter()
+            area = 0.0
+            for inst in members:
+                master = self.n.master(inst)
+                width, height = self.n.macros[master].size
+                area += width * height
+                kind = self.kind[inst]
+                counts[kind] += 1
+                counts["inverter"] += bool(INVERTER_USABLE.match(master))
+                counts["inversion"] += bool(INVERSION.match(master))
+            clocks = sorted({str(self.gate_clock(i)[0]) for i in members if self.kind[i] == "gate"})
+            total_cells += len(members)
+            total_area += area
+            values = [island, "/".join(clocks) or "-", len(members), counts["logic"],
+                      counts["inverter"], counts["inversion"], counts["buffer"], counts["flop"],
+                      counts["gate"], counts["tie"], f"{area:.1f}"]
+            self.out("  " + " ".join(f"{v:>9}" for v in values))
+        self.out(f"Spare cells: {total_cells}, area {total_area:.1f} um2 (LEF SIZE, ties and clock "
+                 f"gates included)")
+
+    def write_map(self, path):
+        lines = ["\t".join(MAP_HEADER)]
+        for island, members in sorted(self.islands.items()):
+            centres = [self.n.centre(i) for i in members]
+            x = sum(c[0] for c in centres) / len(centres)
+            y = sum(c[1] for c in centres) / len(centres)
+            clocks = {self.gate_clock(i)[0] for i in members if self.kind[i] == "gate"}
+            clock = clocks.pop() if len(clocks) == 1 and None not in clocks else "unknown"
+            cells = " ".join(f"{i}:{self.n.master(i)}" for i in members)
+            lines.append(f"{island}\t{clock}\t{x:.3f}\t{y:.3f}\t{cells}")
+        Path(path).write_text("\n".join(lines) + "\n")
+
+    def run(self):
+        self.classify()
+        self.island_table()
+        self.check_islands()
+        self.check_connections()
+        self.out()
+        self.check_inventory()
+        if self.channel_rows:
+            self.out()
+            self.out("Capture-channel registers (not held to the table; distance at which the "
+                     "row's inventory would be met):")
+            for group, label, inst, reach in self.channel_rows:
+                self.out(f"  {group:6} {label:24} {inst:50} {fmt_um(reach)}")
+
+
+def fmt_um(value):
+    return "never (too few spares)" if math.isinf(value) else f"{value:.1f} um"
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
+    parser.add_argument("--lef", nargs="+", action="extend", required=True,
+                        help="technology, cell and macro LEF files")
+    parser.add_argument("--targets", required=True, help="spare targets table")
+    parser.add_argument("--map", help="spare map written by the flow (TSV)")
+    parser.add_argument("--report", help="write the report to this file too")
+    parser.add_argument("--write-map", help="write the spare map found in the DEF (TSV)")
+    args = parser.parse_args(argv)
+    start = time.time()
+    lines = [f"Spare check of {args.def_file}"]
+    problems = []
+    check = None
+    try:
+        macros = read_lef(args.lef)
+        targets = read_targets(args.targets)
+        spare_map = read_map(args.map) if args.map else None
+        design = read_def(args.def_file)
+        check = Check(Netlist(design, macros), targets, spare_map)
+        check.run()
+        lines += [f"Components {len(design.comps)}, nets {len(design.nets)}, functional "
+                  f"registers {len(check.registers)}"] + check.lines
+        problems = check.problems
+        if args.write_map:
+            check.write_map(args.write_map)
+            lines.append(f"Spare map written to {args.write_map}")
+    except InputError as error:
+        problems.append(str(error))
+    lines.append(f"Run time {time.time() - start:.1f} s")
+    if problems:
+        lines.append(f"spare check: FAIL ({len(problems)} problems)")
+        lines += [f"  - {p}" for p in problems]
+    else:
+        lines.append("spare check: PASS")
+    text = "\n".join(lines) + "\n"
+    sys.stdout.write(text)
+    if args.report:
+        Path(args.report).write_text(text)
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
