@@ -1,7 +1,11 @@
 # Wait states of single bus accesses against the phase of hclk, in poppy
 #
-# make wait-states           the sweep on release 1.1's RTL at 8.695 ns and on release 2.0's at 7.5 ns
-# make wait-states-selftest  the 7.5 ns sweep given release 1.1's write minimum, which must fail
+# make wait-states           the sweep on release 1.1's RTL at 8.695 ns and on release 2.0's at 7.5 ns,
+#                            on an idle core and on a busy one
+# make wait-states-selftest  the 7.5 ns idle sweep given release 1.1's write minimum, the busy sweep
+#                            with bounds that leave out the grant delay, the busy sweep with no
+#                            traffic, and the busy sweep on a copy of release 2.0's RTL whose grant
+#                            also waits out the deferred cycle; each must fail
 
 ifndef SIMULATOR
 include tools/tools.mk
@@ -55,15 +59,73 @@ define wait_states_run
 	@grep -E '^(wait states:|ERROR)' $(1)/sim.log | head -20 | sed 's/^/    /'
 endef
 
+# Busy core: packets, samples and results flow while the bus sweeps, and each
+# access is checked against bounds built from the crossing's stages (the
+# bench's header gives the derivation), not against the interface document's
+# formula. Each run took about 30 s at 5 ps steps.
+WAIT_STATES_BUSY_DIR := build/wait_states_busy
+WAIT_STATES_BUSY_BENCH := tb/wait_states/jura_wait_states_busy_tb.sv
+WAIT_STATES_BUSY_TOP := jura_wait_states_busy_tb
+WAIT_STATES_BUSY_OPTIONS := $(subst --top $(WAIT_STATES_TOP),--top $(WAIT_STATES_BUSY_TOP),$(WAIT_STATES_OPTIONS))
+# the self-tests sweep in coarser steps
+WAIT_STATES_SELFTEST_STEP_PS := 25
+
+# $(1) run folder, $(2) RTL folder, $(3) clk period in ns, $(4) offset step in ps, $(5) more plusargs.
+# Verdict as for the idle sweep.
+define wait_states_busy_run
+	@rm -rf $(1) && mkdir -p $(1)
+	@test -f $(2)/jura_pkg.sv || { echo "wait states: no RTL in $(2)"; exit 1; }
+	@{ echo $(2)/jura_pkg.sv; ls $(2)/*.sv | grep -v '/jura_pkg\.sv$$'; echo $(WAIT_STATES_BUSY_BENCH); \
+	    printf '%s\n' $(WAIT_STATES_MODELS); } > $(1)/files.f
+	@start=$$(date +%s); timeout $(WAIT_STATES_TIMEOUT) $(SIMULATOR) sim -f $(1)/files.f $(WAIT_STATES_BUSY_OPTIONS) \
+	    --cache $(1)/cache +period_ns=$(3) +step_ps=$(4) $(5) > $(1)/sim.log 2>&1; echo $$? > $(1)/exit.txt; \
+	    echo $$(( $$(date +%s) - start )) > $(1)/seconds.txt
+	@last=$$(grep -v '^\s*$$' $(1)/sim.log | grep -v '^poppy: warning' | tail -1); \
+	if [ "$$(cat $(1)/exit.txt)" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1)/sim.log; then \
+	    echo PASS > $(1)/verdict.txt; else echo FAIL > $(1)/verdict.txt; fi
+	@echo "wait states, busy core, at $(3) ns on $(2): $$(cat $(1)/verdict.txt) (exit $$(cat $(1)/exit.txt), $$(cat $(1)/seconds.txt) s, log $(1)/sim.log)"
+	@grep -E '^(wait states: busy, all|bounds|BENCH FAIL|ERROR)' $(1)/sim.log | head -12 | sed 's/^/    /'
+endef
+
 wait-states: eco-src
 	$(call wait_states_run,$(WAIT_STATES_DIR)/release_1_1,$(WAIT_STATES_RTL_1_1),8.695,$(WAIT_STATES_EXPECT_1_1))
 	$(call wait_states_run,$(WAIT_STATES_DIR)/release_2_0,$(WAIT_STATES_RTL_2_0),7.5,$(WAIT_STATES_EXPECT_2_0))
-	@grep -qx PASS $(WAIT_STATES_DIR)/release_1_1/verdict.txt && grep -qx PASS $(WAIT_STATES_DIR)/release_2_0/verdict.txt
+	$(call wait_states_busy_run,$(WAIT_STATES_BUSY_DIR)/release_1_1,$(WAIT_STATES_RTL_1_1),8.695,$(WAIT_STATES_STEP_PS))
+	$(call wait_states_busy_run,$(WAIT_STATES_BUSY_DIR)/release_2_0,$(WAIT_STATES_RTL_2_0),7.5,$(WAIT_STATES_STEP_PS))
+	@grep -qx PASS $(WAIT_STATES_DIR)/release_1_1/verdict.txt && grep -qx PASS $(WAIT_STATES_DIR)/release_2_0/verdict.txt \
+	    && grep -qx PASS $(WAIT_STATES_BUSY_DIR)/release_1_1/verdict.txt && grep -qx PASS $(WAIT_STATES_BUSY_DIR)/release_2_0/verdict.txt
 
 # The bench must fail on a wrong expectation, and say which figure was wrong.
-wait-states-selftest:
+# The busy bench must fail on bounds that leave out the grant delay (release
+# 1.1, where a write with its grant delayed takes 7 at about one phase in ten),
+# on a sweep with no traffic (no access meets a deferral), and on a copy of
+# release 2.0's RTL whose grant also waits out the deferred cycle (the grant
+# stage check).
+WAIT_STATES_MUTANT_RTL := $(WAIT_STATES_BUSY_DIR)/selftest_mutant_rtl
+WAIT_STATES_GRANT_LINE := ahb_grant <= core_request \&\& !ahb_grant \&\& !(advance \&\& conflict);
+WAIT_STATES_GRANT_MUTANT := ahb_grant <= core_request \&\& !ahb_grant \&\& !(advance \&\& conflict) \&\& !deferred_valid;
+
+wait-states-selftest: eco-src
 	$(call wait_states_run,$(WAIT_STATES_DIR)/selftest,$(WAIT_STATES_RTL_2_0),7.5,$(WAIT_STATES_EXPECT_WRONG))
 	@grep -qx FAIL $(WAIT_STATES_DIR)/selftest/verdict.txt \
 	    && grep -q 'data bank write: 5 to 6 wait states, expected 6 to 6' $(WAIT_STATES_DIR)/selftest/sim.log \
 	    && echo "wait states self-test: the wrong minimum fails, as it must" \
 	    || { echo "wait states self-test: the wrong minimum was not caught"; exit 1; }
+	$(call wait_states_busy_run,$(WAIT_STATES_BUSY_DIR)/selftest_bound,$(WAIT_STATES_RTL_1_1),8.695,$(WAIT_STATES_SELFTEST_STEP_PS),+bound_grant_delay=0)
+	@grep -qx FAIL $(WAIT_STATES_BUSY_DIR)/selftest_bound/verdict.txt \
+	    && grep -q 'write at .*, grant delay 1: 7 wait states, outside the bound 6 to 6' $(WAIT_STATES_BUSY_DIR)/selftest_bound/sim.log \
+	    && echo "wait states self-test: the bound without the grant delay fails, as it must" \
+	    || { echo "wait states self-test: the bound without the grant delay was not caught"; exit 1; }
+	$(call wait_states_busy_run,$(WAIT_STATES_BUSY_DIR)/selftest_idle,$(WAIT_STATES_RTL_2_0),7.5,$(WAIT_STATES_SELFTEST_STEP_PS),+no_traffic)
+	@grep -qx FAIL $(WAIT_STATES_BUSY_DIR)/selftest_idle/verdict.txt \
+	    && grep -q 'no access met a deferred LS1 access' $(WAIT_STATES_BUSY_DIR)/selftest_idle/sim.log \
+	    && echo "wait states self-test: the sweep with no traffic fails the contention check, as it must" \
+	    || { echo "wait states self-test: the sweep with no traffic was not caught"; exit 1; }
+	@rm -rf $(WAIT_STATES_MUTANT_RTL) && mkdir -p $(WAIT_STATES_MUTANT_RTL) && cp $(WAIT_STATES_RTL_2_0)/*.sv $(WAIT_STATES_MUTANT_RTL)/
+	@sed -i 's/$(WAIT_STATES_GRANT_LINE)/$(WAIT_STATES_GRANT_MUTANT)/' $(WAIT_STATES_MUTANT_RTL)/jura_decode.sv
+	@grep -q '!deferred_valid;' $(WAIT_STATES_MUTANT_RTL)/jura_decode.sv || { echo "wait states self-test: the grant mutant was not made"; exit 1; }
+	$(call wait_states_busy_run,$(WAIT_STATES_BUSY_DIR)/selftest_mutant,$(WAIT_STATES_MUTANT_RTL),7.5,$(WAIT_STATES_SELFTEST_STEP_PS))
+	@grep -qx FAIL $(WAIT_STATES_BUSY_DIR)/selftest_mutant/verdict.txt \
+	    && grep -q 'grant [0-9]* clk edges after the copy, 1 to 2 allowed' $(WAIT_STATES_BUSY_DIR)/selftest_mutant/sim.log \
+	    && echo "wait states self-test: the grant that waits out the deferred cycle fails the stage check, as it must" \
+	    || { echo "wait states self-test: the grant that waits out the deferred cycle was not caught"; exit 1; }
