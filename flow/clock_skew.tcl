@@ -37,7 +37,7 @@ proc clock_skew_lib_cell {inst} {
     return [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
 }
 
-# driver of the net on an input iterm: {kind inst_or_term}, kind buffer, gate, port or other
+# driver of the net on an input iterm: {kind inst_or_term}, kind buffer, inverter, gate, port or other
 proc clock_skew_driver {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -59,6 +59,9 @@ proc clock_skew_driver {iterm} {
         }
         if {$lib_cell ne "" && [get_property $lib_cell is_buffer]} {
             return [list buffer $inst]
+        }
+        if {$lib_cell ne "" && [get_property $lib_cell is_inverter]} {
+            return [list inverter $inst]
         }
         return [list other $inst]
     }
@@ -83,11 +86,13 @@ proc clock_skew_gate_of {clock_pin} {
             gate {
                 return $driver
             }
-            buffer {
+            buffer - inverter {
+                # the tree builder may put inverter pairs on a gated branch
                 set iterm [clock_skew_input_iterm $driver]
             }
             default {
-                error "clock plan: the clock of [get_full_name $clock_pin] comes from no clock gate ($kind)"
+                set what [expr {$kind eq "other" ? " [$driver getName], [[$driver getMaster] getName]" : ""}]
+                error "clock plan: the clock of [get_full_name $clock_pin] comes from no clock gate ($kind$what)"
             }
         }
     }

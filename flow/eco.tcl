@@ -43,19 +43,68 @@ incr limits [sta::max_fanout_violation_count]
 set report [open [report_file eco.rpt] w]
 puts $report "before the ECO: $misses timing ends under the target, $limits slew, capacitance and fanout violations"
 
+# A release that holds its next change to metal (ECO_MINIMAL = 1) repairs only the kinds of miss that
+# it has, aims setup repair at ECO_SETUP_MARGIN, and keeps every cell that the repair leaves as it was
+# in its place, so that only new and resized cells move and few nets are routed again.
+set minimal [expr {[info exists ::env(ECO_MINIMAL)] && $::env(ECO_MINIMAL) eq "1"}]
+if {$minimal} {
+    set setup_misses 0
+    set hold_misses 0
+    foreach corner {slow fast} {
+        incr setup_misses [llength [find_timing_paths -path_delay max -scenes $corner -group_path_count 1000000 \
+                                        -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_TARGET)]]
+        incr hold_misses [llength [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000000 \
+                                       -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_TARGET)]]
+    }
+}
+
 if {$misses || $limits} {
     set before [net_pins]
     remove_fillers
     global_route -start_incremental
 
     # repair
-    repair_design
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-    repair_hold
-    detailed_placement
+    if {!$minimal} {
+        repair_design
+        repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+        repair_hold
+        detailed_placement
+    } else {
+        set masters [dict create]
+        foreach inst [$block getInsts] {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+        if {$limits} {
+            repair_design
+        }
+        if {$setup_misses} {
+            repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+        }
+        if {$hold_misses} {
+            repair_hold
+        }
+        set locked {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+                    && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        puts $report "repaired: setup [expr {$setup_misses ? "to $::env(ECO_SETUP_MARGIN) ns" : "not needed"}],\
+            hold [expr {$hold_misses ? "yes" : "not needed"}], limits [expr {$limits ? "yes" : "not needed"}];\
+            [llength $locked] cells held in place"
+    }
 
-    # Wires of the nets whose pins changed or moved are taken out and routed anew; the rest stay.
+    # Wires of the nets whose pins changed or moved are taken out and routed anew; the rest stay. The
+    # nets are listed in eco_rerouted_nets.txt.
     set touched 0
+    set rerouted [open [report_file eco_rerouted_nets.txt] w]
     dict for {name terms} [net_pins] {
         if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
             continue
@@ -64,8 +113,10 @@ if {$misses || $limits} {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+        puts $rerouted $name
         incr touched
     }
+    close $rerouted
     global_route -end_incremental
     place_decaps
     filler_placement $::env(FILL_CELLS)

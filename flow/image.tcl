@@ -14,6 +14,16 @@ set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
     expr {$value / double([$block getDbUnitsPerMicron])}
 }]
 
+# Instances whose names match IMAGE_HIGHLIGHT (release 2.1: spare_*) are drawn in the first
+# highlight colour in every picture.
+if {[info exists ::env(IMAGE_HIGHLIGHT)] && $::env(IMAGE_HIGHLIGHT) ne ""} {
+    foreach inst [$block getInsts] {
+        if {[string match $::env(IMAGE_HIGHLIGHT) [$inst getName]]} {
+            gui::highlight_inst [$inst getName] 0
+        }
+    }
+}
+
 # cells
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/StdCells/*" visible true

@@ -676,10 +676,11 @@ foreach island $::spare_islands {
     }
     set row_height [[lindex $cells 0] getMaster]
     set row_height [$row_height getHeight]
-    # about half the sites of the block, so that legalization mixes the island with the logic around it
-    set block_rows [expr {max(1, int(round(sqrt(2.0 * $width * $row_height) / $row_height)))}]
+    # a square block of which the island takes two sites in three, so that legalization mixes it
+    # with the logic around it and its cells stay close to the centre
+    set block_rows [expr {max(1, int(round(sqrt(1.5 * $width * $row_height) / $row_height)))}]
     set row_width [expr {$width / $block_rows + 1}]
-    set spread [expr {2 * $row_width}]
+    set spread [expr {3 * $row_width / 2}]
     set x [expr {$ix - $spread / 2}]
     set y [expr {$iy - $block_rows * $row_height / 2}]
     set used 0
@@ -690,7 +691,7 @@ foreach island $::spare_islands {
             set used 0
             incr y $row_height
         }
-        $inst setLocation [expr {$x + 2 * $used}] $y
+        $inst setLocation [expr {$x + 3 * $used / 2}] $y
         $inst setPlacementStatus PLACED
         incr used $cell_width
         lappend names [$inst getName]:[[$inst getMaster] getName]
