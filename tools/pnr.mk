@@ -92,7 +92,8 @@ ROUTE_SETTINGS := GROUTE_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_S
     ANTENNA_DIODE ANTENNA_RATIO_MARGIN FILL_CELLS DECAP_CELLS DECAP_TARGET_PF DECAP_CLOCK_DISTANCE \
     $(filter HOLD_SETUP_MARGIN,$(PNR_SETTINGS))
 $(eval $(call pnr_key,route,cts,$(SDC_FILES) $(RCX_RULES_FILE),$(ROUTE_SETTINGS)))
-$(eval $(call pnr_key,eco,route,$(SDC_FILES) $(RCX_RULES_FILE),$(ROUTE_SETTINGS) ECO_SETUP_TARGET ECO_HOLD_TARGET))
+$(eval $(call pnr_key,eco,route,$(SDC_FILES) $(RCX_RULES_FILE),$(ROUTE_SETTINGS) ECO_SETUP_TARGET ECO_HOLD_TARGET \
+    $(filter ECO_MINIMAL ECO_SETUP_MARGIN,$(PNR_SETTINGS))))
 $(eval $(call pnr_key,views,eco,$(SDC_FILES) $(SDC_SHIFT) $(RCX_RULES_FILE),))
 
 # stages
@@ -261,10 +262,13 @@ views: $(VIEWS_DIR)/$(TOP).gds $(addprefix $(VIEWS_DIR)/,$(addsuffix .done,$(VIE
 
 # the small picture of the documents, the routed layout; its run is named where it is shown
 LAYOUT_PICTURE ?= doc/img/layout.png
+LAYOUT_PICTURE_WIDTH ?= 480
+IMAGE_HIGHLIGHT ?=
 layout-picture: $(PNR_RESULTS)/9_eco.odb
 	@mkdir -p $(dir $(LAYOUT_PICTURE))
 	QT_QPA_PLATFORM=offscreen $(PNR_ENV) IMAGE_DEF=$(PNR_RESULTS)/9_eco.def IMAGE_ROUTED_FILE=$(LAYOUT_PICTURE) \
-	    IMAGE_WIDTH=480 $(OPENROAD) -gui -exit -no_init flow/image.tcl > $(PNR_LOGS)/layout_picture.log 2>&1
+	    IMAGE_WIDTH=$(LAYOUT_PICTURE_WIDTH) IMAGE_HIGHLIGHT="$(IMAGE_HIGHLIGHT)" \
+	    $(OPENROAD) -gui -exit -no_init flow/image.tcl > $(PNR_LOGS)/layout_picture.log 2>&1
 	test -s $(LAYOUT_PICTURE)
 
 place: $(PNR_RESULTS)/6_repair_place.odb $(PNR_REPORTS)/check_floorplan.txt \
