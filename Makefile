@@ -26,7 +26,8 @@ ECO_CONFIG := signoff/$(TOP)_eco1.toml
 
 # what CI runs on every landing, each step counted
 CHECK_STEPS := test-model test-model-eco1 ci-signoff ci-signoff-eco1 eco-equivalence bench-sim ci-flow ci-equivalence ci-early \
-    test-scripts gating xcheck scan-shift-ci ci-signoff-133mhz grade-ci-flow grade-ci-equivalence ci-early-133mhz wait-states
+    test-scripts gating xcheck scan-shift-ci ci-signoff-133mhz grade-ci-flow grade-ci-equivalence ci-early-133mhz wait-states \
+    ci-signoff-spares ci-spare-check spares-ci-equivalence ci-early-spares
 
 check:
 	@passed=0; failed=0; \
@@ -60,10 +61,12 @@ ci-early: $(PNR_REPORTS)/ci_check.passed
 test-scripts: $(PNR_REPORTS)/ci_check.passed
 	LAYOUT_LEFS="$(PNR_LEFS)" $(PYTHON) -m pytest -q scripts
 
-# The whole sign-off: release 1.0, the ECO of release 1.1 and the 133 MHz grade of release 2.0 to GDS
-# and their views, the three sign-off configurations side by side, and meanwhile the project's own
-# checks on each routed layout. The worst-path tables and the flow-to-sign-off slack comparison follow
-# as reports and are not counted.
+# The whole sign-off: release 1.0, the ECO of release 1.1, the 133 MHz grade of release 2.0 and its
+# base-layer revision with spares, release 2.1, to GDS and their views, the four sign-off
+# configurations side by side, and meanwhile the project's own checks on each routed layout (release
+# 2.1's with the spare check). Release 2.1's setup reserve is read from its sign-off timing once that
+# run has ended. The worst-path tables and the flow-to-sign-off slack comparison follow as reports and
+# are not counted.
 SIGNOFF_CHECKS := scan-shift xcheck gating power floorplan-check feed-points-check views-check
 SIGNOFF_REPORTS := timing-paths slack-comparison
 SIGNOFF_THREADS := 8
@@ -92,23 +95,26 @@ ECO_CHECK_VARS := XCHECK_RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb POWER_PACKA
     SIGNOFF_DIR=build/signoff/$(TOP)_eco1 SLACK_FLOW=$(ECO_DIR)/pnr/reports/eco1_slacks
 
 .PHONY: signoff-checks-eco1 signoff-reports signoff-reports-eco1
-signoff: views eco eco-views grade-views
+signoff: views eco eco-views grade-views spares-views
 	@mkdir -p build/signoff; status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/release.log 2>&1 & release=$$!; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/eco1.log 2>&1 & eco=$$!; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/133mhz.log 2>&1 & grade=$$!; \
+	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/spares.log 2>&1 & spares=$$!; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-checks-eco1 || status=1; \
 	$(MAKE) --no-print-directory signoff-checks-133mhz || status=1; \
-	wait $$release || status=1; wait $$eco || status=1; wait $$grade || status=1; \
-	cat build/signoff/release.log build/signoff/eco1.log build/signoff/133mhz.log; \
-	$(MAKE) --no-print-directory signoff-reports signoff-reports-eco1 signoff-reports-133mhz; \
+	$(MAKE) --no-print-directory signoff-checks-spares || status=1; \
+	wait $$release || status=1; wait $$eco || status=1; wait $$grade || status=1; wait $$spares || status=1; \
+	$(MAKE) --no-print-directory setup-reserve SIGNOFF_DIR=build/signoff/$(TOP)_133mhz_spares || status=1; \
+	cat build/signoff/release.log build/signoff/eco1.log build/signoff/133mhz.log build/signoff/spares.log; \
+	$(MAKE) --no-print-directory signoff-reports signoff-reports-eco1 signoff-reports-133mhz signoff-reports-spares; \
 	exit $$status
 
-# $(1) variables of the layout
+# $(1) variables of the layout, $(2) the checks if not the release's
 define own_checks
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_CHECKS); do \
+	for step in $(or $(2),$(SIGNOFF_CHECKS)); do \
 	    if $(MAKE) --no-print-directory $$step $(1); \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "sign-off check $$step failed"; fi; \
 	done; \
@@ -225,6 +231,58 @@ spares: spares-views
 
 spares-%:
 	$(MAKE) --no-print-directory $* $(SPARES_VARS)
+
+# The spare check of a layout, SPARE_CHECK_DEF, against the spare map of its global placement and the
+# specification's table; its report beside the layout's reports
+.PHONY: spare-check
+SPARE_CHECK_DEF ?= $(PNR_RESULTS)/9_eco.def
+spare-check:
+	@test -f $(SPARE_CHECK_DEF) || { echo "spare check: no layout '$(SPARE_CHECK_DEF)'"; exit 1; }
+	$(PYTHON) scripts/spares/check_spares.py --def $(SPARE_CHECK_DEF) --lef $(PNR_LEFS) \
+	    --targets flow/spare_targets.txt --map $(PNR_REPORTS)/spare_map.tsv \
+	    --report $(PNR_REPORTS)/spare_check_$(basename $(notdir $(SPARE_CHECK_DEF))).txt
+
+# Every max-delay end of a sign-off run keeps the setup reserve (release 2.1: 0.3 ns)
+.PHONY: setup-reserve
+SETUP_RESERVE_NS ?= 0.3
+setup-reserve:
+	$(PYTHON) scripts/timing/setup_reserve.py --timing $(SIGNOFF_DIR)/timing --reserve $(SETUP_RESERVE_NS)
+
+# Release 2.1's own checks read its routed layout, its views and the patched bench of release 1.1,
+# and add the spare check and the setup reserve to the release's.
+SPARES_RESULTS := $(SPARES_DIR)/pnr/results
+SPARES_ROUTED_NETLIST := $(SPARES_RESULTS)/9_eco.v
+SPARES_DEF := $(SPARES_RESULTS)/9_eco.def
+SPARES_CHECK_VARS := $(SPARES_VARS) TB_DIR=$(ECO_SRC)/tb NETLIST=$(SPARES_ROUTED_NETLIST) SCAN_DIR=build/scan/spares \
+    GATING_NETLIST=$(SPARES_ROUTED_NETLIST) GATING_DIR=build/checks/gating_spares XCHECK_DIR=build/checks/xcheck_spares \
+    POWER_STAGE=spares_route POWER_NETLIST=$(SPARES_ROUTED_NETLIST) POWER_DB=$(SPARES_RESULTS)/9_eco.odb \
+    POWER_SPEF=$(SPARES_DIR)/views/$(TOP)_typ_1p20V_25C.spef CLK_PERIOD_NS=7.48 FEED_DEF=$(SPARES_DEF) \
+    FEED_CONFIG=$(SPARES_CONFIG) FLOORPLAN_CHECK_DEF=$(SPARES_DEF) VIEWS_CHECK_DEF=$(SPARES_DEF) \
+    VIEWS_REFERENCE_LEF=$(GRADE_DIR)/views/$(TOP).lef VIEWS_EQUIVALENCE_DIR=build/equivalence_views_spares \
+    SIGNOFF_DIR=build/signoff/$(TOP)_133mhz_spares SLACK_FLOW=$(SPARES_DIR)/pnr/reports/eco_slacks \
+    TIMING_PATHS_DIR=build/checks/timing_paths_spares SPARE_CHECK_DEF=$(SPARES_DEF)
+SPARES_SIGNOFF_CHECKS := $(SIGNOFF_CHECKS) spare-check
+
+.PHONY: signoff-checks-spares signoff-reports-spares ci-signoff-spares ci-early-spares ci-spare-check
+signoff-checks-spares: eco-src
+	$(call own_checks,$(SPARES_CHECK_VARS),$(SPARES_SIGNOFF_CHECKS))
+
+signoff-reports-spares:
+	-$(MAKE) --no-print-directory $(SIGNOFF_REPORTS) $(SPARES_CHECK_VARS)
+
+# In CI release 2.1 runs what differs from release 2.0: its RTL (the version field) through the bench,
+# and its flow with the islands through the stitched placement, the spare and floorplan checks, the
+# equivalence of the placed netlist and the early sign-off.
+ci-signoff-spares: eco-src
+	signoff run $(SPARES_CONFIG) --only lock,design,bench --out build/signoff/ci_spares
+
+ci-spare-check:
+	$(MAKE) --no-print-directory spares-ci-flow
+	$(MAKE) --no-print-directory spares-spare-check SPARE_CHECK_DEF=$(SPARES_RESULTS)/5_scan_stitch.def
+
+ci-early-spares:
+	$(MAKE) --no-print-directory ci-flow $(SPARES_VARS)
+	signoff run $(SPARES_CONFIG) --early $(SPARES_RESULTS)/5_scan_stitch.def --out build/signoff/early_spares
 
 # Release 1.1's routed layout timed at the grade's period, its failing ends by class
 .PHONY: probe-133mhz
