@@ -8,8 +8,10 @@ to 14 from a second reading of the plan. Rows E1 to E4 come from the review
 of the change of release 1.1 (the SATURATION register), which worked cases
 through the plan's change section and the released specification and RTL. Rows S1 to S4 come from
 the review of the 133 MHz grade (release 2.0), which read the plan with its grade section, the
-released specification and the SRAM's slow-corner Liberty. Bench runs are named by their plusargs
-(``test=NAME``).
+released specification and the SRAM's slow-corner Liberty. Rows B1 to B5 come from the review of
+the base-layer revision of the grade (release 2.1: spare cells and a metal-programmable version),
+which read the plan with its release 2.1 section and the grade's RTL, flow scripts, checks and run
+records. Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +231,75 @@ released specification and the SRAM's slow-corner Liberty. Bench runs are named 
      - ``make wait-states`` (a phase sweep at 8.695 and 7.5 ns, checked
        against the derived counts); ``test=ahb`` and ``test=reset_core`` of
        the grade's bench
+   * - B1
+     - The scan stitcher takes every instance with SCD and CLK pins, so spare
+       flops present at stitch time are dealt into chains, where each holds Q
+       at 0 and gets no shift clock, and the shift check fails. Added after the
+       stitch, they are scan flops on no chain to the floorplan and scan-shift
+       checks. Joining two spares of one island to the nearest chain makes
+       one chain 748 against 746.
+     - serious
+     - Spares carry a ``spare_`` prefix that the stitcher skips, and the
+       floorplan, scan-shift and gating checks count them apart. A change
+       that takes a spare flop splices it between two neighbouring flops, one
+       flop a chain, the shortest chains first.
+     - scan stitch report and ``make scan-shift`` of release 2.1 (7 x 746
+       and 100, the 144 spare flops reported off the chains), the floorplan
+       check and the spare check (runs p23, p24); tests that fail on a spare
+       flop put on a chain (``scripts/test_check_floorplan.py``,
+       ``scripts/scan/test_scan_shift.py``)
+   * - B2
+     - A spare clock gate under ``dont_touch`` on the ``clk`` net before the
+       tree stops the tree builder, which refuses to reconnect its pin; hung
+       on a leaf after the tree, it makes a ninth load against the fanout
+       limit of 8.
+     - serious
+     - Spare gates and flops stay free of ``dont_touch`` until the tree is
+       built; logic, buffers and ties are ``dont_touch`` from their creation;
+       after the tree every spare, tie and version cell is ``dont_touch``
+       (``flow/spare_protect.tcl``, which fails the stage if a spare was lost
+       or changed).
+     - clock tree stage of release 2.1 (run p23); sign-off clocks and
+       electrical checks (run p24); the spare check against the spare map
+   * - B3
+     - Lowering the repair aim to win back the spares' area returns the grade
+       to about +0.04 ns in the flow. A change in metal cannot resize or
+       buffer and spends slack that it cannot win back, so such a change would
+       fail. Utilization read before placement would not show the spares.
+     - serious
+     - The repair aim stays 0.4 ns and the layout keeps at least 0.3 ns of
+       setup slack at every end at sign-off, the reserve of a metal-only
+       change; the closing ECO stage repairs ends under the reserve and
+       reroutes only what its repairs touch. Utilization is reported with the
+       spares from the placed layout.
+     - ``make setup-reserve`` on release 2.1's sign-off timing, every mode
+       and corner (run p24); floorplan check on the placed and routed layout
+       (57.1% with the spares, run p23)
+   * - B4
+     - A spare flop with its reset tied must later reach the core reset and
+       scan-enable trees, built at exactly 8 loads a net; each new load then
+       needs a spare buffer to split a leaf.
+     - serious
+     - Spare flops' RESET_B is on the core reset (``hresetn`` on ``hclk``
+       islands), their SCE and their gate's test enable on ``scan_en``, all
+       joined before the trees are built; D, SCD and the gate's enable are
+       tied low, so Q stays 0 in every mode.
+     - reset-tree and scan-stitch reports of release 2.1 (5,005 clears on the
+       core reset's tree, run p23); the spare check traces each flop's RESET_B
+       and SCE to its root; ``make xcheck`` and ``make scan-shift`` with the
+       spares in (run p24)
+   * - B5
+     - A change of release 1.1's size near ``u_ahb.read_data`` finds about 19
+       gates and one or two buffers within 150 µm under a uniform mix, needs
+       nine islands out to about 360 µm and there meets the timing of B3. A
+       spare check of the nearest island of each kind passes while this
+       fails.
+     - serious
+     - The plan states the change that spares must serve, the islands are
+       sized to it (dense islands at the bus slave, more inverters and
+       buffers), and the spare check counts the inventory within the table's
+       distance of every register.
+     - the spare check of release 2.1 against the table (``make
+       spares-spare-check``, runs p23 and p24; in CI on the stitched
+       placement); its tests that fail on too few spares within reach
+

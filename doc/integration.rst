@@ -44,11 +44,79 @@ For the top level:
   SPEF, Liberty and the scan chains (746 flops in each core chain) are the
   grade's own. The SDC of each mode comes from one period variable in
   ``constraints/grade_133mhz/``.
-* A bus write may take five wait states instead of six, a read never takes
-  seven, and the lowest ``hclk`` at which the 16-cycle ``rst_n`` minimum
-  holds is about 25 MHz (Jura-DSP interface, Release 2.0).
+* A bus write may take five wait states instead of six; on an idle core a
+  read never takes seven, while with packets running a read whose grant a
+  deferred LS1 access holds back may take seven; the lowest ``hclk`` at which
+  the 16-cycle ``rst_n`` minimum holds is about 25 MHz (Jura-DSP interface,
+  Release 2.0).
 * Power at full load rises with the clock; the Power section gives the
   figures.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with spare cells and a metal-programmable version
+field in its base layers (Jura-DSP partition specification, Release 2.1). The
+top level takes it in place of release 2.0 and changes only its timing views:
+the function, ports, pins, pin order, outline, TopMetal1 stripes, ``clk`` at
+7.5 ns, the port budgets and the wait states are release 2.0's, and the ID
+register reads 0x4A44_020C. ``make spares-views`` writes the views into
+``build/spares/views/``, under the same names and by the same sessions as the
+table below: GDS, LEF, Liberty at the three corners (each in a session of its
+own, on its own corner's SPEF), SPEF from sign-off's extraction, netlist and
+the SDC of each mode. The views check holds its LEF's pins, their shapes and
+the outline equal to release 2.0's.
+
+For the top level:
+
+* The layout inside is new, so the netlist, SPEF, Liberty and scan chains
+  (746 flops in each core chain, 100 on ``hclk``, as in release 2.0) are the
+  release's own. The 144 spare flops are on no chain.
+* Idle power rises to 9.8% of full load (limit 15%): the 72 spare clock gates
+  sit on the free-running ``clk`` and ``hclk`` trees all over the core, whose
+  buffers take 2.35 mW at idle against 1.53 mW in release 2.0. The Power
+  section gives the figures.
+
+The spare map is the hand-off's ECO resource. ``doc/spare_map_release_2_1.tsv``
+(written by ``make spare-map-doc`` from the routed layout) lists each island
+with its clock, the centre of its cells and every cell as ``name:cell``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Islands
+     - Each holds
+     - Where
+   * - 59 standard (``s``)
+     - 20 logic gates (INV 5, NAND2 3, NOR2 2, NOR2B 3, NAND2B 1, MUX2 1,
+       XOR2 1, A21OI 2, O21AI 2), 4 BUF2, one clock gate on ``clk`` with 2
+       scan flops, 7 ties
+     - one in each 150 µm window of the rows, at the centre of its logic,
+       and more at the core's edges and beside the halos
+   * - 6 dense (``s``)
+     - 26 logic gates (INV 6, NOR2B 6, NAND2B 2, NAND2 3, NOR2 3, MUX2 2,
+       XOR2 1, A21OI 2, O21AI 1), 6 BUF2, one clock gate with 2 flops, 8 ties
+     - around the bus slave's registers on the east side
+   * - 7 on ``hclk`` (``h``)
+     - 8 logic gates (INV 2, NAND2 2, NOR2 2, NOR2B 1, MUX2 1), 2 BUF2, one
+       clock gate on ``hclk`` with 2 flops, 4 ties
+     - among the fabric registers
+
+A change in metal takes spares as follows. A gate's inputs are moved off the
+island's ties (NAND2, NAND2B's B and NOR2B's B_N sit high, the rest low), and
+its output, open until then, is wired to its loads. A spare flop's D and its
+island gate's enable are moved off the tie-low; its reset, scan enable and
+clock are already on their trees, and it is spliced into a chain between two
+neighbouring flops of its domain, one flop a chain, the shortest chains
+first. The version field, ID bits 15:8, is set by moving each bit's wire to
+the other cell of its pair (``u_ahb.u_version.g_bit[b].u_high`` and
+``u_low``). Every register but those of the capture channel between the data
+banks finds 40 gates, 8 buffers and 2 flops within 200 µm, and the bus
+slave's registers 70 gates with 32 inversions, 16 buffers and 4 flops within
+250 µm (``make spares-spare-check``). The channel's 464 registers, among them
+``u_ahb.saturation`` and 43 of LS1's ``w_value``, find theirs only within 306
+to 532 µm. The layout keeps at least 0.3 ns of setup slack at every end at
+sign-off for such a change to spend.
 
 Views
 -----
@@ -307,6 +375,34 @@ err on the high side:
      - 8.623
      - 3.699
      - 28.0%
+     - 60%
+
+Release 2.1 at 133 MHz, on its own layout and SPEF view (own checks at
+commit 840aeec, ``make signoff-checks-spares``, run p23), the bench again at
+7.48 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Standard cells (mW)
+     - Macros (mW)
+     - Standard cells / full load
+     - Limit
+   * - Full load
+     - 31.009
+     - 17.426
+     -
+     -
+   * - Idle
+     - 3.051
+     - 0.254
+     - 9.8%
+     - 15%
+   * - Partial load
+     - 9.014
+     - 3.700
+     - 29.1%
      - 60%
 
 Clocks as built

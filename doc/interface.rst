@@ -539,7 +539,9 @@ alignment gets an ERROR response.
    * - 0x3000
      - ID: 0x4A44 in bits 31:16, the version in bits 15:8 (0x01 in release
        1.0, 0x02 in release 1.1), ``REG_ENTRIES`` in bits 7:0. It reads
-       0x4A44_010C in release 1.0 and 0x4A44_020C in release 1.1.
+       0x4A44_010C in release 1.0 and 0x4A44_020C in release 1.1. Releases
+       2.0 and 2.1 read 0x4A44_020C; in release 2.1 the version field can be
+       changed in metal alone (section Release 2.1).
      - read; writes are ignored
    * - 0x3004
      - STATUS: bit 0 the core is in reset, bit 1 the crossing is being
@@ -799,10 +801,11 @@ edge (0 < d <= one ``clk`` period T), an access has
 
 The mean is over a uniform phase. At 8.695 ns a read takes 7 wait states when
 d is 7.83 ns or more, in about one phase in ten. At 7.5 ns a write takes 5 when
-d is below 2.5 ns, in one phase in three, and a read never takes 7. So a memory
-access takes at least five wait states in release 2.0, against six in releases
-1.0 and 1.1. A grant held back by a deferred LS1 access, and the flush after a
-fabric reset, add to these counts as in section AHB-Lite slave.
+d is below 2.5 ns, in one phase in three, and on an idle core a read never
+takes 7. So a memory access takes at least five wait states in release 2.0,
+against six in releases 1.0 and 1.1. A grant held back by a deferred LS1
+access, and the flush after a fabric reset, add to these counts as in section
+AHB-Lite slave; with a busy core a read at 7.5 ns may take 7 (below).
 
 The table's figures come from ``make wait-states``, whose bench sweeps the
 address phase across a whole ``clk`` period in 5 ps steps (1,739 phases at
@@ -812,6 +815,87 @@ on an idle core. It checks each access's count against the formula at its
 phase, and the fewest, the most and the mean of each kind against the table.
 Release 1.0 was not run: its bank access path through the crossing is the same
 RTL as release 1.1's.
+
+Wait states with a busy core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table above holds for an idle core. With packets running, the core may
+withhold the grant from a copied request, and the wait states are bounded
+from the stages of the crossing instead of given at each phase. Each stage is
+one flop (see the plan, sections Fabric reset and the crossing, AHB memory
+accesses, and Memory reads and the freeze hazard):
+
+* the fabric raises the request one ``hclk`` edge after the address phase;
+* the core's two-flop synchronizer takes it at the first ``clk`` edge after it
+  (0 < delay <= T) and the next; the core copies it at the third edge and
+  grants the memory at the fourth, plus g edges while the grant is withheld;
+* the acknowledge follows the grant after 2 ``clk`` edges for a write
+  (waiting, acknowledge) and 3 for a read (capture, select, acknowledge with
+  the read word), a read of SATURATION included;
+* the fabric's two-flop synchronizer takes the acknowledge at the first two
+  ``hclk`` edges after it, and ``hreadyout`` rises at the third.
+
+So with C = 6 ``clk`` edges for a write and 7 for a read, counted from the first
+``clk`` edge after the request, an edge at the same instant as a change seeing
+the old value, and H = 20 ns:
+
+    lower = 3 + floor((H + (C - 1) x T) / H)
+    upper = 3 + floor((H + (C + G) x T) / H)
+
+G is the longest grant delay. Only a deferred LS1 access withholds the grant,
+for one cycle (section AHB-Lite slave); the deferred access is made in a
+frozen cycle in which no packet leaves R, so no second deferral can come
+before the grant, and G = 1. A pipeline that is frozen or holds a packet for
+the streams does not withhold it, and the bus access's own frozen cycle is
+the grant stage above. The flush after a fabric reset is not included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - bound, ``clk`` 8.695 ns
+     - busy sweep, release 1.1
+     - bound, ``clk`` 7.5 ns
+     - busy sweep, release 2.0
+   * - write to a data or coefficient bank
+     - 6 to 7
+     - 6 to 7, mean 6.03
+     - 5 to 6
+     - 5 to 6, mean 5.76
+   * - read of a bank or of SATURATION
+     - 6 to 7
+     - 6 to 7, mean 6.34
+     - 6 to 7
+     - 6 to 6, mean 6.00
+
+A withheld grant adds one ``clk`` period, which the rounding to ``hclk`` often
+absorbs. At 8.695 ns a read whose grant was withheld always takes 7 and a
+write 6 or 7. At 7.5 ns a write whose grant was withheld takes 6, and a read
+takes 7 only when its request meets a ``clk`` edge (d = T); the sweep below
+met that phase on reads without a withheld grant, so its most is 6, while a
+run of the same bench at 100 ps steps met it on two reads with one, at 7
+wait states.
+
+The figures come from ``make wait-states`` (RTL of commit c034fcb): beside the
+idle sweep, a second bench sweeps the same seven kinds of access over a whole
+``clk`` period in 5 ps steps (5,217 writes and 6,956 reads at 8.695 ns on
+release 1.1's RTL, 4,500 and 6,000 at 7.5 ns on release 2.0's) while packets
+flow back to back: stores and loads to the data banks, nine packets in twenty
+with LS0 and LS1 in one bank so that LS1 is deferred, dual multiplies that read
+both coefficient banks, INs and OUTs, with the sample and result streams
+running with random gaps. The grant of 1,425 writes and 1,860 reads at
+8.695 ns, and of 1,238 and 1,597 at 7.5 ns, was withheld by a deferral. The
+bench checks each access's count against the bounds, never against the
+formula above, and measures each stage on the slave's request, copy, grant
+and acknowledge flops; a grant withheld for any reason but a deferral, or for
+more than one cycle, fails. ``make wait-states-selftest`` shows the checks
+fail on bounds without the grant delay, on a sweep with no packets, and on a
+copy of the RTL whose grant also waits out the deferred cycle.
+
+The stage counts are read from the RTL and from the plan's description of the
+same crossing, so the bounds do not test that description itself; and since
+they hold at every phase, a count inside them may still differ from the
+formula at its phase, which the idle sweep checks.
 
 Core reset minimum
 ~~~~~~~~~~~~~~~~~~
@@ -827,3 +911,15 @@ is therefore dropped in time when three ``hclk`` periods are shorter than 16
 for any ``hclk`` above about 25 MHz (40 ns). The same count at 8.695 ns gives
 about 21.6 MHz, so the 30 MHz stated for releases 1.0 and 1.1 (section Core
 reset) holds with margin.
+
+Release 2.1 (spare cells)
+-------------------------
+
+Release 2.1 is release 2.0 with spare cells and a metal-programmable version
+field in its base layers. Everything that this document gives for release 2.0
+holds for it unchanged: ports, pins, timing at ``clk`` 7.5 ns, the AHB-Lite
+map, the wait states and every function. The ID register reads 0x4A44_020C.
+Its version field, bits 15:8, now comes from eight pairs of constant cells, a
+tie-high and a tie-low for each bit with the bit wired to one of them, so that
+a later release can set another version by a change in metal alone; its value
+is unchanged.

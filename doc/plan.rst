@@ -837,6 +837,198 @@ order and outline against release 1.0's routed DEF; cells and macros may
 move inside. ``make grade-views`` builds the layout and the views, and
 ``make signoff`` signs off all three releases.
 
+Release 2.1: spare cells and a metal-programmable version
+--------------------------------------------------------
+
+Releases 1.0 to 2.0 have no spare cells, so any change after their masks are
+made needs a full new mask set. Release 2.1 is release 2.0 with spare cells
+in islands and a metal-programmable version field in its base layers, so that
+a later change can be made in metal only. The function, the ID value
+(0x4A44_020C), the ports, pins, pin order, outline, supply stripes and every
+target of the grade are release 2.0's. The next change will be made on this
+release's routed database and signed off with its base layers frozen, so this
+release is judged by whether that change finds the spares it needs within
+reach and the setup slack it needs to spend. Releases 1.0, 1.1 and 2.0 keep
+their sources and layouts and rebuild bit for bit.
+
+Sources
+~~~~~~~
+
+``rtl_133mhz_spares/`` is a folder of complete files that began as release
+2.0's RTL. Its one change is the version field: ID bits 15:8 come from
+``jura_version_field`` in the bus slave, which holds a ``sg13g2_tiehi`` and a
+``sg13g2_tielo`` for each bit, side by side, with the bit wired to one of
+them. Synthesis keeps the sixteen cells by ``dont_touch``, as it keeps the
+clock gates; the layout flow places each bit's tie-low beside its tie-high
+and keeps both, with their nets, out of the tie repair. The model, bench and
+cases are release 1.1's, through ``design_133mhz_spares.json``, as for
+release 2.0.
+
+What a change in metal must find
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change in metal can neither resize a cell nor add one. Its logic must come
+from spares within reach of the registers it changes, and it spends setup
+slack that it cannot win back (release 1.1's ECO took 60 ps at sign-off from
+a path whose cells and wires it never touched). The spares are sized to the
+change that the plan names (``flow/spare_targets.txt`` holds the table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Within
+     - Spares
+   * - every register of each unit (the registers whose names share their
+       first level: ``g_ls[0]``, ``u_ring``, ``u_ahb`` and so on)
+     - 200 µm
+     - 40 logic gates, 12 of them usable as inverters; 8 buffers; 2 flops
+       behind a clock gate on ``clk``
+   * - every register of the bus slave, ``u_ahb.*`` (a change of release
+       1.1's size: 65 gates, 32 of them "d and not s", 2 registers)
+     - 250 µm
+     - 70 logic gates, 32 inversions; 16 buffers; 4 flops
+   * - every register on ``hclk``
+     - 150 µm
+     - 8 logic gates; 2 flops behind a clock gate on ``hclk``
+
+Distance is routed distance, taken as the Manhattan distance between cell
+centres. A logic gate is any spare but a buffer, tie, flop or clock gate.
+INV, NAND2, NOR2, NAND2B and NOR2B count as usable as inverters (one input
+moved off its tie makes one); INV, NAND2B and NOR2B count as inversions (a
+"d and not s" is one NOR2B). The registers of the capture channel between the
+data banks (464 in run p23) are not held to the table, since no island may
+stand there; the spare check lists each with the distance at which its
+inventory would be met.
+
+Islands
+~~~~~~~
+
+``flow/spare_islands.tcl`` makes the islands at the end of global placement,
+on the legalized placement:
+
+1. Windows of 150 µm cover the core. A window takes an island if at least
+   30% of it may hold one: outside every macro, its 15 µm halo and 20 µm
+   beyond (the five rows of capture registers), and outside the channel.
+2. Each island stands at the centre of its window's placed logic, or the
+   nearest point that may hold it.
+3. Where a register of the bus slave lacks its row, the nearest standard
+   island within reach takes the dense mix, or a dense island is added
+   beside it; where a fabric register lacks its row, an island on ``hclk`` is
+   added; where any register lacks its unit's row, a standard island is
+   added at the centre of the lacking registers near it.
+
+Reach is judged 20 µm short of the table's distances, since an island's
+cells stand up to about that far from its centre once legalized. The mixes
+follow from the table. A register between two islands 150 µm apart finds
+both within 200 µm, so a standard island carries half a unit's row; each
+input takes a tie pin and a tie drives eight (the kit's fanout limit), so the
+logic is inverters and two-input gates mostly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mix
+     - Logic gates
+     - Buffers
+     - Flops
+     - Ties
+   * - standard
+     - 20: INV 5, NAND2 3, NOR2 2, NOR2B 3, NAND2B 1, MUX2 1, XOR2 1,
+       A21OI 2, O21AI 2 (14 usable as inverters, 9 inversions)
+     - 4 BUF2
+     - 2, behind one clock gate
+     - 7
+   * - dense (bus slave)
+     - 26: INV 6, NOR2B 6, NAND2B 2, NAND2 3, NOR2 3, MUX2 2, XOR2 1, A21OI 2,
+       O21AI 1 (20 usable as inverters, 14 inversions)
+     - 6 BUF2
+     - 2, behind one clock gate
+     - 8
+   * - ``hclk``
+     - 8: INV 2, NAND2 2, NOR2 2, NOR2B 1, MUX2 1
+     - 2 BUF2
+     - 2, behind one clock gate on ``hclk``
+     - 4
+
+Run p23 placed 72 islands: 45 in windows (4 of them upgraded to the dense
+mix), 18 standard islands added where registers at the core's edges and
+beside the halos lacked their row, 2 dense islands added, and 7 on ``hclk``,
+whose 100 registers (the holding registers of the crossing among them)
+spread over the east side. They hold 2,383 cells and
+29,921 µm²: 1,392 logic gates, 286 buffers, 144 flops, 72 clock gates and
+489 ties. The plan's estimate was about 1,200 cells and 18,000 µm². The
+difference is the ties (a fifth of the cells), the islands added at the
+edges, where a register sees only one window's island, and the table being
+held at every register rather than at one point of each unit. Trials of other
+window sizes and mixes gave more cells (``flow/config_spares.mk``, run
+p23).
+
+Every spare and its ties are named ``spare_<island>_<role><k>``, and the
+spare map (``spare_map.tsv`` in the layout's reports) lists each island's
+clock, place and cells.
+
+Connections and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Logic and buffer inputs are tied through the island's own ties: NAND2
+  inputs, NAND2B's B and NOR2B's B_N high, all others low, so that a NAND2,
+  NAND2B or NOR2B becomes an inverter when one input is moved. Outputs are
+  left open.
+* Each island's flops are clocked through its clock gate, whose enable is
+  tied low; the gate's clock joins a gate on the clock's own tree (``clk``,
+  or ``hclk`` for the ``hclk`` islands). RESET_B joins the reset of the
+  nearest register of its domain (the core reset, or ``hresetn``), and SCE
+  and the gate's test enable join the scan enable, all before the scan
+  enable, reset and clock trees are built, so those trees count them (review
+  B4). D and SCD are tied low, so Q stays 0 in every mode.
+* The scan stitch skips ``spare_`` cells: the chains are release 2.0's, 7 x
+  746 and 100 (review B1).
+* Logic, buffers and ties are ``dont_touch`` from their creation, which keeps
+  them out of the tie repair and the resizer. The clock gates and flops stay
+  free until the clock tree is built, since the tree builder reconnects their
+  clock pins; then ``flow/spare_protect.tcl`` makes every spare and version
+  cell ``dont_touch`` and fails the stage if a spare was lost or changed
+  against the spare map (review B2).
+
+A later change that takes a spare flop rewires its D and its island gate's
+enable in metal and splices the flop into a chain between two neighbouring
+flops of the same domain, one flop a chain, the shortest chains first; its
+reset, scan enable and test enable are already on their trees, and its clock
+gate already on the clock tree. A change that sets another version moves the
+bit's wire to the other cell of its pair.
+
+Timing reserve and the closing stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Repair aims at 0.4 ns, as in release 2.0, and the layout keeps at least
+0.3 ns of setup slack at every end at sign-off (review B3), checked by
+``make setup-reserve`` on the sign-off timing of every mode and corner. The
+closing ECO stage (``ECO_MINIMAL``) counts an end as a miss under the
+reserve, repairs only the kinds of miss it finds, setup to 0.35 ns, and keeps
+every cell that the repair leaves unchanged in its place, so that only new
+and resized cells move. It lists the nets it routes again
+(``eco_rerouted_nets.txt``): 26 in run p23, against 1,780 for release 2.0's
+stage on the same database.
+
+Floorplan
+~~~~~~~~~
+
+The outline, pins, macros and grid are release 2.0's. The netlist fills 54.2%
+of the core less the macros before placement, and 57.1% with the spares read
+from the placed layout (run p23). The floorplan check bounds the figure with
+the spares at 53 +- 4.5 points; the reason is in ``flow/config_spares.mk``.
+The region-density bound stays the grade's 15 points.
+
+Sign-off
+~~~~~~~~
+
+``signoff/jura_dsp_133mhz_spares.toml`` includes the grade's locked limits,
+runs the patched bench of release 1.1 and keeps ports, pins, pin order and
+outline against release 2.0's routed layout. ``make spares-views`` builds
+release 2.1 and its views; ``make signoff`` signs off all four releases and
+adds the spare check and the setup reserve to release 2.1's own checks.
+
 Verification
 ------------
 

@@ -221,6 +221,15 @@ routing.
      - as p20, p13 and p12
      - 0
      - 1,109,667 (2.0)
+   * - `p23 <p23_spares_layout.rst>`_
+     - release 2.1 at 840aeec (spare islands, minimal closing stage), in the working tree
+     - routed layout, own checks 8 of 8 (flow's figures)
+     - +0.373 (flow)
+     - 0
+     - +0.092 (flow, fast)
+     - 217 edges over by 261 tracks, all with free tracks
+     - 0
+     - 1,129,323
 
 From run p10 on, WNS and hold are sign-off's, on its own extraction, and the
 area leaves out the decap cells as well as the fill.
