@@ -61,14 +61,27 @@ proc corner_cap_scale {corner} {
 
 # Extraction as sign-off runs it: the kit's rules at nominal with the LEF's cut resistances, written
 # once, then read by each corner with its capacitance scaled through the SPEF's capacitance unit.
+# With PARASITICS_EXTRACTOR = openroad (release 2.1) the block's DEF is extracted by openroad, as
+# sign-off extracts it (flow/extract_def.tcl); the layout tool's own extractor gave 2.1% more
+# capacitance and read the worst setup end of release 2.0 78 ps low (run p22).
 proc read_corner_parasitics {spef} {
-    set tech [ord::get_db_tech]
-    foreach {via ohms} $::env(VIA_RESISTANCE) {
-        [$tech findLayer $via] setResistance $ohms
+    if {[info exists ::env(PARASITICS_EXTRACTOR)] && $::env(PARASITICS_EXTRACTOR) eq "openroad"} {
+        set def [file rootname $spef]_extract.def
+        write_def $def
+        set ::env(EXTRACT_DEF) $def
+        set ::env(EXTRACT_SPEF) $spef
+        exec $::env(OPENROAD) -no_splash -exit -no_init -threads $::env(NUM_CORES) \
+            $::env(FLOW_DIR)/extract_def.tcl > [file rootname $spef]_extract.log 2>@1
+        file delete $def
+    } else {
+        set tech [ord::get_db_tech]
+        foreach {via ohms} $::env(VIA_RESISTANCE) {
+            [$tech findLayer $via] setResistance $ohms
+        }
+        define_process_corner -ext_model_index 0 nominal
+        extract_parasitics -ext_model_file $::env(RCX_RULES_FILE)
+        write_spef $spef
     }
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $::env(RCX_RULES_FILE)
-    write_spef $spef
     set file [open $spef]
     set text [read $file]
     close $file

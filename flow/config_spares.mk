@@ -49,6 +49,12 @@ POST_CLOCK_TREE_TCL = flow/clock_skew.tcl flow/spare_protect.tcl
 # point. The grade's bounds on the netlist figure (2 points) and the region density (15 points) stay.
 FLOORPLAN_UTILIZATION_TOLERANCE_SPARES = 4.5
 
+# routing and the closing ECO stage
+# The routed wires are extracted by openroad, as sign-off extracts them (flow/extract_def.tcl); the
+# layout tool's extractor read release 2.0's worst setup end 78 ps below sign-off (run p22). The ECO
+# stage then reads the wires before the SDC, whose port budgets follow the clock arrival.
+PARASITICS_EXTRACTOR = openroad
+
 # closing ECO stage
 # The next change is held to metal, so the closing stage reroutes as few nets as its misses ask: an
 # end counts as a miss under the setup reserve of 0.3 ns, only the kinds of miss found are repaired,

@@ -5,6 +5,13 @@ source $::env(FLOW_DIR)/common.tcl
 
 load_stage_corners 8_route
 set ::clock_tree_built 1
+# The SDC counts the port budgets from the mean clock arrival when it is read, so a release that
+# extracts as sign-off does (PARASITICS_EXTRACTOR) reads the routed wires first; read after them, the
+# budgets moved port paths by up to 87 ps against sign-off's (run p22).
+set early_parasitics [expr {[info exists ::env(PARASITICS_EXTRACTOR)] && $::env(PARASITICS_EXTRACTOR) ne ""}]
+if {$early_parasitics} {
+    read_corner_parasitics $::env(RESULTS_DIR)/9_eco_before.spef
+}
 read_constraints
 set_routing_adjustments
 set block [ord::get_db_block]
@@ -28,7 +35,9 @@ proc net_pins {} {
 
 # misses on extracted wires
 # An end counts as a miss below the target slack of its check, 0 unless a trial asks for more.
-read_corner_parasitics $::env(RESULTS_DIR)/9_eco_before.spef
+if {!$early_parasitics} {
+    read_corner_parasitics $::env(RESULTS_DIR)/9_eco_before.spef
+}
 report_timing_by_corner eco_before
 set misses 0
 foreach corner {slow fast} {

@@ -1,0 +1,16 @@
+# Extraction of a routed DEF as sign-off and the SPEF view extract it: the kit's rules at nominal with
+# the technology LEF's cut resistances, into one nominal SPEF. Run in openroad by the layout stages'
+# read_corner_parasitics when PARASITICS_EXTRACTOR is openroad (flow/common.tcl): the layout tool's
+# own extractor gave 2.1% more capacitance than sign-off's with the same rules (run p22).
+# Environment: EXTRACT_DEF, EXTRACT_SPEF, TECH_LEF, SC_LEF, ADDITIONAL_LEFS, VIA_RESISTANCE, RCX_RULES_FILE.
+
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(EXTRACT_DEF)
+foreach {via ohms} $::env(VIA_RESISTANCE) {
+    [[ord::get_db_tech] findLayer $via] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(RCX_RULES_FILE)
+write_spef $::env(EXTRACT_SPEF)
