@@ -369,8 +369,12 @@ technology LEF's cut resistances (20 ohm a via from Via1 to Via4), then
 scales the capacitance to 1.12 times at the slow corner and 0.88 times at the
 fast one, leaving resistance as it is. The flow scales the platform's layer
 values by the same factors during placement, tree and global route, and
-after detailed routing it extracts and reads the scaled SPEF of each corner
-exactly so. Until run p9 the flow took the nominal values at both corners and
+after detailed routing it extracts with the same rules and cut resistances and
+reads the scaled SPEF of each corner. In releases 1.0 to 2.0 that extraction
+is the layout tool's own, which gives 2.1% more capacitance than sign-off's
+and read release 2.0's worst setup end 78 ps below sign-off (run p22); release
+2.1 extracts with openroad on the routed DEF, as sign-off does, and reads the
+wires before the SDC in the ECO stage (section Release 2.1). Until run p9 the flow took the nominal values at both corners and
 vias ten times lower, and read setup at the slow corner 0.377 ns better than
 sign-off (+0.542 against +0.165 ns), so its repairs aimed at the wrong paths.
 

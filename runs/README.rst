@@ -221,6 +221,15 @@ routing.
      - as p20, p13 and p12
      - 0
      - 1,109,667 (2.0)
+   * - `p22 <p22_flow_signoff_correlation.rst>`_
+     - release 2.0 at 5824f33 timed again: the flow's extraction against sign-off's, constraints read both ways
+     - timing only, no layout change
+     - +0.339 (flow's extraction), +0.417 (sign-off's)
+     - 0
+     - +0.117
+     - as p20
+     - 0
+     - 1,109,667
    * - `p23 <p23_spares_layout.rst>`_
      - release 2.1 at 840aeec (spare islands, minimal closing stage), in the working tree
      - routed layout, own checks 8 of 8 (flow's figures)
