@@ -24,18 +24,40 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_CONFIG := signoff/$(TOP)_eco1.toml
 
-# what CI runs on every landing, each step counted
-CHECK_STEPS := test-model test-model-eco1 ci-signoff ci-signoff-eco1 eco-equivalence bench-sim ci-flow ci-equivalence ci-early \
-    test-scripts gating xcheck scan-shift-ci ci-signoff-133mhz grade-ci-flow grade-ci-equivalence ci-early-133mhz wait-states \
-    ci-signoff-spares ci-spare-check spares-ci-equivalence ci-early-spares
+# What CI runs on every landing, each step counted. The steps run in five groups side by side, each
+# group's steps in turn: the groups share no build folder (release 1.0's layout, release 2.0's,
+# release 2.1's, and the benches in two). Each step's output is in build/check/STEP.log; a failing
+# step's last lines are printed.
+CHECK_GROUPS := CHECK_RELEASE CHECK_GRADE CHECK_SPARES CHECK_BENCH CHECK_BENCH_GRADE
+CHECK_RELEASE := ci-flow ci-equivalence ci-early scan-shift-ci test-scripts gating xcheck
+CHECK_GRADE := grade-ci-flow grade-ci-equivalence ci-early-133mhz
+CHECK_SPARES := ci-spare-check spares-ci-equivalence ci-early-spares
+CHECK_BENCH := test-model test-model-eco1 ci-signoff ci-signoff-eco1 eco-equivalence
+CHECK_BENCH_GRADE := bench-sim ci-signoff-133mhz ci-signoff-spares wait-states
+CHECK_STEPS := $(foreach group,$(CHECK_GROUPS),$($(group)))
+
+# $(1) the steps of one group
+define check_group
+( for step in $(1); do \
+    start=$$(date +%s); \
+    if $(MAKE) --no-print-directory $$step > build/check/$$step.log 2>&1; then result=passed; else result=failed; fi; \
+    echo $$result > build/check/$$step.result; \
+    echo "check step $$step $$result in $$(( $$(date +%s) - start )) s"; \
+  done ) &
+endef
 
 check:
-	@passed=0; failed=0; \
+	@rm -rf build/check && mkdir -p build/check; start=$$(date +%s); \
+	$(MAKE) --no-print-directory eco-src > build/check/eco-src.log 2>&1 || { cat build/check/eco-src.log; exit 1; }; \
+	$(foreach group,$(CHECK_GROUPS),$(call check_group,$($(group)))) \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CHECK_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "check step $$step failed"; fi; \
+	    if [ "$$(cat build/check/$$step.result 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "check step $$step failed; the end of build/check/$$step.log:"; \
+	        tail -40 build/check/$$step.log; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed, in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
 test-model:
@@ -157,14 +179,15 @@ slack-comparison:
 
 # ECO 1: the patched copy and its synthesis
 # The copy is refreshed by content, so unchanged files keep their dates.
+# Each run patches a folder of its own, so that runs side by side (make check) do not meet.
 eco-src:
-	@rm -rf $(ECO_DIR)/src.new && mkdir -p $(ECO_DIR)/src.new $(ECO_SRC)
-	@rsync -a --exclude __pycache__ rtl model tb $(ECO_DIR)/src.new/
-	@rsync -aR tests/cases $(ECO_DIR)/src.new/
-	@for patch in $(ECO_PATCHES); do \
-	    patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(ECO_DIR)/src.new < $$patch \
-	    || { echo "eco: $$patch does not apply"; exit 1; }; done
-	@rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/ && rm -rf $(ECO_DIR)/src.new
+	@mkdir -p $(ECO_SRC) && new=$$(mktemp -d $(ECO_DIR)/src.new.XXXXXX) && \
+	rsync -a --exclude __pycache__ rtl model tb $$new/ && \
+	rsync -aR tests/cases $$new/ && \
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $$new < $$patch \
+	    || { echo "eco: $$patch does not apply"; rm -rf $$new; exit 1; }; done && \
+	rsync -rc --delete $$new/ $(ECO_SRC)/ && rm -rf $$new
 	@echo "eco: $(ECO_PATCHES) applied in $(ECO_SRC)"
 
 eco-synth: eco-src
