@@ -283,8 +283,9 @@ groute-trial: $(PNR_REPORTS)/groute_trial.done
 ci-flow: $(PNR_REPORTS)/ci_check.passed $(PNR_REPORTS)/check_floorplan.txt
 
 # the last netlist of that flow against the RTL
+# in a folder of the layout's own, so that the releases' checks may run side by side
 ci-equivalence: $(PNR_REPORTS)/ci_check.passed
-	$(MAKE) eqcheck-layout LAYOUT_NETLIST=$(PNR_RESULTS)/5_scan_stitch.v
+	$(MAKE) eqcheck-layout LAYOUT_NETLIST=$(PNR_RESULTS)/5_scan_stitch.v EQCHECK_LAYOUT_DIR=$(PNR_DIR)/eqcheck_layout
 
 # a trial script on the saved stages, its reports and log in a folder of its own
 TRIAL_DIR ?= build/pnr_trial
