@@ -74,8 +74,8 @@ For the top level:
   release's own. The 144 spare flops are on no chain.
 * Idle power rises to 9.8% of full load (limit 15%): the 72 spare clock gates
   sit on the free-running ``clk`` and ``hclk`` trees all over the core, whose
-  buffers take 2.35 mW at idle against 1.53 mW in release 2.0. The Power
-  section gives the figures.
+  buffers took 2.35 mW at idle against 1.53 mW in release 2.0 (run p23).
+  The Power section gives the figures.
 
 The spare map is the hand-off's ECO resource. ``doc/spare_map_release_2_1.tsv``
 (written by ``make spare-map-doc`` from the routed layout) lists each island
@@ -377,9 +377,9 @@ err on the high side:
      - 28.0%
      - 60%
 
-Release 2.1 at 133 MHz, on its own layout and SPEF view (own checks at
-commit 840aeec, ``make signoff-checks-spares``, run p23), the bench again at
-7.48 ns:
+Release 2.1 at 133 MHz, on its own layout and SPEF view (own checks on the
+layout of commit 294535f, ``make signoff-checks-spares``, run p24), the bench
+again at 7.48 ns:
 
 .. list-table::
    :header-rows: 1
@@ -390,17 +390,17 @@ commit 840aeec, ``make signoff-checks-spares``, run p23), the bench again at
      - Standard cells / full load
      - Limit
    * - Full load
-     - 31.009
+     - 31.005
      - 17.426
      -
      -
    * - Idle
-     - 3.051
+     - 3.052
      - 0.254
      - 9.8%
      - 15%
    * - Partial load
-     - 9.014
+     - 9.015
      - 3.700
      - 29.1%
      - 60%

@@ -1012,8 +1012,11 @@ closing ECO stage (``ECO_MINIMAL``) counts an end as a miss under the
 reserve, repairs only the kinds of miss it finds, setup to 0.35 ns, and keeps
 every cell that the repair leaves unchanged in its place, so that only new
 and resized cells move. It lists the nets it routes again
-(``eco_rerouted_nets.txt``): 26 in run p23, against 1,780 for release 2.0's
-stage on the same database.
+(``eco_rerouted_nets.txt``): 25 in run p24, against 1,780 for release 2.0's
+stage on the database of run p23. With openroad's extraction in the route and
+ECO stages the flow's worst ends agree with sign-off's within 4 ps (run p24;
+78 ps on release 2.0, run p22), so the reserve is judged on the same wires in
+both.
 
 Floorplan
 ~~~~~~~~~

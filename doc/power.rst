@@ -326,7 +326,7 @@ the capture-select flags of the four slots.
 Release 2.1's spare flops (named ``spare_``) stand behind their islands'
 clock gates, whose enables are tied low. The check counts them as gated
 sinks in the share that it holds to 90%, and gives the share without them
-too, also held to 90%. On release 2.1's routed netlist (run p23): 5,404 of
+too, also held to 90%. On release 2.1's routed netlist (runs p23 and p24): 5,404 of
 5,466 flops with the 144 spare flops (98.9%), and 5,260 of 5,322 without
 them (98.8%, release 2.0's figure); 5,300 of 5,352 on ``clk`` and 104 of 114
 on ``hclk``.

@@ -239,6 +239,15 @@ routing.
      - 217 edges over by 261 tracks, all with free tracks
      - 0
      - 1,129,323
+   * - `p24 <p24_spares_signoff.rst>`_
+     - release 2.1 at 294535f (openroad's extraction in the route and ECO stages), its sign-off
+     - SIGNOFF PASS, recorded; setup reserve and own checks pass
+     - +0.360
+     - 0
+     - +0.084 (fast)
+     - as p23
+     - 0
+     - 1,129,303
 
 From run p10 on, WNS and hold are sign-off's, on its own extraction, and the
 area leaves out the decap cells as well as the fill.

@@ -9,7 +9,9 @@ flow changes that came with it (the stitch skips ``spare_`` cells, hooks may
 name several scripts, the clock plan's tracing passes inverter pairs, the
 closing stage's ``ECO_MINIMAL`` and its list of rerouted nets) left releases
 1.0, 1.1 and 2.0 as they were: their DEFs rebuilt bit for bit (51c9ccdc...,
-aef456f4..., e5ee982d...).
+aef456f4..., e5ee982d...). Run p24 built release 2.1 again with openroad's
+extraction in the route and ECO stages and signed that layout off; the
+documents' figures of release 2.1 are run p24's where the two differ.
 
 Island plan
 -----------

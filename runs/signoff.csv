@@ -40,6 +40,27 @@ jura_dsp_133mhz,setup_slack_ns,0.416622
 jura_dsp_133mhz,synth_cells,30635
 jura_dsp_133mhz,timed_endpoints,32210
 jura_dsp_133mhz,wire_length_um,2.86882e+06
+jura_dsp_133mhz_spares,bench_idle_from_ns,504.9
+jura_dsp_133mhz_spares,bench_idle_to_ns,3609.1
+jura_dsp_133mhz_spares,bench_macs_per_cycle,4
+jura_dsp_133mhz_spares,bench_partial_from_ns,39812.3
+jura_dsp_133mhz_spares,bench_partial_to_ns,42946.4
+jura_dsp_133mhz_spares,bench_workload_from_ns,32766.1
+jura_dsp_133mhz_spares,bench_workload_to_ns,35862.9
+jura_dsp_133mhz_spares,cell_area_um2,711446
+jura_dsp_133mhz_spares,core_area_um2,1.45976e+06
+jura_dsp_133mhz_spares,die_area_um2,1.50708e+06
+jura_dsp_133mhz_spares,excepted_endpoints,10138
+jura_dsp_133mhz_spares,exceptions,15
+jura_dsp_133mhz_spares,hold_slack_ns,0.084464
+jura_dsp_133mhz_spares,max_delays_ns,7.5
+jura_dsp_133mhz_spares,peak_mmacs,533.333
+jura_dsp_133mhz_spares,period_ns,7.5
+jura_dsp_133mhz_spares,power_mw,55.2582
+jura_dsp_133mhz_spares,setup_slack_ns,0.359609
+jura_dsp_133mhz_spares,synth_cells,30383
+jura_dsp_133mhz_spares,timed_endpoints,32210
+jura_dsp_133mhz_spares,wire_length_um,2.85043e+06
 jura_dsp_eco1,bench_idle_from_ns,621.692
 jura_dsp_eco1,bench_idle_to_ns,4230.12
 jura_dsp_eco1,bench_macs_per_cycle,4
