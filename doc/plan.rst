@@ -839,10 +839,10 @@ Sign-off
 takes the design file above. Its ``[frozen]`` table keeps ports, pins, pin
 order and outline against release 1.0's routed DEF; cells and macros may
 move inside. ``make grade-views`` builds the layout and the views, and
-``make signoff`` signs off all three releases.
+``make signoff`` signs off every release.
 
 Release 2.1: spare cells and a metal-programmable version
---------------------------------------------------------
+---------------------------------------------------------
 
 Releases 1.0 to 2.0 have no spare cells, so any change after their masks are
 made needs a full new mask set. Release 2.1 is release 2.0 with spare cells

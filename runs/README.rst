@@ -248,6 +248,15 @@ routing.
      - as p23
      - 0
      - 1,129,303
+   * - `p25 <p25_release_signoff.rst>`_
+     - clean clone at 9ae9492, all four releases, ``make signoff``
+     - SIGNOFF PASS for all four configurations with the lock and record, own checks pass on each layout
+     - +0.360 (2.1), +0.417 (2.0), +0.066 (1.1), +0.126 (1.0)
+     - 0
+     - +0.084 (2.1), +0.117 (2.0), +0.080 (1.1), +0.071 (1.0)
+     - as p24, p20, p13 and p12
+     - 0
+     - 1,129,303 (2.1)
 
 From run p10 on, WNS and hold are sign-off's, on its own extraction, and the
 area leaves out the decap cells as well as the fill.

@@ -1,5 +1,5 @@
 p24: release 2.1 laid out again with sign-off's extraction, and its sign-off
-===========================================================================
+============================================================================
 
 Run p22 traced the 78 ps between release 2.0's flow and sign-off to the
 layout tool's extractor. Release 2.1's settings now have openroad extract
@@ -8,8 +8,8 @@ the routed DEF in the route and ECO stages, as sign-off does
 (commits 3dc8575 and 9162ec2). This run rebuilt release 2.1 with that flow
 from an empty build folder (``make spares-views`` at commit 294535f) and
 signed it off with ``signoff run signoff/jura_dsp_133mhz_spares.toml -j 8
---record``. The routed DEF has sha256 66eec3ad...; a second build of the
-same commit in another folder gave the same file. In the same build folder
+--record``. The routed DEF has sha256 66eec3ad...; the release run from a
+clean clone (run p25) built the same file. In the same build folder
 releases 1.0, 1.1 and 2.0 came out bit for bit as before (51c9ccdc...,
 aef456f4..., e5ee982d...).
 

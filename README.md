@@ -8,19 +8,80 @@ accumulators, four ring register banks behind a 4x4 switch, four interleaved
 four-slot packet per cycle from the program sequencer, streams samples in
 and results out on AXI4-Stream, and is loaded over AHB-Lite on its own
 clock. The block `jura_dsp` is hardened on IHP SG13G2 at 115 MHz (releases
-1.0 and 1.1) and at 133 MHz (release 2.0, the speed grade).
+1.0 and 1.1) and at 133 MHz (release 2.0, the speed grade, and release 2.1,
+the grade with spare cells in its base layers).
 
-<img src="doc/img/layout_133mhz.png" width="480" alt="jura_dsp release 2.0 as the top level sees it: six SRAMs in a block on the south edge, standard-cell rows around them, the TopMetal1 supply stripes, and the span of the 288 signal pins on the north edge">
+<img src="doc/img/layout_spares.png" width="480" alt="jura_dsp release 2.1 as the top level sees it: six SRAMs in a block on the south edge, standard-cell rows around them, the TopMetal1 supply stripes, and the span of the 288 signal pins on the north edge">
 
-The picture shows the routed layout of release 2.0 (run p20, the layout
-that run p21 signed off) without its signal wires: the six SRAMs (red,
-the two coefficient banks on top), the standard-cell rows (grey), the VDD and
-VSS stripes on TopMetal1 (blue) and the span of the signal pins on the north
-edge. Releases 1.0 and 1.1 have the same outline, macros, grid and pins; the
-picture of release 1.0 is `doc/img/layout.png`, and release 1.1's 118 new
-cells are shown in `runs/p13_eco1_saturation.rst`.
+The picture shows the routed layout of release 2.1 (run p24) without its
+signal wires: the six SRAMs (red, the two coefficient banks on top), the
+standard-cell rows (grey), the VDD and VSS stripes on TopMetal1 (blue) and
+the span of the signal pins on the north edge. Releases 1.0 to 2.0 have the
+same outline, macros, grid and pins; their pictures are `doc/img/layout.png`
+(1.0) and `doc/img/layout_133mhz.png` (2.0), release 1.1's 118 new cells are
+shown in `runs/p13_eco1_saturation.rst`, and release 2.1's spare islands in
+`doc/img/islands_spares.png`.
 
 ## Status
+
+**Release 2.1** is release 2.0 with spare cells in 72 islands and a
+metal-programmable version field in its base layers, so that a later change
+can be made in metal only. The function, ID value (0x4A44_020C, whose bits
+15:8 now come from sixteen constant cells), `clk` at 7.5 ns, ports, pins, pin
+order, outline and supply stripes are release 2.0's, so the top level takes
+it in place of 2.0 with new timing views. Its RTL is `rtl_133mhz_spares/`,
+its layout settings `flow/config_133mhz.mk` and then `flow/config_spares.mk`,
+its sign-off configuration `signoff/jura_dsp_133mhz_spares.toml` (the grade's
+locked limits, release 1.1's patched bench, and ports, pins, pin order and
+outline frozen against release 2.0's routed layout); `make spares-views`
+builds it in `build/spares/`. Its sign-off (run p24,
+`runs/p24_spares_signoff.rst`, layout of commit 294535f, recorded at
+9ae9492) gave **SIGNOFF PASS** for jura_dsp_133mhz_spares, 30
+checks, with every end at least 0.3 ns inside its setup limit (worst +0.360
+ns) and the own checks 8 of 8. `make signoff` from a clean checkout of
+9ae9492 with the lock folder beside it (run p25,
+`runs/p25_release_signoff.rst`) then gave **SIGNOFF PASS** for all four
+configurations, each with the lock and the record compared: jura_dsp (30
+checks), jura_dsp_eco1 (32), jura_dsp_133mhz (31) and
+jura_dsp_133mhz_spares (31). The own checks passed 7 of 7 on releases 1.0 to
+2.0 and 8 of 8 on 2.1, and the four DEFs equal the working tree's (51c9ccdc...,
+aef456f4..., e5ee982d..., 66eec3ad...). The commits after 9ae9492 change only
+documents and run records.
+
+Closed in release 2.1:
+
+- Specification section "Release 2.1": the change that spares must serve,
+  the island mix derived from the table with its area, where the islands go
+  and why, their connections and protection, the version field, how a later
+  change takes a spare flop, the 0.3 ns reserve and the minimal closing
+  stage. The interface document gives the version field as
+  metal-programmable with its value unchanged.
+- Version field: `jura_version_field` holds a tie-high and a tie-low side by
+  side for each of ID bits 15:8, kept through synthesis; synthesized and
+  placed netlists are equivalent to the RTL.
+- Islands (`flow/spare_islands.tcl`, after global placement): 72 islands (59
+  standard, 6 dense beside the bus slave, 7 on `hclk`), 2,383 cells and
+  29,921 µm², the spare map in `doc/spare_map_release_2_1.tsv`. Spares carry
+  a `spare_` prefix that the scan stitch skips (review B1), are `dont_touch`
+  after the tree (B2), and have their reset, scan enable and clock joined
+  before the trees are built (B4).
+- Own checks: the spare check (`scripts/spares/check_spares.py`, 30 tests, in
+  CI on the stitched placement) holds every register to the table's
+  inventory within reach (B5); the floorplan, scan-shift and gating checks
+  count spares apart (12 tests); `make setup-reserve` holds every end of
+  every mode and corner to 0.3 ns (6 tests, B3). Each test was seen to fail
+  on its bad input.
+- Findings on release 2.0: the flow's 78 ps against sign-off was the layout
+  tool's extraction (run p22); release 2.1's flow extracts as sign-off does
+  and now agrees within 4 ps (run p24). The closing stage reroutes 25 nets,
+  listed in its reports, against 1,015 for release 2.0. The wait-state bench
+  also sweeps a busy core, against bounds counted from the crossing's stages
+  (`make wait-states`); a read at 7.5 ns may take 7 wait states while a
+  deferred LS1 access holds its grant, which the interface document now
+  says. The floorplan check's utilization bound for 2.1 (53 +- 4.5 points,
+  57.1% with the spares) is written with its reason in
+  `flow/config_spares.mk`.
+- Review rows B1 to B5 in `doc/design_review.rst`, each with what covers it.
 
 **Release 2.0** is the 133 MHz speed grade of release 1.1: `clk` at 7.5 ns
 (533 M MAC/s peak), the function of release 1.1 (SATURATION, ID 0x4A44_020C)
@@ -108,14 +169,18 @@ Open, none of them a miss of a target:
 
 | Item | Figure | Reason |
 |---|---|---|
-| Sign-off's power figure | 45.38 mW for 1.0 (30.34 mW of standard cells) against the project's 24.65 mW on the same inputs; 45.41 mW for 1.1 against 24.68 + 15.04 mW (p15); 55.03 mW for 2.0 against 30.76 + 17.43 mW (p20) | The command's timer counts the flops' unconditioned internal-power groups in every state. It stands in `signoff/pending` as a fault of the command (tried again with signoff 1.6d: the same figure), and the project's figures are the hand-off's. |
+| Sign-off's power figure | 45.38 mW for 1.0 (30.34 mW of standard cells) against the project's 24.65 mW on the same inputs; 45.41 mW for 1.1 against 24.68 + 15.04 mW (p15); 55.03 mW for 2.0 against 30.76 + 17.43 mW (p20); 55.26 mW for 2.1 against 31.01 + 17.43 mW (p24) | The command's timer counts the flops' unconditioned internal-power groups in every state. It stands in `signoff/pending` as a fault of the command (tried again with signoff 1.6d: the same figure), and the project's figures are the hand-off's. |
 | R stage of release 2.0 | release 1.1's | The pre-decode into the port register that the plan held in reserve was built on a copy and measured at placement (run p18); the layout closed without it, so it was not taken. `advance` was not cloned by region either. |
 | Floorplan check of release 2.0 | utilization 54.4% (53 +- 2 allowed), channel density 79.8% against 65.5% (15 points allowed) | The outline is release 1.0's and the grade's netlist is larger; the channel holds the data banks' capture registers by constraint. Both bounds and their reasons are in `flow/config_133mhz.mk`. |
-| Flow against sign-off, release 2.0 | the flow's worst setup slack +0.338 ns against sign-off's +0.417 ns (78 ps) | The comparison report marks it beyond its 30 ps; the flow is the pessimistic side, and the cause was not looked for. |
-| CI time | 20.8 min for `make check` on a clean clone of f75fb63 with the machine to itself (18 steps passed); 44 min while three sign-off runs shared it | Release 2.0 added its bench, coverage, mutants, flow to global placement, equivalence, early sign-off and the wait-state sweep; the aim is 20 minutes. |
+| Spare budget of release 2.1 | 2,383 cells and 29,921 µm², 4.2% of the placed standard-cell area (run p24), against the plan's estimate of about 1,200 cells and 2.6% | A fifth of the cells are ties (a tie drives at most 8 pins), islands are added at the core's edges where a register sees only one window's island, and the table is held at every register. The specification derives the mix; trials of other windows and mixes gave more cells (run p23). |
+| Capture channel of release 2.1 | 464 registers between the data banks are not held to the table; their inventory is met within 306 to 532 µm | No island may stand in the channel, which the capture registers fill by constraint. The spare check lists each of them with its distance. |
+| Idle power of release 2.1 | 9.8% of full load (3.052 of 31.005 mW), against 6.7% for release 2.0; limit 15% | The 72 spare clock gates sit on the free-running trees all over the core. |
+| Spare flops in timing | sign-off notes the 144 spare flops' `RESET_B` as timed in no mode (run p24) | Their gates' enables are tied low, so no clock reaches them; a change that takes a spare flop brings it into timing. |
+| Flow against sign-off | release 2.0: the flow's worst setup slack +0.338 ns against sign-off's +0.417 ns (78 ps); release 2.1: +0.356 against +0.360 ns (4 ps), single ends down to 128 ps lower in the flow | The cause was the layout tool's extraction (run p22). Release 2.1's flow extracts as sign-off does; releases 1.0 to 2.0 keep their flow, so that they rebuild bit for bit. The ends still apart in 2.1 were not traced. |
+| CI time | 737 s (12.3 min) for `make check` on a clean clone of 294535f (24 steps passed), while release 2.1's sign-off shared the machine | The steps run in five groups side by side. The landing of release 2.0 took 1,229 s. |
 | `hclk` floor for the `rst_n` minimum | about 25 MHz at 7.5 ns, derived from the RTL | The review's estimate was 35 MHz; the same derivation gives 21.6 MHz at 8.695 ns, below the 30 MHz that the interface document keeps for releases 1.0 and 1.1. |
 | Worst setup path of 1.1 | +0.066 ns against +0.126 ns in 1.0 (run p13) | The bank read into `u_dmem.ahb_read_data` is untouched, but new wires beside its Metal3 route add coupling; the ECO keeps no new wire away from it. |
-| One mutant survives | 29 of 30 caught, in both releases | The W-stage rotation register without its reset. The equivalence checker gave no answer in 1,353 s (`make mutant-proof`), so it stays argued in writing. |
+| One mutant survives | 29 of 30 caught in releases 1.0 and 1.1; all 90.0% in 2.0 and 2.1 | The W-stage rotation register without its reset. The equivalence checker gave no answer in 1,353 s (`make mutant-proof`), so it stays argued in writing. |
 | ECO logic comparison | about 1,219 matches a round rest on random patterns | Their cones are too large for the solver; the equivalence check of the finished netlist (sign-off equiv) passed. |
 | Global route overflow | 131 tracks over the capacity held back for the detailed router (1.0) | Every edge keeps free tracks, and the detailed route has no violation. |
 | Flow slack away from the critical ends | a median of 67 ps below sign-off's at slow setup (run p12) | Cause not found. The flow is the pessimistic side, and the worst ends agree within 22 ps. |
@@ -125,33 +190,39 @@ Open, none of them a miss of a target:
 
 ## Targets and results
 
-Release 2.0's figures are from run p21 (the clean-checkout sign-off at
-08974a0, the same as run p20's) unless the row names another source; releases 1.0 and 1.1
-are from run p15, the sign-off of both from a clean checkout, and the ECO's
-cell counts from its frozen check (runs p13 to p15). Records of every run are
-in `runs/`.
+Release 2.1's figures are from run p24 (sign-off and own checks on the
+layout of commit 294535f) unless the row names another source; release
+2.0's from run p21 (the clean-checkout sign-off at 08974a0, the same as run
+p20's); releases 1.0 and 1.1 from run p15, the sign-off of both from a clean
+checkout, and the ECO's cell counts from its frozen check (runs p13 to p15).
+Run p25, the clean-checkout sign-off of all four releases, gave the same
+figures for each. Records of every run are in `runs/`.
 
-| Target (specification) | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Source |
-|---|---|---|---|---|---|
-| core clock, setup at slow_1p08V_125C, 5% OCV, 3% uncertainty | 8.695 ns (1.x), 7.5 ns (2.0), slack >= 0 | +0.126 ns | +0.066 ns | +0.417 ns | sign-off slack |
-| hold at slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.071 ns (fast) | +0.080 ns (fast) | +0.117 ns (fast) | sign-off slack |
-| fabric clock, scan shift clock | 20 ns, 40 ns | met in both modes | met in both modes | met in both modes | sign-off slack |
-| port budgets (packet 3.5 ns, streams 4.3 ns, AHB 9 ns, test 40%) | as given | met | met | met | sign-off sdc and clocks |
-| size | about 30,000 cells | 30,033 synthesized (28,335 without buffers and ties) | 30,110 synthesized (28,369) | 30,635 synthesized | sign-off size |
-| throughput | 4 MACs per cycle; 533 M MAC/s for 2.0 | 4.000 | 4.000 | 4.000, 533.3 M MAC/s | bench `test=workload`, sign-off goals |
-| outline | rectangle 1.6:1, long edge north, frozen | die 1,551.36 x 971.46 um (1,507,084 um2, goal at most 1,507,100) | the same | the same | sign-off goals, frozen |
-| pins | every interface on the north edge | 288 on the north edge in the pin order | the same pins and shapes | the same pins and shapes | views check, floorplan check, sign-off frozen |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals Metal2 to Metal5, nothing on TopMetal2 | the same | the same | sign-off routing; views check |
-| static IR drop | 2% per rail, 1% of it the block's | 0.30% VDD, 0.32% VSS | 0.30% VDD, 0.33% VSS | 0.40% VDD, 0.42% VSS | sign-off ir |
-| idle power | at most 15% of full load | 6.5% (1.595 of 24.647 mW) | 6.5% (1.607 of 24.676 mW) | 6.7% (2.065 of 30.764 mW) | `make power` on the routed layout |
-| partial-load power | at most 60% of full load | 27.4% (6.765 of 24.647 mW) | 27.5% (6.779 of 24.676 mW) | 28.0% (8.623 of 30.764 mW) | `make power` on the routed layout |
-| flops behind clock gates | at least 90% | 99.0% (5,100 of 5,154) | 98.9% (5,100 of 5,156) | 98.8% (5,260 of 5,322) | `make gating` |
-| full scan | eight chains, core chains balanced | 7 x 722 and 100, shift passes | 723, 723, 5 x 722 and 100, shift passes | 7 x 746 and 100, shift passes | `make scan-shift` |
-| control outputs after reset | never unknown | none unknown | none unknown | none unknown | `make xcheck` |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off drc, lvs, antenna |
-| testbench | every run passes, coverage 90%, mutants 85% and 70% | 12 runs pass; 100% and 99.1%; 29 of 30 and 20 of 20 | 12 runs pass; 100% and 99.1%; 29 of 30 and 20 of 20 | 12 runs pass at 7.48 ns; 100% and 99.1%; all 90.0%, control 100% | sign-off bench, coverage, mutants |
-| ECO targets | no kept cell moved; at most 134 cells added | | 0 moved, 118 added, 8 removed | | sign-off frozen and goals |
-| read capture lead (2.0 plan) | each SRAM clock at least 0.3 ns ahead of its capture registers | | | 0.37 to 0.48 ns at the data banks, 0.39 to 0.58 ns at the coefficient banks, as built after the tree | `clock_plan.rpt` of the flow (runs p20, p21) |
+| Target (specification) | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Source |
+|---|---|---|---|---|---|---|
+| core clock, setup at slow_1p08V_125C, 5% OCV, 3% uncertainty | 8.695 ns (1.x), 7.5 ns (2.x), slack >= 0 | +0.126 ns | +0.066 ns | +0.417 ns | +0.360 ns | sign-off slack |
+| setup reserve for a metal-only change (2.1) | every end at least 0.3 ns inside its limit, every mode and corner | | | | 0 ends under 0.3 ns, worst +0.360 ns | `make setup-reserve` on the sign-off timing |
+| hold at slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.071 ns (fast) | +0.080 ns (fast) | +0.117 ns (fast) | +0.084 ns (fast) | sign-off slack |
+| fabric clock, scan shift clock | 20 ns, 40 ns | met in both modes | met in both modes | met in both modes | met in both modes | sign-off slack |
+| port budgets (packet 3.5 ns, streams 4.3 ns, AHB 9 ns, test 40%) | as given | met | met | met | met | sign-off sdc and clocks |
+| size | about 30,000 cells; ceiling 60,000 | 30,033 synthesized (28,335 without buffers and ties) | 30,110 synthesized (28,369) | 30,635 synthesized | 30,383 synthesized, and 2,383 spare cells placed | sign-off size; spare map |
+| spares within reach (2.1) | per unit 40 gates (12 inverters), 8 buffers, 2 flops within 200 µm; bus slave 70 gates (32 inversions), 16 buffers, 4 flops within 250 µm; `hclk` 8 gates, 2 flops within 150 µm | | | | met at every register but the 464 of the capture channel (met there within 306 to 532 µm); fewest per unit 40 gates, 28 inverters, 8 buffers, 4 flops; bus slave 98 gates, 43 inversions, 20 buffers, 8 flops; `hclk` 40 gates, 2 flops | `make spare-check` on the routed layout |
+| spare budget (2.1) | about 1,200 cells, 2.6% of the standard-cell area (the plan's estimate) | | | | 2,383 cells, 29,921 µm² (4.2%) in 72 islands | spare map, open items |
+| version field (2.1) | ID bits 15:8 from sixteen constant cells, reading 0x02 | | | | 8 tie-high and tie-low pairs side by side, ID 0x4A44_020C | bench `test=ahb` reads the ID; the island stage's report `spare_islands.rpt` |
+| throughput | 4 MACs per cycle; 533 M MAC/s for 2.x | 4.000 | 4.000 | 4.000, 533.3 M MAC/s | 4.000, 533.3 M MAC/s | bench `test=workload`, sign-off goals |
+| outline | rectangle 1.6:1, long edge north, frozen | die 1,551.36 x 971.46 um (1,507,084 um2, goal at most 1,507,100) | the same | the same | the same | sign-off goals, frozen |
+| pins | every interface on the north edge | 288 on the north edge in the pin order | the same pins and shapes | the same pins and shapes | the same pins and shapes | views check, floorplan check, sign-off frozen |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals Metal2 to Metal5, nothing on TopMetal2 | the same | the same | the same | sign-off routing; views check |
+| static IR drop | 2% per rail, 1% of it the block's | 0.30% VDD, 0.32% VSS | 0.30% VDD, 0.33% VSS | 0.40% VDD, 0.42% VSS | 0.35% VDD, 0.35% VSS | sign-off ir |
+| idle power | at most 15% of full load | 6.5% (1.595 of 24.647 mW) | 6.5% (1.607 of 24.676 mW) | 6.7% (2.065 of 30.764 mW) | 9.8% (3.052 of 31.005 mW) | `make power` on the routed layout |
+| partial-load power | at most 60% of full load | 27.4% (6.765 of 24.647 mW) | 27.5% (6.779 of 24.676 mW) | 28.0% (8.623 of 30.764 mW) | 29.1% (9.015 of 31.005 mW) | `make power` on the routed layout |
+| flops behind clock gates | at least 90% | 99.0% (5,100 of 5,154) | 98.9% (5,100 of 5,156) | 98.8% (5,260 of 5,322) | 98.9% (5,404 of 5,466) with the spare flops, 98.8% without | `make gating` |
+| full scan | eight chains, core chains balanced | 7 x 722 and 100, shift passes | 723, 723, 5 x 722 and 100, shift passes | 7 x 746 and 100, shift passes | 7 x 746 and 100, shift passes; 144 spare flops on no chain | `make scan-shift` |
+| control outputs after reset | never unknown | none unknown | none unknown | none unknown | none unknown | `make xcheck` |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off drc, lvs, antenna |
+| testbench | every run passes, coverage 90%, mutants 85% and 70% | 12 runs pass; 100% and 99.1%; 29 of 30 and 20 of 20 | 12 runs pass; 100% and 99.1%; 29 of 30 and 20 of 20 | 12 runs pass at 7.48 ns; 100% and 99.1%; all 90.0%, control 100% | 12 runs pass at 7.48 ns; 100% and 99.1%; all 90.0%, control 100% | sign-off bench, coverage, mutants |
+| ECO targets | no kept cell moved; at most 134 cells added | | 0 moved, 118 added, 8 removed | | | sign-off frozen and goals |
+| read capture lead (2.0 plan) | each SRAM clock at least 0.3 ns ahead of its capture registers | | | 0.37 to 0.48 ns at the data banks, 0.39 to 0.58 ns at the coefficient banks, as built after the tree | 0.377 to 0.405 ns at the data banks, 0.391 and 0.599 ns at the coefficient banks | `clock_plan.rpt` of the flow (runs p20, p21, p24) |
 
 ## Documents
 
@@ -163,6 +234,9 @@ in `runs/`.
   the run that covers it.
 - `doc/integration.rst`: notes for chip integration: views, supply and IR,
   power, clocks as built, resets, scan and memory test.
+- `doc/spare_map_release_2_1.tsv`: release 2.1's spare islands and their
+  cells, the hand-off's resource for a change in metal (generated by `make
+  spare-map-doc`).
 - `doc/power.rst`: power and clock-gating figures, how they are measured, and
   the sign-off power figure taken apart.
 - `runs/README.rst`: the table of layout runs and a record of each run that
@@ -176,7 +250,7 @@ and is installed on the build machine.
 
 | Command | Result |
 |---|---|
-| `make check` | the test command of CI: model tests, the bench with coverage and mutants for all three releases, the patched synthesis's equivalence, the bench in the simulator, the flow of releases 1.0 and 2.0 through stitched global placement, equivalence of their netlists, early sign-off, the floorplan, scan, gating and reset checks, the wait-state sweep, the scripts' own tests |
+| `make check` | the test command of CI, 24 steps in five groups side by side, each step's output in `build/check/`: the model tests; the bench with coverage and mutants for releases 1.0, 1.1, 2.0 and 2.1, and in the simulator; the wait-state sweep; the patched synthesis's equivalence; the flow of releases 1.0, 2.0 and 2.1 through stitched global placement (2.1 with its islands and the spare check), the floorplan check, equivalence of each placed netlist and early sign-off; the scan-shift check on release 1.0's stitched placement, the gating and reset checks, and the scripts' own tests. Release 2.1 adds only what differs from 2.0: its bench, flow, spare check, equivalence and early sign-off |
 | `make synth` | synthesized netlist and cell counts in `build/synth/` |
 | `make place` | floorplan to detailed placement in `build/pnr/` |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and the SDC of each mode in `build/views/` |
@@ -184,7 +258,10 @@ and is installed on the build machine.
 | `make grade-views`, `make grade-TARGET` | release 2.0 to GDS and its views in `build/grade_133mhz/`; any flow target for the grade |
 | `make probe-133mhz` | release 1.1's routed layout timed at 7.5 ns, its failing ends by class |
 | `make wait-states` | the bus wait states swept across the `hclk` phase, at 8.695 ns and 7.5 ns |
-| `make signoff` | all three releases from a clean checkout to GDS and views, the three sign-off configurations and the project's own checks on each layout |
+| `make spares-views`, `make spares-TARGET` | release 2.1 to GDS and its views in `build/spares/`; any flow target for it, such as `make spares-spare-check` |
+| `make spare-map-doc` | the spare map of release 2.1's routed layout into `doc/spare_map_release_2_1.tsv` |
+| `make setup-reserve SIGNOFF_DIR=...` | every end of a sign-off run's timing held to the 0.3 ns reserve |
+| `make signoff` | all four releases from a clean checkout to GDS and views, the four sign-off configurations and the project's own checks on each layout (release 2.1's with the spare check and the setup reserve) |
 | `python3 model/gen_cases.py` | the bench's cases in `tests/cases/`, from the reference model |
 
 `build/` can be a link to a cache folder; everything in it is rebuilt from
