@@ -68,9 +68,17 @@ SLACK_SIGNOFF_DIR=build/signoff/jura_dsp_133mhz_spares``:
    largest difference on the listed ends 4 ps, within 30 ps
 
 The flow's worst ends now agree with sign-off within 4 ps, against 78 ps on
-release 2.0 (run p22). The ends that still read up to 128 ps lower in the
-flow were not traced; run p22 found the same kind on port paths, where the
-flow times both corners in one session.
+release 2.0 (run p22). Set end by end (``scripts/correlation/compare_slack.py``
+read from Python, in the working tree), every setup end more than 10 ps apart
+is one of the 86 output ports, each 126 ps lower in the flow at slow and 56 ps
+at fast. An offset that is the same on every output port is the output
+budget's reference: the budget counts from the clock's mean arrival at the
+registers, and the flow, with both corners in one session, takes that
+arrival at another register than sign-off does (run p22). At hold, 52
+clock-gate enables and 20 register inputs also read up to 128 ps lower at
+slow; they were not traced. The other way, 7 hold ends read more than
+10 ps higher in the flow, at most 18 ps (``u_ahb.hrdata[9]``, 1.352 ns of
+slack at sign-off).
 
 Sign-off
 --------
