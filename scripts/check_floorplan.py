@@ -28,6 +28,35 @@ def is_spare(name):
     return name.startswith(SPARE_PREFIX)
 
 
+def plain(name):
+    return name.replace("\\", "")
+
+
+# spare flops spliced into the chains by a metal change: the change's patch file, whose splice lines
+# are read and pin lines passed over, or INSTANCE CHAIN lines; names are written without escapes
+class ListError(Exception):
+    pass
+
+
+def read_spliced(path):
+    spliced = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words or (words[0] == "pin" and len(words) == 4):
+            continue
+        if words[0] == "splice":
+            words = words[1:]
+        if len(words) != 2 or not words[1].isdigit():
+            raise ListError(f"{path}:{number}: not 'splice INSTANCE CHAIN', 'pin INSTANCE PIN NET' "
+                            f"or 'INSTANCE CHAIN': {line.strip()}")
+        if plain(words[0]) in spliced:
+            raise ListError(f"{path}:{number}: {words[0]} is listed twice")
+        spliced[plain(words[0])] = int(words[1])
+    if not spliced:
+        raise ListError(f"{path}: no spliced flop listed")
+    return spliced
+
+
 def island_of(name):
     parts = name.split("_")
     return parts[1] if len(parts) > 2 else name
@@ -188,8 +217,9 @@ def overlap(a, b):
 
 
 class Checker:
-    def __init__(self, layout, lef, settings, pin_order, netlist_layout):
+    def __init__(self, layout, lef, settings, pin_order, netlist_layout, spliced=None):
         self.layout = layout
+        self.spliced = spliced
         self.lef = lef
         self.settings = settings
         self.pin_order = pin_order
@@ -491,11 +521,24 @@ class Checker:
                 self.pin_nets[(instance, pin)] = net
         flops = {name for name, (master, _) in self.layout.components.items()
                  if "SCD" in self.lef.directions.get(master, {})}
-        # Spare flops are scan flops by their cell and stay off the chains by the specification.
+        # Spare flops are scan flops by their cell and stay off the chains by the specification, but
+        # for those that a metal change splices in, each into the chain it names.
         spares = {name for name in flops if is_spare(name)}
         chains = int(self.settings["SCAN_CORE_CHAINS"]) + 1
+        listed = {}
+        by_name = {plain(name): name for name in flops}
+        for name, chain in (self.spliced or {}).items():
+            if name not in by_name:
+                self.fail(f"spliced {name} is no scan flop of the layout")
+            elif by_name[name] not in spares:
+                self.fail(f"spliced {name} is no spare flop")
+            elif chain >= chains:
+                self.fail(f"spliced {name}: the layout has no chain {chain}")
+            else:
+                listed[by_name[name]] = chain
         lengths = []
         seen = set()
+        owner = {}
         for chain in range(chains):
             port = f"scan_out[{chain}]"
             if port not in self.layout.pins:
@@ -531,9 +574,19 @@ class Checker:
             strays = [flop for flop in members if self.clock_port(flop) != clock]
             if strays:
                 self.fail(f"chain {chain} holds {len(strays)} flops not clocked by {clock}, such as {strays[0]}")
-            chained_spares = sorted(spares & set(members))
+            chained_spares = sorted((spares & set(members)) - set(listed))
             if chained_spares:
                 self.fail(f"chain {chain} holds {len(chained_spares)} spare flops, such as {chained_spares[0]}")
+            for position, flop in enumerate(members):
+                if flop not in listed:
+                    continue
+                if listed[flop] != chain:
+                    self.fail(f"chain {chain} holds the spliced spare {plain(flop)}, listed for chain {listed[flop]}")
+                else:
+                    owner[flop] = chain
+                neighbours = members[max(position - 1, 0):position] + members[position + 1:position + 2]
+                if len(neighbours) < 2 or spares & set(neighbours):
+                    self.fail(f"chain {chain}: the spliced spare {plain(flop)} does not sit between two flops")
             again = seen & set(members)
             if again:
                 self.fail(f"chain {chain} shares {len(again)} flops with another chain")
@@ -543,9 +596,15 @@ class Checker:
         core_lengths = lengths[:-1]
         if core_lengths and max(core_lengths) - min(core_lengths) > 1:
             self.fail(f"chains 0 to {chains - 2} differ by {max(core_lengths) - min(core_lengths)} flops")
+        for flop, chain in sorted(listed.items()):
+            if flop not in seen:
+                self.fail(f"spliced {plain(flop)} is on no chain, listed for chain {chain}")
         left = flops - spares - seen
         if left:
             self.fail(f"{len(left)} scan flops are on no chain, such as {sorted(left)[0]}")
+        if self.spliced is not None:
+            print(f"{len(owner)} of {len(self.spliced)} spliced spare flops on their chains"
+                  + "".join(f", {plain(flop)} on {chain}" for flop, chain in sorted(owner.items())))
         off_chain = spares - seen
         print(f"{len(off_chain)} spare flops in {len({island_of(name) for name in off_chain})} islands, "
               f"on no chain, as the specification has them")
@@ -565,11 +624,21 @@ def main():
                              "when the placed layout holds spares (default: --utilization-tolerance)")
     parser.add_argument("--density-spread", type=float, default=10.0,
                         help="allowed distance of a region's density from the whole core's, in points")
+    parser.add_argument("--spliced", help="spare flops spliced into the chains: the metal change's patch file "
+                                          "(its splice lines) or INSTANCE CHAIN lines")
     arguments = parser.parse_args()
+
+    try:
+        spliced = read_spliced(arguments.spliced) if arguments.spliced else None
+    except (ListError, OSError) as error:
+        print(f"FAIL: {error}")
+        print("floorplan check: FAIL")
+        return 1
 
     settings = read_settings(arguments.config)
     pin_order = read_pin_order(Path(arguments.config).parent.parent / settings["PIN_ORDER_FILE"])
-    checker = Checker(Def(arguments.layout), Lef(arguments.lef), settings, pin_order, Def(arguments.netlist_def))
+    checker = Checker(Def(arguments.layout), Lef(arguments.lef), settings, pin_order, Def(arguments.netlist_def),
+                      spliced)
     checker.tolerance = arguments.utilization_tolerance
     checker.tolerance_spares = (arguments.utilization_tolerance if arguments.utilization_tolerance_spares is None
                                 else arguments.utilization_tolerance_spares)

@@ -149,3 +149,122 @@ def test_spares_count_in_the_utilization(tmp_path, placed_text):
     tight = subprocess.run(run_command(layout) + ["--utilization-tolerance-spares", "0"], capture_output=True, text=True)
     assert tight.returncode == 1
     assert re.search(r"^FAIL: utilization [\d.]+% with the spares is not within 0.0 of 53.0%$", tight.stdout, re.M), tight.stdout
+
+
+# spare flops spliced by a metal change, listed by its patch file
+
+def splice(text, spare, start=None):
+    """The spare takes a scan flop's scan input net and drives that flop's SCD from its Q, and joins
+    that flop's clock net: by default the first flop whose SCD is on a net of the DEF, or the first
+    flop after scan_in[start]."""
+    nets = text.index("\nNETS ")
+    if start is None:
+        match = re.compile(r"\( (\S+) SCD \)").search(text, nets)
+    else:
+        match = re.compile(r"^    - scan_in\[" + str(start) + r"\] \( PIN scan_in\[\d+\] \) \( (\S+) SCD \)",
+                           re.M).search(text, nets)
+    assert match, "no SCD connection in the DEF's nets"
+    flop = match.group(1)
+    at = match.start(1) - 2
+    text = text[:at] + f"( {spare} SCD )" + text[match.end(1) + 6:]
+    clock = f"( {flop} CLK )"
+    assert text.count(clock) == 1, f"no clock of {flop}"
+    text = text.replace(clock, f"{clock} ( {spare} CLK )")
+    text = text.replace("END NETS", f"    - {spare}_splice ( {spare} Q ) ( {flop} SCD ) + USE SIGNAL ;\nEND NETS")
+    return text, flop
+
+
+@pytest.fixture(scope="module")
+def spliced(placed_text):
+    """A placement with spare_s00_ff0 spliced into a chain, and the chain's index."""
+    text, _ = splice(with_spares(placed_text), "spare_s00_ff0")
+    result = subprocess.run(run_command("/dev/stdin"), input=text, capture_output=True, text=True)
+    match = re.search(r"^FAIL: chain (\d+) holds 1 spare flops, such as spare_s00_ff0$", result.stdout, re.M)
+    assert match, result.stdout
+    return text, int(match.group(1))
+
+
+def checked_spliced(tmp_path, text, listing):
+    layout = tmp_path / "spliced.def"
+    layout.write_text(text)
+    (tmp_path / "patch.txt").write_text(listing)
+    return subprocess.run(run_command(layout) + ["--spliced", str(tmp_path / "patch.txt")],
+                          capture_output=True, text=True)
+
+
+def faults(result):
+    return [line for line in result.stdout.splitlines() if line.startswith("FAIL:")]
+
+
+def test_spliced_spare_on_its_chain_passes(tmp_path, spliced):
+    text, chain = spliced
+    patch = f"# metal change\npin spare_s00_ff0 Q spare_s00_ff0_splice\nsplice spare_s00_ff0 {chain}\n"
+    result = checked_spliced(tmp_path, text, patch)
+    assert result.returncode == 0, result.stdout
+    lines = result.stdout.splitlines()
+    assert f"1 of 1 spliced spare flops on their chains, spare_s00_ff0 on {chain}" in lines
+    assert "2 spare flops in 2 islands, on no chain, as the specification has them" in lines
+    assert f"chain {chain}: 723 flops on clk" in lines
+
+
+def test_spliced_spare_without_the_list_fails(spliced):
+    text, chain = spliced
+    result = subprocess.run(run_command("/dev/stdin"), input=text, capture_output=True, text=True)
+    assert faults(result) == [f"FAIL: chain {chain} holds 1 spare flops, such as spare_s00_ff0"], result.stdout
+
+
+def test_spliced_spare_listed_for_another_chain_fails(tmp_path, spliced):
+    text, chain = spliced
+    other = (chain + 1) % 7
+    result = checked_spliced(tmp_path, text, f"splice spare_s00_ff0 {other}\n")
+    assert result.returncode == 1
+    assert faults(result) == [f"FAIL: chain {chain} holds the spliced spare spare_s00_ff0, listed for chain {other}"]
+    assert "0 of 1 spliced spare flops on their chains" in result.stdout.splitlines()
+
+
+def test_listed_spare_on_no_chain_fails(tmp_path, spliced):
+    text, chain = spliced
+    other = (chain + 1) % 7
+    result = checked_spliced(tmp_path, text, f"splice spare_s00_ff0 {chain}\nsplice spare_s01_ff0 {other}\n")
+    assert result.returncode == 1
+    assert faults(result) == [f"FAIL: spliced spare_s01_ff0 is on no chain, listed for chain {other}"], result.stdout
+    assert f"1 of 2 spliced spare flops on their chains, spare_s00_ff0 on {chain}" in result.stdout.splitlines()
+
+
+def test_unlisted_spare_on_a_chain_still_fails(tmp_path, spliced):
+    text, chain = spliced
+    other = (chain + 1) % 7
+    text, _ = splice(text, "spare_s00_ff1", start=other)
+    result = checked_spliced(tmp_path, text, f"splice spare_s00_ff0 {chain}\n")
+    assert result.returncode == 1
+    assert faults(result) == [f"FAIL: chain {other} holds 1 spare flops, such as spare_s00_ff1"], result.stdout
+
+
+def test_two_spliced_spares_on_one_chain_fail(tmp_path, spliced):
+    text, chain = spliced
+    text, _ = splice(text, "spare_s00_ff1", start=chain)
+    result = checked_spliced(tmp_path, text, f"splice spare_s00_ff0 {chain}\nsplice spare_s00_ff1 {chain}\n")
+    assert result.returncode == 1
+    assert faults(result) == [f"FAIL: chain {chain}: the spliced spare spare_s00_ff1 does not sit between two flops",
+                              f"FAIL: chains 0 to 6 differ by 2 flops"], result.stdout
+
+
+def test_spliced_spare_at_a_chain_start_fails(tmp_path, placed_text):
+    text, _ = splice(with_spares(placed_text), "spare_s00_ff0", start=0)
+    result = checked_spliced(tmp_path, text, "splice spare_s00_ff0 0\n")
+    assert result.returncode == 1
+    assert faults(result) == ["FAIL: chain 0: the spliced spare spare_s00_ff0 does not sit between two flops"], \
+        result.stdout
+
+
+@pytest.mark.parametrize("listing, fault", [
+    ("splice spare_s00_inv0 0\n", "FAIL: spliced spare_s00_inv0 is no scan flop of the layout"),
+    ("splice spare_s00_ff0 8\n", "FAIL: spliced spare_s00_ff0: the layout has no chain 8"),
+    ("splice spare_s00_ff0\n", "not 'splice INSTANCE CHAIN'"),
+    ("pin spare_s00_ff0 Q net\n", "no spliced flop listed"),
+])
+def test_list_that_names_no_usable_spare_fails(tmp_path, placed_text, listing, fault):
+    result = checked_spliced(tmp_path, with_spares(placed_text), listing)
+    assert result.returncode == 1
+    assert any(fault in line for line in faults(result)), result.stdout
+    assert result.stdout.splitlines()[-1] == "floorplan check: FAIL"

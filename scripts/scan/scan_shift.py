@@ -43,6 +43,8 @@ class Instance:
     cell: str
     name: str
     pins: dict = field(default_factory=dict)
+    body_start: int = 0
+    open_pins: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -51,6 +53,7 @@ class Netlist:
     ports: dict = field(default_factory=dict)
     instances: list = field(default_factory=list)
     assigns: dict = field(default_factory=dict)
+    header_end: int = 0
 
 
 class NetlistError(Exception):
@@ -117,7 +120,7 @@ def read_instance(statement):
             if depth == 0:
                 break
         position += 1
-    instance = Instance(cell, net_name(statement[position]))
+    instance = Instance(cell, net_name(statement[position]), body_start=statement[position + 1].end)
     body = statement[position + 2:-2]
     index = 0
     while index < len(body):
@@ -135,6 +138,8 @@ def read_instance(statement):
         inner = body[index + 3:end - 1]
         if inner:
             instance.pins[pin] = Connection(read_expression(inner), inner[0].start, inner[-1].end)
+        else:
+            instance.open_pins[pin] = body[index + 2].end
         index = end
     return instance
 
@@ -149,7 +154,7 @@ def read_netlist(path, top):
     index = starts[0]
     while tokens[index].text != ";":
         index += 1
-    netlist = Netlist(text)
+    netlist = Netlist(text, header_end=tokens[index].end)
     statement = []
     for token in tokens[index + 1:]:
         if token.text == "endmodule":
@@ -321,25 +326,69 @@ def parse_domains(values):
     return domains
 
 
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+# spare flops spliced into the chains by a metal change
+# The list is the change's patch file, whose splice lines name them and whose pin lines are passed
+# over, or a plain list of INSTANCE CHAIN lines. Names are written without escapes.
+def read_spliced(path):
+    spliced = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words or (words[0] == "pin" and len(words) == 4):
+            continue
+        if words[0] == "splice":
+            words = words[1:]
+        if len(words) != 2 or not words[1].isdigit():
+            raise NetlistError(f"{path}:{number}: not 'splice INSTANCE CHAIN', 'pin INSTANCE PIN NET' "
+                               f"or 'INSTANCE CHAIN': {line.strip()}")
+        name, chain = plain(words[0]), int(words[1])
+        if name in spliced:
+            raise NetlistError(f"{path}:{number}: {name} is listed twice")
+        spliced[name] = chain
+    if not spliced:
+        raise NetlistError(f"{path}: no spliced flop listed")
+    return spliced
+
+
 def expect(arguments):
     design = Design(read_netlist(arguments.netlist, arguments.top), read_cells(arguments.models))
     domains = parse_domains(arguments.domain)
     chain_count = sum(len(chains) for chains in domains.values())
     faults = []
 
-    # flops by clock domain; the spare flops are counted apart, as they belong on no chain
+    # spliced spares: each a spare scan flop, on a chain of the domains given
+    listed = {}
+    if arguments.spliced:
+        by_name = {plain(flop.name): flop for flop in design.scan_flops}
+        indices = {index for chains in domains.values() for index in chains}
+        for name, index in read_spliced(arguments.spliced).items():
+            flop = by_name.get(name)
+            if flop is None:
+                faults.append(f"spliced {name}: no scan flop of that name")
+            elif flop not in design.spare_flop_set:
+                faults.append(f"spliced {name}: not a spare flop")
+            elif index not in indices:
+                faults.append(f"spliced {name}: chain {index} is not a chain of the domains given")
+            else:
+                listed[flop] = index
+
+    # flops by clock domain; the spare flops are counted apart, as they belong on no chain, but for
+    # those listed as spliced
     clock = {flop: design.clock_of(flop) for flop in design.scan_flops}
     domain_flops = {name: 0 for name in domains}
     for flop in design.scan_flops:
-        if flop in design.spare_flop_set:
+        if flop in design.spare_flop_set and flop not in listed:
             continue
         if clock[flop] in domain_flops:
             domain_flops[clock[flop]] += 1
         else:
             faults.append(f"scan flop {flop.name} is clocked from {clock[flop]}")
-    plain = [flop.name for flop in design.flops if flop not in design.scan_flop_set]
-    if plain:
-        faults.append(f"flops without scan: {len(plain)}, {', '.join(plain[:3])} among them")
+    plain_flops = [flop.name for flop in design.flops if flop not in design.scan_flop_set]
+    if plain_flops:
+        faults.append(f"flops without scan: {len(plain_flops)}, {', '.join(plain_flops[:3])} among them")
 
     # chains
     chains = []
@@ -353,16 +402,28 @@ def expect(arguments):
             if foreign:
                 faults.append(f"chain {index}: flops not clocked from {clock_name}: {len(foreign)}, "
                               f"{', '.join(foreign[:3])} among them")
-            spares = [flop.name for flop in flops if flop in design.spare_flop_set]
+            spares = [flop.name for flop in flops if flop in design.spare_flop_set and flop not in listed]
             if spares:
                 faults.append(f"chain {index}: spare flops on the chain: {len(spares)}, "
                               f"{', '.join(spares[:3])} among them")
+            for position, flop in enumerate(flops):
+                if flop not in listed:
+                    continue
+                if listed[flop] != index:
+                    faults.append(f"chain {index}: spliced spare {flop.name} is listed for chain {listed[flop]}")
+                neighbours = flops[max(position - 1, 0):position] + flops[position + 1:position + 2]
+                if len(neighbours) < 2 or any(other in design.spare_flop_set for other in neighbours):
+                    faults.append(f"chain {index}: spliced spare {flop.name} does not sit between two flops "
+                                  f"of the chain")
             for flop in flops:
                 if flop in owner:
                     faults.append(f"{flop.name} is on chains {owner[flop]} and {index}")
                 owner[flop] = index
             chains.append({"index": index, "clock": clock_name, "traced": None if fault else len(flops),
                            "first": flops[0].name if flops else None, "last": flops[-1].name if flops else None})
+    for flop, index in listed.items():
+        if flop not in owner:
+            faults.append(f"spliced {flop.name}: not on chain {index}, nor on any other")
     unchained = [flop.name for flop in design.scan_flops if flop not in owner and flop not in design.spare_flop_set]
     if unchained:
         faults.append(f"scan flops on no chain: {len(unchained)}, {', '.join(unchained[:3])} among them")
@@ -378,6 +439,8 @@ def expect(arguments):
         "scan_flops": len(design.scan_flops),
         "spare_flops": len(design.spare_flops),
         "spare_flops_off_chain": len(spares_off_chain),
+        "spliced": [{"name": flop.name, "chain": index, "on_chain": owner.get(flop)}
+                    for flop, index in listed.items()],
         "domain_flops": domain_flops,
         "chains": sorted(chains, key=lambda chain: chain["index"]),
         "faults": faults,
@@ -387,11 +450,20 @@ def expect(arguments):
     out.mkdir(parents=True, exist_ok=True)
     (out / "expected.json").write_text(json.dumps(expected, indent=1) + "\n")
     (out / "plusargs.f").write_text(f"+max_length={len(design.scan_flops)} +seed={arguments.seed}\n")
-    print(f"traced {len(chains)} chains over {len(design.scan_flops) - len(design.spare_flops)} scan flops "
+    chained = len(design.scan_flops) - len(design.spare_flops) + len(listed)
+    print(f"traced {len(chains)} chains over {chained} scan flops "
           f"({', '.join(f'{name} {count}' for name, count in domain_flops.items())}), "
           f"{len(faults)} structural faults")
+    if arguments.spliced:
+        print(spliced_line(expected["spliced"]))
     print(f"spare flops on no chain: {len(spares_off_chain)}")
     return 0
+
+
+def spliced_line(spliced):
+    found = [entry for entry in spliced if entry["on_chain"] == entry["chain"]]
+    return (f"spliced spare flops on their chains: {len(found)} of {len(spliced)} listed"
+            + "".join(f", {entry['name']} on {entry['chain']}" for entry in found))
 
 
 # judgement of the simulation
@@ -464,6 +536,8 @@ def judge(arguments):
         if max(lengths) - min(lengths) > 1:
             faults.append(f"{clock} chains differ by {max(lengths) - min(lengths)} flops, more than one")
 
+    if expected["spliced"]:
+        print(spliced_line(expected["spliced"]))
     print(f"spare flops on no chain: {expected['spare_flops_off_chain']}")
     for fault in faults:
         print(f"fault: {fault}")
@@ -472,26 +546,45 @@ def judge(arguments):
     return 1 if faults else 0
 
 
-# faults planted in a copy of a netlist, to see the check fail
+# faults planted in a copy of a netlist, to see the check fail, and a spare flop spliced into a chain
 def doctor(arguments):
     design = Design(read_netlist(arguments.netlist, arguments.top), read_cells(arguments.models))
     flops, fault = design.trace_chain(arguments.chain, arguments.scan_in, arguments.scan_out)
     if fault or len(flops) < arguments.position + 2:
         raise NetlistError(f"chain {arguments.chain} has no flops {arguments.position} and {arguments.position + 1}")
     first, second = flops[arguments.position], flops[arguments.position + 1]
+    text = design.netlist.text
     edits = []
     if arguments.fault == "swap":
         # The two flops trade scan inputs: the first then loops on itself and the second skips it.
         one, two = first.pins["SCD"], second.pins["SCD"]
-        edits = [(one, design.netlist.text[two.start:two.end]), (two, design.netlist.text[one.start:one.end])]
-    else:
+        edits = [(one, text[two.start:two.end]), (two, text[one.start:one.end])]
+    elif arguments.fault == "tie-low":
         edits = [(second.pins["SCD"], "1'b0")]
-    text = design.netlist.text
+    else:
+        # The spare takes the second flop's scan input and drives it from its Q, on a new net.
+        if not arguments.spare:
+            raise NetlistError("a splice needs --spare")
+        spare = next((flop for flop in design.spare_flops if plain(flop.name) == arguments.spare), None)
+        if spare is None:
+            raise NetlistError(f"no spare flop {arguments.spare}")
+        if "Q" in spare.pins or "SCD" not in spare.pins:
+            raise NetlistError(f"{arguments.spare}: Q connected or SCD open already")
+        net = arguments.net
+        edits = [(spare.pins["SCD"], text[second.pins["SCD"].start:second.pins["SCD"].end]),
+                 (second.pins["SCD"], net),
+                 (Connection(None, spare.open_pins["Q"], spare.open_pins["Q"]), net) if "Q" in spare.open_pins
+                 else (Connection(None, spare.body_start, spare.body_start), f".Q({net}), "),
+                 (Connection(None, design.netlist.header_end, design.netlist.header_end), f"\n wire {net};")]
     for connection, replacement in sorted(edits, key=lambda edit: -edit[0].start):
         text = text[:connection.start] + replacement + text[connection.end:]
     Path(arguments.out).write_text(text)
-    print(f"{arguments.fault}: SCD of {first.name} and {second.name}" if arguments.fault == "swap"
-          else f"tie-low: SCD of {second.name}")
+    if arguments.fault == "swap":
+        print(f"swap: SCD of {first.name} and {second.name}")
+    elif arguments.fault == "tie-low":
+        print(f"tie-low: SCD of {second.name}")
+    else:
+        print(f"splice: {arguments.spare} between {first.name} and {second.name} of chain {arguments.chain}")
     return 0
 
 
@@ -510,7 +603,11 @@ def main():
                                             help="CLOCK:FIRST-LAST, the chains of one clock domain")
     commands.choices["expect"].add_argument("--seed", type=int, default=1)
     commands.choices["expect"].add_argument("--source", help="the netlist's own path, where --netlist is a copy")
-    commands.choices["doctor"].add_argument("--fault", choices=("swap", "tie-low"), required=True)
+    commands.choices["expect"].add_argument("--spliced", help="spare flops spliced into the chains: the metal "
+                                            "change's patch file (its splice lines) or INSTANCE CHAIN lines")
+    commands.choices["doctor"].add_argument("--fault", choices=("swap", "tie-low", "splice"), required=True)
+    commands.choices["doctor"].add_argument("--spare", help="the spare flop that a splice takes")
+    commands.choices["doctor"].add_argument("--net", default="scan_splice_q", help="the new net of a splice")
     commands.choices["doctor"].add_argument("--chain", type=int, default=2)
     commands.choices["doctor"].add_argument("--position", type=int, default=300)
     commands.add_parser("judge").add_argument("--dir", required=True)

@@ -226,3 +226,130 @@ def test_judge_refuses_a_trace_without_the_spare_count(tmp_path):
     result = judge(tmp_path, shift_log([2, 2, 1]))
     assert result.returncode == 2
     assert "spare_flops_off_chain" in result.stderr
+
+
+# spare flops spliced by a metal change, listed by its patch file
+
+def doctored_splice(tmp_path, spare="spare_s00_ff1", chain="1", position="0", text=SPARE_NETLIST, net="splice_q"):
+    netlist = tmp_path / f"before_{spare}.v"
+    netlist.write_text(text)
+    out = tmp_path / f"after_{spare}.v"
+    result = run("doctor", "--netlist", str(netlist), "--models", *MODELS, "--top", "chip", "--fault", "splice",
+                 "--spare", spare, "--chain", chain, "--position", position, "--net", net, "--out", str(out))
+    assert result.returncode == 0, result.stderr
+    return out.read_text()
+
+
+def expect_spliced(tmp_path, text, listing):
+    (tmp_path / "patch.txt").write_text(listing)
+    netlist = tmp_path / "netlist.v"
+    netlist.write_text(text)
+    return run("expect", "--netlist", str(netlist), "--models", *MODELS, "--top", "chip", *DOMAINS,
+               "--out", str(tmp_path), "--spliced", str(tmp_path / "patch.txt"))
+
+
+PATCH = """# metal change
+pin spare_s00_ff1 SCD q2
+pin d SCD splice_q
+pin spare_s00_ff1 Q splice_q
+splice spare_s00_ff1 1
+"""
+
+
+def test_spliced_spare_on_its_chain_passes(tmp_path):
+    text = doctored_splice(tmp_path)
+    result = expect_spliced(tmp_path, text, PATCH)
+    assert result.returncode == 0, result.stderr
+    assert result.stdout.splitlines() == [
+        "traced 3 chains over 6 scan flops (clk 5, hclk 1), 0 structural faults",
+        "spliced spare flops on their chains: 1 of 1 listed, spare_s00_ff1 on 1",
+        "spare flops on no chain: 1"]
+    expected = json.loads((tmp_path / "expected.json").read_text())
+    assert [chain["traced"] for chain in expected["chains"]] == [2, 3, 1]
+    result = judge(tmp_path, shift_log([2, 3, 1]).replace("up to 5", "up to 7"))
+    assert result.returncode == 0, result.stdout
+    assert "spliced spare flops on their chains: 1 of 1 listed, spare_s00_ff1 on 1" in result.stdout.splitlines()
+
+
+def test_spliced_spare_without_the_list_fails(tmp_path):
+    expected = expect(tmp_path, doctored_splice(tmp_path))
+    assert "chain 1: spare flops on the chain: 1, spare_s00_ff1 among them" in expected["faults"]
+
+
+def test_plain_list_is_read(tmp_path):
+    result = expect_spliced(tmp_path, doctored_splice(tmp_path), "spare_s00_ff1 1\n")
+    assert result.returncode == 0, result.stderr
+    assert json.loads((tmp_path / "expected.json").read_text())["faults"] == []
+
+
+def test_unlisted_spare_on_a_chain_still_fails(tmp_path):
+    text = doctored_splice(tmp_path)
+    text = doctored_splice(tmp_path, spare="spare_s00_ff0", chain="0", net="other_q", text=text)
+    result = expect_spliced(tmp_path, text, PATCH)
+    assert result.returncode == 0, result.stderr
+    expected = json.loads((tmp_path / "expected.json").read_text())
+    assert expected["faults"] == ["chain 0: spare flops on the chain: 1, spare_s00_ff0 among them"]
+
+
+def test_listed_spare_not_on_its_chain_fails(tmp_path):
+    result = expect_spliced(tmp_path, SPARE_NETLIST, PATCH)
+    assert result.returncode == 0, result.stderr
+    expected = json.loads((tmp_path / "expected.json").read_text())
+    assert expected["faults"] == ["spliced spare_s00_ff1: not on chain 1, nor on any other"]
+    assert "spliced spare flops on their chains: 0 of 1 listed" in result.stdout.splitlines()
+    # the listed spare counts in its domain, so the shift of the unchanged chains misses it as well
+    lines = judge(tmp_path, shift_log([2, 2, 1]).replace("up to 5", "up to 7")).stdout.splitlines()
+    assert "fault: clk chains hold 4 flops, the netlist has 5 clocked from clk" in lines
+    assert lines[-1].endswith("FAIL, 2 faults")
+
+
+def test_spare_on_another_chain_than_listed_fails(tmp_path):
+    result = expect_spliced(tmp_path, doctored_splice(tmp_path), PATCH.replace("spare_s00_ff1 1", "spare_s00_ff1 0"))
+    expected = json.loads((tmp_path / "expected.json").read_text())
+    assert expected["faults"] == ["chain 1: spliced spare spare_s00_ff1 is listed for chain 0"]
+
+
+def test_spliced_spare_at_a_chain_end_fails(tmp_path):
+    text = SPARE_NETLIST.replace("assign scan_out[1] = q3;", "assign scan_out[1] = spare_q;")
+    text = text.replace(" sg13g2_sdfrbpq_1 spare_s00_ff1 (.Q(), .CLK(spare_gclk), .RESET_B(1'b1), .D(spare_low), "
+                        ".SCD(spare_low)",
+                        " wire spare_q;\n sg13g2_sdfrbpq_1 spare_s00_ff1 (.Q(spare_q), .CLK(spare_gclk), .RESET_B(1'b1), "
+                        ".D(spare_low), .SCD(q3)")
+    expect_spliced(tmp_path, text, "splice spare_s00_ff1 1\n")
+    expected = json.loads((tmp_path / "expected.json").read_text())
+    assert expected["faults"] == ["chain 1: spliced spare spare_s00_ff1 does not sit between two flops of the chain"]
+
+
+def test_two_spares_on_one_chain_unbalance_it(tmp_path):
+    text = doctored_splice(tmp_path)
+    text = doctored_splice(tmp_path, spare="spare_s00_ff0", chain="1", position="1", net="other_q", text=text)
+    result = expect_spliced(tmp_path, text, "splice spare_s00_ff1 1\nsplice spare_s00_ff0 1\n")
+    expected = json.loads((tmp_path / "expected.json").read_text())
+    assert [chain["traced"] for chain in expected["chains"]] == [2, 4, 1]
+    assert expected["faults"] == [
+        "chain 1: spliced spare spare_s00_ff1 does not sit between two flops of the chain",
+        "chain 1: spliced spare spare_s00_ff0 does not sit between two flops of the chain"]
+    lines = judge(tmp_path, shift_log([2, 4, 1]).replace("up to 5", "up to 7")).stdout.splitlines()
+    assert "fault: clk chains differ by 2 flops, more than one" in lines
+
+
+@pytest.mark.parametrize("listing, fault", [
+    ("splice c 1\n", "spliced c: not a spare flop"),
+    ("splice spare_s09_ff0 1\n", "spliced spare_s09_ff0: no scan flop of that name"),
+    ("splice spare_s00_ff1 5\n", "spliced spare_s00_ff1: chain 5 is not a chain of the domains given"),
+])
+def test_list_naming_no_usable_spare_fails(tmp_path, listing, fault):
+    expect_spliced(tmp_path, doctored_splice(tmp_path), listing)
+    assert fault in json.loads((tmp_path / "expected.json").read_text())["faults"]
+
+
+@pytest.mark.parametrize("listing, error", [
+    ("splice spare_s00_ff1\n", "not 'splice INSTANCE CHAIN'"),
+    ("cell spare_s00_ff1 sg13g2_inv_1\n", "not 'splice INSTANCE CHAIN'"),
+    ("splice spare_s00_ff1 1\nspare_s00_ff1 1\n", "spare_s00_ff1 is listed twice"),
+    ("# nothing\npin d SCD splice_q\n", "no spliced flop listed"),
+])
+def test_unreadable_list_is_an_error(tmp_path, listing, error):
+    result = expect_spliced(tmp_path, doctored_splice(tmp_path), listing)
+    assert result.returncode == 2
+    assert error in result.stderr

@@ -44,6 +44,12 @@ HCLK_RESET_PORT = "hresetn"
 SCAN_ENABLE_PORT = "scan_en"
 CORE_CLOCK_PORT = "clk"
 
+# the version field: a tie-high and a tie-low for each of ID bits 15:8, bit k of the version on one of them
+VERSION_CELL = re.compile(r"^u_ahb\.u_version\.g_bit\[(\d+)\]\.u_(high|low)$")
+VERSION_BITS = 8
+VERSION_MASTER = {"high": "sg13g2_tiehi", "low": "sg13g2_tielo"}
+NEW_NET_PREFIX = "eco2_"
+
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 TIE_LOW = "sg13g2_tielo"
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
@@ -530,6 +536,43 @@ def read_map(path):
     return islands
 
 
+class Patch:
+    def __init__(self, path):
+        self.path = path
+        self.pins = []      # (line, instance, pin, net or None for open), names without escapes
+        self.splices = {}   # instance -> chain
+
+
+def read_patch(path):
+    """A metal change: 'pin INSTANCE PIN NET' (NET '-' for open) and 'splice INSTANCE CHAIN' lines."""
+    path = Path(path)
+    if not path.is_file():
+        raise InputError(f"patch file {path} not found")
+    patch = Patch(path)
+    named = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if words[0] == "pin" and len(words) == 4:
+            key = (plain(words[1]), words[2])
+            if key in named:
+                raise InputError(f"{path}:{number}: {key[0]}/{key[1]} is named again (first on line "
+                                 f"{named[key]})")
+            named[key] = number
+            patch.pins.append((number, key[0], key[1], None if words[3] == "-" else plain(words[3])))
+        elif words[0] == "splice" and len(words) == 3 and words[2].isdigit():
+            if plain(words[1]) in patch.splices:
+                raise InputError(f"{path}:{number}: {words[1]} is spliced twice")
+            patch.splices[plain(words[1])] = int(words[2])
+        else:
+            raise InputError(f"{path}:{number}: unparsed patch line (not 'pin INSTANCE PIN NET' or "
+                             f"'splice INSTANCE CHAIN'): {line.strip()}")
+    if not patch.pins:
+        raise InputError(f"{path}: the patch changes no pin")
+    return patch
+
+
 # ----------------------------------------------------------------------------------------- netlist
 class Netlist:
     def __init__(self, design, macros):
@@ -622,13 +665,18 @@ def describe_root(root):
 
 # ----------------------------------------------------------------------------------------- check
 class Check:
-    def __init__(self, netlist, targets, spare_map):
+    def __init__(self, netlist, targets, spare_map, patch=None, version=None):
         self.n = netlist
         self.design = netlist.design
         self.targets = targets
         self.spare_map = spare_map
+        self.patch = patch
+        self.version = version
         self.problems = []
         self.lines = []
+        # pins that the patch names, as (DEF instance, pin), and the spares it takes
+        self.patched_pins = set()
+        self.taken = set()
 
     def problem(self, text):
         self.problems.append(text)
@@ -814,7 +862,7 @@ class Check:
             if kind == "gate" and not SPARE_CLOCK_GATE.match(master):
                 self.problem(f"spare {inst}: clock gate master {master}, not sg13g2_slgcp")
             for pin, (direction, use) in sorted(self.n.macros[master].pins.items()):
-                if use in ("POWER", "GROUND"):
+                if use in ("POWER", "GROUND") or (inst, pin) in self.patched_pins:
                     continue
                 where = f"spare {inst} ({master}) {pin}"
                 if direction == "INPUT":
@@ -858,7 +906,8 @@ class Check:
                     self.check_output(inst, pin, kind, where)
                 else:
                     self.problem(f"{where}: signal pin of direction {direction}")
-        scanned = sorted(t for t in self.design.scan_tokens if t in self.spares)
+        spliced = set(self.patch.splices) if self.patch else set()
+        scanned = sorted(t for t in self.design.scan_tokens if t in self.spares and plain(t) not in spliced)
         for inst in scanned:
             self.problem(f"spare {inst}: on a scan chain of the DEF's SCANCHAINS")
 
@@ -866,7 +915,9 @@ class Check:
         net = self.design.pin_net.get((inst, pin))
         if net is None:
             return
-        others = [c for c in self.design.nets[net] if c != (inst, pin)]
+        # loads that the patch names are its own (check a)
+        connected = [c for c in self.design.nets[net] if c != (inst, pin)]
+        others = [c for c in connected if c not in self.patched_pins]
         ports = [p for i, p in others if i is None]
         if kind in ("logic", "buffer", "flop"):
             if others:
@@ -887,14 +938,142 @@ class Check:
                 first = bad[0] if bad else (None, ports[0])
                 self.problem(f"{where}: drives {len(bad)} non-spare pins (e.g. "
                              f"{'port' if first[0] is None else plain(first[0])}/{first[1]})")
-            if len(others) > TIE_LIMIT:
-                self.problem(f"{where}: drives {len(others)} pins, more than {TIE_LIMIT}")
+            if len(connected) > TIE_LIMIT:
+                self.problem(f"{where}: drives {len(connected)} pins, more than {TIE_LIMIT}")
+
+    # -------------------------------------------------------------- the patch
+    def check_patch(self):
+        """Every pin that the patch names is on the net it gives; its new nets hold those pins alone."""
+        comps = {plain(name): name for name in self.design.comps}
+        nets = {plain(name): name for name in self.design.nets}
+        named_nets = defaultdict(set)
+        on_spares = 0
+        start = len(self.problems)
+        for number, name, pin, net in self.patch.pins:
+            where = f"patch line {number}: {name}/{pin}"
+            inst = comps.get(name)
+            if inst is None:
+                self.problem(f"{where}: no instance {name} in the DEF")
+                continue
+            master = self.n.master(inst)
+            if master not in self.n.macros or pin not in self.n.macros[master].pins:
+                self.problem(f"{where}: {master} has no pin {pin}")
+                continue
+            self.patched_pins.add((inst, pin))
+            if inst in self.spares:
+                self.taken.add(inst)
+                on_spares += 1
+            actual = self.design.pin_net.get((inst, pin))
+            if net is None:
+                # open: on no net, or alone on one
+                if actual is not None and len(self.design.nets[actual]) > 1:
+                    self.problem(f"{where}: on net {plain(actual)}, the patch leaves it open")
+                continue
+            named_nets[net].add((inst, pin))
+            if actual is None:
+                self.problem(f"{where}: on no net, the patch gives {net}")
+            elif plain(actual) != net:
+                self.problem(f"{where}: on net {plain(actual)}, the patch gives {net}")
+        for name, chain in sorted(self.patch.splices.items()):
+            inst = comps.get(name)
+            if inst is None or inst not in self.spares or self.kind[inst] != "flop":
+                self.problem(f"patch: spliced {name} is no spare flop of the DEF")
+            else:
+                self.taken.add(inst)
+        for net, pins in sorted(named_nets.items()):
+            name = nets.get(net)
+            if name is None:
+                continue
+            drivers = self.n.drivers(name)
+            if len(drivers) != 1:
+                self.problem(f"patch: net {net} has {len(drivers)} drivers")
+            # a spare that drives a net of the patch is taken, named or not
+            self.taken.update(inst for inst, _ in drivers if inst in self.spares)
+            if net.startswith(NEW_NET_PREFIX):
+                extra = [c for c in self.design.nets[name] if c not in pins]
+                if extra:
+                    first = "port " + extra[0][1] if extra[0][0] is None else f"{plain(extra[0][0])}/{extra[0][1]}"
+                    self.problem(f"patch: new net {net} holds {len(extra)} pins that the patch does not "
+                                 f"name, such as {first}")
+        new_nets = sum(net.startswith(NEW_NET_PREFIX) for net in named_nets)
+        self.out(f"Patch {self.patch.path}: {len(self.patch.pins)} pin lines, {on_spares} of them on "
+                 f"{len({i for i, _ in self.patched_pins if i in self.spares})} spares, "
+                 f"{len(named_nets)} nets named, {new_nets} of them new; {len(self.patch.splices)} "
+                 f"splice lines")
+        self.out(f"Patch: {len(self.problems) - start} pins or nets not as it gives"
+                 if len(self.problems) > start else "Patch: every pin it names is on the net it gives")
+
+    # -------------------------------------------------------------- the version field
+    def check_version(self):
+        cells = {}
+        for inst in self.design.comps:
+            match = VERSION_CELL.match(plain(inst))
+            if match:
+                cells[(int(match.group(1)), match.group(2))] = inst
+        highs = sum(side == "high" for _, side in cells)
+        self.out(f"Version field: {len(cells)} cells, {highs} tie-high and {len(cells) - highs} tie-low")
+        for bit, side in sorted(cells):
+            if bit >= VERSION_BITS:
+                self.problem(f"version field: {plain(cells[(bit, side)])}: no bit {bit} in the field")
+        value = 0
+        known = True
+        farthest = None
+        for bit in range(VERSION_BITS):
+            label = f"version bit {bit} (ID bit {8 + bit})"
+            pair = {side: cells.get((bit, side)) for side in VERSION_MASTER}
+            missing = [side for side, inst in pair.items() if inst is None]
+            if missing:
+                self.problem(f"{label}: no {' and no '.join(missing)} cell")
+                known = False
+                continue
+            loads = {}
+            nets = {}
+            for side, inst in pair.items():
+                master = self.design.comps[inst][0]
+                if master != VERSION_MASTER[side]:
+                    self.problem(f"{label}: {plain(inst)} is {master}, not {VERSION_MASTER[side]}")
+                outputs = [pin for pin, (direction, _) in self.n.macros[master].pins.items()
+                           if direction == "OUTPUT"] if master in self.n.macros else []
+                nets[side] = self.design.pin_net.get((inst, outputs[0])) if len(outputs) == 1 else None
+                loads[side] = [c for c in self.design.nets.get(nets[side], ()) if c[0] != inst]
+            if any(self.design.comps[inst][1] is None for inst in pair.values()):
+                self.problem(f"{label}: a cell of the pair is not placed")
+                known = False
+                continue
+            (hx, hy), (lx, ly) = self.n.centre(pair["high"]), self.n.centre(pair["low"])
+            distance = abs(hx - lx) + abs(hy - ly)
+            if farthest is None or distance > farthest[0]:
+                farthest = (distance, bit)
+            loaded = [side for side in VERSION_MASTER if loads[side]]
+            if nets["high"] is not None and nets["high"] == nets["low"]:
+                self.problem(f"{label}: both cells drive net {plain(nets['high'])}")
+                known = False
+            elif len(loaded) != 1:
+                self.problem(f"{label}: consumer on {'both cells' if loaded else 'neither cell'} of its pair")
+                known = False
+            else:
+                value |= (loaded[0] == "high") << bit
+            consumers = ", ".join(f"{plain(i) if i else 'port'}/{p}" for side in loaded for i, p in loads[side])
+            self.out(f"  bit {bit} (ID bit {8 + bit}): tie-high at ({hx:.1f}, {hy:.1f}), tie-low at "
+                     f"({lx:.1f}, {ly:.1f}), {distance:.1f} um apart; consumer on the "
+                     f"{' and the '.join('tie-' + side for side in loaded) or 'neither'}"
+                     + (f" ({consumers})" if consumers else ""))
+        if farthest is not None:
+            self.out(f"Version pairs: farthest {farthest[0]:.1f} um apart (bit {farthest[1]}), as placed")
+        if known:
+            self.out(f"Version read from the wiring: 0x{value:02X} (ID bits 15:8)")
+            if self.version is not None and value != self.version:
+                self.problem(f"version field: the wiring reads 0x{value:02X}, 0x{self.version:02X} expected")
+        elif self.version is not None:
+            self.problem(f"version field: no value read, 0x{self.version:02X} expected")
 
     # -------------------------------------------------------------- check 4
     def spare_vectors(self):
         """(x, y, tuple of (kind index)) of each spare counted for a clock or none."""
         vectors = []
         for inst in self.spares:
+            if inst in self.taken:
+                continue
             master = self.n.master(inst)
             flags = []
             if self.kind[inst] == "logic":
@@ -1001,11 +1180,15 @@ class Check:
                                  f"table (all {len(members)} in a capture channel)")
                 if misses:
                     _, inst, counts = worst
-                    self.problem(f"target row {row['group']}, {label}: {len(misses)} of {held} "
-                                 f"registers miss the inventory within {distance:g} um; worst "
-                                 f"{plain(inst)}: "
-                                 + ", ".join(f"{k} {c}/{n}" for k, c, n in
-                                             zip(KINDS, counts, need) if c < n))
+                    text = (f"target row {row['group']}, {label}: {len(misses)} of {held} "
+                            f"registers miss the inventory within {distance:g} um; worst "
+                            f"{plain(inst)}: "
+                            + ", ".join(f"{k} {c}/{n}" for k, c, n in
+                                        zip(KINDS, counts, need) if c < n))
+                    if self.patch is None:
+                        self.problem(text)
+                    else:
+                        self.short.append((text, sorted(plain(i) for i in misses)))
                 if channel_regs:
                     reach = [(self.reach(inst, need, clock, vectors), inst) for inst in channel_regs]
                     far = max(reach, key=lambda r: (r[0], plain(r[1])))
@@ -1014,6 +1197,28 @@ class Check:
                              f"{fmt_um(statistics.median(r[0] for r in reach))}")
                     self.channel_rows.extend((row["group"], label, plain(i), r)
                                              for r, i in reach)
+
+    def inventory_left(self):
+        """The table's inventory with the spares that the patch leaves untouched: a report."""
+        self.short = []
+        flops = [i for i in self.taken if self.kind[i] == "flop"]
+        gates = {i for i in self.taken if self.kind[i] == "gate"}
+        self.out(f"Inventory left for a next change (a report, not checked): the {len(self.spares) - len(self.taken)} "
+                 f"spares that the patch leaves untouched; the {len(self.taken)} it takes ({len(flops)} flops, "
+                 f"{len(gates)} clock gates) are left out")
+        shared = sorted(plain(i) for i in self.spares if self.kind[i] == "flop" and i not in self.taken
+                        and self.flop_gate(i)[0] in gates)
+        if shared:
+            self.out(f"  untouched flops behind a clock gate that the patch takes (counted): {len(shared)}, "
+                     + ", ".join(shared[:8]) + (", ..." if len(shared) > 8 else ""))
+        self.check_inventory()
+        self.out()
+        self.out("Short of the table with the untouched spares (report):")
+        for text, misses in self.short:
+            self.out(f"  {text}")
+            self.out("    registers short: " + ", ".join(misses[:6]) + (", ..." if len(misses) > 6 else ""))
+        if not self.short:
+            self.out("  none: every register held to the table still sees its row")
 
     def reach(self, inst, need, clock, vectors):
         """Smallest distance within which the register would see the row's inventory."""
@@ -1077,11 +1282,19 @@ class Check:
 
     def run(self):
         self.classify()
+        if self.patch is not None:
+            self.check_patch()
         self.island_table()
         self.check_islands()
         self.check_connections()
+        if self.patch is not None or self.version is not None:
+            self.out()
+            self.check_version()
         self.out()
-        self.check_inventory()
+        if self.patch is None:
+            self.check_inventory()
+        else:
+            self.inventory_left()
         if self.channel_rows:
             self.out()
             self.out("Capture-channel registers (not held to the table; distance at which the "
@@ -1103,6 +1316,10 @@ def main(argv=None):
     parser.add_argument("--map", help="spare map written by the flow (TSV)")
     parser.add_argument("--report", help="write the report to this file too")
     parser.add_argument("--write-map", help="write the spare map found in the DEF (TSV)")
+    parser.add_argument("--patch", help="the metal change's patch file, whose pins the layout is checked "
+                                        "against; the inventory is then reported for the untouched spares")
+    parser.add_argument("--expect-version", type=lambda text: int(text, 0),
+                        help="version that the version field must read, such as 0x03")
     args = parser.parse_args(argv)
     start = time.time()
     lines = [f"Spare check of {args.def_file}"]
@@ -1112,8 +1329,9 @@ def main(argv=None):
         macros = read_lef(args.lef)
         targets = read_targets(args.targets)
         spare_map = read_map(args.map) if args.map else None
+        patch = read_patch(args.patch) if args.patch else None
         design = read_def(args.def_file)
-        check = Check(Netlist(design, macros), targets, spare_map)
+        check = Check(Netlist(design, macros), targets, spare_map, patch, args.expect_version)
         check.run()
         lines += [f"Components {len(design.comps)}, nets {len(design.nets)}, functional "
                   f"registers {len(check.registers)}"] + check.lines

@@ -4,6 +4,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import pytest
+
 SCRIPT = Path(__file__).with_name("check_spares.py")
 
 TECH_LEF = """VERSION 5.8 ;
@@ -540,3 +542,271 @@ def test_channel_spans_the_halo(tmp_path):
     code, output = run(tmp_path, layout, spare_map_text=spare_map(layout))
     assert code == 1, output
     assert "1 in a capture channel" not in output
+
+
+# release 2.2: a metal change given by its patch file
+
+def version_field(layout, value=0x02):
+    """The sixteen cells of the version field, side by side, and the consumer of each bit on one."""
+    for bit in range(8):
+        high, low = f"u_ahb.u_version.g_bit\\[{bit}\\].u_high", f"u_ahb.u_version.g_bit\\[{bit}\\].u_low"
+        layout.cell(high, "sg13g2_tiehi", 700 + 4 * bit, 300)
+        layout.cell(low, "sg13g2_tielo", 700 + 4 * bit, 304)
+        layout.cell(f"vcons{bit}", "sg13g2_nand2_1", 700 + 4 * bit, 310)
+        layout.net(f"ver_hi{bit}", (high, "L_HI"))
+        layout.net(f"ver_lo{bit}", (low, "L_LO"))
+        layout.net(f"ver_hi{bit}" if value >> bit & 1 else f"ver_lo{bit}", (f"vcons{bit}", "A"))
+        layout.net("func_lo", (f"vcons{bit}", "B"))
+        layout.net(f"vcons{bit}_y", (f"vcons{bit}", "Y"))
+    return layout
+
+
+def scan_net(layout, flop):
+    return next(name for name, conns in layout.nets.items() if (flop, "SCD") in conns)
+
+
+def patch_text(layout):
+    """spare_s01_ff0 spliced in front of u_ahb.h0, its island gate enabled from a spare NAND2 on a
+    functional flop's output, and version bit 0 moved to its tie-high (0x03)."""
+    return "\n".join([
+        "# metal change",
+        f"pin spare_s01_ff0 SCD {scan_net(layout, 'u_ahb.h0')}",
+        "pin u_ahb.h0 SCD eco2_scan",
+        "pin spare_s01_ff0 Q eco2_scan  # the spare drives the chain on",
+        "splice spare_s01_ff0 0",
+        "pin spare_s01_nand20 A " + next(n for n, c in layout.nets.items() if ("u_ahb.r0", "Q") in c),
+        "pin spare_s01_nand20 Y eco2_enable",
+        "pin spare_s01_cg0 GATE eco2_enable",
+        "pin vcons0 A ver_hi0",
+        "pin spare_s01_inv1 A -",
+    ]) + "\n"
+
+
+def apply(layout, patch):
+    for line in patch.splitlines():
+        words = line.split("#", 1)[0].split()
+        if words and words[0] == "pin":
+            layout.disconnect(words[1], words[2])
+            if words[3] != "-":
+                layout.net(words[3], (words[1], words[2]))
+    return layout
+
+
+def run_patch(tmp_path, layout, patch, *extra):
+    (tmp_path / "patch.txt").write_text(patch)
+    return run(tmp_path, layout, "--patch", str(tmp_path / "patch.txt"), *extra)
+
+
+def patched():
+    layout = version_field(base_layout())
+    patch = patch_text(layout)
+    return apply(layout, patch), patch
+
+
+def test_patched_layout_passes(tmp_path):
+    layout, patch = patched()
+    code, output = run_patch(tmp_path, layout, patch, "--expect-version", "0x03")
+    assert code == 0, output
+    lines = output.splitlines()
+    assert (f"Patch {tmp_path / 'patch.txt'}: 8 pin lines, 6 of them on 4 spares, 4 nets named, 2 of them new; "
+            "1 splice lines") in lines
+    assert "Patch: every pin it names is on the net it gives" in lines
+    assert "Version field: 16 cells, 8 tie-high and 8 tie-low" in lines
+    assert "  bit 0 (ID bit 8): tie-high at (700.7, 301.9), tie-low at (700.7, 305.9), 4.0 um apart; consumer " \
+           "on the tie-high (vcons0/A)" in lines
+    assert "Version read from the wiring: 0x03 (ID bits 15:8)" in lines
+    assert ("Inventory left for a next change (a report, not checked): the 26 spares that the patch leaves "
+            "untouched; the 4 it takes (1 flops, 1 clock gates) are left out") in lines
+    assert "  untouched flops behind a clock gate that the patch takes (counted): 1, spare_s01_ff1" in lines
+    # the spare flop taken leaves the bus slave one flop short, which is reported, not failed
+    report = output.split("Short of the table with the untouched spares (report):\n")[1].splitlines()
+    assert report[:2] == ["  target row unit, unit u_ahb: 3 of 3 registers miss the inventory within 200 um; worst "
+                          "u_ahb.h0: flop 1/2", "    registers short: u_ahb.h0, u_ahb.h1, u_ahb.r0"]
+
+
+def test_without_the_patch_the_changed_spares_fail(tmp_path):
+    layout, _ = patched()
+    code, output = run(tmp_path, layout)
+    assert code == 1
+    found = problems(output)
+    assert any("spare spare_s01_ff0 (sg13g2_sdfrbpq_1) Q: output loaded on net eco2_scan" in p for p in found)
+    assert any("spare spare_s01_cg0 (sg13g2_slgcp_1) GATE: on net eco2_enable" in p for p in found)
+
+
+def test_pin_not_on_the_net_of_the_patch_fails(tmp_path):
+    layout, patch = patched()
+    layout.disconnect("spare_s01_cg0", "GATE")
+    layout.net("spare_s01_lo0", ("spare_s01_cg0", "GATE"))
+    code, output = run_patch(tmp_path, layout, patch)
+    assert code == 1
+    assert problems(output) == ["  - patch line 8: spare_s01_cg0/GATE: on net spare_s01_lo0, the patch gives "
+                                "eco2_enable"], output
+
+
+def test_pin_that_the_patch_leaves_open_on_a_net_fails(tmp_path):
+    layout, patch = patched()
+    layout.net("spare_s01_hi0", ("spare_s01_inv1", "A"))
+    code, output = run_patch(tmp_path, layout, patch)
+    assert code == 1
+    assert problems(output) == ["  - patch line 10: spare_s01_inv1/A: on net spare_s01_hi0, the patch leaves it "
+                                "open"], output
+
+
+def test_new_net_with_a_pin_the_patch_does_not_name_fails(tmp_path):
+    layout, patch = patched()
+    layout.disconnect("spare_s00_inv0", "A")
+    layout.net("eco2_enable", ("spare_s00_inv0", "A"))
+    code, output = run_patch(tmp_path, layout, patch)
+    assert code == 1
+    found = problems(output)
+    assert "  - patch: new net eco2_enable holds 1 pins that the patch does not name, such as spare_s00_inv0/A" \
+        in found, output
+    # the untouched spare is judged as in release 2.1 as well
+    assert any("spare spare_s00_inv0 (sg13g2_inv_1) A: on net eco2_enable" in p for p in found), output
+
+
+def test_net_of_the_patch_with_two_drivers_fails(tmp_path):
+    layout, patch = patched()
+    layout.net("eco2_enable", ("spare_s01_nand21", "Y"))
+    code, output = run_patch(tmp_path, layout, patch)
+    assert code == 1
+    assert "  - patch: net eco2_enable has 2 drivers" in problems(output), output
+
+
+def test_unnamed_pin_of_a_taken_spare_is_judged_as_before(tmp_path):
+    layout, patch = patched()
+    layout.disconnect("spare_s01_ff0", "D")
+    layout.net("func_lo", ("spare_s01_ff0", "D"))
+    code, output = run_patch(tmp_path, layout, patch)
+    assert code == 1
+    assert problems(output) == ["  - spare spare_s01_ff0 (sg13g2_sdfrbpq_1) D: on net func_lo driven by func_tie, "
+                                "which is not a spare tie"], output
+
+
+def test_untouched_spare_loaded_fails(tmp_path):
+    layout, patch = patched()
+    layout.disconnect("vcons3", "B")
+    layout.net("spare_s00_inv0_y", ("vcons3", "B"))
+    code, output = run_patch(tmp_path, layout, patch)
+    assert code == 1
+    assert problems(output) == ["  - spare spare_s00_inv0 (sg13g2_inv_1) Y: output loaded on net spare_s00_inv0_y "
+                                "(1 pins: vcons3/B)"], output
+
+
+def test_spare_tie_may_drive_a_pin_the_patch_names(tmp_path):
+    layout = version_field(base_layout())
+    patch = "pin vcons2 B spare_s01_lo1\n"
+    code, output = run_patch(tmp_path, apply(layout, patch), patch)
+    assert code == 0, output
+    assert "  none: every register held to the table still sees its row" in output.splitlines()
+    # the same pin not in the patch is a functional pin on a spare tie
+    code, output = run_patch(tmp_path, layout, "pin vcons3 B func_lo\n")
+    assert code == 1
+    assert any("spare spare_s01_tielo1 (sg13g2_tielo) L_LO: drives 1 non-spare pins (e.g. vcons2/B)" in p
+               for p in problems(output)), output
+
+
+@pytest.mark.parametrize("patch, expected", [
+    ("pin nothing A eco2_x\n", "patch line 1: nothing/A: no instance nothing in the DEF"),
+    ("pin spare_s00_inv0 Z eco2_x\n", "patch line 1: spare_s00_inv0/Z: sg13g2_inv_1 has no pin Z"),
+    ("pin vcons0 B func_lo\nsplice spare_s00_inv0 1\n", "patch: spliced spare_s00_inv0 is no spare flop of the DEF"),
+    ("pin vcons0 B func_lo\npin vcons0 B func_lo\n", "patch.txt:2: vcons0/B is named again (first on line 1)"),
+    ("pin vcons0 B func_lo\nplace spare_s00_inv0 10 10\n", "patch.txt:2: unparsed patch line"),
+    ("splice spare_s00_ff0 1\n", "the patch changes no pin"),
+])
+def test_patch_that_cannot_be_read_or_found_fails(tmp_path, patch, expected):
+    code, output = run_patch(tmp_path, version_field(base_layout()), patch)
+    assert code == 1
+    assert any(expected in p for p in problems(output)), output
+
+
+def test_missing_patch_file_fails(tmp_path):
+    code, output = run(tmp_path, version_field(base_layout()), "--patch", str(tmp_path / "absent.txt"))
+    assert code == 1
+    assert "patch file" in output and "absent.txt not found" in output
+
+
+# version field
+
+def test_version_consumer_on_both_cells_fails(tmp_path):
+    layout, patch = patched()
+    layout.cell("vcons_extra", "sg13g2_nand2_1", 720, 320)
+    layout.net("ver_lo0", ("vcons_extra", "A"))
+    layout.net("func_lo", ("vcons_extra", "B"))
+    code, output = run_patch(tmp_path, layout, patch)
+    assert code == 1
+    assert problems(output) == ["  - version bit 0 (ID bit 8): consumer on both cells of its pair"], output
+    assert "Version read from the wiring" not in output
+
+
+def test_version_consumer_on_neither_cell_fails(tmp_path):
+    layout, patch = patched()
+    layout.disconnect("vcons5", "A")
+    layout.net("func_lo", ("vcons5", "A"))
+    code, output = run_patch(tmp_path, layout, patch, "--expect-version", "3")
+    assert code == 1
+    assert problems(output) == ["  - version bit 5 (ID bit 13): consumer on neither cell of its pair",
+                                "  - version field: no value read, 0x03 expected"], output
+
+
+def test_version_cell_missing_or_swapped_fails(tmp_path):
+    layout, patch = patched()
+    layout.remove("u_ahb.u_version.g_bit\\[6\\].u_high")
+    layout.comps["u_ahb.u_version.g_bit\\[7\\].u_low"][0] = "sg13g2_tiehi"
+    layout.disconnect("vcons7", "A")
+    layout.net("ver_hi7", ("vcons7", "A"))
+    layout.nets["ver_lo7"] = [("u_ahb.u_version.g_bit\\[7\\].u_low", "L_HI")]
+    code, output = run_patch(tmp_path, layout, patch)
+    assert code == 1
+    found = problems(output)
+    assert "  - version bit 6 (ID bit 14): no high cell" in found, output
+    assert "  - version bit 7 (ID bit 15): u_ahb.u_version.g_bit[7].u_low is sg13g2_tiehi, not sg13g2_tielo" in found
+    assert "Version field: 15 cells, 7 tie-high and 8 tie-low" in output
+
+
+def test_version_other_than_expected_fails(tmp_path):
+    layout, patch = patched()
+    code, output = run_patch(tmp_path, layout, patch, "--expect-version", "0x02")
+    assert code == 1
+    assert problems(output) == ["  - version field: the wiring reads 0x03, 0x02 expected"], output
+
+
+def test_version_without_a_patch(tmp_path):
+    layout = version_field(base_layout())
+    code, output = run(tmp_path, layout, "--expect-version", "0x02")
+    assert code == 0, output
+    assert "Version read from the wiring: 0x02 (ID bits 15:8)" in output
+    assert "Inventory left for a next change" not in output
+    # and no version field without the option or a patch, as for release 2.1
+    code, output = run(tmp_path, layout)
+    assert code == 0, output
+    assert "Version field" not in output
+
+
+# inventory left for a next change
+
+def test_inventory_short_after_the_patch_is_a_report(tmp_path):
+    layout = version_field(base_layout())
+    patch = "pin spare_s00_inv0 A -\npin spare_s00_inv1 A -\n"
+    code, output = run_patch(tmp_path, apply(layout, patch), patch)
+    assert code == 0, output
+    report = output.split("Short of the table with the untouched spares (report):\n")[1].splitlines()
+    assert report[0] == ("  target row unit, unit u_a: 2 of 2 registers miss the inventory within 200 um; worst "
+                         "u_a.r[0]$_DFF_P_: logic 3/4, inverter 3/4, inversion 1/2")
+    assert report[1] == "    registers short: u_a.r[0]$_DFF_P_, u_a.r[1]$_DFF_P_"
+    assert "the 28 spares that the patch leaves untouched; the 2 it takes (0 flops, 0 clock gates)" in output
+    # the same spares missing from the layout fail the check of release 2.1
+    for name in ("spare_s00_inv0", "spare_s00_inv1"):
+        layout.remove(name)
+    code, output = run(tmp_path, layout)
+    assert code == 1
+    assert any("unit u_a: 2 of 2 registers miss the inventory" in p for p in problems(output)), output
+
+
+def test_spare_driving_a_net_of_the_patch_is_taken(tmp_path):
+    # spare_s00_inv0's output net exists already, so the patch need not name the spare to load it
+    layout = version_field(base_layout())
+    patch = "pin vcons3 B spare_s00_inv0_y\n"
+    code, output = run_patch(tmp_path, apply(layout, patch), patch)
+    assert code == 0, output
+    assert "the 29 spares that the patch leaves untouched; the 1 it takes (0 flops, 0 clock gates)" in output
