@@ -213,13 +213,15 @@ $(PNR_REPORTS)/check_floorplan.txt: scripts/check_floorplan.py flow/config.mk $(
 	mv $@.new $@
 	cat $@
 
-# the same checks on a routed layout, FLOORPLAN_CHECK_DEF
+# the same checks on a routed layout, FLOORPLAN_CHECK_DEF; FLOORPLAN_SPLICED names the spare flops
+# that a metal change splices into the chains (its patch file)
 .PHONY: floorplan-check
 FLOORPLAN_CHECK_DEF ?= $(PNR_RESULTS)/9_eco.def
 floorplan-check:
 	@test -f $(FLOORPLAN_CHECK_DEF) || { echo "floorplan check: no layout '$(FLOORPLAN_CHECK_DEF)'"; exit 1; }
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) \
-	    --netlist-def $(PNR_RESULTS)/2_scan_swap.def --config flow/config.mk --lef $(PNR_LEFS) $(FLOORPLAN_CHECK_OPTIONS)
+	    --netlist-def $(PNR_RESULTS)/2_scan_swap.def --config flow/config.mk --lef $(PNR_LEFS) $(FLOORPLAN_CHECK_OPTIONS) \
+	    $(if $(FLOORPLAN_SPLICED),--spliced $(FLOORPLAN_SPLICED))
 
 $(PNR_REPORTS)/check_placement_repaired.txt: scripts/check_floorplan.py flow/config.mk $(FLOW_SETTINGS) $(PIN_ORDER_FILE) \
         $(PNR_KEYS)/repair_place.key | $(PNR_RESULTS)/6_repair_place.odb

@@ -15,6 +15,9 @@ SCAN_NETLIST ?= $(or $(NETLIST),$(SCAN_DEFAULT_NETLIST))
 SCAN_PLACEMENT := $(if $(filter $(SCAN_DEFAULT_NETLIST),$(SCAN_NETLIST)),$(PNR_RESULTS)/6_repair_place.odb)
 SCAN_DIR ?= build/scan/$(basename $(notdir $(SCAN_NETLIST)))
 SCAN_SEED ?= 1
+# SCAN_SPLICED names the spare flops that a metal change splices into the chains: its patch file, whose
+# splice lines are read, or a list of INSTANCE CHAIN lines.
+SCAN_SPLICED ?=
 
 # Chains 0 to 6 hold the core domain and chain 7 the fabric domain, as the interface
 # specification's test mode section gives them.
@@ -28,14 +31,17 @@ SCAN_SCRIPT := scripts/scan/scan_shift.py
 # The netlist is copied into the run's folder first, so that a layout run that rewrites it
 # meanwhile cannot give the trace and the simulation two netlists. The judge's exit status
 # is kept in the folder for the targets below.
-# $(1) folder, $(2) netlist
+# $(1) folder, $(2) netlist, $(3) list of spliced spare flops, if any
 define scan_shift_run
 	@test -f $(2) || { echo "scan shift: no netlist '$(2)'"; exit 1; }
+	$(if $(3),@test -f $(3) || { echo "scan shift: no list of spliced flops '$(3)'"; exit 1; })
 	rm -rf $(1) && mkdir -p $(1)
 	cp $(2) $(1)/netlist.v
+	$(if $(3),cp $(3) $(1)/spliced.txt)
 	@start=$$(date +%s); \
 	$(PYTHON) $(SCAN_SCRIPT) expect --netlist $(1)/netlist.v --source $(2) --models $(SCAN_MODELS) \
 	    $(foreach domain,$(SCAN_DOMAINS),--domain $(domain)) --seed $(SCAN_SEED) --out $(1) \
+	    $(if $(3),--spliced $(1)/spliced.txt) \
 	    && { $(SIMULATOR) sim $(SCAN_SIM_OPTIONS) -f $(1)/plusargs.f $(SCAN_MODELS) $(1)/netlist.v \
 	    scripts/scan/scan_shift_tb.sv --top scan_shift_tb > $(1)/shift.log 2>&1; \
 	    echo "simulator exit $$?" >> $(1)/shift.log; }; \
@@ -45,7 +51,7 @@ define scan_shift_run
 endef
 
 scan-shift: | $(SCAN_PLACEMENT)
-	$(call scan_shift_run,$(SCAN_DIR),$(SCAN_NETLIST))
+	$(call scan_shift_run,$(SCAN_DIR),$(SCAN_NETLIST),$(SCAN_SPLICED))
 	@test "$$(cat $(SCAN_DIR)/judge.status)" = 0
 
 # Two copies of the netlist with one fault each must fail: in one, two neighbouring flops of
