@@ -199,6 +199,7 @@ include tools/eco.mk
 
 # wait states of single bus accesses against the hclk phase, at 8.695 ns and 7.5 ns
 include tools/wait_states.mk
+include tools/eco2.mk
 
 # Release 2.0, the 133 MHz grade: its own RTL, constraints and settings through the same flow, in a
 # folder of its own. Any target runs for the grade as grade-TARGET, such as grade-place or grade-views.
@@ -323,3 +324,31 @@ probe-133mhz: eco
 	PROBE_DB=$(ECO_RESULTS)/eco1.odb $(MAKE) --no-print-directory layout-trial TRIAL_SCRIPT=flow/probe_period.tcl \
 	    TRIAL_DIR=$(GRADE_DIR)/probe SDC_FUNC=constraints/grade_133mhz/func.sdc
 	$(PYTHON) scripts/timing/end_classes.py $(GRADE_DIR)/probe/probe_slacks_slow.tsv | tee $(GRADE_DIR)/probe/end_classes.txt
+
+# Release 2.2 (ECO 2): reserved-opcode status, made in metal only on release 2.1's routed database.
+# Its RTL is release 2.1's with eco2/rtl.patch, its model and bench release 1.1's patched copy (from
+# eco-src) with eco2/model.patch and eco2/tb.patch; each run patches a folder of its own.
+.PHONY: eco2-src eco2-synth
+ECO2_DIR := build/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_PATCHES := $(sort $(wildcard eco2/*.patch))
+ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
+ECO2_CONFIG := signoff/$(TOP)_133mhz_eco2.toml
+ECO2_VARS := RTL_DIR=$(ECO2_SRC)/rtl SYNTH_DIR=$(ECO2_SYNTH_DIR) SDC_FUNC=constraints/grade_133mhz/func.sdc \
+    SDC_SHIFT=constraints/grade_133mhz/shift.sdc
+
+eco2-src: eco-src
+	@mkdir -p $(ECO2_SRC) && new=$$(mktemp -d $(ECO2_DIR)/src.new.XXXXXX) && \
+	mkdir -p $$new/rtl && rsync -a rtl_133mhz_spares/ $$new/rtl/ && \
+	rsync -a --exclude __pycache__ $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests $$new/ && \
+	for patch in $(ECO2_PATCHES); do \
+	    patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $$new < $$patch \
+	    || { echo "eco2: $$patch does not apply"; rm -rf $$new; exit 1; }; done && \
+	rsync -rc --delete $$new/ $(ECO2_SRC)/ && rm -rf $$new
+	@echo "eco2: $(ECO2_PATCHES) applied in $(ECO2_SRC)"
+
+eco2-synth: eco2-src
+	$(MAKE) --no-print-directory synth $(ECO2_VARS)
+
+# the patch on release 2.1's placement and its proof ahead of routing
+include tools/eco2_patch.mk
