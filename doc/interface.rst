@@ -12,7 +12,8 @@ functional ECO on the routed layout of release 1.0, and adds the SATURATION
 register at AHB address 0x3008. Ports, pins and every other behaviour are the
 same in both. Where they differ, the text names the release. Release 2.0 is a
 133 MHz grade of release 1.1, and its section at the end gives all that
-differs in it.
+differs in it, as do the sections of release 2.1 (spare cells) and release
+2.2 (the RESERVED register at 0x300C).
 
 Ports
 -----
@@ -121,7 +122,7 @@ is accepted in that cycle waits in the skid register. The sequencer keeps
 Each packet has four slots. Slots 0 and 1 go to the load/store units LS0 and
 LS1, slots 2 and 3 to the ALU/MAC units MAC0 and MAC1. An all-zero slot is a
 NOP, and a packet of four NOPs is an empty packet. Reserved opcodes execute as
-NOP.
+NOP. Release 2.2 also records them in RESERVED (section Release 2.2).
 
 Pipeline and visibility
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,8 +169,9 @@ It freezes for one cycle after a packet leaves R in these cases:
   as the packet leaves R, LS1's in the frozen cycle after it;
 * an AHB access to a data or coefficient bank takes the memory (one frozen
   cycle for each access);
-* in release 1.1, an AHB read of SATURATION takes the memory grant like a bank
-  access (one frozen cycle for each read), although it enables no bank.
+* from release 1.1, an AHB read of SATURATION, and in release 2.2 of RESERVED,
+  takes the memory grant like a bank access (one frozen cycle for each read),
+  although it enables no bank.
 
 Stalls change timing only. They never change results.
 
@@ -541,7 +543,8 @@ alignment gets an ERROR response.
        1.0, 0x02 in release 1.1), ``REG_ENTRIES`` in bits 7:0. It reads
        0x4A44_010C in release 1.0 and 0x4A44_020C in release 1.1. Releases
        2.0 and 2.1 read 0x4A44_020C; in release 2.1 the version field can be
-       changed in metal alone (section Release 2.1).
+       changed in metal alone (section Release 2.1). Release 2.2 reads
+       0x4A44_030C.
      - read; writes are ignored
    * - 0x3004
      - STATUS: bit 0 the core is in reset, bit 1 the crossing is being
@@ -552,12 +555,19 @@ alignment gets an ERROR response.
        bit 0 MAC0 saturated a write-back since the last read, bit 1 the same
        for MAC1, bits 31:2 zero
      - read, which clears the bits; writes are ignored
+   * - 0x300C
+     - RESERVED (release 2.2 only; an unmapped address before): bit 0 a
+       packet with a reserved opcode in slot 0 (LS0) has left R since the
+       last read, bits 1, 2 and 3 the same for slots 1 (LS1), 2 (MAC0) and
+       3 (MAC1), bits 31:4 zero
+     - read, which clears the bits; writes are ignored
    * - any other
      -
      - ERROR
 
-ID and STATUS answer with no wait state. A memory access, and in release 1.1
-a read of SATURATION, crosses into the core
+ID and STATUS answer with no wait state. A memory access, and from release
+1.1 a read of SATURATION (from release 2.2 also of RESERVED), crosses into
+the core
 clock domain and inserts wait states until it is done: at least six in
 releases 1.0 and 1.1 (five in release 2.0, section Release 2.0 (133 MHz
 grade)), when the core grants the memory at once. A frozen pipeline does not delay the grant,
@@ -567,8 +577,8 @@ packets is free: a packet that reads a word that the bus writes at about the
 same time may see either value. An ERROR response takes two cycles, with
 ``hreadyout`` low in the first and high in the second and ``hresp`` high in
 both. No wait state comes before them. Writes to ID and
-STATUS, and in release 1.1 to SATURATION, get a zero-wait OKAY, also while the
-core is in reset. While ``hresetn`` is low, ``hreadyout`` is high
+STATUS, from release 1.1 to SATURATION and in release 2.2 to RESERVED, get a
+zero-wait OKAY, also while the core is in reset. While ``hresetn`` is low, ``hreadyout`` is high
 and ``hresp`` is OKAY, as AHB-Lite asks of a slave in reset.
 
 SATURATION register (release 1.1)
@@ -638,7 +648,7 @@ table gives, and in no other cycle.
      - AHB read or write that ends with OKAY
      - its frozen cycle
    * - no bank
-     - AHB read of SATURATION (release 1.1)
+     - AHB read of SATURATION (from release 1.1) or of RESERVED (release 2.2)
      - none; the read still takes a frozen cycle
 
 IN and OUT use the FIFOs and never a bank. Every enabled cycle is exactly one
@@ -714,8 +724,9 @@ set, or the core enters reset before it completes) ends with ERROR, and a
 write that ends so may or may not have been made. A memory access presented
 in the first cycles after ``rst_n`` rises may therefore end with ERROR, until
 STATUS bit 0 clears about three ``clk`` and two ``hclk`` cycles later. ID and
-STATUS accesses, and writes to SATURATION, are never refused; a read of
-SATURATION is refused like a memory access. The fabric needs the 16-cycle minimum of ``rst_n`` too,
+STATUS accesses, and writes to SATURATION and RESERVED, are never refused; a
+read of SATURATION or RESERVED is refused like a memory access. The core reset
+clears RESERVED (release 2.2). The fabric needs the 16-cycle minimum of ``rst_n`` too,
 since it must drop a waiting request before the core leaves reset. In
 releases 1.0 and 1.1 this holds for any ``hclk`` above about 30 MHz (release
 2.0: above about 25 MHz, section Release 2.0 (133 MHz grade)).
@@ -737,9 +748,10 @@ presented in the first cycle after ``hresetn`` rises therefore completes with
 OKAY and the right data. For up to two ``hclk`` cycles after ``hresetn`` rises,
 STATUS bit 0 reads 0 even if the core is in reset, and an access presented
 then ends with ERROR once the core reset shows. The core, the streams and the packet port are not
-affected by ``hresetn``, and neither is SATURATION (release 1.1). A
-SATURATION read that the core has taken before ``hresetn`` falls still clears
-the bits in the core, and its word is thrown away with the flush.
+affected by ``hresetn``, and neither are SATURATION (release 1.1) and RESERVED
+(release 2.2). A read of either that the core has taken before ``hresetn``
+falls still clears the bits in the core, and its word is thrown away with the
+flush.
 
 Test mode
 ---------
@@ -923,3 +935,72 @@ Its version field, bits 15:8, now comes from eight pairs of constant cells, a
 tie-high and a tie-low for each bit with the bit wired to one of them, so that
 a later release can set another version by a change in metal alone; its value
 is unchanged.
+
+Release 2.2 (reserved-opcode status)
+------------------------------------
+
+Release 2.2 is release 2.1 with the RESERVED register at 0x300C, and the ID
+register reads 0x4A44_030C. Up to release 2.1 a reserved opcode executes as
+NOP and leaves no trace, so a program built for another encoding, or a
+corrupted program word, runs on silently. Release 2.2 keeps the NOP and
+records each such slot, so that software can read RESERVED after a block of
+work. Everything else that this document gives for release 2.1 holds
+unchanged: ports, pins, timing at ``clk`` 7.5 ns, the AHB-Lite map but for
+0x300C, the wait states and every function.
+
+RESERVED register
+~~~~~~~~~~~~~~~~~
+
+Bit s belongs to slot s: bit 0 LS0, bit 1 LS1, bit 2 MAC0, bit 3 MAC1. The
+register lives in the core clock domain.
+
+* A slot's opcode (bits 23:19) is reserved from 0x09 to 0x1F in a load/store
+  slot and from 0x0A to 0x0F in an ALU/MAC slot; 0x10 to 0x1F in an ALU/MAC
+  slot are the dual multiplies. The opcode field alone decides. A reserved
+  register index or a reserved field of a defined opcode keeps its effect
+  (section Registers) and sets nothing.
+* A bit is set at the ``clk`` edge at which a packet leaves R with a reserved
+  opcode in its slot, that is, the edge at which the packet in the port
+  register moves on. Each packet is counted once: a packet held in R by the
+  streams, the frozen cycle of a bank conflict or of a bus access, a packet
+  waiting in the skid register and a gap in ``pkt_valid`` neither repeat nor
+  drop a count, and an empty cycle counts nothing. The bit stays set until a
+  read clears it.
+* A read returns the bits and clears them at one ``clk`` edge, the edge at
+  which the core side loads the word that the crossing carries back to the
+  fabric, as for SATURATION. The read returns the bits as they were before
+  that edge. A packet that leaves R at that same edge is not in the word, its
+  bit stays set, and it shows in the next read.
+* So every reserved slot is returned by exactly one read, but for the flush
+  below. One whose packet leaves R before the read's address phase is in that
+  read or an earlier one, one that leaves R after the ``hclk`` edge that ends
+  the read is in a later read, and one in between is in this read or the
+  next, never in both and never in neither.
+* The core reset clears the register. The fabric reset leaves it as it is. A
+  read that the core has taken when ``hresetn`` falls is completed in the core
+  and clears the bits, but its word is thrown away with the flush, and the
+  bits that it held are lost (section Fabric reset).
+* A write to 0x300C is ignored and ends with a zero-wait OKAY. 0x3010 and
+  every other unmapped address still end with ERROR.
+
+A read of RESERVED crosses into the core like a read of SATURATION. It
+inserts the same wait states as a memory read (at 7.5 ns: 6, or 7 with a
+busy core, sections Wait states and Wait states with a busy core), ends with
+ERROR while the core is in reset, waits during the flush after a fabric reset,
+and takes the memory grant with its one frozen pipeline cycle. It enables no
+bank. Reads of SATURATION and RESERVED are served in the order in which they
+reach the slave, one at a time, and neither reads nor clears the other's bits.
+
+For example, packets with opcode 0x0B in slot 2 leave R at edges 200 and 240,
+and a read of RESERVED clears at edge 220. The read returns 0x4 and the next
+read 0x4 again. Had the second packet left R at edge 220 itself, the first
+read would return 0x4, and the second 0x4 as well. A packet with 0x10 in slot
+2 (a dual multiply) or 0x09 in slot 2 (MOV) sets nothing, and 0x09 in slot 0
+sets bit 0.
+
+Scan chains
+~~~~~~~~~~~
+
+The four RESERVED flops join four of the core chains, one each, so chains 0
+to 6 are still balanced within one flop: chains 1, 4, 5 and 6 hold 747 flops,
+chains 0, 2 and 3 hold 746, and chain 7 holds 100.
