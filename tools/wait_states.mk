@@ -129,3 +129,33 @@ wait-states-selftest: eco-src
 	    && grep -q 'grant [0-9]* clk edges after the copy, 1 to 2 allowed' $(WAIT_STATES_BUSY_DIR)/selftest_mutant/sim.log \
 	    && echo "wait states self-test: the grant that waits out the deferred cycle fails the stage check, as it must" \
 	    || { echo "wait states self-test: the grant that waits out the deferred cycle was not caught"; exit 1; }
+
+# Release 2.2 adds RESERVED (AHB 0x300C), whose read crosses as a SATURATION
+# read does, with the same wait states at 7.5 ns. Its RTL is the patched copy
+# that make eco2-src writes. Both benches read it only with +reserved, so the
+# runs of releases 1.1 and 2.0 above are unchanged.
+WAIT_STATES_ECO2_DIR := build/wait_states_eco2
+WAIT_STATES_RTL_2_2 = $(ECO2_SRC)/rtl
+WAIT_STATES_EXPECT_2_2 := $(WAIT_STATES_EXPECT_2_0) +reserved +reserved_min=6 +reserved_max=6 +reserved_mean_milli=6000
+
+.PHONY: wait-states-eco2 wait-states-eco2-selftest
+
+wait-states-eco2: eco2-src
+	$(call wait_states_run,$(WAIT_STATES_ECO2_DIR)/release_2_2,$(WAIT_STATES_RTL_2_2),7.5,$(WAIT_STATES_EXPECT_2_2))
+	$(call wait_states_busy_run,$(WAIT_STATES_ECO2_DIR)/busy_release_2_2,$(WAIT_STATES_RTL_2_2),7.5,$(WAIT_STATES_STEP_PS),+reserved)
+	@grep -qx PASS $(WAIT_STATES_ECO2_DIR)/release_2_2/verdict.txt \
+	    && grep -qx PASS $(WAIT_STATES_ECO2_DIR)/busy_release_2_2/verdict.txt
+
+# The idle bench must fail on a wrong RESERVED minimum and name it, and on
+# release 2.0's RTL, where 0x300C is unmapped and the read ends with ERROR.
+wait-states-eco2-selftest: eco2-src
+	$(call wait_states_run,$(WAIT_STATES_ECO2_DIR)/selftest_minimum,$(WAIT_STATES_RTL_2_2),7.5,$(subst +reserved_min=6,+reserved_min=5,$(WAIT_STATES_EXPECT_2_2)))
+	@grep -qx FAIL $(WAIT_STATES_ECO2_DIR)/selftest_minimum/verdict.txt \
+	    && grep -q 'RESERVED read: 6 to 6 wait states, expected 5 to 6' $(WAIT_STATES_ECO2_DIR)/selftest_minimum/sim.log \
+	    && echo "wait states self-test: the wrong RESERVED minimum fails, as it must" \
+	    || { echo "wait states self-test: the wrong RESERVED minimum was not caught"; exit 1; }
+	$(call wait_states_run,$(WAIT_STATES_ECO2_DIR)/selftest_unmapped,$(WAIT_STATES_RTL_2_0),7.5,$(WAIT_STATES_EXPECT_2_2))
+	@grep -qx FAIL $(WAIT_STATES_ECO2_DIR)/selftest_unmapped/verdict.txt \
+	    && grep -q 'RESERVED read at 300c, offset 0 ps: hresp 1' $(WAIT_STATES_ECO2_DIR)/selftest_unmapped/sim.log \
+	    && echo "wait states self-test: the RESERVED read of release 2.0, where it is unmapped, fails, as it must" \
+	    || { echo "wait states self-test: the RESERVED read of release 2.0 was not caught"; exit 1; }

@@ -72,7 +72,8 @@
 //
 // Plusargs: +period_ns=T, +step_ps=S, +bound_grant_delay=N (the G that the
 // bounds use, 1 unless a self-test narrows it), +no_traffic (an idle core, for
-// the self-test of the contention check), +trace.
+// the self-test of the contention check), +reserved (a read of RESERVED, release
+// 2.2, as an eighth kind; it crosses as a SATURATION read does), +trace.
 module jura_wait_states_busy_tb;
 
     timeunit 1ps;
@@ -90,6 +91,7 @@ module jura_wait_states_busy_tb;
     localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
     localparam logic [13:0] STATUS_ADDRESS = 14'h3004;
     localparam logic [13:0] SATURATION_ADDRESS = 14'h3008;
+    localparam logic [13:0] RESERVED_ADDRESS = 14'h300C;
 
     // stages of the crossing (see the derivation above)
     localparam int LAUNCH_HCLK_EDGES = 1;
@@ -103,8 +105,8 @@ module jura_wait_states_busy_tb;
     // the grant delay that the interface document allows (section AHB-Lite slave)
     localparam int SPEC_GRANT_DELAY = 1;
 
-    // access kinds
-    localparam int KINDS = 7;
+    // access kinds; RESERVED only with +reserved
+    localparam int KINDS = 8;
     localparam int DATA_WRITE = 0;
     localparam int DATA_READ = 1;
     localparam int COEFFICIENT0_WRITE = 2;
@@ -112,12 +114,14 @@ module jura_wait_states_busy_tb;
     localparam int COEFFICIENT1_WRITE = 4;
     localparam int COEFFICIENT1_READ = 5;
     localparam int SATURATION_READ = 6;
+    localparam int RESERVED_READ = 7;
 
     // run settings
     real    period_ns = 8.695;
     longint clk_period_ps = 8695;
     longint step_ps = 5;
     int     bound_grant_delay = SPEC_GRANT_DELAY;
+    int     kinds = KINDS - 1;
     logic   traffic_on = 1'b1;
     int     errors = 0;
     logic   trace = 1'b0;
@@ -202,12 +206,13 @@ module jura_wait_states_busy_tb;
             COEFFICIENT0_READ: return "coefficient bank 0 read";
             COEFFICIENT1_WRITE: return "coefficient bank 1 write";
             COEFFICIENT1_READ: return "coefficient bank 1 read";
-            default: return "SATURATION read";
+            SATURATION_READ: return "SATURATION read";
+            default: return "RESERVED read";
         endcase
     endfunction
 
     function automatic logic kind_write(int kind);
-        return kind != SATURATION_READ && kind % 2 == 0;
+        return kind < SATURATION_READ && kind % 2 == 0;
     endfunction
 
     // The bus uses data words 0 to 1023; the packets' pointers stay in words
@@ -218,7 +223,8 @@ module jura_wait_states_busy_tb;
             DATA_WRITE, DATA_READ: return 14'((index * 37 % 1024) * 4);
             COEFFICIENT0_WRITE, COEFFICIENT0_READ: return 14'h2000 + 14'((index * 11 % 256) * 4);
             COEFFICIENT1_WRITE, COEFFICIENT1_READ: return 14'h2400 + 14'((index * 13 % 256) * 4);
-            default: return SATURATION_ADDRESS;
+            SATURATION_READ: return SATURATION_ADDRESS;
+            default: return RESERVED_ADDRESS;
         endcase
     endfunction
 
@@ -245,6 +251,7 @@ module jura_wait_states_busy_tb;
         void'($value$plusargs("step_ps=%d", step_ps));
         void'($value$plusargs("bound_grant_delay=%d", bound_grant_delay));
         traffic_on = !$test$plusargs("no_traffic");
+        if ($test$plusargs("reserved")) kinds = KINDS;
         trace = $test$plusargs("trace");
         if (clk_period_ps < 2000 || step_ps < 1 || bound_grant_delay < 0) begin
             fail($sformatf("bad settings: clk %0d ps, step %0d ps, grant delay %0d", clk_period_ps, step_ps, bound_grant_delay));
@@ -680,10 +687,10 @@ module jura_wait_states_busy_tb;
                  bound_grant_delay, low[1], high[1], low[0], high[0]);
 
         for (longint offset = 0; offset < clk_period_ps; offset += step_ps) begin
-            for (int kind = 0; kind < KINDS; kind++) begin
+            for (int kind = 0; kind < kinds; kind++) begin
                 automatic logic        write = kind_write(kind);
                 automatic logic [13:0] address = kind_address(kind, offsets);
-                automatic logic [31:0] value = 32'h9E37_79B9 * (offsets * KINDS + kind + 1);
+                automatic logic [31:0] value = 32'h9E37_79B9 * (offsets * kinds + kind + 1);
                 automatic string       what;
                 logic [31:0] read_data;
                 logic        error;
@@ -707,6 +714,9 @@ module jura_wait_states_busy_tb;
                 end else if (kind == SATURATION_READ) begin
                     // the traffic's MAC slots are dual multiplies, which never saturate
                     if (read_data !== 32'd0) fail($sformatf("%s: read %h, no saturating packet was sent", what, read_data));
+                end else if (kind == RESERVED_READ) begin
+                    // the traffic has no reserved opcode
+                    if (read_data !== 32'd0) fail($sformatf("%s: read %h, no reserved opcode was sent", what, read_data));
                 end else if (read_data !== data_written[kind - 1]) begin
                     fail($sformatf("%s: read %h, wrote %h", what, read_data, data_written[kind - 1]));
                 end
@@ -728,7 +738,7 @@ module jura_wait_states_busy_tb;
             automatic int class_fewest [2] = '{1000, 1000};
             automatic int class_most [2] = '{-1, -1};
             automatic longint class_total [2] = '{0, 0};
-            for (int kind = 0; kind < KINDS; kind++) begin
+            for (int kind = 0; kind < kinds; kind++) begin
                 automatic int w = kind_write(kind);
                 automatic int n = count[kind][0] + count[kind][1];
                 automatic int f = fewest[kind][0] < fewest[kind][1] ? fewest[kind][0] : fewest[kind][1];

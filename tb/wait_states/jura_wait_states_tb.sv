@@ -2,7 +2,9 @@
 // The clock edge that takes each address phase is stepped across a whole clk
 // period. Every access is checked against the count that the crossing's
 // handshake gives at its phase, and the fewest and most of each kind against
-// the expected values given as plusargs.
+// the expected values given as plusargs. With +reserved the sweep adds a
+// read of RESERVED (release 2.2), expected in +reserved_min, +reserved_max and
+// +reserved_mean_milli.
 module jura_wait_states_tb;
 
     timeunit 1ps;
@@ -19,13 +21,14 @@ module jura_wait_states_tb;
     localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
     localparam logic [13:0] STATUS_ADDRESS = 14'h3004;
     localparam logic [13:0] SATURATION_ADDRESS = 14'h3008;
+    localparam logic [13:0] RESERVED_ADDRESS = 14'h300C;
 
     // clk edges after the one that raises the request, to the acknowledge
     localparam int WRITE_EDGES = 5;
     localparam int READ_EDGES = 6;
 
-    // access kinds
-    localparam int KINDS = 7;
+    // access kinds; RESERVED only with +reserved
+    localparam int KINDS = 8;
     localparam int DATA_WRITE = 0;
     localparam int DATA_READ = 1;
     localparam int COEFFICIENT0_WRITE = 2;
@@ -33,17 +36,21 @@ module jura_wait_states_tb;
     localparam int COEFFICIENT1_WRITE = 4;
     localparam int COEFFICIENT1_READ = 5;
     localparam int SATURATION_READ = 6;
+    localparam int RESERVED_READ = 7;
 
     // expectation classes
-    localparam int CLASSES = 3;
+    localparam int CLASSES = 4;
     localparam int CLASS_WRITE = 0;
     localparam int CLASS_READ = 1;
     localparam int CLASS_SATURATION = 2;
+    localparam int CLASS_RESERVED = 3;
 
     // run settings
     real    period_ns = 8.695;
     longint clk_period_ps = 8695;
     longint step_ps = 5;
+    int     kinds = KINDS - 1;
+    int     classes = CLASSES - 1;
     int     expect_min [CLASSES];
     int     expect_max [CLASSES];
     int     expect_mean_milli [CLASSES];
@@ -123,7 +130,8 @@ module jura_wait_states_tb;
             COEFFICIENT0_READ: return "coefficient bank 0 read";
             COEFFICIENT1_WRITE: return "coefficient bank 1 write";
             COEFFICIENT1_READ: return "coefficient bank 1 read";
-            default: return "SATURATION read";
+            SATURATION_READ: return "SATURATION read";
+            default: return "RESERVED read";
         endcase
     endfunction
 
@@ -131,17 +139,19 @@ module jura_wait_states_tb;
         case (class_index)
             CLASS_WRITE: return "write";
             CLASS_READ: return "read";
-            default: return "saturation";
+            CLASS_SATURATION: return "saturation";
+            default: return "reserved";
         endcase
     endfunction
 
     function automatic int kind_class(int kind);
         if (kind == SATURATION_READ) return CLASS_SATURATION;
+        if (kind == RESERVED_READ) return CLASS_RESERVED;
         return kind % 2 == 0 ? CLASS_WRITE : CLASS_READ;
     endfunction
 
     function automatic logic kind_write(int kind);
-        return kind != SATURATION_READ && kind % 2 == 0;
+        return kind < SATURATION_READ && kind % 2 == 0;
     endfunction
 
     // settings
@@ -158,7 +168,11 @@ module jura_wait_states_tb;
         end
         void'($value$plusargs("step_ps=%d", step_ps));
         trace = $test$plusargs("trace");
-        for (int c = 0; c < CLASSES; c++) begin
+        if ($test$plusargs("reserved")) begin
+            kinds = KINDS;
+            classes = CLASSES;
+        end
+        for (int c = 0; c < classes; c++) begin
             read_expectation({class_name(c), "_min"}, expect_min[c]);
             read_expectation({class_name(c), "_max"}, expect_max[c]);
             read_expectation({class_name(c), "_mean_milli"}, expect_mean_milli[c]);
@@ -266,7 +280,8 @@ module jura_wait_states_tb;
             DATA_WRITE, DATA_READ: return 14'((index * 37 % 2048) * 4);
             COEFFICIENT0_WRITE, COEFFICIENT0_READ: return 14'h2000 + 14'((index * 11 % 256) * 4);
             COEFFICIENT1_WRITE, COEFFICIENT1_READ: return 14'h2400 + 14'((index * 13 % 256) * 4);
-            default: return SATURATION_ADDRESS;
+            SATURATION_READ: return SATURATION_ADDRESS;
+            default: return RESERVED_ADDRESS;
         endcase
     endfunction
 
@@ -297,10 +312,10 @@ module jura_wait_states_tb;
         $display("clk %0d ps, hclk %0d ps, offsets every %0d ps", clk_period_ps, HCLK_PERIOD_PS, step_ps);
 
         for (longint offset = 0; offset < clk_period_ps; offset += step_ps) begin
-            for (int kind = 0; kind < KINDS; kind++) begin
+            for (int kind = 0; kind < kinds; kind++) begin
                 automatic logic        write = kind_write(kind);
                 automatic logic [13:0] address = kind_address(kind, offsets);
-                automatic logic [31:0] value = 32'h9E37_79B9 * (offsets * KINDS + kind + 1);
+                automatic logic [31:0] value = 32'h9E37_79B9 * (offsets * kinds + kind + 1);
                 logic [31:0] read_data;
                 logic        error;
                 longint      edge_ps;
@@ -320,6 +335,8 @@ module jura_wait_states_tb;
                     data_written[kind] = value;
                 end else if (kind == SATURATION_READ) begin
                     if (read_data !== 32'd0) fail($sformatf("SATURATION read %h with no packet run", read_data));
+                end else if (kind == RESERVED_READ) begin
+                    if (read_data !== 32'd0) fail($sformatf("RESERVED read %h with no packet run", read_data));
                 end else if (read_data !== data_written[kind - 1]) begin
                     fail($sformatf("%s at %h, offset %0d ps: read %h, wrote %h",
                                    kind_name(kind), address, offset, read_data, data_written[kind - 1]));
@@ -335,7 +352,7 @@ module jura_wait_states_tb;
 
         // figures and the expected range of each class
         tolerance_milli = int'(1 + 2000 * step_ps / clk_period_ps);
-        for (int kind = 0; kind < KINDS; kind++) begin
+        for (int kind = 0; kind < kinds; kind++) begin
             automatic int class_index = kind_class(kind);
             automatic int mean_milli = int'((total[kind] * 1000 + count[kind] / 2) / count[kind]);
             $display("wait states: %s, %0d to %0d, mean %0d.%03d over %0d phases", kind_name(kind),
