@@ -179,8 +179,10 @@ VIEWS_CHECK_TARGET ?= views
 VIEWS_REFERENCE_LEF ?=
 VIEWS_EQUIVALENCE_DIR ?= build/eqcheck_views
 # An ECO's RTL and synthesis folders reach the netlist's equivalence check only, so that no other
-# step rebuilds release 1.0 from them.
+# step rebuilds release 1.0 from them. VIEWS_EQUIVALENCE_ELSEWHERE, a reason, leaves eqcheck out where
+# it gives no answer and names the check that stands in.
 VIEWS_EQUIVALENCE_VARS ?=
+VIEWS_EQUIVALENCE_ELSEWHERE ?=
 views-check: $(VIEWS_CHECK_TARGET)
 	@failed=0; \
 	$(PYTHON) scripts/views/check_abstract.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(VIEWS_CHECK_DEF) \
@@ -188,9 +190,11 @@ views-check: $(VIEWS_CHECK_TARGET)
 	    --top $(TOP) --reserved-layer TopMetal2 || failed=$$((failed + 1)); \
 	$(PYTHON) scripts/views/check_timing_views.py --views $(VIEWS_DIR) --top $(TOP) --corners $(LIBERTY_CORNERS) \
 	    --sdc $(SDC_FUNC) $(SDC_SHIFT) --cap-scale "$(CORNER_CAP_SCALE)" || failed=$$((failed + 1)); \
+	$(if $(VIEWS_EQUIVALENCE_ELSEWHERE),echo "views check: the netlist's equivalence is not run here: $(VIEWS_EQUIVALENCE_ELSEWHERE)"; \
+	echo "views check: $$failed of 2 failed";,\
 	$(MAKE) --no-print-directory eqcheck-layout LAYOUT_NETLIST=$(VIEWS_DIR)/$(TOP).v \
 	    EQCHECK_LAYOUT_DIR=$(VIEWS_EQUIVALENCE_DIR) $(VIEWS_EQUIVALENCE_VARS) || failed=$$((failed + 1)); \
-	echo "views check: $$failed of 3 failed"; \
+	echo "views check: $$failed of 3 failed";) \
 	test $$failed -eq 0
 
 # checks of the stitched placement
