@@ -2,7 +2,7 @@
 checks of a patched placement: connections change, wires stay as they were.
 
 Run as: openroad -python -exit scripts/eco2/apply_patch_def.py, with PATCH_LEFS, PATCH_DEF_IN,
-PATCH_FILE and PATCH_DEF_OUT set.
+PATCH_FILE and PATCH_DEF_OUT set, and PATCH_CHANGED_OUT for the list of the nets whose pins changed.
 """
 
 import os
@@ -25,6 +25,7 @@ block = design.getBlock()
 
 failures = 0
 lines = 0
+changed = []
 for number, raw in enumerate(open(os.environ["PATCH_FILE"]), 1):
     words = raw.split("#", 1)[0].split()
     if not words or words[0] == "splice":
@@ -41,6 +42,7 @@ for number, raw in enumerate(open(os.environ["PATCH_FILE"]), 1):
         failures += 1
         continue
     if terminal.getNet():
+        changed.append(terminal.getNet().getName())
         terminal.disconnect()
     if net_name != "-":
         net = block.findNet(net_name) or block.findNet(escaped(net_name))
@@ -51,10 +53,14 @@ for number, raw in enumerate(open(os.environ["PATCH_FILE"]), 1):
                 continue
             net = odb.dbNet_create(block, net_name)
         terminal.connect(net)
+        changed.append(net.getName())
     lines += 1
 
 if failures:
     print(f"patch refused: {failures} lines")
     sys.exit(1)
 odb.write_def(block, os.environ["PATCH_DEF_OUT"])
+if os.environ.get("PATCH_CHANGED_OUT"):
+    with open(os.environ["PATCH_CHANGED_OUT"], "w") as file:
+        file.write("\n".join(sorted(set(changed))) + "\n")
 print(f"patch: {lines} pin lines applied")
