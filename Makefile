@@ -26,14 +26,14 @@ ECO_CONFIG := signoff/$(TOP)_eco1.toml
 
 # What CI runs on every landing, each step counted. The steps run in five groups side by side, each
 # group's steps in turn: the groups share no build folder (release 1.0's layout, release 2.0's,
-# release 2.1's, and the benches in two). Each step's output is in build/check/STEP.log; a failing
-# step's last lines are printed.
+# release 2.1's with release 2.2's patch on it, and the benches in two). Each step's output is in
+# build/check/STEP.log; a failing step's last lines are printed.
 CHECK_GROUPS := CHECK_RELEASE CHECK_GRADE CHECK_SPARES CHECK_BENCH CHECK_BENCH_GRADE
 CHECK_RELEASE := ci-flow ci-equivalence ci-early scan-shift-ci test-scripts gating xcheck
-CHECK_GRADE := grade-ci-flow grade-ci-equivalence ci-early-133mhz
-CHECK_SPARES := ci-spare-check spares-ci-equivalence ci-early-spares
-CHECK_BENCH := test-model test-model-eco1 ci-signoff ci-signoff-eco1 eco-equivalence
-CHECK_BENCH_GRADE := bench-sim ci-signoff-133mhz ci-signoff-spares wait-states
+CHECK_GRADE := grade-ci-flow grade-ci-equivalence ci-early-133mhz ci-signoff-eco2
+CHECK_SPARES := ci-spare-check spares-ci-equivalence ci-early-spares eco2-ci-equivalence eco2-ci-equivalence-selftest
+CHECK_BENCH := test-model test-model-eco1 test-model-eco2 ci-signoff ci-signoff-eco1 eco-equivalence
+CHECK_BENCH_GRADE := bench-sim ci-signoff-133mhz ci-signoff-spares wait-states wait-states-eco2
 CHECK_STEPS := $(foreach group,$(CHECK_GROUPS),$($(group)))
 
 # $(1) the steps of one group
@@ -48,7 +48,7 @@ endef
 
 check:
 	@rm -rf build/check && mkdir -p build/check; start=$$(date +%s); \
-	$(MAKE) --no-print-directory eco-src > build/check/eco-src.log 2>&1 || { cat build/check/eco-src.log; exit 1; }; \
+	$(MAKE) --no-print-directory eco2-src > build/check/eco-src.log 2>&1 || { cat build/check/eco-src.log; exit 1; }; \
 	$(foreach group,$(CHECK_GROUPS),$(call check_group,$($(group)))) \
 	wait; \
 	passed=0; failed=0; \
@@ -81,13 +81,15 @@ ci-early: $(PNR_REPORTS)/ci_check.passed
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/5_scan_stitch.def --out build/signoff/early
 
 test-scripts: $(PNR_REPORTS)/ci_check.passed
-	LAYOUT_LEFS="$(PNR_LEFS)" $(PYTHON) -m pytest -q scripts
+	LAYOUT_LEFS="$(PNR_LEFS)" LAYOUT_TOOL=$(LAYOUT_TOOL) $(PYTHON) -m pytest -q scripts
 
-# The whole sign-off: release 1.0, the ECO of release 1.1, the 133 MHz grade of release 2.0 and its
-# base-layer revision with spares, release 2.1, to GDS and their views, the four sign-off
-# configurations side by side, and meanwhile the project's own checks on each routed layout (release
-# 2.1's with the spare check). Release 2.1's setup reserve is read from its sign-off timing once that
-# run has ended. The worst-path tables and the flow-to-sign-off slack comparison follow as reports and
+# The whole sign-off: release 1.0, the ECO of release 1.1, the 133 MHz grade of release 2.0, its
+# base-layer revision with spares, release 2.1, and the metal change of release 2.2, to GDS and their
+# views, the five sign-off configurations side by side, and meanwhile the project's own checks on each
+# routed layout (releases 2.1 and 2.2 with the spare check) and the committed placement patch of
+# release 2.2 against the one the routed layout gives. Release 2.1's setup reserve is read from its
+# sign-off timing once that run has ended; release 2.2's, which the change may spend, is reported.
+# The worst-path tables and the flow-to-sign-off slack comparison follow as reports and
 # are not counted.
 SIGNOFF_CHECKS := scan-shift xcheck gating power floorplan-check feed-points-check views-check
 SIGNOFF_REPORTS := timing-paths slack-comparison
@@ -117,20 +119,26 @@ ECO_CHECK_VARS := XCHECK_RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb POWER_PACKA
     SIGNOFF_DIR=build/signoff/$(TOP)_eco1 SLACK_FLOW=$(ECO_DIR)/pnr/reports/eco1_slacks
 
 .PHONY: signoff-checks-eco1 signoff-reports signoff-reports-eco1
-signoff: views eco eco-views grade-views spares-views
+signoff: views eco eco-views grade-views spares-views eco2-views
 	@mkdir -p build/signoff; status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/release.log 2>&1 & release=$$!; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/eco1.log 2>&1 & eco=$$!; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/133mhz.log 2>&1 & grade=$$!; \
 	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/spares.log 2>&1 & spares=$$!; \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/eco2.log 2>&1 & eco2=$$!; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-checks-eco1 || status=1; \
 	$(MAKE) --no-print-directory signoff-checks-133mhz || status=1; \
 	$(MAKE) --no-print-directory signoff-checks-spares || status=1; \
+	$(MAKE) --no-print-directory signoff-checks-eco2 || status=1; \
+	$(MAKE) --no-print-directory eco2-placement-patch-check || status=1; \
 	wait $$release || status=1; wait $$eco || status=1; wait $$grade || status=1; wait $$spares || status=1; \
+	wait $$eco2 || status=1; \
 	$(MAKE) --no-print-directory setup-reserve SIGNOFF_DIR=build/signoff/$(TOP)_133mhz_spares || status=1; \
-	cat build/signoff/release.log build/signoff/eco1.log build/signoff/133mhz.log build/signoff/spares.log; \
-	$(MAKE) --no-print-directory signoff-reports signoff-reports-eco1 signoff-reports-133mhz signoff-reports-spares; \
+	cat build/signoff/release.log build/signoff/eco1.log build/signoff/133mhz.log build/signoff/spares.log \
+	    build/signoff/eco2.log; \
+	$(MAKE) --no-print-directory signoff-reports signoff-reports-eco1 signoff-reports-133mhz signoff-reports-spares \
+	    signoff-reports-eco2; \
 	exit $$status
 
 # $(1) variables of the layout, $(2) the checks if not the release's
@@ -352,3 +360,37 @@ eco2-synth: eco2-src
 
 # the patch on release 2.1's placement and its proof ahead of routing
 include tools/eco2_patch.mk
+
+# Release 2.2's own checks read its layout (release 2.1's with the metal change), its views and its
+# bench, take the patch's spliced spares, hold every spare to the patch and the version to 0x03. The
+# netlist's equivalence is sign-off's equiv and rtl, since eqcheck gives no answer on it.
+ECO2_LAYOUT_RESULTS := $(ECO2_DIR)/pnr/results
+ECO2_ROUTED_NETLIST := $(ECO2_LAYOUT_RESULTS)/eco2.v
+ECO2_DEF := $(ECO2_LAYOUT_RESULTS)/eco2.def
+ECO2_CHECK_VARS := $(SPARES_VARS) XCHECK_RTL_DIR=$(ECO2_SRC)/rtl TB_DIR=$(ECO2_SRC)/tb POWER_PACKAGE=$(ECO2_SRC)/rtl/jura_pkg.sv \
+    NETLIST=$(ECO2_ROUTED_NETLIST) SCAN_DIR=build/scan/eco2 SCAN_SPLICED=$(ECO2_PATCH) FLOORPLAN_SPLICED=$(ECO2_PATCH) \
+    GATING_NETLIST=$(ECO2_ROUTED_NETLIST) GATING_DIR=build/checks/gating_eco2 XCHECK_DIR=build/checks/xcheck_eco2 \
+    POWER_STAGE=eco2_route POWER_NETLIST=$(ECO2_ROUTED_NETLIST) POWER_DB=$(ECO2_LAYOUT_RESULTS)/eco2.odb \
+    POWER_SPEF=$(ECO2_DIR)/views/$(TOP)_typ_1p20V_25C.spef CLK_PERIOD_NS=7.48 FEED_DEF=$(ECO2_DEF) \
+    FEED_CONFIG=$(ECO2_CONFIG) FLOORPLAN_CHECK_DEF=$(ECO2_DEF) VIEWS_DIR=$(ECO2_DIR)/views VIEWS_CHECK_DEF=$(ECO2_DEF) \
+    VIEWS_CHECK_TARGET= VIEWS_REFERENCE_LEF=$(GRADE_DIR)/views/$(TOP).lef \
+    VIEWS_EQUIVALENCE_ELSEWHERE="sign-off's equiv and rtl checks of release 2.2 prove this netlist" \
+    SIGNOFF_DIR=build/signoff/$(TOP)_133mhz_eco2 SLACK_FLOW=$(ECO2_DIR)/pnr/reports/eco2_func_slacks \
+    TIMING_PATHS_DIR=build/checks/timing_paths_eco2 SPARE_CHECK_DEF=$(ECO2_DEF) \
+    SPARE_CHECK_OPTIONS="--patch $(ECO2_PATCH) --expect-version 0x03"
+ECO2_SIGNOFF_CHECKS := $(SIGNOFF_CHECKS) spare-check
+
+.PHONY: signoff-checks-eco2 signoff-reports-eco2 ci-signoff-eco2 test-model-eco2
+signoff-checks-eco2: eco2-src
+	$(call own_checks,$(ECO2_CHECK_VARS),$(ECO2_SIGNOFF_CHECKS))
+
+signoff-reports-eco2:
+	-$(MAKE) --no-print-directory $(SIGNOFF_REPORTS) setup-reserve $(ECO2_CHECK_VARS)
+
+# the patched model's tests, in release 2.2's copy
+test-model-eco2: eco2-src
+	cd $(ECO2_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# release 2.2's RTL through its bench, coverage and mutants
+ci-signoff-eco2: eco2-src
+	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco2
