@@ -24,10 +24,13 @@ env = os.environ
 reports = env["REPORTS_DIR"]
 low = env["ECO2_MIN_ROUTING_LAYER"]
 high = env["ECO2_MAX_ROUTING_LAYER"]
-# a branch's terminal: this long (dbu) a window of a segment at least this long. Branch nets are named
-# eco2.branch.N, which no patch may name.
+# A branch's terminal is a window this long (dbu) of a segment at least this long, and the held segment
+# leaves a gap this much longer at each end, so that the router sees no wire of the net beside the
+# window that it might touch or run past (a trial of 180 pins). Branch nets are named eco2.branch.N,
+# which no patch may name.
 WINDOW = 2000
-SEGMENT = 3000
+MARGIN = 600
+SEGMENT = 4000
 
 tech = Tech()
 for lef in [env["TECH_LEF"], env["SC_LEF"], *env["ADDITIONAL_LEFS"].split()]:
@@ -111,8 +114,9 @@ def window(pieces, point):
         if wires.length(piece) < SEGMENT:
             continue
         (x1, y1, _), (x2, y2, _) = piece.start, piece.end
-        x = min(max(point[0], min(x1, x2) + WINDOW // 2), max(x1, x2) - WINDOW // 2) if x1 != x2 else x1
-        y = min(max(point[1], min(y1, y2) + WINDOW // 2), max(y1, y2) - WINDOW // 2) if y1 != y2 else y1
+        reach = WINDOW // 2 + MARGIN
+        x = min(max(point[0], min(x1, x2) + reach), max(x1, x2) - reach) if x1 != x2 else x1
+        y = min(max(point[1], min(y1, y2) + reach), max(y1, y2) - reach) if y1 != y2 else y1
         distance = abs(x - point[0]) + abs(y - point[1])
         if best is None or distance < best[0]:
             best = (distance, index, x, y)
@@ -177,7 +181,9 @@ for name in changed:
     box = piece_box(net, pieces[index])
     half = WINDOW // 2
     vertical = pieces[index].start[0] == pieces[index].end[0]
-    hole = (box[0], y - half, box[2], y + half) if vertical else (x - half, box[1], x + half, box[3])
+    terminal_box = (box[0], y - half, box[2], y + half) if vertical else (x - half, box[1], x + half, box[3])
+    gap = half + MARGIN
+    hole = (box[0], y - gap, box[2], y + gap) if vertical else (x - gap, box[1], x + gap, box[3])
     branch = odb.dbNet_create(block, f"eco2.branch.{len(branches)}")
     branch.setSigType("SIGNAL")
     for iterm in new_pins:
@@ -186,7 +192,7 @@ for name in changed:
     terminal = odb.dbBTerm_create(branch, f"eco2.branch.{len(branches)}.window")
     terminal.setIoType("INOUT")
     pin = odb.dbBPin_create(terminal)
-    odb.dbBox_create(pin, db_tech.findLayer(pieces[index].layer), *hole)
+    odb.dbBox_create(pin, db_tech.findLayer(pieces[index].layer), *terminal_box)
     pin.setPlacementStatus("FIRM")
     branches[name] = (branch.getName(), (index, hole, vertical),
                       [iterm.getInst().getName() + "/" + iterm.getMTerm().getName() for iterm in new_pins])
