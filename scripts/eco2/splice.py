@@ -25,11 +25,10 @@ def join_branch(text, branch_text):
 
 
 def with_head(patched_text, routed_text):
-    """The routed statement's wiring under the patched statement's head, whose pins keep their order."""
+    """The routed statement's wiring under the patched statement's head, whose pins keep their order. A net
+    that the router left unwired, such as a tie's net with its driver alone, loses its old wiring."""
     marker = "\n      + ROUTED"
-    if marker not in routed_text:
-        return patched_text
-    wiring = routed_text[routed_text.index(marker):]
+    wiring = routed_text[routed_text.index(marker):] if marker in routed_text else " ;\n"
     if marker in patched_text:
         head = patched_text[:patched_text.index(marker)]
     else:

@@ -75,3 +75,11 @@ def test_branch_with_other_pins_fails():
                           BRANCH.replace("( u3 B )", "( u3 A )")])
     with pytest.raises(ValueError, match="net n1 and its branch have other pins"):
         splice.splice(lines(patched), lines(routed), ["n1"], {"n1": "eco2.branch.0"})
+
+
+def test_changed_net_left_without_wires_loses_its_old_ones():
+    lost = NET_N2.replace("( u2 Y ) ( u3 A )", "( u2 Y )")
+    patched = layout(nets=[NET_A, NET_N1, lost, NET_N3])
+    routed = layout(nets=[held(NET_A), held(NET_N1), held(lost), NET_N3])
+    result = "".join(splice.splice(lines(patched), lines(routed), ["n2"]))
+    assert result == layout(nets=[NET_A, NET_N1, "    - n2 ( u2 Y ) + USE SIGNAL ;\n", NET_N3])
