@@ -37,14 +37,15 @@ eco2-ci-equivalence: eco2-synth
 	tail -1 $(ECO2_CI_DIR)/apply.log
 	signoff run $(ECO2_CONFIG) -D eco2_def=$(ECO2_CI_DEF) --only equiv,rtl --out build/signoff/ci_eco2_equiv
 
-# Seen to fail once on a bad input: the placement patch with bit 0's SATURATION and RESERVED inputs
-# swapped at its select must fail sign-off's equiv check.
+# Seen to fail once on a bad input: the placement patch with the two inputs of RESERVED bit 0's scan
+# mux swapped, which gives read_data[0] its chain neighbour on a read of 0xC03, must fail sign-off's
+# equiv check.
 .PHONY: eco2-ci-equivalence-selftest
 eco2-ci-equivalence-selftest: eco2-synth
 	$(MAKE) --no-print-directory spares-ci-flow
 	@mkdir -p $(ECO2_CI_DIR)
-	sed -e 's/^pin spare_s06_mux20 A0 eco2_reserved0$$/pin spare_s06_mux20 A0 u_ahb.saturation[0]/' \
-	    -e 's/^pin spare_s06_mux20 A1 u_ahb.saturation\[0\]$$/pin spare_s06_mux20 A1 eco2_reserved0/' \
+	sed -e 's/^pin spare_s10_mux20 A0 eco2_reserved0$$/pin spare_s10_mux20 A0 u_dmem.g_capture[3].g_unit[1].captured[29]/' \
+	    -e 's/^pin spare_s10_mux20 A1 u_dmem.g_capture\[3\].g_unit\[1\].captured\[29\]$$/pin spare_s10_mux20 A1 eco2_reserved0/' \
 	    $(ECO2_PLACEMENT_PATCH) > $(ECO2_CI_DIR)/bad_patch.txt
 	test $$(diff $(ECO2_PLACEMENT_PATCH) $(ECO2_CI_DIR)/bad_patch.txt | grep -c '^>') -eq 2
 	PATCH_LEFS="$(PNR_LEFS)" PATCH_DEF_IN=$(SPARES_RESULTS)/5_scan_stitch.def PATCH_FILE=$(ECO2_CI_DIR)/bad_patch.txt \
