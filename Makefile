@@ -119,21 +119,26 @@ ECO_CHECK_VARS := XCHECK_RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb POWER_PACKA
     SIGNOFF_DIR=build/signoff/$(TOP)_eco1 SLACK_FLOW=$(ECO_DIR)/pnr/reports/eco1_slacks
 
 .PHONY: signoff-checks-eco1 signoff-reports signoff-reports-eco1
-signoff: views eco eco-views grade-views spares-views eco2-views
+# Release 2.2's stage is built in the recipe, so that a failure of it leaves the other four releases'
+# sign-off running; it then counts as a failure of the whole run.
+signoff: views eco eco-views grade-views spares-views
 	@mkdir -p build/signoff; status=0; \
+	if $(MAKE) --no-print-directory eco2-views > build/signoff/eco2_views.log 2>&1; then eco2_built=1; \
+	else eco2_built=0; status=1; echo "release 2.2's layout or views failed: build/signoff/eco2_views.log"; fi; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/release.log 2>&1 & release=$$!; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/eco1.log 2>&1 & eco=$$!; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/133mhz.log 2>&1 & grade=$$!; \
 	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/spares.log 2>&1 & spares=$$!; \
-	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/eco2.log 2>&1 & eco2=$$!; \
+	if [ $$eco2_built = 1 ]; then signoff run $(ECO2_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/eco2.log 2>&1 & eco2=$$!; \
+	else echo "release 2.2 not signed off: its layout failed" > build/signoff/eco2.log; eco2=; fi; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-checks-eco1 || status=1; \
 	$(MAKE) --no-print-directory signoff-checks-133mhz || status=1; \
 	$(MAKE) --no-print-directory signoff-checks-spares || status=1; \
-	$(MAKE) --no-print-directory signoff-checks-eco2 || status=1; \
+	if [ $$eco2_built = 1 ]; then $(MAKE) --no-print-directory signoff-checks-eco2 || status=1; fi; \
 	$(MAKE) --no-print-directory eco2-placement-patch-check || status=1; \
 	wait $$release || status=1; wait $$eco || status=1; wait $$grade || status=1; wait $$spares || status=1; \
-	wait $$eco2 || status=1; \
+	if [ -n "$$eco2" ]; then wait $$eco2 || status=1; fi; \
 	$(MAKE) --no-print-directory setup-reserve SIGNOFF_DIR=build/signoff/$(TOP)_133mhz_spares || status=1; \
 	cat build/signoff/release.log build/signoff/eco1.log build/signoff/133mhz.log build/signoff/spares.log \
 	    build/signoff/eco2.log; \
