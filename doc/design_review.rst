@@ -303,3 +303,69 @@ records. Bench runs are named by their plusargs (``test=NAME``).
        spares-spare-check``, runs p23 and p24; in CI on the stitched
        placement); its tests that fail on too few spares within reach
 
+   * - M1
+     - The worst ends (``u_ahb.read_data[9]``, +0.360 ns at sign-off) run
+       from ``u_ahb.core_word_address`` through the SATURATION word compare,
+       whose output selects all 32 read-word bits. A gate in series on the
+       compare or its select net (a NAND2B, 0.30 to 0.47 ns into 23 to 39 fF)
+       leaves them at 0 to +0.06 ns before coupling.
+     - serious
+     - No gate on the compare or its select nets: the compare's bit-0 literal
+       moves to a tie-high, so it covers words 0xC02 and 0xC03; SATURATION's
+       clear is qualified by address bit 0 on the register side; RESERVED
+       bits 3:0 join the read word through its registers' scan inputs on a
+       read of 0xC03, so their D paths keep their cells and wires; the patch
+       adds no load to the compare's nets.
+     - sign-off slack of release 2.2 and ``make setup-reserve`` on its timing
+       for ``u_ahb.read_data[*]`` (run p26); the tap table of
+       ``eco2/metal_change.txt`` with each tap's cost
+   * - M2
+     - Reusing the zeroing of bits 31:2 for RESERVED zeroes bits 3:2 too, so
+       a MAC0 reserved opcode is read as 0 and lost; an OR on the compare's
+       output also feeds SATURATION's clear, so a read of RESERVED clears
+       SATURATION.
+     - serious
+     - The widened zeroing covers bits 31:4 only; bits 3:0 take RESERVED
+       through the read word registers' scan inputs on a read of 0xC03;
+       SATURATION's clear stays on word 0xC02.
+     - sign-off ``equiv`` and ``rtl`` of the patched placement (CI) and of
+       release 2.2's layout (run p26); ``test=reserved`` reads both
+       registers set, in both orders
+   * - M3
+     - Two flops of one island on the nearest chain make it 748 against 746,
+       which the interface document and both scan checks refuse; both checks
+       also fail any ``spare_`` flop found on a chain.
+     - serious
+     - The four flops join four different core chains (3, 4, 5 and 6), each
+       between two neighbouring flops; the floorplan and scan-shift checks
+       take the patch's splice lines.
+     - ``make scan-shift`` and the floorplan check of release 2.2 (747 x 4,
+       746 x 3, 100); hold in shift at each splice in sign-off's shift mode
+       (run p26); tests that fail on an unlisted or misplaced splice
+   * - M4
+     - A tap on a net already at the fanout limit of 8 makes a ninth pin and
+       fails sign-off; a gate replaced by a spare keeps its inputs, one more
+       load on each.
+     - serious
+     - Taps need a free pin; on a net at 8, a net with an end within 0.5 ns,
+       or an R-stage net into the macros, one existing load moves with the
+       new load behind a spare buffer, so the count stays.
+     - sign-off electrical checks of release 2.2 (run p26); the changed nets'
+       pin counts before and after (``make eco2-placement-patch`` and the
+       stage's patch report)
+   * - M5
+     - Counting at a later stage fails: the M-stage control registers load
+       only for a slot that writes, so a reserved opcode leaves the previous
+       packet's opcode there.
+     - minor
+     - Each packet is counted at the edge at which it leaves R, from
+       ``advance`` and the port register's opcode field.
+     - ``test=reserved``: reserved opcodes through stalls, the deferred
+       cycle, the skid register and gaps, one count a packet
+   * - M6
+     - ``[frozen]`` takes no figure keys; an unknown key stops sign-off.
+     - minor
+     - ``cells_added``, ``cells_resized`` and ``cells_moved`` are goals with
+       ``max = 0``.
+     - ``signoff validate`` of ``signoff/jura_dsp_133mhz_eco2.toml`` and its
+       sign-off run (run p26)

@@ -1002,5 +1002,5 @@ Scan chains
 ~~~~~~~~~~~
 
 The four RESERVED flops join four of the core chains, one each, so chains 0
-to 6 are still balanced within one flop: chains 1, 4, 5 and 6 hold 747 flops,
-chains 0, 2 and 3 hold 746, and chain 7 holds 100.
+to 6 are still balanced within one flop: chains 3, 4, 5 and 6 hold 747 flops,
+chains 0, 1 and 2 hold 746, and chain 7 holds 100.

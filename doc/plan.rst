@@ -1036,6 +1036,113 @@ outline against release 2.0's routed layout. ``make spares-views`` builds
 release 2.1 and its views; ``make signoff`` signs off all four releases and
 adds the spare check and the setup reserve to release 2.1's own checks.
 
+Release 2.2: reserved-opcode status, a change in metal
+------------------------------------------------------
+
+Up to release 2.1 a reserved opcode executes as NOP and nothing records it,
+so a program built for another encoding, or a corrupted program word, runs on
+silently. Release 2.2 keeps the NOP and adds the RESERVED register at AHB
+0x300C, one bit a slot, read to clear like SATURATION; the ID reads
+0x4A44_030C (interface document, section Release 2.2). It is the change that
+release 2.1's spares were placed for: it is made in metal only on release
+2.1's routed database, with the same cells in the same places, fill and decaps
+included, and the same ports, pins, pin order, outline and supply. Every
+target of the grade holds unchanged. Releases 1.0 to 2.1 keep their sources
+and rebuild bit for bit.
+
+Sources
+~~~~~~~
+
+The RTL, model and bench changes are patches in ``eco2/``. ``make eco2-src``
+applies them to a copy in ``build/eco2/src``: the RTL to release 2.1's, the
+model and bench to release 1.1's patched copy. ``eco2/design.json`` describes
+that copy, and ``make eco2-synth`` synthesizes it; sign-off's ``equiv`` takes
+that netlist as the reference of the patched layout.
+
+In the RTL the bus slave gains the four bits, each behind a clock gate of its
+own whose enable is the bit's set or a read of 0x300C, loading the set, so a
+bit set at the clearing edge stays. The top level forms each slot's set from
+``advance`` and the port register's opcode field, the terms that the change in
+metal can reach. The read word takes RESERVED at word 0xC03 beside SATURATION
+at 0xC02, and the fabric decode answers 0x300C as it answers 0x3008.
+
+The change in metal
+~~~~~~~~~~~~~~~~~~~
+
+``eco2/metal_change.txt`` gives the change gate by gate: each spare with its
+function and island, and each pin with the net it moves to. It was written by
+hand from release 2.1's routed netlist and the 2.2 RTL; no tool computes it.
+It takes 31 logic gates, 22 buffers, four flops and their four clock gates
+from 15 islands, and rewires pins of 23 existing cells, 183 pins in all. Its
+rules come from the review of the plan (review M1 to M5):
+
+* No gate goes in series on the SATURATION word compare or on the select
+  nets that it drives, which carry the block's worst ends
+  (``u_ahb.read_data[9]`` at +0.360 ns in release 2.1). The compare's
+  address-bit-0 literal (``_33428_.B``) moves to a tie-high, so the compare,
+  and the zeroing of read-word bits 31:4 that it selects, covers words 0xC02
+  and 0xC03 at no cost in delay. The patch adds no load to the compare or its
+  select nets.
+* SATURATION's clear is qualified by address bit 0 on the register side: a
+  NAND of the read clear with address bit 0 inverted replaces the clear on the
+  SATURATION flops' inputs. The widened select gives SATURATION at both words
+  in bits 1:0 and zero in bits 3:2, and RESERVED takes over through the scan
+  inputs of ``u_ahb.read_data[3:0]``: on a read of 0xC03 a NAND2B raises their
+  SCE, and a MUX2 a bit gives SCD the RESERVED bit, or the chain's bit under
+  ``scan_en``. The registers load only on a read, the enable of their clock
+  gate, so the read clear that raises SCE holds the read's valid. Their D
+  paths, which carry the block's worst ends, keep their cells and wires. A
+  first version joined bits 3:2 at the registers' D through a NAND2B in the
+  islands, and the NAND3 that drives each D then had to drive the wire to the
+  island: ``u_ahb.read_data[3]`` fell to -0.28 ns (run p26).
+* The fabric decode of 0x3008 loses its ``haddr[2]`` literal (the NOR4
+  ``_31508_`` takes ``haddr[1]`` there, 0 at both addresses), so 0x300C
+  crosses, refuses writes with a zero-wait OKAY and ends with ERROR in core
+  reset exactly as 0x3008 does.
+* Each slot's reserved term is formed in the island beside its port register
+  or opcode copies (s47, s64, s28, s24), carried active low through spare
+  buffers in islands along the north band and down the east side, and joined
+  with ``advance`` beside the bus slave (s06, s52, s10, s46).
+* Every tapped net keeps the kit's fanout limit of 8. On a net at 8 pins, a
+  net with an end within 0.5 ns of its limit, or an R-stage net into the
+  macros, one existing load (a scan input, or a register input with over 5 ns
+  of slack) moves with the new load behind a spare buffer, so the net keeps
+  its count. The patch file lists each tapped net's pin count before and after
+  and the cost of each tap (run p26).
+* The four flops join four different core chains between two neighbouring
+  flops each (chains 3, 4, 5 and 6 become 747, chains 0, 1 and 2 stay 746),
+  and their clock gates' enables come from their sets or the clear, so they
+  are gated. ID bit 8 moves from its tie-low to its tie-high.
+
+The metal-change stage
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco2-layout`` starts from release 2.1's routed database as make builds
+it, applies the patch, routes only the changed nets with every other net held,
+extracts with openroad's extractor as sign-off does, times both corners and
+modes, and writes the DEF, GDS, netlist and views (settings
+``flow/config_eco2.mk``, folder ``build/eco2/pnr``).
+
+The held nets become special wiring in a scratch openroad session read from
+the patched DEF, so that the detailed router treats them as fixed; only the
+changed nets are routed, each whole, on Metal1 to Metal4, and their wiring is
+spliced into the patched DEF, which is then compared with release 2.1's:
+every component, every held net and TopMetal1, TopMetal2 and their vias must
+be unchanged. A spare pin that held wires of other nets cross cannot be
+reached, which decided several of the patch's choices of spare (run p26).
+Two held nets stood at such places through every round of the router; they
+are moved aside (``ECO2_MOVED_NETS``) and routed again with their pins
+unchanged, so 138 nets are routed, 136 of them changed. Metal5 and Via4 change
+only where 7 changed nets lose old wiring there; no new wire uses Metal5.
+
+Run p26 routed the patch clean in that session and passed sign-off's equiv,
+rtl, frozen (base layers, ports, pins, pin order, outline, held layers),
+parasitics, slack (setup +0.342 ns, hold +0.076 ns), clocks and electrical
+checks on the spliced layout. The layout tool's check of the final layout
+still finds two opens on a tie net of island s06 that was routed again and
+one antenna violation on the 450 µm repeater net from s30 to s33, so release
+2.2 is not signed off.
+
 Verification
 ------------
 

@@ -257,6 +257,16 @@ routing.
      - as p24, p20, p13 and p12
      - 0
      - 1,129,303 (2.1)
+   * - `p26 <p26_eco2_metal_change.rst>`_
+     - release 2.2's metal change on release 2.1's routed DEF, 136 changed nets and 2 moved aside
+     - routed, partial sign-off (equiv, rtl, frozen, parasitics, slack, clocks, electrical pass); the stage's
+       check leaves 2 opens on a tie net and 1 antenna violation; not signed off
+     - +0.342
+     - 0
+     - +0.076
+     - none (routing of changed nets only)
+     - 2 (the layout tool's check of the final layout)
+     - 1,129,303
 
 From run p10 on, WNS and hold are sign-off's, on its own extraction, and the
 area leaves out the decap cells as well as the fill.
