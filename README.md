@@ -9,7 +9,8 @@ four-slot packet per cycle from the program sequencer, streams samples in
 and results out on AXI4-Stream, and is loaded over AHB-Lite on its own
 clock. The block `jura_dsp` is hardened on IHP SG13G2 at 115 MHz (releases
 1.0 and 1.1) and at 133 MHz (release 2.0, the speed grade, and release 2.1,
-the grade with spare cells in its base layers).
+the grade with spare cells in its base layers). Release 2.2, a change in
+metal only on release 2.1, is routed but not yet signed off.
 
 <img src="doc/img/layout_spares.png" width="480" alt="jura_dsp release 2.1 as the top level sees it: six SRAMs in a block on the south edge, standard-cell rows around them, the TopMetal1 supply stripes, and the span of the 288 signal pins on the north edge">
 
@@ -23,6 +24,71 @@ shown in `runs/p13_eco1_saturation.rst`, and release 2.1's spare islands in
 `doc/img/islands_spares.png`.
 
 ## Status
+
+**Release 2.2** (in progress, not signed off) adds the RESERVED register (AHB
+0x300C: one bit a slot, set as a packet with a reserved opcode leaves R, read
+to clear like SATURATION) and sets the ID version to 0x03 (0x4A44_030C), made
+in metal only on release 2.1's routed database: the same cells in the same
+places. Its RTL, model and bench are patches in `eco2/` (`make eco2-src`),
+its change is the hand-written `eco2/metal_change.txt` (60 spares of 15
+islands, 183 pins), its stage `make eco2-layout` (settings
+`flow/config_eco2.mk`), its sign-off configuration
+`signoff/jura_dsp_133mhz_eco2.toml`. Figures are from run p26
+(`runs/p26_eco2_metal_change.rst`, commits up to bf5f577).
+
+Closed in release 2.2:
+
+- Specification section "Release 2.2" and the interface document's RESERVED
+  register (counting edge, stalls, skid register and gaps, reads racing sets,
+  both resets, the flush, writes, wait states, chain lengths); review rows M1
+  to M6 in `doc/design_review.rst`.
+- RTL, model and bench as patches. The bench's `test=reserved` (in place of
+  `random` with seed 2, since sign-off takes twelve runs; it runs the random
+  program first) checks every opcode boundary in every slot, stalls, the
+  deferred cycle, the skid register and gaps, sets at the clearing edge, both
+  registers read in both orders, each reset alone, writes to 0x300C and ERROR
+  at 0x3010; RESERVED reads also run in `random`, `stress`, `ahb` and the
+  reset runs. Bench, coverage (100% lines, 99.1% branches) and mutants (29 of
+  30, the known survivor) pass (`make ci-signoff-eco2`). The wait-state sweep
+  takes a RESERVED read: 6 idle, 6 to 7 with a busy core (`make
+  wait-states-eco2`).
+- The patch: no gate on the SATURATION compare or its select nets (its bit-0
+  literal moves to a tie-high, so it covers words 0xC02 and 0xC03), RESERVED
+  joins the read word through the read registers' scan inputs, so their D
+  paths keep their cells and wires (M1, M2), every tapped net keeps the
+  fanout limit of 8 with a spare buffer where the net is full, critical or
+  runs into the macros (M4), and the four flops join chains 3, 4, 5 and 6
+  (747 each, 746 on 0 to 2, M3). Sign-off's equiv and rtl prove it on release
+  2.1's stitched placement in CI (eqcheck gave no answer on the patched
+  netlist in 1,800 s, twice; see `tools/README.rst`), and on the routed
+  layout (run p26).
+- The stage routes only the changed nets, with every other net held as
+  special wiring in a scratch session, and splices their wiring into the
+  patched DEF: 138 nets (136 changed, 2 held nets moved aside and routed
+  again with their pins unchanged), Metal1 to Metal4, no new wire on Metal5.
+  Sign-off's frozen check passes against release 2.1's routed DEF (base
+  layers, ports, pins, pin order, outline, TopMetal1/2 and their vias), with
+  slack (setup +0.342 ns against 2.1's +0.360, hold +0.076 ns), parasitics,
+  clocks and electrical (run p26, `--only` on the spliced DEF).
+- Own checks: scan shift and the floorplan check take the patch's splice
+  lines; the spare check holds the patch's spares to it, every other spare to
+  its ties, counts and pairs the version field's sixteen cells and reads the
+  version, and reports the inventory left (49 new tests, each failing once on
+  a bad input).
+
+Open in release 2.2:
+
+| Item | Figure | Reason |
+|---|---|---|
+| Final layout | the stage's own check finds 2 opens on `spare_s06_tielow4_net` and 1 antenna violation (`eco2_mac0_reserved_n_2`, Metal3 ratio 292.8 against 200) | The tie net of island s06 is routed again once the taken flop and gate leave it; the 450 µm repeater net from s30 to s33 runs on Metal3 into a buffer input. No diode can be added: the mend is a layer jump beside the buffer or another repeater. Pending row `eco2_layout`. |
+| Sign-off | not run in full; no record | The stage stops at its check, so no GDS, views or own checks of the layout exist, and `make signoff` fails on release 2.2 while it signs off the other four. |
+| Metal5 and Via4 | differ on 7 nets, by removal only | A changed net loses its old wiring, and these had Metal5 pieces. |
+| Setup reserve | 0.018 ns of the worst end spent (run p26) | The per-class report of what is left of the 0.3 ns reserve needs the full sign-off. |
+| Findings on release 2.1 asked for | idle-power accounting, the capture-channel wire cost, the select nets' load and slew on the signed-off layout | Not done this session. The patch adds no load to the compare or its select nets: it moves one literal off `net1354` to a tie-high and taps `_08741_`, a gate behind the select. |
+| Flow against sign-off at hold | traced | The 126 ps are the output ports' budget reference arrival. The internal ends up to 46 ps lower are the layout tool's timer: on the same DEF, SPEF and SDC, openroad reads `u_ring.g_bank[2].u_bank.g_entry[5].u_gate.u_cell/GATE` at +2.215 ns, as sign-off does, and the layout tool at +2.173 ns. The flow is the pessimistic side; not changed. |
+| Version field of 2.1 | the pairs are not side by side: only bit 1's tie cells are (9 µm), the others 215 to 451 µm apart | Found by the spare check's pairing report; ID bit 8's new wire runs about 630 µm to its tie-high at the south-east corner. |
+| CI's wait-state steps | timed out (300 s) on a loaded machine | They passed on release 1.1 and 2.0 before; the sweeps run in poppy for about 25 s each when the machine is free. |
+| Release run | not run | `make signoff` from a clean checkout of all five configurations waits for the layout. |
 
 **Release 2.1** is release 2.0 with spare cells in 72 islands and a
 metal-programmable version field in its base layers, so that a later change
@@ -250,7 +316,7 @@ and is installed on the build machine.
 
 | Command | Result |
 |---|---|
-| `make check` | the test command of CI, 22 steps in five groups side by side, each step's output in `build/check/`: the model tests; the bench with coverage and mutants for releases 1.0, 1.1, 2.0 and 2.1, and in the simulator; the wait-state sweep; the patched synthesis's equivalence; the flow of releases 1.0, 2.0 and 2.1 through stitched global placement (2.1 with its islands and the spare check), the floorplan check, equivalence of each placed netlist and early sign-off; the scan-shift check on release 1.0's stitched placement, the gating and reset checks, and the scripts' own tests. Release 2.1 adds only what differs from 2.0: its bench, flow, spare check, equivalence and early sign-off |
+| `make check` | the test command of CI, 27 steps in five groups side by side, each step's output in `build/check/`: the model tests; the bench with coverage and mutants for releases 1.0, 1.1, 2.0 and 2.1, and in the simulator; the wait-state sweep; the patched synthesis's equivalence; the flow of releases 1.0, 2.0 and 2.1 through stitched global placement (2.1 with its islands and the spare check), the floorplan check, equivalence of each placed netlist and early sign-off; the scan-shift check on release 1.0's stitched placement, the gating and reset checks, and the scripts' own tests. Release 2.1 adds only what differs from 2.0: its bench, flow, spare check, equivalence and early sign-off. Release 2.2 adds its model tests, its bench with coverage and mutants, the wait-state sweep with a RESERVED read, and its patch on release 2.1's stitched placement with sign-off's equiv and rtl checks and their self-test: 27 steps in all |
 | `make synth` | synthesized netlist and cell counts in `build/synth/` |
 | `make place` | floorplan to detailed placement in `build/pnr/` |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and the SDC of each mode in `build/views/` |
