@@ -21,6 +21,8 @@ TOKEN = re.compile(
 PLAIN_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
 # Spare cells carry instance names spare_<island>_<role><k>; a spare scan flop stays off the chains.
 SPARE_PREFIX = "spare_"
+# A metal change may put a mux on a chain whose select is the scan enable (release 2.2's read word).
+SCAN_ENABLE_PORT = "scan_en"
 DECLARATIONS = {"input", "output", "inout", "wire", "supply0", "supply1"}
 
 
@@ -235,8 +237,10 @@ class Design:
         cell = self.cells[instance.cell]
         return "CLK" in cell.inputs and ("Q" in cell.outputs or "Q_N" in cell.outputs) and "GCLK" not in cell.outputs
 
-    def source(self, net, through_clock_gates=False):
-        """The port, cell pin or constant behind a net, past buffers and inverters, and the inversions on the way."""
+    def source(self, net, through_clock_gates=False, through_scan_muxes=False):
+        """The port, cell pin or constant behind a net, past buffers and inverters, and the inversions on the way.
+        Through scan muxes, a two-input mux whose select is the scan-enable port, uninverted, is passed to its
+        A1 input, the input that it takes in shift."""
         inversions = 0
         for _ in range(10000):
             if not isinstance(net, str):
@@ -263,6 +267,12 @@ class Design:
             if through_clock_gates and "GCLK" in cell.outputs and "CLK" in instance.pins:
                 net = instance.pins["CLK"].net
                 continue
+            if through_scan_muxes and set(cell.inputs) == {"A0", "A1", "S"} and "S" in instance.pins \
+                    and "A1" in instance.pins:
+                (select_kind, *select), select_inversions = self.source(instance.pins["S"].net)
+                if select_kind == "port" and select[0] == SCAN_ENABLE_PORT and select_inversions % 2 == 0:
+                    net = instance.pins["A1"].net
+                    continue
             return driver, inversions
         raise NetlistError(f"net {net}: the buffer path does not end")
 
@@ -279,7 +289,7 @@ class Design:
         net = f"{out_port}[{index}]"
         total_inversions = 0
         while True:
-            (kind, *rest), inversions = self.source(net)
+            (kind, *rest), inversions = self.source(net, through_scan_muxes=True)
             total_inversions += inversions
             if kind == "port":
                 if rest[0] != f"{in_port}[{index}]":

@@ -353,3 +353,24 @@ def test_unreadable_list_is_an_error(tmp_path, listing, error):
     result = expect_spliced(tmp_path, doctored_splice(tmp_path), listing)
     assert result.returncode == 2
     assert error in result.stderr
+
+
+# a mux on a chain, as release 2.2's read word has
+
+def with_mux(select):
+    return NETLIST.replace(
+        " sg13g2_sdfrbpq_1 d (.Q(q3), .CLK(gclk), .RESET_B(1'b1), .D(q2), .SCD(q2), .SCE(scan_en));",
+        f" sg13g2_mux2_1 scan_mux (.A0(low), .A1(q2), .S({select}), .X(m2));\n"
+        " sg13g2_sdfrbpq_1 d (.Q(q3), .CLK(gclk), .RESET_B(1'b1), .D(q2), .SCD(m2), .SCE(scan_en));").replace(
+        " wire low;", " wire low;\n wire m2;")
+
+
+def test_trace_follows_a_mux_selected_by_scan_enable(tmp_path):
+    expected = expect(tmp_path, with_mux("scan_en"))
+    assert expected["faults"] == []
+    assert [chain["traced"] for chain in expected["chains"]] == [2, 2, 1]
+
+
+def test_mux_on_another_select_stops_the_trace(tmp_path):
+    expected = expect(tmp_path, with_mux("q0"))
+    assert "chain 1: SCD of d is driven by pin X of sg13g2_mux2_1 scan_mux" in expected["faults"]
