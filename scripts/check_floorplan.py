@@ -489,6 +489,24 @@ class Checker:
                 return instance, pin
         return None
 
+    def selected_by_scan_enable(self, mux):
+        """Whether a mux's select is the scan-enable port through buffers and an even number of inverters,
+        so that the mux passes its A1 input in shift (release 2.2's read word registers)."""
+        net = self.pin_nets.get((mux, "S"))
+        inverted = 0
+        for _ in range(64):
+            if net is None:
+                return False
+            ports = [pin for instance, pin in self.layout.nets.get(net, []) if instance == "PIN"]
+            if ports:
+                return ports[0] == "scan_en" and inverted % 2 == 0
+            driver = self.driver_of(net)
+            if driver is None or len(self.inputs_of(driver[0])) != 1:
+                return False
+            inverted += "inv" in self.layout.components[driver[0]][0]
+            net = self.pin_nets.get((driver[0], self.inputs_of(driver[0])[0]))
+        return False
+
     def inputs_of(self, instance):
         master = self.layout.components[instance][0]
         return [pin for pin, direction in self.lef.directions[master].items() if direction == "INPUT"]
@@ -562,6 +580,9 @@ class Checker:
                     net = self.pin_nets.get((instance, "SCD"))
                     continue
                 inputs = self.inputs_of(instance)
+                if sorted(inputs) == ["A0", "A1", "S"] and self.selected_by_scan_enable(instance):
+                    net = self.pin_nets.get((instance, "A1"))
+                    continue
                 if len(inputs) != 1:
                     self.fail(f"chain {chain} passes through {instance}, which is no buffer")
                     break

@@ -268,3 +268,31 @@ def test_list_that_names_no_usable_spare_fails(tmp_path, placed_text, listing, f
     assert result.returncode == 1
     assert any(fault in line for line in faults(result)), result.stdout
     assert result.stdout.splitlines()[-1] == "floorplan check: FAIL"
+
+
+# a mux on a chain whose select is the scan enable, as release 2.2's read word registers have
+
+def with_scan_mux(text, select_net):
+    """A mux put between a chain flop's scan input net and its SCD, its select on select_net."""
+    text = with_spares(text, [("scan_mux", "sg13g2_mux2_1")])
+    nets = text.index("\nNETS ")
+    match = re.compile(r"\( (\S+) SCD \)").search(text, nets)
+    assert match, "no SCD connection in the DEF's nets"
+    flop = match.group(1)
+    text = text[:match.start()] + "( scan_mux A1 )" + text[match.end():]
+    select = re.compile(r"^    - " + re.escape(select_net) + r" (\( .*?)\+ USE", re.M).search(text, nets)
+    assert select, f"no net {select_net}"
+    text = text[:select.start(1)] + "( scan_mux S ) " + text[select.start(1):]
+    return text.replace("END NETS", f"    - scan_mux_out ( scan_mux X ) ( {flop} SCD ) + USE SIGNAL ;\nEND NETS")
+
+
+def test_mux_selected_by_scan_enable_on_a_chain_passes(tmp_path, placed_text):
+    result = checked(tmp_path, with_scan_mux(placed_text, "scan_en"))
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_mux_on_another_select_breaks_the_chain(tmp_path, placed_text):
+    first_flop_net = re.search(r"^    - (\S+) \( \S+ Q \)", placed_text[placed_text.index("\nNETS "):], re.M).group(1)
+    result = checked(tmp_path, with_scan_mux(placed_text, first_flop_net))
+    assert result.returncode == 1
+    assert any("passes through scan_mux, which is no buffer" in line for line in faults(result)), result.stdout
