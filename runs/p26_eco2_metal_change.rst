@@ -96,10 +96,23 @@ with 2 router violations and 1 antenna violation:
   higher layer beside the buffer (``repair_antennas -jumper_only``, not tried)
   or a further repeater (s32).
 
+Own checks
+----------
+
+Scan shift on the patched netlist, with the patch's splice lines, passes:
+chains 3, 4, 5 and 6 hold 747 flops, chains 0, 1 and 2 hold 746 and chain 7
+100, with the four spliced flops on their listed chains and 140 spare flops
+off the chains. It first failed: its tracer stopped at the scan-input muxes
+of ``u_ahb.read_data[3:0]``; it and the floorplan check now follow a mux
+whose select is the scan enable (tests for both ways). The floorplan check
+and the spare check (every patched spare as the patch says, every other spare
+on its ties, the version read as 0x03, the farthest version pair 451 µm
+apart) pass on the spliced layout.
+
 Not run
 -------
 
 Sign-off's drc, lvs, antenna, grid, ir, power, placement, routing and the
-bench and record checks on this layout; the own checks (scan shift with the
-spliced flops, spare check, gating, power, views) on it; the hand-off views
-and the release run of ``make signoff``. The layout is not signed off.
+bench and record checks on this layout; the gating, power, reset, feed-point
+and views checks on it; the hand-off views and the release run of ``make
+signoff``. The layout is not signed off.

@@ -34,7 +34,7 @@ its change is the hand-written `eco2/metal_change.txt` (60 spares of 15
 islands, 183 pins), its stage `make eco2-layout` (settings
 `flow/config_eco2.mk`), its sign-off configuration
 `signoff/jura_dsp_133mhz_eco2.toml`. Figures are from run p26
-(`runs/p26_eco2_metal_change.rst`, commits up to bf5f577).
+(`runs/p26_eco2_metal_change.rst`, commits up to 978be73).
 
 Closed in release 2.2:
 
@@ -71,17 +71,21 @@ Closed in release 2.2:
   slack (setup +0.342 ns against 2.1's +0.360, hold +0.076 ns), parasitics,
   clocks and electrical (run p26, `--only` on the spliced DEF).
 - Own checks: scan shift and the floorplan check take the patch's splice
-  lines; the spare check holds the patch's spares to it, every other spare to
-  its ties, counts and pairs the version field's sixteen cells and reads the
-  version, and reports the inventory left (49 new tests, each failing once on
-  a bad input).
+  lines and follow a mux on a chain whose select is the scan enable; the
+  spare check holds the patch's spares to it, every other spare to its ties,
+  counts and pairs the version field's sixteen cells and reads the version,
+  and reports the inventory left (53 new tests, each failing once on a bad
+  input). On release 2.2 (run p26) scan shift passes on the patched netlist
+  (chains 3 to 6 hold 747 flops, 0 to 2 hold 746, chain 7 100), and the
+  floorplan check and the spare check (version 0x03) pass on the routed
+  layout.
 
 Open in release 2.2:
 
 | Item | Figure | Reason |
 |---|---|---|
 | Final layout | the stage's own check finds 2 opens on `spare_s06_tielow4_net` and 1 antenna violation (`eco2_mac0_reserved_n_2`, Metal3 ratio 292.8 against 200) | The tie net of island s06 is routed again once the taken flop and gate leave it; the 450 µm repeater net from s30 to s33 runs on Metal3 into a buffer input. No diode can be added: the mend is a layer jump beside the buffer or another repeater. Pending row `eco2_layout`. |
-| Sign-off | not run in full; no record | The stage stops at its check, so no GDS, views or own checks of the layout exist, and `make signoff` fails on release 2.2 while it signs off the other four. |
+| Sign-off | not run in full; no record | The stage stops at its check, so no GDS or views exist and the gating, power, reset, feed-point and views checks of the layout were not run; `make signoff` fails on release 2.2 while it signs off the other four. |
 | Metal5 and Via4 | differ on 7 nets, by removal only | A changed net loses its old wiring, and these had Metal5 pieces. |
 | Setup reserve | 0.018 ns of the worst end spent (run p26) | The per-class report of what is left of the 0.3 ns reserve needs the full sign-off. |
 | Findings on release 2.1 asked for | idle-power accounting, the capture-channel wire cost, the select nets' load and slew on the signed-off layout | Not done this session. The patch adds no load to the compare or its select nets: it moves one literal off `net1354` to a tie-high and taps `_08741_`, a gate behind the select. |
