@@ -11,8 +11,8 @@ ECO2_START = build/spares/pnr/results/9_eco
 # vias to it stay release 2.1's.
 ECO2_MIN_ROUTING_LAYER = Metal1
 ECO2_MAX_ROUTING_LAYER = Metal4
-# Each changed net is routed whole. A net that only gains pins is routed whole too: a branch from a
-# window of its old wiring (scripts/eco2/route.py) was tried, not finished in time.
+# Each changed net is routed whole. A net that only gains pins is routed whole too: a branch joined at
+# a window of its old wiring was tried and left one violation beside the branch (run p26).
 ECO2_ROUTE_SCRIPT = scripts/eco2/route_whole.py
 # Rounds of the detailed router. A pin that only a held wire's place would reach keeps its violation
 # through every round, and the later rounds took up to 12 minutes each (trial of 45 pins); the stage

@@ -45,6 +45,11 @@ the registers' scan inputs: on a read of 0xC03 one NAND2B raises SCE of
 chain's bit under ``scan_en``. The registers' D paths, which carry the
 block's worst ends, are untouched.
 
+A second way was tried for the nets that only gain pins: keep their wiring and
+route a branch from a window cut out of one of their segments. On the real
+patch 11 nets took it and the router left one violation beside a branch; it
+was not pursued, and the script was removed.
+
 The revised patch takes 60 spares of 15 islands (31 logic gates, 22 buffers,
 4 flops and their 4 clock gates) and rewires 23 existing cells, 183 pins in
 all. Two held nets kept one violation each through every round at the pins
