@@ -118,6 +118,19 @@ slave's registers 70 gates with 32 inversions, 16 buffers and 4 flops within
 to 532 µm. The layout keeps at least 0.3 ns of setup slack at every end at
 sign-off for such a change to spend.
 
+Release 2.2
+-----------
+
+Release 2.2 adds the RESERVED register at 0x300C and reads ID 0x4A44_030C
+(Jura-DSP partition specification, Release 2.2), made in metal only on
+release 2.1's routed database. It is not released: its final layout still
+fails the metal-change stage's check (run p26), so no views are handed off.
+When it is, the top level changes only its timing views, as for release 2.1:
+the cells, their places, the ports, pins, pin order, outline and the TopMetal1
+stripes are release 2.1's, and the masks that differ are Metal1 to Metal4 and
+Via1 to Via3, with Metal5 and Via4 where seven changed nets lose wiring. The
+scan chains become 747 flops on chains 3 to 6 and 746 on chains 0 to 2.
+
 Views
 -----
 
