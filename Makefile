@@ -293,7 +293,7 @@ spare-map-doc:
 .PHONY: setup-reserve
 SETUP_RESERVE_NS ?= 0.3
 setup-reserve:
-	$(PYTHON) scripts/timing/setup_reserve.py --timing $(SIGNOFF_DIR)/timing --reserve $(SETUP_RESERVE_NS)
+	$(PYTHON) scripts/timing/setup_reserve.py --timing $(SIGNOFF_DIR)/timing --reserve $(SETUP_RESERVE_NS) --classes 12
 
 # Release 2.1's own checks read its routed layout, its views and the patched bench of release 1.1,
 # and add the spare check and the setup reserve to the release's.
@@ -316,6 +316,14 @@ signoff-checks-spares: eco-src
 
 signoff-reports-spares:
 	-$(MAKE) --no-print-directory $(SIGNOFF_REPORTS) $(SPARES_CHECK_VARS)
+	-$(MAKE) --no-print-directory power-groups-spares
+
+# Idle power of release 2.1 against release 2.0 by group of instances: where the spares' power goes.
+# It reads the idle runs of both releases' power checks.
+.PHONY: power-groups-spares
+power-groups-spares:
+	$(PYTHON) scripts/power/power_groups.py --before build/power/grade_133mhz_route/idle.instances.tsv \
+	    --after build/power/spares_route/idle.instances.tsv
 
 # In CI release 2.1 runs what differs from release 2.0: its RTL (the version field) through the bench,
 # and its flow with the islands through the stitched placement, the spare and floorplan checks, the

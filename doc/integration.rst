@@ -418,6 +418,55 @@ again at 7.48 ns:
      - 29.1%
      - 60%
 
+Release 2.1's idle power is 0.988 mW above release 2.0's. By group of
+instances (``make power-groups-spares``, on the idle runs' instance tables of
+both releases, run p27):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells, release 2.0
+     - Cells, release 2.1
+     - Idle, release 2.0 (mW)
+     - Idle, release 2.1 (mW)
+     - Change (mW)
+   * - Clock tree
+     - 1,123
+     - 1,789
+     - 1.662
+     - 2.502
+     - +0.840
+   * - Spare clock gates
+     - 0
+     - 72
+     - 0
+     - 0.138
+     - +0.138
+   * - Other logic
+     - 35,362
+     - 33,344
+     - 0.027
+     - 0.037
+     - +0.010
+   * - Spare logic, flops and ties
+     - 0
+     - 2,311
+     - 0
+     - 0.0003
+     - +0.0003
+
+Clock gates, flops, macros and fill are unchanged. The milliwatt is the clock
+that reaches the spare clock gates. Their 72 clock pins toggle every cycle at
+every workload, all over the core, so the tree's free-running part grew to
+reach them: its switching power rose from 0.795 to 1.244 mW and its internal
+power from 0.867 to 1.258 mW, and the gates' own clock pins take 0.138 mW.
+The other spares are static (inputs tied, flops behind closed gates) and only
+leak. A later base-layer revision would feed the spare clock gates from one
+ordinary clock gate per region, with its enable on a metal-programmable tie
+pair like the version bits, so that the branches to the islands stay still
+until a change opens one. Release 2.2 takes 4 of the 72 gates.
+
 Clocks as built
 ---------------
 

@@ -12,6 +12,8 @@ import argparse
 import sys
 from pathlib import Path
 
+from end_classes import end_class
+
 
 class ReserveError(Exception):
     pass
@@ -34,7 +36,19 @@ def read_rows(path):
     return rows
 
 
-def check(timing_dir, reserve, modes, count):
+def class_lines(rows, reserve, classes):
+    """The lowest classes of ends: ends, worst slack and what is left of the reserve."""
+    worst = {}
+    for _, slack, end in rows:
+        name = end_class(end)
+        count, lowest = worst.get(name, (0, slack))
+        worst[name] = (count + 1, min(lowest, slack))
+    ranked = sorted(worst.items(), key=lambda item: item[1][1])[:classes]
+    return [f"    class {lowest:+.3f} ns  left of the reserve {lowest - reserve:+.3f} ns  {count:5d} ends  {name}"
+            for name, (count, lowest) in ranked]
+
+
+def check(timing_dir, reserve, modes, count, classes=0):
     lines = []
     failures = 0
     tables = sorted(Path(timing_dir).glob("*/*/sta.tsv"))
@@ -53,6 +67,8 @@ def check(timing_dir, reserve, modes, count):
                      f"{len(short)} under the reserve of {reserve:.3f} ns")
         for slack, check_name, end in short[:count]:
             lines.append(f"    {slack:+.3f} ns  {check_name}  {end}")
+        if classes:
+            lines.extend(class_lines(rows, reserve, classes))
         failures += len(short)
     return lines, failures
 
@@ -63,9 +79,11 @@ def main():
     parser.add_argument("--reserve", type=float, required=True, help="slack every max end keeps, ns")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"], help="modes that must be there")
     parser.add_argument("--count", type=int, default=10, help="ends listed under the reserve, per table")
+    parser.add_argument("--classes", type=int, default=0, help="end classes listed with their worst slack, per table")
     arguments = parser.parse_args()
     try:
-        lines, failures = check(arguments.timing, arguments.reserve, arguments.modes, arguments.count)
+        lines, failures = check(arguments.timing, arguments.reserve, arguments.modes, arguments.count,
+                                arguments.classes)
     except (ReserveError, OSError) as error:
         print(f"setup reserve: {error}")
         print("setup reserve: FAIL")

@@ -71,3 +71,14 @@ def test_fails_on_an_empty_folder(tmp_path):
     code, output = run(tmp_path)
     assert code == 1, output
     assert "no timing of mode func, shift" in output
+
+
+def test_classes_give_what_is_left(tmp_path):
+    layout(tmp_path, func_slack=0.417)
+    table(tmp_path / "func" / "slow_1p08V_125C" / "sta.tsv",
+          [("max", "setup", 0.36, "u_ahb.read_data[9]$_DFF_P_/D"), ("max", "setup", 0.41, "u_ahb.read_data[3]$_DFF_P_/D"),
+           ("max", "setup", 0.5, "u_x.value[2]$_DFF_PP0_/D")])
+    code, output = run(tmp_path, "--classes", "2")
+    assert code == 0
+    assert "    class +0.360 ns  left of the reserve +0.060 ns      2 ends  u_ahb.read_data[]/D" in output
+    assert "    class +0.500 ns  left of the reserve +0.200 ns      1 ends  u_x.value[]/D" in output
