@@ -34,7 +34,8 @@ eco2-start:
 	@$(MAKE) --no-print-directory $(SPARES_DIR)/pnr/results/9_eco.odb $(SPARES_VARS)
 
 eco2-layout-stage: $(ECO2_RESULTS)/eco2.odb $(ECO2_GDS) $(ECO2_REPORTS)/eco2_timing.rpt
-	@cat $(ECO2_REPORTS)/eco2_patch.rpt $(ECO2_REPORTS)/eco2_layers.rpt $(ECO2_REPORTS)/eco2_route.rpt
+	@cat $(ECO2_REPORTS)/eco2_patch.rpt $(ECO2_REPORTS)/eco2_layers.rpt $(ECO2_REPORTS)/eco2_route.rpt \
+	    $(ECO2_REPORTS)/eco2_taps.rpt
 	@sha256sum $(ECO2_RESULTS)/eco2.def
 	@cat $(ECO2_REPORTS)/*.time
 
@@ -52,7 +53,7 @@ endef
 ECO2_START_FILES := $(ECO2_START).odb $(ECO2_START).def
 ECO2_TIMING_FILES := flow/eco2_timing.tcl flow/common.tcl flow/extract_def.tcl $(SDC_FILES) $(SDC_SHIFT) \
     $(CLOCK_PLAN_FILE) $(RCX_RULES_FILE) $(SETRC_FILE) $(PNR_LEFS) $(PNR_LIBS) $(PNR_LIBS_FAST)
-ECO2_TIMING_SETTINGS := NUM_CORES CORNER_CAP_SCALE VIA_RESISTANCE PARASITICS_EXTRACTOR
+ECO2_TIMING_SETTINGS := NUM_CORES CORNER_CAP_SCALE VIA_RESISTANCE PARASITICS_EXTRACTOR ECO2_WIRE_NETS
 ECO2_VERSIONS := $(LAYOUT_TOOL) -version; $(OPENROAD) -version
 ECO2_RELEASE_TIMING := $(patsubst %/results/,%/reports/,$(dir $(ECO2_START)))eco_timing.rpt
 
@@ -70,9 +71,9 @@ $(eval $(call eco2_key,route,$(ECO2_KEYS)/apply.key $(ECO2_ROUTE_SCRIPT) scripts
 $(eval $(call eco2_key,layout,$(ECO2_KEYS)/route.key $(ECO2_SCRIPTS) $(ECO2_START).def $(TECH_LEF),ECO2_HELD_LAYERS ECO2_GOAL_LAYERS,))
 $(eval $(call eco2_key,check,$(ECO2_KEYS)/layout.key flow/eco2_check.tcl flow/common.tcl $(PNR_LEFS) $(PNR_LIBS),\
     NUM_CORES,$(LAYOUT_TOOL) -version))
-$(eval $(call eco2_key,base_timing,$(ECO2_START).def $(ECO2_TIMING_FILES),$(ECO2_TIMING_SETTINGS),$(ECO2_VERSIONS)))
+$(eval $(call eco2_key,base_timing,$(ECO2_KEYS)/apply.key $(ECO2_START).def $(ECO2_TIMING_FILES),$(ECO2_TIMING_SETTINGS),$(ECO2_VERSIONS)))
 $(eval $(call eco2_key,timing,$(ECO2_KEYS)/layout.key $(ECO2_KEYS)/base_timing.key $(ECO2_TIMING_FILES) \
-    scripts/eco2/timing_summary.py $(ECO2_RELEASE_TIMING),$(ECO2_TIMING_SETTINGS),$(ECO2_VERSIONS)))
+    scripts/eco2/timing_summary.py scripts/eco2/tap_table.py $(ECO2_RELEASE_TIMING),$(ECO2_TIMING_SETTINGS),$(ECO2_VERSIONS)))
 $(eval $(call eco2_key,gds,$(ECO2_KEYS)/layout.key flow/gds.py $(CELL_GDS) $(PNR_LEFS) $(PLATFORM_DIR)/sg13g2.map,,))
 $(eval $(call eco2_key,views,$(ECO2_KEYS)/check.key flow/views.tcl flow/common.tcl $(SDC_FILES) $(SDC_SHIFT) \
     $(RCX_RULES_FILE) $(PNR_LIBS) $(PNR_LIBS_FAST) $(PNR_LIBS_TYPICAL),NUM_CORES CORNER_CAP_SCALE VIA_RESISTANCE,$(ECO2_VERSIONS)))
@@ -129,15 +130,17 @@ define eco2_timing
 	@for mode in func shift; do for corner in slow fast; do \
 	    step=$(1)_timing_$${mode}_$${corner}; echo "eco2 step $$step"; start=$$(date +%s); \
 	    $(ECO2_ENV) ECO2_STAGE=$(1) ECO2_MODE=$$mode ECO2_CORNER=$$corner ECO2_TIMING_DEF=$(2) \
-	        ECO2_TIMING_SPEF=$(ECO2_RESULTS)/$(1).spef $(LAYOUT_TOOL) -exit -no_init flow/eco2_timing.tcl \
+	        ECO2_TIMING_SPEF=$(ECO2_RESULTS)/$(1).spef ECO2_TAPPED_NETS=$(ECO2_RESULTS)/eco2_changed_nets.txt \
+	        ECO2_WIRE_NETS="$(ECO2_WIRE_NETS)" \
+	        $(LAYOUT_TOOL) -exit -no_init flow/eco2_timing.tcl \
 	        > $(ECO2_LOGS)/$$step.log 2>&1 \
 	    || { tail -20 $(ECO2_LOGS)/$$step.log; echo "eco2 step $$step failed, log in $(ECO2_LOGS)/$$step.log"; exit 1; }; \
 	    echo "eco2 step $$step: $$(( $$(date +%s) - start )) s" | tee $(ECO2_REPORTS)/$$step.time; \
 	done; done
 endef
 
-# release 2.1 timed the same way, the reference of the comparison
-$(ECO2_REPORTS)/base_timing.done: $(ECO2_KEYS)/base_timing.key
+# release 2.1 timed the same way, the reference of the comparison, with the nets that the patch changes
+$(ECO2_REPORTS)/base_timing.done: $(ECO2_KEYS)/base_timing.key | $(ECO2_RESULTS)/eco2_patched.def
 	@rm -f $@
 	$(call eco2_timing,base,$(ECO2_START).def)
 	touch $@
@@ -147,6 +150,7 @@ $(ECO2_REPORTS)/eco2_timing.rpt: $(ECO2_KEYS)/timing.key | $(ECO2_RESULTS)/eco2.
 	$(call eco2_timing,eco2,$(ECO2_RESULTS)/eco2.def)
 	$(PYTHON) scripts/eco2/timing_summary.py --reports $(ECO2_REPORTS) \
 	    --release $(ECO2_RELEASE_TIMING) --out $@.new || { rm -f $@.new; exit 1; }
+	$(PYTHON) scripts/eco2/tap_table.py --reports $(ECO2_REPORTS) --out $(ECO2_REPORTS)/eco2_taps.rpt
 	mv $@.new $@
 
 $(ECO2_GDS): $(ECO2_KEYS)/gds.key | $(ECO2_RESULTS)/eco2.def
