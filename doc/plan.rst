@@ -1072,7 +1072,7 @@ The change in metal
 ``eco2/metal_change.txt`` gives the change gate by gate: each spare with its
 function and island, and each pin with the net it moves to. It was written by
 hand from release 2.1's routed netlist and the 2.2 RTL; no tool computes it.
-It takes 31 logic gates, 22 buffers, four flops and their four clock gates
+It takes 33 logic gates, 20 buffers, four flops and their four clock gates
 from 15 islands, and rewires pins of 23 existing cells, 183 pins in all. Its
 rules come from the review of the plan (review M1 to M5):
 
@@ -1102,7 +1102,10 @@ rules come from the review of the plan (review M1 to M5):
 * Each slot's reserved term is formed in the island beside its port register
   or opcode copies (s47, s64, s28, s24), carried active low through spare
   buffers in islands along the north band and down the east side, and joined
-  with ``advance`` beside the bus slave (s06, s52, s10, s46).
+  with ``advance`` beside the bus slave (s06, s52, s10, s46). MAC0's 450 µm
+  run from s30 to s33 ends on an inverter, whose input gate is 2.3 times a
+  buffer's, because on a buffer its Metal3 broke the antenna rule (ratio 292
+  against 200, run p26); an inverter in s14 restores the polarity.
 * Every tapped net keeps the kit's fanout limit of 8. On a net at 8 pins, a
   net with an end within 0.5 ns of its limit, or an R-stage net into the
   macros, one existing load (a scan input, or a register input with over 5 ns

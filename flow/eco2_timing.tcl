@@ -65,3 +65,43 @@ report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -dig
     > [report_file ${stage}_${mode}_${corner}_hold.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file ${stage}_${mode}_${corner}_electrical.rpt]
 write_endpoint_slacks ${stage}_$mode
+
+# The bus read word's worst ends with each net's load and slew: the word compare and the select nets
+# that the patch must leave as they are
+report_checks -path_delay max -to [get_pins u_ahb.read_data*/D] -group_path_count 4 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 > [report_file ${stage}_${mode}_${corner}_read_word.rpt]
+
+# Nets whose pins the patch changes, other than new nets and the spares' ties: their pins and the worst
+# setup and hold slack through each, for the patch's tap table
+set names [open $::env(ECO2_TAPPED_NETS)]
+set taps [open [report_file ${stage}_${mode}_${corner}_taps.tsv] w]
+foreach name [split [read $names] "\n"] {
+    if {$name eq "" || [string match eco2_* $name] || [string match spare_* $name]} {
+        continue
+    }
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+        puts $taps "$name\t-\t-\t-"
+        continue
+    }
+    set slacks {}
+    foreach side {max min} {
+        set paths [find_timing_paths -through $net -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        lappend slacks [expr {[llength $paths] ? [format %.3f [sta::time_sta_ui [[lindex $paths 0] slack]]] : "-"}]
+    }
+    set pins [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+    puts $taps "$name\t$pins\t[join $slacks \t]"
+}
+close $names
+close $taps
+
+# Long wires of the change, for the cost of a wire from a spare island: each net's load and the path
+# through it with its pins, so that the wire's delay is the step from driver output to load input
+if {$stage eq "eco2"} {
+    set wires [report_file ${stage}_${mode}_${corner}_long_wires.rpt]
+    file delete $wires
+    foreach name $::env(ECO2_WIRE_NETS) {
+        report_net -digits 3 $name >> $wires
+        report_checks -path_delay max -through [get_nets $name] -fields {slew cap input_pins} -digits 3 >> $wires
+    }
+}

@@ -123,13 +123,18 @@ for name in changed:
 
 tcl(f"set_routing_layers -signal {low}-{high}")
 tcl(f"global_route -verbose -congestion_report_file {reports}/eco2_route_congestion.rpt")
+# No diode can be added, so a net whose guides break the antenna rule gets a jump to a higher layer
+# beside its gate instead; the named cell is never placed.
+tcl(f"repair_antennas {env['ANTENNA_DIODE']} -jumper_only")
 tcl(f"detailed_route -droute_end_iter {env['ECO2_ROUTE_ITERATIONS']} -drc_report_iter_step 1 "
     f"-output_drc {reports}/eco2_route_drc.rpt")
+tcl(f"check_antennas -report_file {reports}/eco2_route_antennas.rpt")
 tcl(f"write_def {env['ECO2_ROUTED_DEF']}")
 
 # each changed net: its pins joined by its wires alone, on the allowed layers
 routing_layers = [layer.getName() for layer in db_tech.getLayers() if layer.getType() == "ROUTING"]
 allowed = routing_layers[routing_layers.index(low):routing_layers.index(high) + 1]
+pin_layer = routing_layers[max(routing_layers.index(low) - 1, 0)]
 routed = net_statements(env["ECO2_ROUTED_DEF"])
 faults = []
 with open(f"{reports}/eco2_connectivity.rpt", "w") as report:
@@ -146,10 +151,23 @@ with open(f"{reports}/eco2_connectivity.rpt", "w") as report:
         report.write(f"{name}\t{len(terms)}\t{len(shapes)}\t{count}\n")
         if count > 1:
             faults.append(f"{name}: {len(terms)} pins and {len(shapes)} shapes in {count} pieces")
-        outside = sorted({layer for node in shapes for layer, box in node
-                          if layer in routing_layers and layer not in allowed})
+        # Wires stay on the allowed layers; a via may also land on the pin layer below them.
+        outside = set()
+        for piece in wires.routing(routed[name]):
+            if piece.kind == "via":
+                layers = {box.getTechLayer().getName() for box in find_via(piece.via).getBoxes()}
+                outside |= {layer for layer in layers if layer in routing_layers
+                            and not routing_layers.index(pin_layer) <= routing_layers.index(layer) <= routing_layers.index(high)}
+            elif piece.layer not in allowed:
+                outside.add(piece.layer)
+        outside = sorted(outside)
         if outside:
             faults.append(f"{name}: wires on {' '.join(outside)}, outside {low} to {high}")
+
+with open(f"{reports}/eco2_route_antennas.rpt") as file:
+    antennas = sorted({line.split()[1] for line in file if line.startswith("Net:")})
+if antennas:
+    faults.append(f"antenna violations on {' '.join(antennas)}, listed in eco2_route_antennas.rpt")
 
 markers = 0
 with open(f"{reports}/eco2_route_drc.rpt") as file:
