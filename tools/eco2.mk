@@ -188,3 +188,13 @@ eco2-views-stage: $(ECO2_VIEWS_DIR)/$(TOP).gds $(addprefix $(ECO2_VIEWS_DIR)/,$(
 	    || { echo "eco2 views: the LEF differs from release 2.1's $(ECO2_REFERENCE_LEF)"; exit 1; }
 	@echo "eco2 views: the LEF equals release 2.1's"
 	@ls -l $(ECO2_VIEWS_DIR)
+
+# the change's picture for the run record: its routed nets and the spares it took, on the whole block
+ECO2_PICTURE ?= $(ECO2_REPORTS)/eco2.png
+ECO2_PICTURE_WIDTH ?= 1600
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_RESULTS)/eco2.odb flow/eco2_image.tcl
+	QT_QPA_PLATFORM=offscreen $(ECO2_ENV) IMAGE_DEF=$(ECO2_RESULTS)/eco2.def IMAGE_FILE=$(ECO2_PICTURE) \
+	    IMAGE_WIDTH=$(ECO2_PICTURE_WIDTH) IMAGE_NETS=$(ECO2_RESULTS)/eco2_routed_nets.txt IMAGE_PATCH=$(ECO2_PATCH) \
+	    $(OPENROAD) -gui -exit -no_init flow/eco2_image.tcl > $(ECO2_LOGS)/picture.log 2>&1
+	test -s $(ECO2_PICTURE)
