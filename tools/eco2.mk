@@ -192,8 +192,11 @@ eco2-views-stage: $(ECO2_VIEWS_DIR)/$(TOP).gds $(addprefix $(ECO2_VIEWS_DIR)/,$(
 # the change's picture for the run record: its routed nets and the spares it took, on the whole block
 ECO2_PICTURE ?= $(ECO2_REPORTS)/eco2.png
 ECO2_PICTURE_WIDTH ?= 1600
-.PHONY: eco2-picture
-eco2-picture: $(ECO2_RESULTS)/eco2.odb flow/eco2_image.tcl
+.PHONY: eco2-picture eco2-picture-stage
+eco2-picture: eco2-start
+	@$(MAKE) --no-print-directory eco2-picture-stage $(ECO2_LAYOUT_VARS)
+
+eco2-picture-stage: $(ECO2_RESULTS)/eco2.odb flow/eco2_image.tcl
 	QT_QPA_PLATFORM=offscreen $(ECO2_ENV) IMAGE_DEF=$(ECO2_RESULTS)/eco2.def IMAGE_FILE=$(ECO2_PICTURE) \
 	    IMAGE_WIDTH=$(ECO2_PICTURE_WIDTH) IMAGE_NETS=$(ECO2_RESULTS)/eco2_routed_nets.txt IMAGE_PATCH=$(ECO2_PATCH) \
 	    $(OPENROAD) -gui -exit -no_init flow/eco2_image.tcl > $(ECO2_LOGS)/picture.log 2>&1
