@@ -121,6 +121,20 @@ for name in changed:
     if wire is not None:
         odb.dbWire_destroy(wire)
 
+# The SRAMs' Metal1 is wide, and the kit keeps wide Metal1 0.22 um from any line beside it (rule
+# M1.e), where the router's rules keep 0.18 um. A new Metal1 wire along data bank 3's edge stood 0.20 um
+# off it (run p27), so each macro's outline, grown by that spacing, is closed to Metal1.
+margin = int(round(0.22 * block.getDbUnitsPerMicron()))
+metal1 = db_tech.findLayer("Metal1")
+macros = 0
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        box = inst.getBBox()
+        odb.dbObstruction_create(block, metal1, box.xMin() - margin, box.yMin() - margin,
+                                 box.xMax() + margin, box.yMax() + margin)
+        macros += 1
+print(f"eco2 route: Metal1 closed over {macros} macros and {margin} dbu around them")
+
 tcl(f"set_routing_layers -signal {low}-{high}")
 tcl(f"global_route -verbose -congestion_report_file {reports}/eco2_route_congestion.rpt")
 # No diode can be added, so a net whose guides break the antenna rule gets a jump to a higher layer
