@@ -40,6 +40,27 @@ jura_dsp_133mhz,setup_slack_ns,0.416622
 jura_dsp_133mhz,synth_cells,30635
 jura_dsp_133mhz,timed_endpoints,32210
 jura_dsp_133mhz,wire_length_um,2.86882e+06
+jura_dsp_133mhz_eco2,bench_idle_from_ns,504.9
+jura_dsp_133mhz_eco2,bench_idle_to_ns,3609.1
+jura_dsp_133mhz_eco2,bench_macs_per_cycle,4
+jura_dsp_133mhz_eco2,bench_partial_from_ns,39812.3
+jura_dsp_133mhz_eco2,bench_partial_to_ns,42946.4
+jura_dsp_133mhz_eco2,bench_workload_from_ns,32766.1
+jura_dsp_133mhz_eco2,bench_workload_to_ns,35862.9
+jura_dsp_133mhz_eco2,cell_area_um2,711446
+jura_dsp_133mhz_eco2,core_area_um2,1.45976e+06
+jura_dsp_133mhz_eco2,die_area_um2,1.50708e+06
+jura_dsp_133mhz_eco2,excepted_endpoints,10154
+jura_dsp_133mhz_eco2,exceptions,15
+jura_dsp_133mhz_eco2,hold_slack_ns,0.073338
+jura_dsp_133mhz_eco2,max_delays_ns,7.5
+jura_dsp_133mhz_eco2,peak_mmacs,533.333
+jura_dsp_133mhz_eco2,period_ns,7.5
+jura_dsp_133mhz_eco2,power_mw,55.2897
+jura_dsp_133mhz_eco2,setup_slack_ns,0.336266
+jura_dsp_133mhz_eco2,synth_cells,30584
+jura_dsp_133mhz_eco2,timed_endpoints,32254
+jura_dsp_133mhz_eco2,wire_length_um,2.86211e+06
 jura_dsp_133mhz_spares,bench_idle_from_ns,504.9
 jura_dsp_133mhz_spares,bench_idle_to_ns,3609.1
 jura_dsp_133mhz_spares,bench_macs_per_cycle,4
