@@ -317,8 +317,11 @@ records. Bench runs are named by their plusargs (``test=NAME``).
        read of 0xC03, so their D paths keep their cells and wires; the patch
        adds no load to the compare's nets.
      - sign-off slack of release 2.2 and ``make setup-reserve`` on its timing
-       for ``u_ahb.read_data[*]`` (run p26); the tap table of
-       ``eco2/metal_change.txt`` with each tap's cost
+       for ``u_ahb.read_data[*]`` (run p27); the tap table at the end of
+       ``eco2/metal_change.txt`` (pins before and after, worst setup and
+       hold slack through each tapped net in both releases); the read word's
+       worst paths with their loads and slews in both releases (the stage's
+       ``*_read_word.rpt``, run p27)
    * - M2
      - Reusing the zeroing of bits 31:2 for RESERVED zeroes bits 3:2 too, so
        a MAC0 reserved opcode is read as 0 and lost; an OR on the compare's
@@ -329,7 +332,7 @@ records. Bench runs are named by their plusargs (``test=NAME``).
        through the read word registers' scan inputs on a read of 0xC03;
        SATURATION's clear stays on word 0xC02.
      - sign-off ``equiv`` and ``rtl`` of the patched placement (CI) and of
-       release 2.2's layout (run p26); ``test=reserved`` reads both
+       release 2.2's layout (runs p26, p27); ``test=reserved`` reads both
        registers set, in both orders
    * - M3
      - Two flops of one island on the nearest chain make it 748 against 746,
@@ -341,7 +344,7 @@ records. Bench runs are named by their plusargs (``test=NAME``).
        take the patch's splice lines.
      - ``make scan-shift`` and the floorplan check of release 2.2 (747 x 4,
        746 x 3, 100); hold in shift at each splice in sign-off's shift mode
-       (run p26); tests that fail on an unlisted or misplaced splice
+       (runs p26, p27); tests that fail on an unlisted or misplaced splice
    * - M4
      - A tap on a net already at the fanout limit of 8 makes a ninth pin and
        fails sign-off; a gate replaced by a spare keeps its inputs, one more
@@ -350,9 +353,9 @@ records. Bench runs are named by their plusargs (``test=NAME``).
      - Taps need a free pin; on a net at 8, a net with an end within 0.5 ns,
        or an R-stage net into the macros, one existing load moves with the
        new load behind a spare buffer, so the count stays.
-     - sign-off electrical checks of release 2.2 (run p26); the changed nets'
-       pin counts before and after (``make eco2-placement-patch`` and the
-       stage's patch report)
+     - sign-off electrical checks of release 2.2 (runs p26, p27); the tap
+       table of ``eco2/metal_change.txt`` with each tapped net's pins before
+       and after
    * - M5
      - Counting at a later stage fails: the M-stage control registers load
        only for a slot that writes, so a reserved opcode leaves the previous
@@ -368,4 +371,4 @@ records. Bench runs are named by their plusargs (``test=NAME``).
      - ``cells_added``, ``cells_resized`` and ``cells_moved`` are goals with
        ``max = 0``.
      - ``signoff validate`` of ``signoff/jura_dsp_133mhz_eco2.toml`` and its
-       sign-off run (run p26)
+       sign-off run (run p27)

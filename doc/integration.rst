@@ -118,18 +118,48 @@ slave's registers 70 gates with 32 inversions, 16 buffers and 4 flops within
 to 532 µm. The layout keeps at least 0.3 ns of setup slack at every end at
 sign-off for such a change to spend.
 
+A change on a capture register's input spends a wire of that length twice.
+Release 2.2 measures one: its 450 µm repeater net ``eco2_mac0_reserved_n_2``,
+mostly Metal3 (0.128 pF of wire), driven by a spare BUF2, takes 0.485 ns at
+the slow corner from the buffer's input to its load, 0.419 ns in the buffer
+and 0.066 ns in the wire, where a BUF2 with a local load takes about 0.19 ns
+(flow timing of run p27). Out to an island and back with one gate between
+comes to about 1.1 ns. The capture registers' worst setup slack at sign-off
+is +0.670 ns (``u_dmem.g_capture[].g_unit[].captured[]``, 256 ends) and
++0.712 ns for the bus capture registers (``ahb_captured``, 128 ends), so a
+change there does not fit in metal. It can be made on the registers' output
+side, where the load/store units' paths start with 1.2 ns or more, or in a
+base-layer revision with spares inside the channel.
+
 Release 2.2
 -----------
 
 Release 2.2 adds the RESERVED register at 0x300C and reads ID 0x4A44_030C
 (Jura-DSP partition specification, Release 2.2), made in metal only on
-release 2.1's routed database. It is not released: its final layout still
-fails the metal-change stage's check (run p26), so no views are handed off.
-When it is, the top level changes only its timing views, as for release 2.1:
-the cells, their places, the ports, pins, pin order, outline and the TopMetal1
-stripes are release 2.1's, and the masks that differ are Metal1 to Metal4 and
-Via1 to Via3, with Metal5 and Via4 where seven changed nets lose wiring. The
-scan chains become 747 flops on chains 3 to 6 and 746 on chains 0 to 2.
+release 2.1's routed database. The top level takes it in place of release 2.1
+and changes only its timing views: the cells and their places, fill and
+decaps included, the ports, pins, pin order, outline and TopMetal1 stripes are
+release 2.1's, and the LEF is byte for byte release 2.1's (``make
+eco2-views`` compares them). ``make eco2-views`` writes the views into
+``build/eco2/views/`` under the names and by the sessions of the table below.
+
+For the top level:
+
+* The masks that differ from release 2.1's are Metal1 to Metal4 and Via1 to
+  Via3, with Metal5 and Via4 where seven changed nets lose old wiring there
+  (no new wire is on Metal5). TopMetal1, TopMetal2 and their vias are
+  unchanged.
+* The scan chains become 747 flops on chains 3 to 6 and 746 on chains 0 to 2,
+  with 100 on chain 7; the four spare flops taken are spliced into chains 3
+  to 6.
+* The setup slack left at every end is reported per class by ``make
+  setup-reserve`` on the sign-off run (run p27).
+
+After the change the spare map is release 2.1's less the 61 spares that it
+takes from 15 islands (s06, s10, s13, s14, s18, s21, s24, s28, s30, s33, s34,
+s46, s47, s52, s64). ``make signoff-checks-eco2`` runs the spare check with
+the patch, which reports the inventory left for a next change by register
+class.
 
 Views
 -----
@@ -466,6 +496,34 @@ leak. A later base-layer revision would feed the spare clock gates from one
 ordinary clock gate per region, with its enable on a metal-programmable tie
 pair like the version bits, so that the branches to the islands stay still
 until a change opens one. Release 2.2 takes 4 of the 72 gates.
+
+Release 2.2 at 133 MHz, on its own layout and SPEF view (own checks on the
+layout of commit d0b9c28, ``make signoff-checks-eco2``, run p27), the bench
+again at 7.48 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Standard cells (mW)
+     - Macros (mW)
+     - Standard cells / full load
+     - Limit
+   * - Full load
+     - 31.037
+     - 17.426
+     -
+     -
+   * - Idle
+     - 3.067
+     - 0.254
+     - 9.9%
+     - 15%
+   * - Partial load
+     - 9.031
+     - 3.700
+     - 29.1%
+     - 60%
 
 Clocks as built
 ---------------

@@ -1072,8 +1072,8 @@ The change in metal
 ``eco2/metal_change.txt`` gives the change gate by gate: each spare with its
 function and island, and each pin with the net it moves to. It was written by
 hand from release 2.1's routed netlist and the 2.2 RTL; no tool computes it.
-It takes 33 logic gates, 20 buffers, four flops and their four clock gates
-from 15 islands, and rewires pins of 23 existing cells, 183 pins in all. Its
+It takes 31 logic gates, 22 buffers, four flops and their four clock gates
+from 15 islands, and rewires pins of 23 existing cells, 186 pins in all. Its
 rules come from the review of the plan (review M1 to M5):
 
 * No gate goes in series on the SATURATION word compare or on the select
@@ -1103,15 +1103,18 @@ rules come from the review of the plan (review M1 to M5):
   or opcode copies (s47, s64, s28, s24), carried active low through spare
   buffers in islands along the north band and down the east side, and joined
   with ``advance`` beside the bus slave (s06, s52, s10, s46). MAC0's 450 µm
-  run from s30 to s33 ends on an inverter, whose input gate is 2.3 times a
-  buffer's, because on a buffer its Metal3 broke the antenna rule (ratio 292
-  against 200, run p26); an inverter in s14 restores the polarity.
+  run from s30 to s33 ends on both inputs A1 and B1 of an O21AI, whose gates
+  together are 2.6 times a buffer's input, because on a buffer its Metal3
+  broke the antenna rule (ratio 292 against 200, run p26). With A2 on its
+  tie-low the O21AI inverts, a buffer drives on, and RESERVED bit 2's set
+  takes the term active high through a NOR2B.
 * Every tapped net keeps the kit's fanout limit of 8. On a net at 8 pins, a
   net with an end within 0.5 ns of its limit, or an R-stage net into the
   macros, one existing load (a scan input, or a register input with over 5 ns
   of slack) moves with the new load behind a spare buffer, so the net keeps
-  its count. The patch file lists each tapped net's pin count before and after
-  and the cost of each tap (run p26).
+  its count. The patch file ends with the tap table: each tapped net's pins
+  before and after and the worst setup and hold slack through it in both
+  releases (run p27).
 * The four flops join four different core chains between two neighbouring
   flops each (chains 3, 4, 5 and 6 become 747, chains 0, 1 and 2 stay 746),
   and their clock gates' enables come from their sets or the clear, so they
@@ -1132,19 +1135,25 @@ changed nets are routed, each whole, on Metal1 to Metal4, and their wiring is
 spliced into the patched DEF, which is then compared with release 2.1's:
 every component, every held net and TopMetal1, TopMetal2 and their vias must
 be unchanged. A spare pin that held wires of other nets cross cannot be
-reached, which decided several of the patch's choices of spare (run p26).
-Two held nets stood at such places through every round of the router; they
-are moved aside (``ECO2_MOVED_NETS``) and routed again with their pins
-unchanged, so 138 nets are routed, 136 of them changed. Metal5 and Via4 change
-only where 7 changed nets lose old wiring there; no new wire uses Metal5.
+reached, which decided several of the patch's choices of spare (runs p26 and
+p27). Four held nets stood at such places through every round of the router;
+they are moved aside (``ECO2_MOVED_NETS``) and routed again with their pins
+unchanged, so 141 nets are routed, 137 of them changed. Metal5 and Via4
+change only where 7 changed nets lose old wiring there; no new wire uses
+Metal5. No diode can be added, so a net whose global route breaks the
+antenna rule gets a jump to a higher layer beside its gate, and openroad's
+antenna check of the routed nets stops the stage on any violation left; the
+layout tool's check of the final layout then counts router violations and
+antennas again.
 
-Run p26 routed the patch clean in that session and passed sign-off's equiv,
-rtl, frozen (base layers, ports, pins, pin order, outline, held layers),
-parasitics, slack (setup +0.342 ns, hold +0.076 ns), clocks and electrical
-checks on the spliced layout. The layout tool's check of the final layout
-still finds two opens on a tie net of island s06 that was routed again and
-one antenna violation on the 450 µm repeater net from s30 to s33, so release
-2.2 is not signed off.
+The SRAMs' Metal1 is wide, and the kit keeps wide Metal1 0.22 µm from any
+line beside it (rule M1.e) where the router's rules keep 0.18 µm, so the
+route session closes Metal1 over each SRAM grown by 0.22 µm. Run p27 routed
+the patch clean in 7 rounds and passed the stage's check, and ``make
+eco2-layout`` rebuilds the DEF bit for bit at 5 threads (sha256
+e5e20a8f..., also from a clean clone). Run p26's layout had failed that check with two opens on a tie
+net and an antenna violation on MAC0's long repeater net, which the moved
+nets and the O21AI above mend.
 
 Verification
 ------------
