@@ -93,7 +93,9 @@ test-scripts: $(PNR_REPORTS)/ci_check.passed
 # are not counted.
 SIGNOFF_CHECKS := scan-shift xcheck gating power floorplan-check feed-points-check views-check
 SIGNOFF_REPORTS := timing-paths slack-comparison
-SIGNOFF_THREADS := 8
+# Five runs side by side at 8 threads each took all 47 GB of the build machine and lost a tool to the
+# kernel's out-of-memory killer; at 4 each they stay within it (run p28).
+SIGNOFF_THREADS := 4
 
 ROUTED_NETLIST := $(PNR_RESULTS)/9_eco.v
 ROUTED_DB := $(PNR_RESULTS)/9_eco.odb
@@ -119,11 +121,12 @@ ECO_CHECK_VARS := XCHECK_RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb POWER_PACKA
     SIGNOFF_DIR=build/signoff/$(TOP)_eco1 SLACK_FLOW=$(ECO_DIR)/pnr/reports/eco1_slacks
 
 .PHONY: signoff-checks-eco1 signoff-reports signoff-reports-eco1
-# Release 2.2's stage is built in the recipe, so that a failure of it leaves the other four releases'
-# sign-off running; it then counts as a failure of the whole run.
+# Release 2.2's stage, with its patched sources and their synthesis that its sign-off reads, is built in
+# the recipe, so that a failure of it leaves the other four releases' sign-off running; it then counts
+# as a failure of the whole run.
 signoff: views eco eco-views grade-views spares-views
 	@mkdir -p build/signoff; status=0; \
-	if $(MAKE) --no-print-directory eco2-views > build/signoff/eco2_views.log 2>&1; then eco2_built=1; \
+	if $(MAKE) --no-print-directory eco2-views eco2-synth > build/signoff/eco2_views.log 2>&1; then eco2_built=1; \
 	else eco2_built=0; status=1; echo "release 2.2's layout or views failed: build/signoff/eco2_views.log"; fi; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/release.log 2>&1 & release=$$!; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/eco1.log 2>&1 & eco=$$!; \
