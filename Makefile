@@ -85,7 +85,7 @@ test-scripts: $(PNR_REPORTS)/ci_check.passed
 
 # The whole sign-off: release 1.0, the ECO of release 1.1, the 133 MHz grade of release 2.0, its
 # base-layer revision with spares, release 2.1, and the metal change of release 2.2, to GDS and their
-# views, the five sign-off configurations side by side, and meanwhile the project's own checks on each
+# views, the five sign-off configurations in two waves, and meanwhile the project's own checks on each
 # routed layout (releases 2.1 and 2.2 with the spare check) and the committed placement patch of
 # release 2.2 against the one the routed layout gives. Release 2.1's setup reserve is read from its
 # sign-off timing once that run has ended; release 2.2's, which the change may spend, is reported.
@@ -93,9 +93,10 @@ test-scripts: $(PNR_REPORTS)/ci_check.passed
 # are not counted.
 SIGNOFF_CHECKS := scan-shift xcheck gating power floorplan-check feed-points-check views-check
 SIGNOFF_REPORTS := timing-paths slack-comparison
-# Five runs side by side at 8 threads each took all 47 GB of the build machine and lost a tool to the
-# kernel's out-of-memory killer; at 4 each they stay within it (run p28).
-SIGNOFF_THREADS := 4
+# The five runs go in two waves, releases 1.0, 1.1 and 2.0 with the own checks and then 2.1 and 2.2:
+# all five side by side took the build machine's 47 GB, at 8 threads each and at 4, and the kernel's
+# out-of-memory killer stopped a check of release 2.1 and the whole run of 2.2 (run p28).
+SIGNOFF_THREADS := 8
 
 ROUTED_NETLIST := $(PNR_RESULTS)/9_eco.v
 ROUTED_DB := $(PNR_RESULTS)/9_eco.odb
@@ -131,16 +132,17 @@ signoff: views eco eco-views grade-views spares-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/release.log 2>&1 & release=$$!; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/eco1.log 2>&1 & eco=$$!; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/133mhz.log 2>&1 & grade=$$!; \
-	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/spares.log 2>&1 & spares=$$!; \
-	if [ $$eco2_built = 1 ]; then signoff run $(ECO2_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/eco2.log 2>&1 & eco2=$$!; \
-	else echo "release 2.2 not signed off: its layout failed" > build/signoff/eco2.log; eco2=; fi; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-checks-eco1 || status=1; \
 	$(MAKE) --no-print-directory signoff-checks-133mhz || status=1; \
 	$(MAKE) --no-print-directory signoff-checks-spares || status=1; \
 	if [ $$eco2_built = 1 ]; then $(MAKE) --no-print-directory signoff-checks-eco2 || status=1; fi; \
 	$(MAKE) --no-print-directory eco2-placement-patch-check || status=1; \
-	wait $$release || status=1; wait $$eco || status=1; wait $$grade || status=1; wait $$spares || status=1; \
+	wait $$release || status=1; wait $$eco || status=1; wait $$grade || status=1; \
+	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/spares.log 2>&1 & spares=$$!; \
+	if [ $$eco2_built = 1 ]; then signoff run $(ECO2_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/eco2.log 2>&1 & eco2=$$!; \
+	else echo "release 2.2 not signed off: its layout failed" > build/signoff/eco2.log; eco2=; fi; \
+	wait $$spares || status=1; \
 	if [ -n "$$eco2" ]; then wait $$eco2 || status=1; fi; \
 	$(MAKE) --no-print-directory setup-reserve SIGNOFF_DIR=build/signoff/$(TOP)_133mhz_spares || status=1; \
 	cat build/signoff/release.log build/signoff/eco1.log build/signoff/133mhz.log build/signoff/spares.log \
