@@ -125,7 +125,7 @@ the slow corner from the buffer's input to its load, 0.419 ns in the buffer
 and 0.066 ns in the wire, where a BUF2 with a local load takes about 0.19 ns
 (flow timing of run p27). Out to an island and back with one gate between
 comes to about 1.1 ns. The capture registers' worst setup slack at sign-off
-is +0.670 ns (``u_dmem.g_capture[].g_unit[].captured[]``, 256 ends) and
+is +0.670 ns (``u_dmem.g_capture[].g_unit[].captured[]``, 256 ends, run p28) and
 +0.712 ns for the bus capture registers (``ahb_captured``, 128 ends), so a
 change there does not fit in metal. It can be made on the registers' output
 side, where the load/store units' paths start with 1.2 ns or more, or in a

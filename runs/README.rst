@@ -267,6 +267,25 @@ routing.
      - none (routing of changed nets only)
      - 2 (the layout tool's check of the final layout)
      - 1,129,303
+   * - `p27 <p27_eco2_final_layout.rst>`_
+     - release 2.2 at d0b9c28: 137 changed nets and 4 moved aside, an O21AI at the end of MAC0's long run
+     - stage check clean; full sign-off 29 of 30 checks, DRC failed on 2 markers (M1.e) of one wire, mended in 05b48ef; own checks 8 of 8
+     - +0.336
+     - 0
+     - +0.073 (fast)
+     - none (routing of changed nets only)
+     - 0 (the stage's check and sign-off drc)
+     - 1,129,303
+   * - `p28 <p28_release_signoff.rst>`_
+     - clean clone at ccd9478, all five releases, ``make signoff``
+     - SIGNOFF PASS for 1.0, 1.1 and 2.0; 2.1 and 2.2 stopped by the out-of-memory killer (2.1: 30 checks passed,
+       routing killed; 2.2: 22 passed); own checks pass on each layout; every DEF bit for bit
+     - +0.336 (2.2), +0.360 (2.1), +0.417 (2.0), +0.066 (1.1), +0.126 (1.0)
+     - 0
+     - +0.073 (2.2), +0.084 (2.1), +0.117 (2.0), +0.080 (1.1), +0.071 (1.0)
+     - as p24, p20, p13 and p12
+     - 0 (1.0, 1.1, 2.0, 2.1); 0 (2.2, run again alone: SIGNOFF PASS, 31 checks)
+     - 1,129,303 (2.1, 2.2)
 
 From run p10 on, WNS and hold are sign-off's, on its own extraction, and the
 area leaves out the decap cells as well as the fill.

@@ -9,8 +9,8 @@ four-slot packet per cycle from the program sequencer, streams samples in
 and results out on AXI4-Stream, and is loaded over AHB-Lite on its own
 clock. The block `jura_dsp` is hardened on IHP SG13G2 at 115 MHz (releases
 1.0 and 1.1) and at 133 MHz (release 2.0, the speed grade, and release 2.1,
-the grade with spare cells in its base layers). Release 2.2, a change in
-metal only on release 2.1, is routed but not yet signed off.
+the grade with spare cells in its base layers), and release 2.2 is a change
+in metal only on release 2.1 that adds a status register.
 
 <img src="doc/img/layout_spares.png" width="480" alt="jura_dsp release 2.1 as the top level sees it: six SRAMs in a block on the south edge, standard-cell rows around them, the TopMetal1 supply stripes, and the span of the 288 signal pins on the north edge">
 
@@ -25,23 +25,38 @@ shown in `runs/p13_eco1_saturation.rst`, and release 2.1's spare islands in
 
 ## Status
 
-**Release 2.2** (in progress, not signed off) adds the RESERVED register (AHB
-0x300C: one bit a slot, set as a packet with a reserved opcode leaves R, read
-to clear like SATURATION) and sets the ID version to 0x03 (0x4A44_030C), made
-in metal only on release 2.1's routed database: the same cells in the same
-places. Its RTL, model and bench are patches in `eco2/` (`make eco2-src`),
-its change is the hand-written `eco2/metal_change.txt` (60 spares of 15
-islands, 183 pins), its stage `make eco2-layout` (settings
-`flow/config_eco2.mk`), its sign-off configuration
-`signoff/jura_dsp_133mhz_eco2.toml`. Figures are from run p26
-(`runs/p26_eco2_metal_change.rst`, commits up to 978be73).
+**Release 2.2** adds the RESERVED register (AHB 0x300C: one bit a slot, set
+as a packet with a reserved opcode leaves R, read to clear like SATURATION)
+and sets the ID version to 0x03 (0x4A44_030C), made in metal only on release
+2.1's routed database: the same cells in the same places, and the same
+ports, pins, outline, supply and LEF. Its RTL, model and bench are patches in
+`eco2/` (`make eco2-src`), its change is the hand-written
+`eco2/metal_change.txt` (61 spares of 15 islands, 186 pins, with the tap
+table at its end), its stage `make eco2-layout` (settings
+`flow/config_eco2.mk`), its views `make eco2-views`, its sign-off
+configuration `signoff/jura_dsp_133mhz_eco2.toml`. Its layout of commit
+05b48ef (DEF sha256 e5e20a8f..., rebuilt bit for bit from a clean checkout)
+gave **SIGNOFF PASS** for jura_dsp_133mhz_eco2, 31 checks, with the record
+compared (23 of 23), in a run of its own in the working tree (run p28,
+`runs/p28_release_signoff.rst`): setup +0.336 ns (release 2.1: +0.360),
+hold +0.073 ns, DRC, LVS and antennas clean, and the 0.3 ns reserve kept at
+every end. In the release run from a clean checkout the same sign-off had
+passed 22 checks before the out-of-memory killer stopped it (open items).
+The sign-off before the last mend (run p27, `runs/p27_eco2_final_layout.rst`,
+layout of commit d0b9c28) had failed only DRC, on 2 markers of the
+wide-metal spacing rule M1.e where a new Metal1 wire ran 0.20 µm from an
+SRAM's edge; the route session now closes Metal1 over the SRAMs, which moved
+that wire and changed no figure of the flow. The own checks passed 8 of 8 on
+both layouts. The nets that the change routed
+are drawn in `doc/img/eco2.png`.
+
 
 Closed in release 2.2:
 
 - Specification section "Release 2.2" and the interface document's RESERVED
   register (counting edge, stalls, skid register and gaps, reads racing sets,
   both resets, the flush, writes, wait states, chain lengths); review rows M1
-  to M6 in `doc/design_review.rst`.
+  to M6 in `doc/design_review.rst`, each with the run or test that covers it.
 - RTL, model and bench as patches. The bench's `test=reserved` (in place of
   `random` with seed 2, since sign-off takes twelve runs; it runs the random
   program first) checks every opcode boundary in every slot, stalls, the
@@ -49,50 +64,50 @@ Closed in release 2.2:
   registers read in both orders, each reset alone, writes to 0x300C and ERROR
   at 0x3010; RESERVED reads also run in `random`, `stress`, `ahb` and the
   reset runs. Bench, coverage (100% lines, 99.1% branches) and mutants (29 of
-  30, the known survivor) pass (`make ci-signoff-eco2`). The wait-state sweep
-  takes a RESERVED read: 6 idle, 6 to 7 with a busy core (`make
-  wait-states-eco2`).
-- The patch: no gate on the SATURATION compare or its select nets (its bit-0
-  literal moves to a tie-high, so it covers words 0xC02 and 0xC03), RESERVED
-  joins the read word through the read registers' scan inputs, so their D
-  paths keep their cells and wires (M1, M2), every tapped net keeps the
-  fanout limit of 8 with a spare buffer where the net is full, critical or
-  runs into the macros (M4), and the four flops join chains 3, 4, 5 and 6
-  (747 each, 746 on 0 to 2, M3). Sign-off's equiv and rtl prove it on release
-  2.1's stitched placement in CI (eqcheck gave no answer on the patched
-  netlist in 1,800 s, twice; see `tools/README.rst`), and on the routed
-  layout (run p26).
+  30, the known survivor) pass. The wait-state sweep takes a RESERVED read:
+  6 idle, 6 to 7 with a busy core (`make wait-states-eco2`).
+- The patch (M1 to M4): no gate on the SATURATION compare or its select nets
+  (its bit-0 literal moves to a tie-high, so it covers words 0xC02 and
+  0xC03), RESERVED joins the read word through the read registers' scan
+  inputs, so their D paths keep their cells and wires, every tapped net keeps
+  the fanout limit of 8, and the four flops join chains 3, 4, 5 and 6. The
+  tap table gives each tapped net's pins and the worst slack through it in
+  both releases. The worst end, `u_ahb.read_data[9]`, keeps its cells and
+  loads; it lost 24 ps to clock arrival where new wires run beside the tree.
+  The select nets and the read word's last gates carry the loads of release
+  2.1 (the `sg13g2_a22oi_1` and `sg13g2_nand3_1` before `read_data[9]` still
+  drive 0.123 and 0.101 pF at slews of 1.60 and 1.53 ns, limits 0.3 pF and
+  2.51 ns; run p27).
 - The stage routes only the changed nets, with every other net held as
-  special wiring in a scratch session, and splices their wiring into the
-  patched DEF: 138 nets (136 changed, 2 held nets moved aside and routed
-  again with their pins unchanged), Metal1 to Metal4, no new wire on Metal5.
-  Sign-off's frozen check passes against release 2.1's routed DEF (base
-  layers, ports, pins, pin order, outline, TopMetal1/2 and their vias), with
-  slack (setup +0.342 ns against 2.1's +0.360, hold +0.076 ns), parasitics,
-  clocks and electrical (run p26, `--only` on the spliced DEF).
-- Own checks: scan shift and the floorplan check take the patch's splice
-  lines and follow a mux on a chain whose select is the scan enable; the
-  spare check holds the patch's spares to it, every other spare to its ties,
-  counts and pairs the version field's sixteen cells and reads the version,
-  and reports the inventory left (53 new tests, each failing once on a bad
-  input). On release 2.2 (run p26) scan shift passes on the patched netlist
-  (chains 3 to 6 hold 747 flops, 0 to 2 hold 746, chain 7 100), and the
-  floorplan check and the spare check (version 0x03) pass on the routed
-  layout.
+  special wiring: 141 nets (137 changed, 4 held nets moved aside and routed
+  again with their pins unchanged), new wire on Metal1 to Metal4 only. MAC0's
+  450 µm repeater run ends on both inputs of an O21AI, which mends its Metal3
+  antenna ratio without a diode. The stage's check of the final layout finds
+  no router or antenna violation, and the DEF rebuilds bit for bit. Metal5
+  and Via4 differ from release 2.1 on 7 nets, by removal only.
+- Own checks on the layout: scan shift (chains 3 to 6 hold 747 flops, 0 to 2
+  hold 746, chain 7 100, the four spliced flops on their listed chains), the
+  floorplan check, the spare check (every patched spare as the patch says,
+  every other spare on its ties, version 0x03), gating (98.9%), power (idle
+  9.9%, partial 29.1%), the four-state reset check, the feed points and the views check
+  (the LEF equal to release 2.1's).
+- Findings on release 2.1: idle power's extra 0.988 mW is the clock that
+  reaches the 72 spare clock gates (0.840 mW in the tree, 0.138 mW in the
+  gates' clock pins, `make power-groups-spares`), and the integration notes
+  say what a later base-layer revision would change; a change in the capture
+  channel would cost about 1.1 ns against the class's +0.67 ns (integration
+  notes, release 2.1); the hold gap between flow and sign-off was traced
+  (the output budget's reference arrival and the layout tool's timer).
 
 Open in release 2.2:
 
 | Item | Figure | Reason |
 |---|---|---|
-| Final layout | the stage's own check finds 2 opens on `spare_s06_tielow4_net` and 1 antenna violation (`eco2_mac0_reserved_n_2`, Metal3 ratio 292.8 against 200) | The tie net of island s06 is routed again once the taken flop and gate leave it; the 450 µm repeater net from s30 to s33 runs on Metal3 into a buffer input. No diode can be added: the mend is a layer jump beside the buffer or another repeater. Pending row `eco2_layout`. |
-| Sign-off | not run in full; no record | The stage stops at its check, so no GDS or views exist and the gating, power, reset, feed-point and views checks of the layout were not run; `make signoff` fails on release 2.2 while it signs off the other four. |
-| Metal5 and Via4 | differ on 7 nets, by removal only | A changed net loses its old wiring, and these had Metal5 pieces. |
-| Setup reserve | 0.018 ns of the worst end spent (run p26) | The per-class report of what is left of the 0.3 ns reserve needs the full sign-off. |
-| Findings on release 2.1 asked for | idle-power accounting, the capture-channel wire cost, the select nets' load and slew on the signed-off layout | Not done this session. The patch adds no load to the compare or its select nets: it moves one literal off `net1354` to a tie-high and taps `_08741_`, a gate behind the select. |
-| Flow against sign-off at hold | traced | The 126 ps are the output ports' budget reference arrival. The internal ends up to 46 ps lower are the layout tool's timer: on the same DEF, SPEF and SDC, openroad reads `u_ring.g_bank[2].u_bank.g_entry[5].u_gate.u_cell/GATE` at +2.215 ns, as sign-off does, and the layout tool at +2.173 ns. The flow is the pessimistic side; not changed. |
-| Version field of 2.1 | the pairs are not side by side: only bit 1's tie cells are (9 µm), the others 215 to 451 µm apart | Found by the spare check's pairing report; ID bit 8's new wire runs about 630 µm to its tie-high at the south-east corner. |
-| CI's wait-state steps | timed out (300 s) on a loaded machine | They passed on release 1.1 and 2.0 before; the sweeps run in poppy for about 25 s each when the machine is free. |
-| Release run | not run | `make signoff` from a clean checkout of all five configurations waits for the layout. |
+| Metal5 and Via4 | differ on 7 nets, by removal only | A changed net loses its old wiring, and these had Metal5 pieces; the goal of an unchanged Metal5 is reported as missed. |
+| Version field of 2.1 | the pairs are not side by side: only bit 1's tie cells are (9 µm), the others 215 to 451 µm apart | Found by the spare check's pairing report; ID bit 8's new wire runs about 630 µm to its tie-high. |
+| Flow against sign-off at hold | up to 46 ps at internal ends | The layout tool's own timer reads lower than openroad on the same DEF, SPEF and SDC; the flow is the pessimistic side and was left as it is. |
+| Release run | `make signoff` from a clean checkout (run p28) gave SIGNOFF PASS for releases 1.0, 1.1 and 2.0; release 2.1 passed 30 checks and lost its routing check, and release 2.2 its whole run after 22 passed checks, to the out-of-memory killer | Five sign-offs side by side took all 47 GB at 8 and at 4 threads. All five DEFs rebuilt bit for bit, the own checks passed on each layout, and release 2.1's DEF is the one that run p25 signed off. `make signoff` now runs the sign-offs in two waves; that was not run. |
+| CI's wait-state steps | timed out (300 s) once on a loaded machine | They run in about 25 s each when the machine is free. |
 
 **Release 2.1** is release 2.0 with spare cells in 72 islands and a
 metal-programmable version field in its base layers, so that a later change
@@ -247,7 +262,7 @@ Open, none of them a miss of a target:
 | Idle power of release 2.1 | 9.8% of full load (3.052 of 31.005 mW), against 6.7% for release 2.0; limit 15% | The 72 spare clock gates sit on the free-running trees all over the core. |
 | Spare flops in timing | sign-off notes the 144 spare flops' `RESET_B` as timed in no mode (run p24) | Their gates' enables are tied low, so no clock reaches them; a change that takes a spare flop brings it into timing. |
 | Flow against sign-off | release 2.0: the flow's worst setup slack +0.338 ns against sign-off's +0.417 ns (78 ps); release 2.1: +0.356 against +0.360 ns (4 ps), single ends down to 128 ps lower in the flow | The cause was the layout tool's extraction (run p22). Release 2.1's flow extracts as sign-off does; releases 1.0 to 2.0 keep their flow, so that they rebuild bit for bit. In 2.1 the setup ends still apart are the 86 output ports, each by the same 126 ps (the output budget's reference arrival, taken with both corners in one session); 52 clock-gate enables and 20 register inputs at hold were not traced. |
-| CI time | 914 s (15.2 min) for `make check` on a clean clone of efc361f with an empty HOME (27 steps passed); 666 s for the 22 steps before release 2.2 (46a80dc) | The steps run in five groups side by side; release 2.2 adds its bench with coverage and mutants (406 s) and its patch's proof on release 2.1's placement (426 s). The commits after efc361f change a comment, an unused script and documents. |
+| CI time | 828 s (13.8 min) for `make check` on a clean clone of e7a60f0 with an empty HOME (27 steps passed), while release 2.2's sign-off ran beside it; 666 s for the 22 steps before release 2.2 (46a80dc) | The steps run in five groups side by side; release 2.2 adds its bench with coverage and mutants and its patch's proof on release 2.1's placement. The commits after e7a60f0 change only documents and run records. |
 | `hclk` floor for the `rst_n` minimum | about 25 MHz at 7.5 ns, derived from the RTL | The review's estimate was 35 MHz; the same derivation gives 21.6 MHz at 8.695 ns, below the 30 MHz that the interface document keeps for releases 1.0 and 1.1. |
 | Worst setup path of 1.1 | +0.066 ns against +0.126 ns in 1.0 (run p13) | The bank read into `u_dmem.ahb_read_data` is untouched, but new wires beside its Metal3 route add coupling; the ECO keeps no new wire away from it. |
 | One mutant survives | 29 of 30 caught in releases 1.0 and 1.1; all 90.0% in 2.0 and 2.1 | The W-stage rotation register without its reset. The equivalence checker gave no answer in 1,353 s (`make mutant-proof`), so it stays argued in writing. |
@@ -260,39 +275,40 @@ Open, none of them a miss of a target:
 
 ## Targets and results
 
-Release 2.1's figures are from run p24 (sign-off and own checks on the
-layout of commit 294535f) unless the row names another source; release
+Release 2.2's figures are from run p28 (sign-off on the layout of commit
+05b48ef) and run p27 (own checks; the flow's figures are the same on both); release 2.1's from run p24 (sign-off and own
+checks on the layout of commit 294535f) unless the row names another source; release
 2.0's from run p21 (the clean-checkout sign-off at 08974a0, the same as run
 p20's); releases 1.0 and 1.1 from run p15, the sign-off of both from a clean
 checkout, and the ECO's cell counts from its frozen check (runs p13 to p15).
 Run p25, the clean-checkout sign-off of all four releases, gave the same
 figures for each. Records of every run are in `runs/`.
 
-| Target (specification) | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Source |
-|---|---|---|---|---|---|---|
-| core clock, setup at slow_1p08V_125C, 5% OCV, 3% uncertainty | 8.695 ns (1.x), 7.5 ns (2.x), slack >= 0 | +0.126 ns | +0.066 ns | +0.417 ns | +0.360 ns | sign-off slack |
-| setup reserve for a metal-only change (2.1) | every end at least 0.3 ns inside its limit, every mode and corner | | | | 0 ends under 0.3 ns, worst +0.360 ns | `make setup-reserve` on the sign-off timing |
-| hold at slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.071 ns (fast) | +0.080 ns (fast) | +0.117 ns (fast) | +0.084 ns (fast) | sign-off slack |
-| fabric clock, scan shift clock | 20 ns, 40 ns | met in both modes | met in both modes | met in both modes | met in both modes | sign-off slack |
-| port budgets (packet 3.5 ns, streams 4.3 ns, AHB 9 ns, test 40%) | as given | met | met | met | met | sign-off sdc and clocks |
-| size | about 30,000 cells; ceiling 60,000 | 30,033 synthesized (28,335 without buffers and ties) | 30,110 synthesized (28,369) | 30,635 synthesized | 30,383 synthesized, and 2,383 spare cells placed | sign-off size; spare map |
-| spares within reach (2.1) | per unit 40 gates (12 inverters), 8 buffers, 2 flops within 200 µm; bus slave 70 gates (32 inversions), 16 buffers, 4 flops within 250 µm; `hclk` 8 gates, 2 flops within 150 µm | | | | met at every register but the 464 of the capture channel (met there within 306 to 532 µm); fewest per unit 40 gates, 28 inverters, 8 buffers, 4 flops; bus slave 98 gates, 43 inversions, 20 buffers, 8 flops; `hclk` 40 gates, 2 flops | `make spare-check` on the routed layout |
-| spare budget (2.1) | about 1,200 cells, 2.6% of the standard-cell area (the plan's estimate) | | | | 2,383 cells, 29,921 µm² (4.2%) in 72 islands | spare map, open items |
-| version field (2.1) | ID bits 15:8 from sixteen constant cells, reading 0x02 | | | | 8 tie-high and tie-low pairs side by side, ID 0x4A44_020C | bench `test=ahb` reads the ID; the island stage's report `spare_islands.rpt` |
-| throughput | 4 MACs per cycle; 533 M MAC/s for 2.x | 4.000 | 4.000 | 4.000, 533.3 M MAC/s | 4.000, 533.3 M MAC/s | bench `test=workload`, sign-off goals |
-| outline | rectangle 1.6:1, long edge north, frozen | die 1,551.36 x 971.46 um (1,507,084 um2, goal at most 1,507,100) | the same | the same | the same | sign-off goals, frozen |
-| pins | every interface on the north edge | 288 on the north edge in the pin order | the same pins and shapes | the same pins and shapes | the same pins and shapes | views check, floorplan check, sign-off frozen |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals Metal2 to Metal5, nothing on TopMetal2 | the same | the same | the same | sign-off routing; views check |
-| static IR drop | 2% per rail, 1% of it the block's | 0.30% VDD, 0.32% VSS | 0.30% VDD, 0.33% VSS | 0.40% VDD, 0.42% VSS | 0.35% VDD, 0.35% VSS | sign-off ir |
-| idle power | at most 15% of full load | 6.5% (1.595 of 24.647 mW) | 6.5% (1.607 of 24.676 mW) | 6.7% (2.065 of 30.764 mW) | 9.8% (3.052 of 31.005 mW) | `make power` on the routed layout |
-| partial-load power | at most 60% of full load | 27.4% (6.765 of 24.647 mW) | 27.5% (6.779 of 24.676 mW) | 28.0% (8.623 of 30.764 mW) | 29.1% (9.015 of 31.005 mW) | `make power` on the routed layout |
-| flops behind clock gates | at least 90% | 99.0% (5,100 of 5,154) | 98.9% (5,100 of 5,156) | 98.8% (5,260 of 5,322) | 98.9% (5,404 of 5,466) with the spare flops, 98.8% without | `make gating` |
-| full scan | eight chains, core chains balanced | 7 x 722 and 100, shift passes | 723, 723, 5 x 722 and 100, shift passes | 7 x 746 and 100, shift passes | 7 x 746 and 100, shift passes; 144 spare flops on no chain | `make scan-shift` |
-| control outputs after reset | never unknown | none unknown | none unknown | none unknown | none unknown | `make xcheck` |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off drc, lvs, antenna |
-| testbench | every run passes, coverage 90%, mutants 85% and 70% | 12 runs pass; 100% and 99.1%; 29 of 30 and 20 of 20 | 12 runs pass; 100% and 99.1%; 29 of 30 and 20 of 20 | 12 runs pass at 7.48 ns; 100% and 99.1%; all 90.0%, control 100% | 12 runs pass at 7.48 ns; 100% and 99.1%; all 90.0%, control 100% | sign-off bench, coverage, mutants |
-| ECO targets | no kept cell moved; at most 134 cells added | | 0 moved, 118 added, 8 removed | | | sign-off frozen and goals |
-| read capture lead (2.0 plan) | each SRAM clock at least 0.3 ns ahead of its capture registers | | | 0.37 to 0.48 ns at the data banks, 0.39 to 0.58 ns at the coefficient banks, as built after the tree | 0.377 to 0.405 ns at the data banks, 0.391 and 0.599 ns at the coefficient banks | `clock_plan.rpt` of the flow (runs p20, p21, p24) |
+| Target (specification) | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 2.2 | Source |
+|---|---|---|---|---|---|---|---|
+| core clock, setup at slow_1p08V_125C, 5% OCV, 3% uncertainty | 8.695 ns (1.x), 7.5 ns (2.x), slack >= 0 | +0.126 ns | +0.066 ns | +0.417 ns | +0.360 ns | +0.336 ns | sign-off slack |
+| setup reserve for a metal-only change (2.1) | every end at least 0.3 ns inside its limit, every mode and corner | | | | 0 ends under 0.3 ns, worst +0.360 ns | 0 ends under 0.3 ns, worst +0.336 ns; per class in run p27 | `make setup-reserve` on the sign-off timing |
+| hold at slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.071 ns (fast) | +0.080 ns (fast) | +0.117 ns (fast) | +0.084 ns (fast) | +0.073 ns (fast) | sign-off slack |
+| fabric clock, scan shift clock | 20 ns, 40 ns | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | sign-off slack |
+| port budgets (packet 3.5 ns, streams 4.3 ns, AHB 9 ns, test 40%) | as given | met | met | met | met | met | sign-off sdc and clocks |
+| size | about 30,000 cells; ceiling 60,000 | 30,033 synthesized (28,335 without buffers and ties) | 30,110 synthesized (28,369) | 30,635 synthesized | 30,383 synthesized, and 2,383 spare cells placed | release 2.1's cells: none added, resized or moved; 61 spares taken | sign-off size; spare map |
+| spares within reach (2.1) | per unit 40 gates (12 inverters), 8 buffers, 2 flops within 200 µm; bus slave 70 gates (32 inversions), 16 buffers, 4 flops within 250 µm; `hclk` 8 gates, 2 flops within 150 µm | | | | met at every register but the 464 of the capture channel (met there within 306 to 532 µm); fewest per unit 40 gates, 28 inverters, 8 buffers, 4 flops; bus slave 98 gates, 43 inversions, 20 buffers, 8 flops; `hclk` 40 gates, 2 flops | 61 spares of 15 islands taken; what is left reported by the spare check | `make spare-check` on the routed layout |
+| spare budget (2.1) | about 1,200 cells, 2.6% of the standard-cell area (the plan's estimate) | | | | 2,383 cells, 29,921 µm² (4.2%) in 72 islands | release 2.1's | spare map, open items |
+| version field (2.1) | ID bits 15:8 from sixteen constant cells, reading 0x02 | | | | 8 tie-high and tie-low pairs side by side, ID 0x4A44_020C | ID bit 8 moved to its tie-high, ID 0x4A44_030C | bench `test=ahb` reads the ID; the island stage's report `spare_islands.rpt` |
+| throughput | 4 MACs per cycle; 533 M MAC/s for 2.x | 4.000 | 4.000 | 4.000, 533.3 M MAC/s | 4.000, 533.3 M MAC/s | 4.000, 533.3 M MAC/s | bench `test=workload`, sign-off goals |
+| outline | rectangle 1.6:1, long edge north, frozen | die 1,551.36 x 971.46 um (1,507,084 um2, goal at most 1,507,100) | the same | the same | the same | the same | sign-off goals, frozen |
+| pins | every interface on the north edge | 288 on the north edge in the pin order | the same pins and shapes | the same pins and shapes | the same pins and shapes | the same pins and shapes (LEF equal to 2.1's) | views check, floorplan check, sign-off frozen |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals Metal2 to Metal5, nothing on TopMetal2 | the same | the same | the same | new wire on Metal1 to Metal4 only, nothing on TopMetal2 | sign-off routing; views check |
+| static IR drop | 2% per rail, 1% of it the block's | 0.30% VDD, 0.32% VSS | 0.30% VDD, 0.33% VSS | 0.40% VDD, 0.42% VSS | 0.35% VDD, 0.35% VSS | 0.35% VDD, 0.35% VSS | sign-off ir |
+| idle power | at most 15% of full load | 6.5% (1.595 of 24.647 mW) | 6.5% (1.607 of 24.676 mW) | 6.7% (2.065 of 30.764 mW) | 9.8% (3.052 of 31.005 mW) | 9.9% (3.067 of 31.037 mW) | `make power` on the routed layout |
+| partial-load power | at most 60% of full load | 27.4% (6.765 of 24.647 mW) | 27.5% (6.779 of 24.676 mW) | 28.0% (8.623 of 30.764 mW) | 29.1% (9.015 of 31.005 mW) | 29.1% (9.031 of 31.037 mW) | `make power` on the routed layout |
+| flops behind clock gates | at least 90% | 99.0% (5,100 of 5,154) | 98.9% (5,100 of 5,156) | 98.8% (5,260 of 5,322) | 98.9% (5,404 of 5,466) with the spare flops, 98.8% without | 98.9% (5,404 of 5,466) with the spare flops, 98.8% without | `make gating` |
+| full scan | eight chains, core chains balanced | 7 x 722 and 100, shift passes | 723, 723, 5 x 722 and 100, shift passes | 7 x 746 and 100, shift passes | 7 x 746 and 100, shift passes; 144 spare flops on no chain | 4 x 747, 3 x 746 and 100, shift passes; 140 spare flops on no chain | `make scan-shift` |
+| control outputs after reset | never unknown | none unknown | none unknown | none unknown | none unknown | none unknown | `make xcheck` |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off drc, lvs, antenna |
+| testbench | every run passes, coverage 90%, mutants 85% and 70% | 12 runs pass; 100% and 99.1%; 29 of 30 and 20 of 20 | 12 runs pass; 100% and 99.1%; 29 of 30 and 20 of 20 | 12 runs pass at 7.48 ns; 100% and 99.1%; all 90.0%, control 100% | 12 runs pass at 7.48 ns; 100% and 99.1%; all 90.0%, control 100% | 12 runs pass at 7.48 ns (`reserved` in place of the second random seed); 100% and 99.1%; 29 of 30, control 20 of 20 | sign-off bench, coverage, mutants |
+| ECO targets | no kept cell moved; at most 134 cells added | | 0 moved, 118 added, 8 removed | | | 0 added, 0 resized, 0 moved; base layers, ports, pins, outline and TopMetal layers frozen against 2.1's routed DEF | sign-off frozen and goals |
+| read capture lead (2.0 plan) | each SRAM clock at least 0.3 ns ahead of its capture registers | | | 0.37 to 0.48 ns at the data banks, 0.39 to 0.58 ns at the coefficient banks, as built after the tree | 0.377 to 0.405 ns at the data banks, 0.391 and 0.599 ns at the coefficient banks | release 2.1's tree, unchanged | `clock_plan.rpt` of the flow (runs p20, p21, p24) |
 
 ## Documents
 
@@ -330,8 +346,13 @@ and is installed on the build machine.
 | `make wait-states` | the bus wait states swept across the `hclk` phase, at 8.695 ns and 7.5 ns |
 | `make spares-views`, `make spares-TARGET` | release 2.1 to GDS and its views in `build/spares/`; any flow target for it, such as `make spares-spare-check` |
 | `make spare-map-doc` | the spare map of release 2.1's routed layout into `doc/spare_map_release_2_1.tsv` |
-| `make setup-reserve SIGNOFF_DIR=...` | every end of a sign-off run's timing held to the 0.3 ns reserve |
-| `make signoff` | all four releases from a clean checkout to GDS and views, the four sign-off configurations and the project's own checks on each layout (release 2.1's with the spare check and the setup reserve) |
+| `make setup-reserve SIGNOFF_DIR=...` | every end of a sign-off run's timing held to the 0.3 ns reserve, and the worst slack of each end class with what is left of it |
+| `make eco2-src`, `make eco2-synth` | release 2.2's patched RTL, model and bench in `build/eco2/src`, and its synthesis |
+| `make eco2-layout`, `make eco2-views`, `make eco2-picture` | release 2.2's metal change on release 2.1's routed layout in `build/eco2/pnr`, its views in `build/eco2/views/`, and its picture |
+| `make eco2-placement-patch` | the patch as it applies to release 2.1's stitched placement, into `eco2/metal_change_placement.txt` |
+| `make signoff-checks-eco2` | the project's own checks on release 2.2's layout |
+| `make power-groups-spares` | idle power of release 2.1 against 2.0 by instance group |
+| `make signoff` | all five releases from a clean checkout to GDS and views, the five sign-off configurations and the project's own checks on each layout (releases 2.1 and 2.2 with the spare check), release 2.1's setup reserve, and release 2.2's as a report |
 | `python3 model/gen_cases.py` | the bench's cases in `tests/cases/`, from the reference model |
 
 `build/` can be a link to a cache folder; everything in it is rebuilt from
