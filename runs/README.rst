@@ -286,6 +286,16 @@ routing.
      - as p24, p20, p13 and p12
      - 0 (1.0, 1.1, 2.0, 2.1); 0 (2.2, run again alone: SIGNOFF PASS, 31 checks)
      - 1,129,303 (2.1, 2.2)
+   * - `p29 <p29_release_signoff.rst>`_
+     - clean clone at d584064, all five releases, ``make signoff`` in two waves
+     - SIGNOFF PASS for all five configurations with the lock and record, own checks pass on each layout;
+       every DEF bit for bit
+     - +0.336 (2.2), +0.360 (2.1), +0.417 (2.0), +0.066 (1.1), +0.126 (1.0)
+     - 0
+     - +0.073 (2.2), +0.084 (2.1), +0.117 (2.0), +0.080 (1.1), +0.071 (1.0)
+     - as p27, p24, p20, p13 and p12
+     - 0
+     - 1,129,303 (2.1, 2.2)
 
 From run p10 on, WNS and hold are sign-off's, on its own extraction, and the
 area leaves out the decap cells as well as the fill.

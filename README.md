@@ -40,8 +40,15 @@ gave **SIGNOFF PASS** for jura_dsp_133mhz_eco2, 31 checks, with the record
 compared (23 of 23), in a run of its own in the working tree (run p28,
 `runs/p28_release_signoff.rst`): setup +0.336 ns (release 2.1: +0.360),
 hold +0.073 ns, DRC, LVS and antennas clean, and the 0.3 ns reserve kept at
-every end. In the release run from a clean checkout the same sign-off had
-passed 22 checks before the out-of-memory killer stopped it (open items).
+every end. `make signoff` from a clean checkout of d584064 with the lock
+folder beside it (run p29, `runs/p29_release_signoff.rst`) then gave
+**SIGNOFF PASS** for all five configurations, each with the lock and the
+record compared: jura_dsp (30 checks), jura_dsp_eco1 (32), jura_dsp_133mhz
+(31), jura_dsp_133mhz_spares (31) and jura_dsp_133mhz_eco2 (31). The own
+checks passed 7 of 7 on releases 1.0 to 2.0 and 8 of 8 on 2.1 and 2.2, the
+setup reserve held on 2.1, and the five DEFs equal the working tree's
+(51c9ccdc..., aef456f4..., e5ee982d..., 66eec3ad..., e5e20a8f...), in 7,772
+s. The commits after d584064 change only documents and run records.
 The sign-off before the last mend (run p27, `runs/p27_eco2_final_layout.rst`,
 layout of commit d0b9c28) had failed only DRC, on 2 markers of the
 wide-metal spacing rule M1.e where a new Metal1 wire ran 0.20 µm from an
@@ -98,6 +105,10 @@ Closed in release 2.2:
   channel would cost about 1.1 ns against the class's +0.67 ns (integration
   notes, release 2.1); the hold gap between flow and sign-off was traced
   (the output budget's reference arrival and the layout tool's timer).
+- Release run: `make signoff` runs the five sign-offs in two waves at 8
+  threads each (releases 1.0, 1.1 and 2.0, then 2.1 and 2.2), since all five
+  side by side ran out of the machine's 47 GB at 8 and at 4 threads (run
+  p28). From a clean checkout it gave SIGNOFF PASS for all five (run p29).
 
 Open in release 2.2:
 
@@ -106,7 +117,6 @@ Open in release 2.2:
 | Metal5 and Via4 | differ on 7 nets, by removal only | A changed net loses its old wiring, and these had Metal5 pieces; the goal of an unchanged Metal5 is reported as missed. |
 | Version field of 2.1 | the pairs are not side by side: only bit 1's tie cells are (9 µm), the others 215 to 451 µm apart | Found by the spare check's pairing report; ID bit 8's new wire runs about 630 µm to its tie-high. |
 | Flow against sign-off at hold | up to 46 ps at internal ends | The layout tool's own timer reads lower than openroad on the same DEF, SPEF and SDC; the flow is the pessimistic side and was left as it is. |
-| Release run | `make signoff` from a clean checkout (run p28) gave SIGNOFF PASS for releases 1.0, 1.1 and 2.0; release 2.1 passed 30 checks and lost its routing check, and release 2.2 its whole run after 22 passed checks, to the out-of-memory killer | Five sign-offs side by side took all 47 GB at 8 and at 4 threads. All five DEFs rebuilt bit for bit, the own checks passed on each layout, and release 2.1's DEF is the one that run p25 signed off. `make signoff` now runs the sign-offs in two waves; that was not run. |
 | CI's wait-state steps | timed out (300 s) once on a loaded machine | They run in about 25 s each when the machine is free. |
 
 **Release 2.1** is release 2.0 with spare cells in 72 islands and a
@@ -254,7 +264,7 @@ Open, none of them a miss of a target:
 
 | Item | Figure | Reason |
 |---|---|---|
-| Sign-off's power figure | 45.38 mW for 1.0 (30.34 mW of standard cells) against the project's 24.65 mW on the same inputs; 45.41 mW for 1.1 against 24.68 + 15.04 mW (p15); 55.03 mW for 2.0 against 30.76 + 17.43 mW (p20); 55.26 mW for 2.1 against 31.01 + 17.43 mW (p24) | The command's timer counts the flops' unconditioned internal-power groups in every state. It stands in `signoff/pending` as a fault of the command (tried again with signoff 1.6d: the same figure), and the project's figures are the hand-off's. |
+| Sign-off's power figure | 45.38 mW for 1.0 (30.34 mW of standard cells) against the project's 24.65 mW on the same inputs; 45.41 mW for 1.1 against 24.68 + 15.04 mW (p15); 55.03 mW for 2.0 against 30.76 + 17.43 mW (p20); 55.26 mW for 2.1 against 31.01 + 17.43 mW (p24); 55.29 mW for 2.2 against 31.04 + 17.43 mW (p29) | The command's timer counts the flops' unconditioned internal-power groups in every state. It stands in `signoff/pending` as a fault of the command (tried again with signoff 1.6d in run p29: the same figures), and the project's figures are the hand-off's. |
 | R stage of release 2.0 | release 1.1's | The pre-decode into the port register that the plan held in reserve was built on a copy and measured at placement (run p18); the layout closed without it, so it was not taken. `advance` was not cloned by region either. |
 | Floorplan check of release 2.0 | utilization 54.4% (53 +- 2 allowed), channel density 79.8% against 65.5% (15 points allowed) | The outline is release 1.0's and the grade's netlist is larger; the channel holds the data banks' capture registers by constraint. Both bounds and their reasons are in `flow/config_133mhz.mk`. |
 | Spare budget of release 2.1 | 2,383 cells and 29,921 µm², 4.2% of the placed standard-cell area (run p24), against the plan's estimate of about 1,200 cells and 2.6% | A fifth of the cells are ties (a tie drives at most 8 pins), islands are added at the core's edges where a register sees only one window's island, and the table is held at every register. The specification derives the mix; trials of other windows and mixes gave more cells (run p23). |
@@ -276,13 +286,13 @@ Open, none of them a miss of a target:
 ## Targets and results
 
 Release 2.2's figures are from run p28 (sign-off on the layout of commit
-05b48ef) and run p27 (own checks; the flow's figures are the same on both); release 2.1's from run p24 (sign-off and own
+05b48ef), the same in run p29, and run p27 (own checks; the flow's figures are the same on both); release 2.1's from run p24 (sign-off and own
 checks on the layout of commit 294535f) unless the row names another source; release
 2.0's from run p21 (the clean-checkout sign-off at 08974a0, the same as run
 p20's); releases 1.0 and 1.1 from run p15, the sign-off of both from a clean
 checkout, and the ECO's cell counts from its frozen check (runs p13 to p15).
-Run p25, the clean-checkout sign-off of all four releases, gave the same
-figures for each. Records of every run are in `runs/`.
+Runs p25 and p29, the clean-checkout sign-offs of four and of all five
+releases, gave the same figures for each, with the record compared. Records of every run are in `runs/`.
 
 | Target (specification) | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 2.2 | Source |
 |---|---|---|---|---|---|---|---|
