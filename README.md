@@ -272,7 +272,7 @@ Open, none of them a miss of a target:
 | Idle power of release 2.1 | 9.8% of full load (3.052 of 31.005 mW), against 6.7% for release 2.0; limit 15% | The 72 spare clock gates sit on the free-running trees all over the core. |
 | Spare flops in timing | sign-off notes the 144 spare flops' `RESET_B` as timed in no mode (run p24) | Their gates' enables are tied low, so no clock reaches them; a change that takes a spare flop brings it into timing. |
 | Flow against sign-off | release 2.0: the flow's worst setup slack +0.338 ns against sign-off's +0.417 ns (78 ps); release 2.1: +0.356 against +0.360 ns (4 ps), single ends down to 128 ps lower in the flow | The cause was the layout tool's extraction (run p22). Release 2.1's flow extracts as sign-off does; releases 1.0 to 2.0 keep their flow, so that they rebuild bit for bit. In 2.1 the setup ends still apart are the 86 output ports, each by the same 126 ps (the output budget's reference arrival, taken with both corners in one session); 52 clock-gate enables and 20 register inputs at hold were not traced. |
-| CI time | 828 s (13.8 min) for `make check` on a clean clone of e7a60f0 with an empty HOME (27 steps passed), while release 2.2's sign-off ran beside it; 666 s for the 22 steps before release 2.2 (46a80dc) | The steps run in five groups side by side; release 2.2 adds its bench with coverage and mutants and its patch's proof on release 2.1's placement. The commits after e7a60f0 change only documents and run records. |
+| CI time | 828 s (13.8 min) for `make check` on a clean clone of e7a60f0 with an empty HOME (27 steps passed), while release 2.2's sign-off ran beside it; 640 s at the landing of d584064; 666 s for the 22 steps before release 2.2 (46a80dc) | The steps run in five groups side by side; release 2.2 adds its bench with coverage and mutants and its patch's proof on release 2.1's placement. The commits after e7a60f0 change only documents and run records. |
 | `hclk` floor for the `rst_n` minimum | about 25 MHz at 7.5 ns, derived from the RTL | The review's estimate was 35 MHz; the same derivation gives 21.6 MHz at 8.695 ns, below the 30 MHz that the interface document keeps for releases 1.0 and 1.1. |
 | Worst setup path of 1.1 | +0.066 ns against +0.126 ns in 1.0 (run p13) | The bank read into `u_dmem.ahb_read_data` is untouched, but new wires beside its Metal3 route add coupling; the ECO keeps no new wire away from it. |
 | One mutant survives | 29 of 30 caught in releases 1.0 and 1.1; all 90.0% in 2.0 and 2.1 | The W-stage rotation register without its reset. The equivalence checker gave no answer in 1,353 s (`make mutant-proof`), so it stays argued in writing. |
