@@ -412,3 +412,17 @@ test-model-eco2: eco2-src
 # release 2.2's RTL through its bench, coverage and mutants
 ci-signoff-eco2: eco2-src
 	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco2
+
+# Release 3.0: the compact derivative, release 2.2's function at the grade's clock on an outline 8% smaller,
+# with spares, the version field and idle power rebuilt in its base layers. Its own RTL, the grade's and
+# release 2.1's settings and then its own, and a folder of its own: any target runs as compact-TARGET.
+COMPACT_DIR := build/compact
+COMPACT_CONFIG := signoff/$(TOP)_133mhz_compact.toml
+COMPACT_VARS := RTL_DIR=rtl_compact SYNTH_DIR=$(COMPACT_DIR)/synth SDC_FUNC=constraints/grade_133mhz/func.sdc \
+    SDC_SHIFT=constraints/grade_133mhz/shift.sdc PNR_DIR=$(COMPACT_DIR)/pnr VIEWS_DIR=$(COMPACT_DIR)/views \
+    FLOW_SETTINGS="flow/config_133mhz.mk flow/config_spares.mk flow/config_compact.mk"
+.PHONY: compact
+compact: compact-views
+
+compact-%:
+	$(MAKE) --no-print-directory $* $(COMPACT_VARS)

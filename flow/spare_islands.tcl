@@ -338,6 +338,20 @@ proc spare_in_channel {x y channels} {
     return 0
 }
 
+# Release 3.0 narrows the channel's exemption to the registers that SPARE_EXEMPT names (the read
+# capture); without it every register in a channel is apart.
+proc spare_exempt {name} {
+    if {![info exists ::env(SPARE_EXEMPT)] || $::env(SPARE_EXEMPT) eq ""} {
+        return 1
+    }
+    foreach pattern $::env(SPARE_EXEMPT) {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # functional registers, clock gates and placed logic by window
 set columns [expr {int(ceil(([$core xMax] - [$core xMin]) / double($::spare_window)))}]
 set rows [expr {int(ceil(([$core yMax] - [$core yMin]) / double($::spare_window)))}]
@@ -369,7 +383,7 @@ foreach inst [$::spare_block getInsts] {
     if {[$inst findITerm GCLK] ne "NULL"} {
         lappend gates [list $inst $clock $x $y]
     } elseif {[$inst findITerm D] ne "NULL"} {
-        if {[spare_in_channel $x $y $channels]} {
+        if {[spare_in_channel $x $y $channels] && [spare_exempt $name]} {
             incr channel_registers
             lappend registers [list $inst $name $clock $x $y 1]
         } else {
@@ -449,6 +463,24 @@ for {set row 0} {$row < $rows} {incr row} {
         }
         lassign $window_sum($column,$row) sx sy n
         spare_add_island standard clk [expr {$sx / $n}] [expr {$sy / $n}]
+    }
+}
+
+# 2b: with SPARE_CHANNEL_ROW, a row of standard islands along the middle of each capture channel wide
+# enough to hold one beside its capture rows, a window apart, for the registers there that are held
+if {[info exists ::env(SPARE_CHANNEL_ROW)] && $::env(SPARE_CHANNEL_ROW)} {
+    foreach channel $channels {
+        lassign $channel x0 y0 x1 y1
+        if {$y1 - $y0 < 2 * $clearance + 2 * $::spare_half} {
+            continue
+        }
+        set count [expr {int(ceil(($x1 - $x0) / double($::spare_window)))}]
+        for {set i 0} {$i < $count} {incr i} {
+            set x [expr {$x0 + round(($i + 0.5) * ($x1 - $x0) / double($count))}]
+            set name [format "s%02d" $::spare_count(clk)]
+            incr ::spare_count(clk)
+            lappend ::spare_islands [list $name standard clk $x [expr {($y0 + $y1) / 2}]]
+        }
     }
 }
 set window_islands [llength $::spare_islands]

@@ -420,6 +420,37 @@ class Checker:
             if abs(density - average) > self.spread:
                 self.fail(f"the {name}'s density {density:.1f}% is more than {self.spread} from {average:.1f}%")
 
+    def report_congestion(self, path):
+        """Global route overflow by region, from the router's congestion report: a report, not a check."""
+        if not hasattr(self, "block"):
+            return
+        regions = self.regions()
+        counts = {name: [0, 0] for name in list(regions) + ["macro block"]}
+        entries = 0
+        bbox = None
+        tracks = None
+        for line in Path(path).read_text().splitlines():
+            comment = re.search(r"congestion:(\d+)", line)
+            if comment:
+                tracks = int(comment.group(1))
+            box = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+            if box:
+                if tracks is None:
+                    self.fail(f"{path}: a congestion entry without its overflow before '{line.strip()}'")
+                    return
+                bbox = [float(v) * self.units for v in box.groups()]
+                x, y = (bbox[0] + bbox[2]) / 2, (bbox[1] + bbox[3]) / 2
+                name = next((n for n, r in regions.items() if r[0] <= x < r[2] and r[1] <= y < r[3]), "macro block")
+                counts[name][0] += 1
+                counts[name][1] += tracks
+                entries += 1
+                tracks = None
+        if entries == 0 and "violation type" in Path(path).read_text():
+            self.fail(f"{path}: no congestion entry parsed")
+            return
+        for name, (edges, total) in counts.items():
+            print(f"overflow: {total} tracks in {edges} gcells in the {name} (global route, not checked)")
+
     def signal_pins(self):
         return {name: pin for name, pin in self.layout.pins.items() if pin["use"] not in ("POWER", "GROUND")}
 
@@ -636,7 +667,8 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="placed and stitched DEF")
     parser.add_argument("--netlist-def", required=True,
                         help="DEF of the swapped netlist before placement, for the utilization")
-    parser.add_argument("--config", required=True, help="layout settings (flow/config.mk)")
+    parser.add_argument("--config", nargs="+", required=True,
+                        help="layout settings (flow/config.mk, then a derived release's files, each overriding)")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--utilization-tolerance", type=float, default=1.0,
                         help="allowed distance from the target utilization, in points")
@@ -645,6 +677,7 @@ def main():
                              "when the placed layout holds spares (default: --utilization-tolerance)")
     parser.add_argument("--density-spread", type=float, default=10.0,
                         help="allowed distance of a region's density from the whole core's, in points")
+    parser.add_argument("--congestion", help="global route congestion report, reported by region")
     parser.add_argument("--spliced", help="spare flops spliced into the chains: the metal change's patch file "
                                           "(its splice lines) or INSTANCE CHAIN lines")
     arguments = parser.parse_args()
@@ -656,8 +689,10 @@ def main():
         print("floorplan check: FAIL")
         return 1
 
-    settings = read_settings(arguments.config)
-    pin_order = read_pin_order(Path(arguments.config).parent.parent / settings["PIN_ORDER_FILE"])
+    settings = {}
+    for config in arguments.config:
+        settings.update(read_settings(config))
+    pin_order = read_pin_order(Path(arguments.config[0]).parent.parent / settings["PIN_ORDER_FILE"])
     checker = Checker(Def(arguments.layout), Lef(arguments.lef), settings, pin_order, Def(arguments.netlist_def),
                       spliced)
     checker.tolerance = arguments.utilization_tolerance
@@ -665,6 +700,8 @@ def main():
                                 else arguments.utilization_tolerance_spares)
     checker.spread = arguments.density_spread
     checker.run()
+    if arguments.congestion:
+        checker.report_congestion(arguments.congestion)
     for fault in checker.faults:
         print(f"FAIL: {fault}")
     print("floorplan check: " + ("FAIL" if checker.faults else "pass"))
