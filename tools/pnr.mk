@@ -81,7 +81,8 @@ $(eval $(call pnr_key,place,pdn,,PLACE_DENSITY GROUTE_ADJUSTMENTS MIN_ROUTING_LA
     $(SPARE_PLACE_SETTINGS)))
 $(eval $(call pnr_key,scan_stitch,place,,$(SCAN_SETTINGS) \
     $(filter SCAN_END_AVOID POST_SCAN_STITCH_TCL RESET_TREE_BUFFER RESET_TREE_INVERTER RESET_TREE_FANOUT RESET_TREE_MIN_LOADS,$(PNR_SETTINGS))))
-$(eval $(call pnr_key,repair_place,scan_stitch,$(SDC_FILES),TIE_SEPARATION $(GRADE_PLACE_SETTINGS)))
+$(eval $(call pnr_key,repair_place,scan_stitch,$(SDC_FILES),TIE_SEPARATION $(GRADE_PLACE_SETTINGS) \
+    $(filter POST_REPAIR_PLACE_TCL SPARE_VERSION_BESIDE,$(PNR_SETTINGS))))
 $(eval $(call pnr_key,ci_check,scan_stitch,$(SDC_FILES),$(GRADE_PLACE_SETTINGS)))
 $(eval $(call pnr_key,groute_trial,repair_place,$(SDC_FILES),GROUTE_ADJUSTMENTS))
 CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_ROOT_BUFFER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
@@ -212,7 +213,7 @@ FLOORPLAN_CHECK_OPTIONS := $(if $(FLOORPLAN_UTILIZATION_TOLERANCE),--utilization
 $(PNR_REPORTS)/check_floorplan.txt: scripts/check_floorplan.py flow/config.mk $(FLOW_SETTINGS) $(PIN_ORDER_FILE) \
         $(PNR_KEYS)/scan_stitch.key | $(PNR_RESULTS)/5_scan_stitch.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_RESULTS)/5_scan_stitch.def \
-	    --netlist-def $(PNR_RESULTS)/2_scan_swap.def --config flow/config.mk \
+	    --netlist-def $(PNR_RESULTS)/2_scan_swap.def --config flow/config.mk $(FLOW_SETTINGS) \
 	    --lef $(PNR_LEFS) $(FLOORPLAN_CHECK_OPTIONS) > $@.new || { cat $@.new; rm $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
@@ -224,13 +225,13 @@ FLOORPLAN_CHECK_DEF ?= $(PNR_RESULTS)/9_eco.def
 floorplan-check:
 	@test -f $(FLOORPLAN_CHECK_DEF) || { echo "floorplan check: no layout '$(FLOORPLAN_CHECK_DEF)'"; exit 1; }
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) \
-	    --netlist-def $(PNR_RESULTS)/2_scan_swap.def --config flow/config.mk --lef $(PNR_LEFS) $(FLOORPLAN_CHECK_OPTIONS) \
+	    --netlist-def $(PNR_RESULTS)/2_scan_swap.def --config flow/config.mk $(FLOW_SETTINGS) --lef $(PNR_LEFS) $(FLOORPLAN_CHECK_OPTIONS) \
 	    $(if $(FLOORPLAN_SPLICED),--spliced $(FLOORPLAN_SPLICED))
 
 $(PNR_REPORTS)/check_placement_repaired.txt: scripts/check_floorplan.py flow/config.mk $(FLOW_SETTINGS) $(PIN_ORDER_FILE) \
         $(PNR_KEYS)/repair_place.key | $(PNR_RESULTS)/6_repair_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_RESULTS)/6_repair_place.def \
-	    --netlist-def $(PNR_RESULTS)/2_scan_swap.def --config flow/config.mk \
+	    --netlist-def $(PNR_RESULTS)/2_scan_swap.def --config flow/config.mk $(FLOW_SETTINGS) \
 	    --lef $(PNR_LEFS) $(FLOORPLAN_CHECK_OPTIONS) > $@.new || { cat $@.new; rm $@.new; exit 1; }
 	mv $@.new $@
 
