@@ -15,6 +15,17 @@ checks, following the release 2.1 spare-cell conventions (names, kinds, connecti
    distance (Manhattan distance between cell centres); registers in a capture channel between two
    macros (each widened by its halo) are reported apart with the distance at which their inventory would be met.
 
+Release 3.0 adds options, and without them the check is that of releases 2.1 and 2.2:
+
+* --exempt: only the channel registers whose names match stay apart, the others are held to the table
+  and listed by unit;
+* --version-pair-max: each version pair's two cells within the given distance;
+* --version-beside with --version-beside-max: each pair within the given distance of the hclk-side
+  register that its ID bit is read from;
+* --regions: every island clock gate behind a regional gate spare_region<k>_cg (through the tree's
+  buffers), whose GATE is on its region's tie-low with the tie-high within 10 um of both, whose CLK is on
+  the clk or hclk tree through no spare, and which serves at least one island of its clock.
+
 Anything that cannot be read (a missing file, an unparsed DEF, LEF, map or targets line, an unknown
 master, an empty group) is a failure, never a skip. Exit status 0 only on PASS.
 """
@@ -39,6 +50,9 @@ CHANNEL_GAP_UM = 140.0
 # channel also spans the gap between two macro columns, which their halos fill.
 CHANNEL_HALO_UM = 15.0
 ISLAND_NAME = re.compile(r"^([sh])\d{2,}$")
+# release 3.0: a regional clock gate feeds the island gates of its region (--regions)
+REGION_NAME = re.compile(r"^region\d+$")
+REGION_TIE_PAIR_UM = 10.0
 ISLAND_CLOCK = {"s": "clk", "h": "hclk"}
 HCLK_RESET_PORT = "hresetn"
 SCAN_ENABLE_PORT = "scan_en"
@@ -600,9 +614,10 @@ class Netlist:
     def drivers(self, net):
         return [c for c in self.design.nets.get(net, ()) if self.direction(c) in ("OUTPUT", "INOUT")]
 
-    def trace(self, conn, through):
+    def trace(self, conn, through, path=None):
         """Root of the tree feeding an input pin: ('port', name, parity), ('cell', inst, pin,
-        parity) or ('none', reason, parity), through the cell classes in `through`."""
+        parity) or ('none', reason, parity), through the cell classes in `through`; the cells
+        passed are appended to `path` if given."""
         parity = 0
         seen = set()
         net = self.design.pin_net.get(conn)
@@ -627,6 +642,8 @@ class Netlist:
             if step is None or inst in seen:
                 return ("cell", inst, pin, parity)
             seen.add(inst)
+            if path is not None:
+                path.append(inst)
             net = self.design.pin_net.get((inst, step))
 
     def centre(self, inst):
@@ -665,13 +682,21 @@ def describe_root(root):
 
 # ----------------------------------------------------------------------------------------- check
 class Check:
-    def __init__(self, netlist, targets, spare_map, patch=None, version=None):
+    def __init__(self, netlist, targets, spare_map, patch=None, version=None, exempt=None,
+                 version_pair_max=None, version_beside=None, version_beside_max=None, regions=False):
         self.n = netlist
         self.design = netlist.design
         self.targets = targets
         self.spare_map = spare_map
         self.patch = patch
         self.version = version
+        # release 3.0 options; None or False keeps the behaviour of releases 2.1 and 2.2
+        self.exempt = exempt
+        self.version_pair_max = version_pair_max
+        self.version_beside = version_beside
+        self.version_beside_max = version_beside_max
+        self.use_regions = regions
+        self.region_of = {}  # island gate -> regional gate that clocks it (--regions)
         self.problems = []
         self.lines = []
         # pins that the patch names, as (DEF instance, pin), and the spares it takes
@@ -706,13 +731,15 @@ class Check:
         if len(unknown) > 10:
             self.problem(f"{len(unknown) - 10} more connections to unknown components, pins or "
                          f"ports")
-        self.spares = {}  # name -> island
+        self.spares = {}  # name -> island (or region, with --regions)
         for inst in comps:
             if inst.startswith("spare_"):
                 words = inst.split("_")
-                if len(words) < 3 or not words[2] or not ISLAND_NAME.match(words[1]):
+                region = self.use_regions and len(words) >= 3 and REGION_NAME.match(words[1])
+                if len(words) < 3 or not words[2] or not (ISLAND_NAME.match(words[1]) or region):
                     self.problem(f"spare {plain(inst)}: name is not spare_<island>_<role><k> "
-                                 f"with island s<nn> or h<nn>")
+                                 f"with island s<nn> or h<nn>"
+                                 + (" or spare_region<k>_<role>" if self.use_regions else ""))
                     continue
                 if comps[inst][0] not in self.n.macros:
                     continue
@@ -721,8 +748,12 @@ class Check:
                     continue
                 self.spares[inst] = words[1]
         self.islands = defaultdict(list)
+        self.regions = defaultdict(list)
         for inst, island in sorted(self.spares.items()):
-            self.islands[island].append(inst)
+            if REGION_NAME.match(island):
+                self.regions[island].append(inst)
+            else:
+                self.islands[island].append(inst)
         self.kind = {}
         for inst in self.spares:
             master = comps[inst][0]
@@ -754,6 +785,16 @@ class Check:
                 "GATE" if "GATE" in self.n.macros[master].pins else "GATE_N")
             root = self.n.trace((inst, pin), {"buf", "inv", "gate"})
             self.registers[inst] = root[1] if root[0] == "port" else None
+        if self.use_regions:
+            for island, members in self.islands.items():
+                for gate in members:
+                    if self.kind[gate] != "gate":
+                        continue
+                    root = self.n.trace((gate, "CLK"), {"buf", "inv"})
+                    if (root[0] == "cell" and root[2] == "GCLK" and root[3] == 0
+                            and root[1] in self.spares and REGION_NAME.match(self.spares[root[1]])
+                            and self.kind[root[1]] == "gate"):
+                        self.region_of[gate] = root[1]
 
     # -------------------------------------------------------------- check 1
     def check_islands(self):
@@ -771,7 +812,7 @@ class Check:
         if self.spare_map is None:
             return
         for island, (clock, members) in sorted(self.spare_map.items()):
-            if island not in self.islands:
+            if island not in self.islands and island not in self.regions:
                 self.problem(f"map island {island}: not in the DEF")
             letter = island[:1]
             if ISLAND_NAME.match(island) and clock != ISLAND_CLOCK[letter]:
@@ -816,6 +857,11 @@ class Check:
 
     def gate_clock(self, gate):
         root = self.n.trace((gate, "CLK"), {"buf", "inv"})
+        if (self.use_regions and root[0] == "cell" and root[2] == "GCLK" and root[3] == 0
+                and self.spares.get(root[1], "").startswith("region")):
+            # an island gate behind its regional gate: the regional gate's clock
+            region_root = self.n.trace((root[1], "CLK"), {"buf", "inv"})
+            return region_root[1] if region_root[0] == "port" else None, region_root
         return root[1] if root[0] == "port" else None, root
 
     def flop_gate(self, flop):
@@ -854,7 +900,8 @@ class Check:
         self.flop_clock = {}
         for inst in sorted(self.spares):
             island = self.spares[inst]
-            domain = ISLAND_CLOCK[island[0]]
+            domain = ISLAND_CLOCK.get(island[0])
+            region = bool(REGION_NAME.match(island))
             master = self.n.master(inst)
             kind = self.kind[inst]
             if kind == "flop" and not SPARE_FLOP.match(master):
@@ -893,6 +940,13 @@ class Check:
                             text = None if root == wanted else (
                                 f"traces to {describe_root(root)}, not the reset root of its "
                                 f"domain, {describe_root(wanted)}")
+                    elif kind == "gate" and pin == "CLK" and region:
+                        text = None  # the regional gate's clock: check_regions
+                    elif kind == "gate" and pin == "CLK" and self.use_regions:
+                        root = self.n.trace((inst, pin), {"buf", "inv"})
+                        text = None if inst in self.region_of else (
+                            f"traces to {describe_root(root)}, not the GCLK of a regional gate "
+                            f"spare_region<k>_cg through clock buffers/inverters")
                     elif kind == "gate" and pin == "CLK":
                         clock, root = self.gate_clock(inst)
                         text = None if clock == domain and root[2] == 0 else (
@@ -925,6 +979,8 @@ class Check:
                                   for i, p in others[:4])
                 self.problem(f"{where}: output loaded on net {net} ({len(others)} pins: {loads}"
                              f"{', ...' if len(others) > 4 else ''})")
+        elif kind == "gate" and REGION_NAME.match(self.spares[inst]):
+            pass  # the regional gate's loads: check_regions
         elif kind == "gate":
             bad = [c for c in others if not (c[0] in self.spares and self.kind[c[0]] == "flop"
                                              and c[1] == "CLK"
@@ -940,6 +996,120 @@ class Check:
                              f"{'port' if first[0] is None else plain(first[0])}/{first[1]})")
             if len(connected) > TIE_LIMIT:
                 self.problem(f"{where}: drives {len(connected)} pins, more than {TIE_LIMIT}")
+
+    # -------------------------------------------------------------- regional clock gates
+    def fanout_leaves(self, inst, pin):
+        """Pins that an output reaches through non-spare buffers and inverters (a clock tree)."""
+        leaves = []
+        seen = {inst}
+        frontier = [self.design.pin_net.get((inst, pin))]
+        while frontier:
+            net = frontier.pop()
+            if net is None:
+                continue
+            for conn in self.design.nets[net]:
+                cell, cell_pin = conn
+                if cell in seen or self.n.direction(conn) in ("OUTPUT", "INOUT"):
+                    continue
+                master = self.n.master(cell) if cell is not None else None
+                if (cell is not None and cell not in self.spares and cell_pin == "A"
+                        and (TRACE_BUFFER.match(master) or TRACE_INVERTER.match(master))):
+                    seen.add(cell)
+                    outputs = [p for p, (d, _) in self.n.macros[master].pins.items() if d == "OUTPUT"]
+                    frontier.extend(self.design.pin_net.get((cell, p)) for p in outputs)
+                else:
+                    leaves.append(conn)
+        return leaves
+
+    def check_regions(self):
+        """Each regional gate: GATE on its tie-low with the tie-high beside it, CLK on a function
+        clock's tree, GCLK to the CLK of island gates only, at least one island served."""
+        served = defaultdict(list)
+        for island, members in sorted(self.islands.items()):
+            for gate in members:
+                if gate in self.region_of:
+                    served[self.region_of[gate]].append(island)
+        unserved = sorted(island for island, members in self.islands.items()
+                          if not any(m in self.region_of for m in members))
+        self.region_clock = {}
+        self.out(f"Regions: {len(self.regions)} regional clock gates, "
+                 f"{sum(len(v) for v in served.values())} of {len(self.islands)} islands behind one")
+        if not self.regions:
+            self.problem("regions: no regional clock gate (no placed component named spare_region<k>_...)")
+        for region in sorted(self.regions, key=lambda name: int(name[len("region"):])):
+            members = self.regions[region]
+            by_kind = defaultdict(list)
+            for inst in members:
+                by_kind[self.n.master(inst) if self.kind[inst] == "tie" else self.kind[inst]].append(inst)
+            gates, lows, highs = by_kind["gate"], by_kind[TIE_LOW], by_kind["sg13g2_tiehi"]
+            others = [i for i in members if i not in gates + lows + highs]
+            where = f"region {region}"
+            if others:
+                self.problem(f"{where}: cells other than a clock gate and a tie pair: "
+                             + ", ".join(plain(i) for i in others[:4]))
+            if len(gates) != 1:
+                self.problem(f"{where}: {len(gates)} clock gates, one expected")
+                continue
+            gate = gates[0]
+            # the function clock's tree, through no spare
+            path = []
+            root = self.n.trace((gate, "CLK"), {"buf", "inv"}, path)
+            through = [i for i in path if i in self.spares]
+            clock = root[1] if root[0] == "port" and root[2] == 0 else None
+            if clock not in ISLAND_CLOCK.values() or through:
+                self.problem(f"{where}: {plain(gate)} CLK traces to {describe_root(root)}"
+                             + (f" through spare {plain(through[0])}" if through else "")
+                             + ", not the clk or hclk port through the tree's buffers/inverters")
+            self.region_clock[region] = clock
+            islands = served.get(gate, [])
+            domains = sorted({ISLAND_CLOCK[i[0]] for i in islands})
+            if not islands:
+                self.problem(f"{where}: {plain(gate)} serves no island")
+            elif clock is not None and domains != [clock]:
+                self.problem(f"{where}: {plain(gate)} on {clock} serves islands on "
+                             f"{', '.join(domains)}")
+            if self.spare_map is not None and region in self.spare_map and clock is not None \
+                    and self.spare_map[region][0] != clock:
+                self.problem(f"map island {region}: clock {self.spare_map[region][0]}, the regional "
+                             f"gate is on {clock}")
+            # GCLK reaches island gates' CLK only
+            leaves = [c for c in self.fanout_leaves(gate, "GCLK") if c not in self.patched_pins]
+            bad = [c for c in leaves if not (c[0] in self.spares and self.kind.get(c[0]) == "gate"
+                                             and c[1] == "CLK" and not REGION_NAME.match(self.spares[c[0]]))]
+            if bad:
+                first = "port " + bad[0][1] if bad[0][0] is None else f"{plain(bad[0][0])}/{bad[0][1]}"
+                self.problem(f"{where}: {plain(gate)} GCLK reaches {len(bad)} pins that are not CLK of an "
+                             f"island's clock gate (e.g. {first})")
+            # GATE on the region's tie-low, its tie-high beside both
+            net = self.design.pin_net.get((gate, "GATE"))
+            drivers = self.n.drivers(net) if net else []
+            low = drivers[0][0] if len(drivers) == 1 and drivers[0][0] in lows else None
+            text = f"  {region}: {plain(gate)} on {clock or 'no clock'}"
+            if (gate, "GATE") in self.patched_pins:
+                text += ", GATE as the patch gives"
+            elif low is None:
+                self.problem(f"{where}: {plain(gate)} GATE is not on the region's tie-low"
+                             + (f" (net {plain(net)})" if net else " (on no net)"))
+            if len(highs) != 1:
+                self.problem(f"{where}: {len(highs)} tie-high cells, one expected beside the tie-low")
+            elif low is not None:
+                high = highs[0]
+                (gx, gy), (lx, ly), (hx, hy) = (self.n.centre(i) for i in (gate, low, high))
+                to_low, to_gate = abs(hx - lx) + abs(hy - ly), abs(hx - gx) + abs(hy - gy)
+                text += (f", tie-high {to_low:.1f} um from the tie-low and {to_gate:.1f} um from the "
+                         f"gate")
+                if max(to_low, to_gate) > REGION_TIE_PAIR_UM:
+                    self.problem(f"{where}: tie-high {plain(high)} is {to_low:.1f} um from the tie-low "
+                                 f"and {to_gate:.1f} um from the gate, more than {REGION_TIE_PAIR_UM:g} um")
+                outputs = [p for p, (d, _) in self.n.macros[self.n.master(high)].pins.items() if d == "OUTPUT"]
+                loads = [c for p in outputs for c in self.design.nets.get(self.design.pin_net.get((high, p)), ())
+                         if c[0] != high and c not in self.patched_pins]
+                if loads:
+                    self.problem(f"{where}: tie-high {plain(high)} drives {len(loads)} pins; it stands "
+                                 f"unloaded until a change opens the region")
+            self.out(text + f"; {len(islands)} islands: {' '.join(islands)}")
+        if unserved:
+            self.out(f"  islands behind no regional gate: {' '.join(unserved)}")
 
     # -------------------------------------------------------------- the patch
     def check_patch(self):
@@ -1018,6 +1188,7 @@ class Check:
         value = 0
         known = True
         farthest = None
+        self.version_pairs = {}
         for bit in range(VERSION_BITS):
             label = f"version bit {bit} (ID bit {8 + bit})"
             pair = {side: cells.get((bit, side)) for side in VERSION_MASTER}
@@ -1042,6 +1213,7 @@ class Check:
                 continue
             (hx, hy), (lx, ly) = self.n.centre(pair["high"]), self.n.centre(pair["low"])
             distance = abs(hx - lx) + abs(hy - ly)
+            self.version_pairs[bit] = (pair["high"], pair["low"], distance)
             if farthest is None or distance > farthest[0]:
                 farthest = (distance, bit)
             loaded = [side for side in VERSION_MASTER if loads[side]]
@@ -1060,12 +1232,54 @@ class Check:
                      + (f" ({consumers})" if consumers else ""))
         if farthest is not None:
             self.out(f"Version pairs: farthest {farthest[0]:.1f} um apart (bit {farthest[1]}), as placed")
+        self.check_version_layout()
         if known:
             self.out(f"Version read from the wiring: 0x{value:02X} (ID bits 15:8)")
             if self.version is not None and value != self.version:
                 self.problem(f"version field: the wiring reads 0x{value:02X}, 0x{self.version:02X} expected")
         elif self.version is not None:
             self.problem(f"version field: no value read, 0x{self.version:02X} expected")
+
+    def check_version_layout(self):
+        """Release 3.0: each pair's cells abutted (--version-pair-max), each pair beside the hclk-side
+        register that its ID bit is read from (--version-beside)."""
+        if self.version_pair_max is not None:
+            far = {bit: d for bit, (_, _, d) in self.version_pairs.items() if d > self.version_pair_max}
+            self.out(f"Version pairs within {self.version_pair_max:g} um (tie-high to tie-low): "
+                     f"{len(self.version_pairs) - len(far)} of {len(self.version_pairs)}")
+            for bit, distance in sorted(far.items()):
+                self.problem(f"version bit {bit} (ID bit {8 + bit}): tie-high and tie-low {distance:.1f} um "
+                             f"apart, more than {self.version_pair_max:g} um")
+        if self.version_beside is None:
+            return
+        self.out(f"Version pairs beside their hclk-side registers ({self.version_beside}, within "
+                 f"{self.version_beside_max:g} um of the farther cell of the pair):")
+        for bit in range(VERSION_BITS):
+            label = f"version bit {bit} (ID bit {8 + bit})"
+            pattern = self.version_beside.replace("{bit}", str(8 + bit))
+            found = sorted(i for i in self.registers if name_match(plain(i), pattern))
+            if len(found) != 1:
+                self.problem(f"{label}: {len(found)} registers match {pattern}, one expected"
+                             + (f" ({', '.join(plain(i) for i in found[:4])})" if found else ""))
+                continue
+            register = found[0]
+            if self.registers[register] != "hclk":
+                self.problem(f"{label}: {plain(register)} is clocked from "
+                             f"{self.registers[register] or 'no port'}, not hclk")
+            if bit not in self.version_pairs:
+                self.problem(f"{label}: no placed pair to measure against {plain(register)}")
+                continue
+            rx, ry = self.n.centre(register)
+            high, low, _ = self.version_pairs[bit]
+            (hx, hy), (lx, ly) = self.n.centre(high), self.n.centre(low)
+            to_high, to_low = abs(hx - rx) + abs(hy - ry), abs(lx - rx) + abs(ly - ry)
+            distance = max(to_high, to_low)
+            self.out(f"  bit {bit} (ID bit {8 + bit}): {plain(register)} at ({rx:.1f}, {ry:.1f}), "
+                     f"tie-high {to_high:.1f} um, tie-low {to_low:.1f} um"
+                     + ("" if distance <= self.version_beside_max else " (too far)"))
+            if distance > self.version_beside_max:
+                self.problem(f"{label}: pair {distance:.1f} um from {plain(register)}, more than "
+                             f"{self.version_beside_max:g} um")
 
     # -------------------------------------------------------------- check 4
     def spare_vectors(self):
@@ -1118,6 +1332,8 @@ class Check:
                   if m in self.n.macros and self.n.macros[m].cls == "BLOCK" and x is not None]
         channel = {}
         self.channel_rows = []
+        self.channel_held = set()
+        self.channel_misses = set()
         for row in self.targets:
             need = [row[k] for k in KINDS]
             distance = row["distance_um"]
@@ -1141,15 +1357,17 @@ class Check:
                     self.problem(f"target row {row['group']}, {label}: empty group")
                     self.out(f"  {label}: no registers")
                     continue
-                held, channel_regs, misses = 0, [], []
+                held, channel_regs, misses, channel_held = 0, [], [], []
                 worst = None
                 for inst in members:
                     if inst not in channel:
                         channel[inst] = self.channel_of(inst, blocks)
                     x, y = self.n.centre(inst)
-                    if channel[inst]:
+                    if channel[inst] and (self.exempt is None or self.is_exempt(inst)):
                         channel_regs.append(inst)
                         continue
+                    if channel[inst]:
+                        channel_held.append(inst)
                     held += 1
                     counts = [0] * len(KINDS)
                     bx, by = int(x // distance), int(y // distance)
@@ -1165,10 +1383,15 @@ class Check:
                         worst = (key, inst, counts)
                     if any(c < n for c, n in zip(counts, need)):
                         misses.append(inst)
+                        if channel[inst]:
+                            self.channel_misses.add(inst)
                 text = (f"  {label}: {len(members)} registers, {held - len(misses)} of {held} "
                         f"meet the row")
                 if channel_regs:
                     text += f", {len(channel_regs)} in a capture channel (apart)"
+                if channel_held:
+                    text += f", {len(channel_held)} in a capture channel held"
+                    self.channel_held.update(channel_held)
                 self.out(text)
                 if worst is not None:
                     _, inst, counts = worst
@@ -1197,6 +1420,23 @@ class Check:
                              f"{fmt_um(statistics.median(r[0] for r in reach))}")
                     self.channel_rows.extend((row["group"], label, plain(i), r)
                                              for r, i in reach)
+
+    def is_exempt(self, inst):
+        return any(name_match(plain(inst), pattern) for pattern in self.exempt)
+
+    def report_channel_held(self):
+        """The channel registers that --exempt holds to the table, by unit."""
+        self.out(f"Capture-channel registers held to the table (--exempt keeps apart only "
+                 f"{' '.join(self.exempt)}): {len(self.channel_held)}, "
+                 f"{len(self.channel_held - self.channel_misses)} of them meet every row")
+        units = defaultdict(list)
+        for inst in self.channel_held:
+            units[unit_of(inst)].append(inst)
+        for unit, members in sorted(units.items()):
+            missing = sum(i in self.channel_misses for i in members)
+            names = sorted(plain(i) for i in members)
+            self.out(f"  unit {unit}: {len(members)} held, {len(members) - missing} meet every row: "
+                     + ", ".join(names))
 
     def inventory_left(self):
         """The table's inventory with the spares that the patch leaves untouched: a report."""
@@ -1267,10 +1507,16 @@ class Check:
             self.out("  " + " ".join(f"{v:>9}" for v in values))
         self.out(f"Spare cells: {total_cells}, area {total_area:.1f} um2 (LEF SIZE, ties and clock "
                  f"gates included)")
+        if self.regions:
+            cells = [i for members in self.regions.values() for i in members]
+            area = sum(self.n.macros[self.n.master(i)].size[0] * self.n.macros[self.n.master(i)].size[1]
+                       for i in cells)
+            self.out(f"Regional cells: {len(cells)} in {len(self.regions)} regions, area {area:.1f} um2")
 
     def write_map(self, path):
         lines = ["\t".join(MAP_HEADER)]
-        for island, members in sorted(self.islands.items()):
+        regions = sorted(self.regions.items(), key=lambda item: int(item[0][len("region"):]))
+        for island, members in sorted(self.islands.items()) + regions:
             centres = [self.n.centre(i) for i in members]
             x = sum(c[0] for c in centres) / len(centres)
             y = sum(c[1] for c in centres) / len(centres)
@@ -1287,7 +1533,11 @@ class Check:
         self.island_table()
         self.check_islands()
         self.check_connections()
-        if self.patch is not None or self.version is not None:
+        if self.use_regions:
+            self.out()
+            self.check_regions()
+        if (self.patch is not None or self.version is not None or self.version_pair_max is not None
+                or self.version_beside is not None):
             self.out()
             self.check_version()
         self.out()
@@ -1295,12 +1545,21 @@ class Check:
             self.check_inventory()
         else:
             self.inventory_left()
+        if self.exempt is not None:
+            self.out()
+            self.report_channel_held()
         if self.channel_rows:
             self.out()
             self.out("Capture-channel registers (not held to the table; distance at which the "
                      "row's inventory would be met):")
             for group, label, inst, reach in self.channel_rows:
                 self.out(f"  {group:6} {label:24} {inst:50} {fmt_um(reach)}")
+
+
+def name_match(name, pattern):
+    """Glob match in which only '*' and '?' are wild, so that bus brackets stand for themselves."""
+    regex = "".join(".*" if c == "*" else "." if c == "?" else re.escape(c) for c in pattern)
+    return re.fullmatch(regex, name, re.DOTALL) is not None
 
 
 def fmt_um(value):
@@ -1320,7 +1579,23 @@ def main(argv=None):
                                         "against; the inventory is then reported for the untouched spares")
     parser.add_argument("--expect-version", type=lambda text: int(text, 0),
                         help="version that the version field must read, such as 0x03")
+    parser.add_argument("--exempt", nargs="+", metavar="PATTERN",
+                        help="release 3.0: only capture-channel registers whose name matches a pattern "
+                             "('*' and '?' wild) stay apart; the channel's other registers are held to the table")
+    parser.add_argument("--version-pair-max", type=float, metavar="UM",
+                        help="release 3.0: most distance between a version pair's two cells")
+    parser.add_argument("--version-beside", metavar="PATTERN",
+                        help="release 3.0: the hclk-side register of each ID bit, {bit} for the bit (8 to 15), "
+                             "such as 'u_ahb.hrdata[{bit}]*'")
+    parser.add_argument("--version-beside-max", type=float, metavar="UM",
+                        help="most distance from that register to the farther cell of its pair")
+    parser.add_argument("--regions", action="store_true",
+                        help="release 3.0: every island clock gate behind a regional gate spare_region<k>_cg")
     args = parser.parse_args(argv)
+    if (args.version_beside is None) != (args.version_beside_max is None):
+        parser.error("--version-beside and --version-beside-max go together")
+    if args.version_beside is not None and "{bit}" not in args.version_beside:
+        parser.error("--version-beside: the pattern has no {bit}")
     start = time.time()
     lines = [f"Spare check of {args.def_file}"]
     problems = []
@@ -1331,7 +1606,10 @@ def main(argv=None):
         spare_map = read_map(args.map) if args.map else None
         patch = read_patch(args.patch) if args.patch else None
         design = read_def(args.def_file)
-        check = Check(Netlist(design, macros), targets, spare_map, patch, args.expect_version)
+        check = Check(Netlist(design, macros), targets, spare_map, patch, args.expect_version,
+                      exempt=args.exempt, version_pair_max=args.version_pair_max,
+                      version_beside=args.version_beside, version_beside_max=args.version_beside_max,
+                      regions=args.regions)
         check.run()
         lines += [f"Components {len(design.comps)}, nets {len(design.nets)}, functional "
                   f"registers {len(check.registers)}"] + check.lines

@@ -258,14 +258,14 @@ def base_layout():
     return layout
 
 
-def spare_map(layout, drop=()):
+def spare_map(layout, drop=(), hclk_regions=("region1",)):
     rows = {}
     for name, comp in layout.comps.items():
         if name.startswith("spare_") and name not in drop:
             rows.setdefault(name.split("_")[1], []).append(f"{name}:{comp[0]}")
     lines = ["island\tclock\tx_um\ty_um\tcells"]
     for island_name, cells in sorted(rows.items()):
-        clock = "hclk" if island_name.startswith("h") else "clk"
+        clock = "hclk" if island_name.startswith("h") or island_name in hclk_regions else "clk"
         lines.append(f"{island_name}\t{clock}\t100.0\t100.0\t{' '.join(cells)}")
     return "\n".join(lines) + "\n"
 
@@ -546,13 +546,13 @@ def test_channel_spans_the_halo(tmp_path):
 
 # release 2.2: a metal change given by its patch file
 
-def version_field(layout, value=0x02):
+def version_field(layout, value=0x02, x=700, y=300):
     """The sixteen cells of the version field, side by side, and the consumer of each bit on one."""
     for bit in range(8):
         high, low = f"u_ahb.u_version.g_bit\\[{bit}\\].u_high", f"u_ahb.u_version.g_bit\\[{bit}\\].u_low"
-        layout.cell(high, "sg13g2_tiehi", 700 + 4 * bit, 300)
-        layout.cell(low, "sg13g2_tielo", 700 + 4 * bit, 304)
-        layout.cell(f"vcons{bit}", "sg13g2_nand2_1", 700 + 4 * bit, 310)
+        layout.cell(high, "sg13g2_tiehi", x + 4 * bit, y)
+        layout.cell(low, "sg13g2_tielo", x + 4 * bit, y + 4)
+        layout.cell(f"vcons{bit}", "sg13g2_nand2_1", x + 4 * bit, y + 10)
         layout.net(f"ver_hi{bit}", (high, "L_HI"))
         layout.net(f"ver_lo{bit}", (low, "L_LO"))
         layout.net(f"ver_hi{bit}" if value >> bit & 1 else f"ver_lo{bit}", (f"vcons{bit}", "A"))
@@ -810,3 +810,300 @@ def test_spare_driving_a_net_of_the_patch_is_taken(tmp_path):
     code, output = run_patch(tmp_path, apply(layout, patch), patch)
     assert code == 0, output
     assert "the 29 spares that the patch leaves untouched; the 1 it takes (0 flops, 0 clock gates)" in output
+
+
+# release 3.0: the capture channel's exemption narrowed to named registers (--exempt)
+
+def test_exempt_register_stays_apart(tmp_path):
+    code, output = run(tmp_path, base_layout(), "--exempt", "*cap$*", "*captured*")
+    assert code == 0, output
+    assert "unit u_a: 3 registers, 2 of 2 meet the row, 1 in a capture channel (apart)" in output
+    assert ("Capture-channel registers held to the table (--exempt keeps apart only *cap$* *captured*): 0, "
+            "0 of them meet every row") in output
+
+
+def test_channel_register_not_exempt_is_held_and_fails(tmp_path):
+    code, output = run(tmp_path, base_layout(), "--exempt", "*captured*")
+    assert code == 1, output
+    found = problems(output)
+    assert any("target row unit, unit u_a: 1 of 3 registers miss the inventory within 200 um; worst "
+               "u_a.cap$_DFF_P_" in p for p in found), output
+    assert "unit u_a: 3 registers, 2 of 3 meet the row, 1 in a capture channel held" in output
+    assert "  unit u_a: 1 held, 0 meet every row: u_a.cap$_DFF_P_" in output.splitlines()
+    # without the option the same register stays apart, as in release 2.1
+    code, output = run(tmp_path, base_layout())
+    assert code == 0, output
+
+
+def test_channel_register_held_meets_an_island_in_the_channel(tmp_path):
+    layout = base_layout()
+    island(layout, "s02", 330, 585)
+    code, output = run(tmp_path, layout, "--exempt", "*captured*")
+    assert code == 0, output
+    assert "  unit u_a: 1 held, 1 meet every row: u_a.cap$_DFF_P_" in output.splitlines()
+
+
+def test_name_patterns_take_brackets_literally():
+    sys.path.insert(0, str(SCRIPT.parent))
+    from check_spares import name_match
+    assert name_match("u_ahb.hrdata[9]$_DFF_PN0_", "u_ahb.hrdata[9]*")
+    assert not name_match("u_ahb.hrdata[19]$_DFF_PN0_", "u_ahb.hrdata[9]*")
+    assert not name_match("u_ahb.hrdata9$_DFF_PN0_", "u_ahb.hrdata[9]*")
+    assert name_match("u_dmem.g_capture[0].ahb_captured[3]$_DFF_PP0_", "*captured*")
+    assert not name_match("u_ahb.saturation[0]$_DFF_PP0_", "*captured*")
+
+
+# release 3.0: version pairs abutted (--version-pair-max) and beside their read register (--version-beside)
+
+def hclk_read_registers(layout, x=600, y=150, clock="hclk"):
+    """ID bits 8 to 15's read registers u_ahb.hrdata[8..15] on hclk, one under each version pair."""
+    for bit in range(8):
+        name = f"u_ahb.hrdata\\[{8 + bit}\\]$_DFF_PN0_"
+        layout.cell(name, "sg13g2_sdfrbpq_1", x + 4 * bit, y)
+        layout.net("hclk" if clock == "hclk" else "clk_buf", (name, "CLK"))
+        layout.net("hresetn" if clock == "hclk" else "rst", (name, "RESET_B"))
+        layout.net("se", (name, "SCE"))
+        layout.net("func_lo", (name, "D"), (name, "SCD"))
+        layout.net(f"hrdata{8 + bit}", (name, "Q"))
+    return layout
+
+
+def beside_layout(clock="hclk"):
+    return hclk_read_registers(version_field(base_layout(), x=600, y=160), clock=clock)
+
+
+BESIDE = ("--version-beside", "u_ahb.hrdata[{bit}]*", "--version-beside-max", "25")
+
+
+def test_version_pairs_abutted_pass(tmp_path):
+    code, output = run(tmp_path, version_field(base_layout()), "--version-pair-max", "5")
+    assert code == 0, output
+    assert "Version pairs within 5 um (tie-high to tie-low): 8 of 8" in output
+    assert "Version read from the wiring: 0x02 (ID bits 15:8)" in output
+
+
+def test_version_pair_far_apart_fails(tmp_path):
+    layout = version_field(base_layout())
+    layout.move("u_ahb.u_version.g_bit\\[3\\].u_low", 200, 0)
+    code, output = run(tmp_path, layout, "--version-pair-max", "5")
+    assert code == 1
+    assert problems(output) == ["  - version bit 3 (ID bit 11): tie-high and tie-low 204.0 um apart, more than "
+                                "5 um"], output
+    assert "Version pairs within 5 um (tie-high to tie-low): 7 of 8" in output
+    # every pair fails a bound below the 4 um of the abutted pairs
+    code, output = run(tmp_path, version_field(base_layout()), "--version-pair-max", "3")
+    assert code == 1
+    assert len(problems(output)) == 8, output
+
+
+def test_version_pairs_beside_their_registers_pass(tmp_path):
+    code, output = run(tmp_path, beside_layout(), *BESIDE, spare_map_text=spare_map(base_layout()))
+    assert code == 0, output
+    lines = output.splitlines()
+    assert ("Version pairs beside their hclk-side registers (u_ahb.hrdata[{bit}]*, within 25 um of the farther "
+            "cell of the pair):") in lines
+    assert "  bit 0 (ID bit 8): u_ahb.hrdata[8]$_DFF_PN0_ at (608.4, 151.9), tie-high 17.7 um, tie-low 21.7 um" \
+        in lines
+    assert sum(line.startswith("  bit ") and "u_ahb.hrdata[" in line for line in lines) == 8
+
+
+def test_version_pair_away_from_its_register_fails(tmp_path):
+    layout = beside_layout()
+    layout.move("u_ahb.u_version.g_bit\\[5\\]", 0, 30)
+    code, output = run(tmp_path, layout, *BESIDE)
+    assert code == 1
+    assert problems(output) == ["  - version bit 5 (ID bit 13): pair 51.7 um from u_ahb.hrdata[13]$_DFF_PN0_, "
+                                "more than 25 um"], output
+    assert "tie-high 47.7 um, tie-low 51.7 um (too far)" in output
+
+
+def test_version_register_not_found_or_not_on_hclk_fails(tmp_path):
+    layout = beside_layout()
+    layout.remove("u_ahb.hrdata\\[12\\]$_DFF_PN0_")
+    code, output = run(tmp_path, layout, *BESIDE)
+    assert code == 1
+    assert problems(output) == ["  - version bit 4 (ID bit 12): 0 registers match u_ahb.hrdata[12]*, one "
+                                "expected"], output
+    code, output = run(tmp_path, beside_layout(clock="clk"), *BESIDE)
+    assert code == 1
+    found = problems(output)
+    assert "  - version bit 0 (ID bit 8): u_ahb.hrdata[8]$_DFF_PN0_ is clocked from clk, not hclk" in found, output
+    assert len([p for p in found if "not hclk" in p]) == 8
+
+
+def test_version_beside_options_go_together(tmp_path):
+    for extra in (["--version-beside", "u_ahb.hrdata[{bit}]*"], ["--version-beside-max", "20"],
+                  ["--version-beside", "u_ahb.hrdata[9]*", "--version-beside-max", "20"]):
+        (tmp_path / "cells.lef").write_text(cell_lef())
+        result = subprocess.run([sys.executable, str(SCRIPT), "--def", "x.def", "--lef", "x.lef", "--targets",
+                                 "t.txt"] + extra, capture_output=True, text=True, timeout=60)
+        assert result.returncode == 2, result
+        assert "--version-beside" in result.stderr
+
+
+# release 3.0: regional clock gates in front of the island gates (--regions)
+
+def region(layout, k, islands, clock_net, x, y):
+    """Regional gate spare_region<k>_cg on clock_net with its tie-low and tie-high abutted, driving the
+    clock gates of the islands given."""
+    p = f"spare_region{k}_"
+    layout.cell(p + "cg", "sg13g2_slgcp_1", x, y)
+    layout.cell(p + "tielo", "sg13g2_tielo", x + 7.2, y)
+    layout.cell(p + "tiehi", "sg13g2_tiehi", x + 8.64, y)
+    layout.net(clock_net, (p + "cg", "CLK"))
+    layout.net("se", (p + "cg", "SCE"))
+    layout.net(p + "enable", (p + "tielo", "L_LO"), (p + "cg", "GATE"))
+    layout.net(p + "enable_high", (p + "tiehi", "L_HI"))
+    layout.net(p + "gclk", (p + "cg", "GCLK"))
+    for name in islands:
+        layout.disconnect(f"spare_{name}_cg0", "CLK")
+        layout.net(p + "gclk", (f"spare_{name}_cg0", "CLK"))
+    return layout
+
+
+def regional_layout():
+    layout = base_layout()
+    region(layout, 0, ["s00", "s01"], "clk_buf", 400, 140)
+    region(layout, 1, ["h00"], "hclk", 560, 180)
+    return layout
+
+
+def run_regions(tmp_path, layout, *extra, map_layout=None):
+    return run(tmp_path, layout, "--regions", *extra, spare_map_text=spare_map(map_layout or layout))
+
+
+def test_regional_layout_passes(tmp_path):
+    layout = regional_layout()
+    code, output = run_regions(tmp_path, layout, "--write-map", str(tmp_path / "found.tsv"))
+    assert code == 0, output
+    lines = output.splitlines()
+    assert "Regions: 2 regional clock gates, 3 of 3 islands behind one" in lines
+    assert ("  region0: spare_region0_cg on clk, tie-high 1.4 um from the tie-low and 5.8 um from the gate; "
+            "2 islands: s00 s01") in lines
+    assert ("  region1: spare_region1_cg on hclk, tie-high 1.4 um from the tie-low and 5.8 um from the gate; "
+            "1 islands: h00") in lines
+    assert "Regional cells: 6 in 2 regions, area 76.2 um2" in lines
+    # the islands' flops still count on their clocks, through the regional gates
+    assert "clock hclk: 2 registers, 2 of 2 meet the row" in output
+    found = (tmp_path / "found.tsv").read_text().splitlines()
+    assert [line.split("\t")[:2] for line in found[1:]] == [["h00", "hclk"], ["s00", "clk"], ["s01", "clk"],
+                                                            ["region0", "clk"], ["region1", "hclk"]]
+    code, output = run(tmp_path, layout, "--regions", spare_map_text=(tmp_path / "found.tsv").read_text())
+    assert code == 0, output
+
+
+def test_regional_layout_without_the_option_fails_as_before(tmp_path):
+    found = assert_fails(tmp_path, regional_layout(), "spare spare_region0_cg: name is not "
+                         "spare_<island>_<role><k> with island s<nn> or h<nn>")
+    assert any("spare spare_s00_cg0 (sg13g2_slgcp_1) CLK: traces to spare_region0_cg/GCLK, not the clk port"
+               in p for p in found), found
+
+
+def test_buffered_regional_clock_passes(tmp_path):
+    # the tree builder may buffer the regional gate's GCLK net
+    layout = regional_layout()
+    layout.disconnect("spare_s01_cg0", "CLK")
+    layout.cell("clkbuf_region0", "sg13g2_buf_1", 500, 140)
+    layout.net("spare_region0_gclk", ("clkbuf_region0", "A"))
+    layout.net("region0_leaf", ("clkbuf_region0", "X"), ("spare_s01_cg0", "CLK"))
+    code, output = run_regions(tmp_path, layout)
+    assert code == 0, output
+    assert "2 islands: s00 s01" in output
+
+
+def test_island_gate_on_the_tree_itself_fails(tmp_path):
+    layout = regional_layout()
+    layout.disconnect("spare_s01_cg0", "CLK")
+    layout.net("clk_buf", ("spare_s01_cg0", "CLK"))
+    code, output = run_regions(tmp_path, layout)
+    assert code == 1
+    assert problems(output) == ["  - spare spare_s01_cg0 (sg13g2_slgcp_1) CLK: traces to port clk, not the GCLK "
+                                "of a regional gate spare_region<k>_cg through clock buffers/inverters"], output
+    assert "  islands behind no regional gate: s01" in output.splitlines()
+
+
+def test_regional_gate_opened_fails(tmp_path):
+    layout = regional_layout()
+    layout.disconnect("spare_region0_cg", "GATE")
+    layout.net("spare_region0_enable_high", ("spare_region0_cg", "GATE"))
+    code, output = run_regions(tmp_path, layout)
+    assert code == 1
+    found = problems(output)
+    assert "  - region region0: spare_region0_cg GATE is not on the region's tie-low (net " \
+           "spare_region0_enable_high)" in found, output
+    assert any("spare spare_region0_cg (sg13g2_slgcp_1) GATE: on net spare_region0_enable_high driven by "
+               "spare_region0_tiehi/L_HI (sg13g2_tiehi), not sg13g2_tielo" in p for p in found), output
+
+
+def test_regional_tie_high_far_or_missing_fails(tmp_path):
+    layout = regional_layout()
+    layout.move("spare_region1_tiehi", 12, 0)
+    code, output = run_regions(tmp_path, layout)
+    assert code == 1
+    assert problems(output) == ["  - region region1: tie-high spare_region1_tiehi is 13.4 um from the tie-low "
+                                "and 17.8 um from the gate, more than 10 um"], output
+    layout = regional_layout()
+    layout.remove("spare_region1_tiehi")
+    del layout.nets["spare_region1_enable_high"]
+    code, output = run_regions(tmp_path, layout)
+    assert code == 1
+    assert problems(output) == ["  - region region1: 0 tie-high cells, one expected beside the tie-low"], output
+
+
+def test_regional_tie_high_loaded_fails(tmp_path):
+    layout = regional_layout()
+    layout.disconnect("spare_s00_buf0", "A")
+    layout.net("spare_region0_enable_high", ("spare_s00_buf0", "A"))
+    code, output = run_regions(tmp_path, layout)
+    assert code == 1
+    found = problems(output)
+    assert "  - region region0: tie-high spare_region0_tiehi drives 1 pins; it stands unloaded until a change " \
+           "opens the region" in found, output
+
+
+def test_regional_gate_through_a_spare_or_on_the_wrong_clock_fails(tmp_path):
+    layout = regional_layout()
+    layout.disconnect("spare_s00_buf0", "A")
+    layout.disconnect("spare_region0_cg", "CLK")
+    layout.net("clk_buf", ("spare_s00_buf0", "A"))
+    layout.net("spare_s00_buf0_x", ("spare_s00_buf0", "X"), ("spare_region0_cg", "CLK"))
+    code, output = run_regions(tmp_path, layout)
+    assert code == 1
+    assert "  - region region0: spare_region0_cg CLK traces to port clk through spare spare_s00_buf0, not the clk " \
+           "or hclk port through the tree's buffers/inverters" in problems(output), output
+    layout = regional_layout()
+    layout.disconnect("spare_region1_cg", "CLK")
+    layout.net("clk_buf", ("spare_region1_cg", "CLK"))
+    code, output = run_regions(tmp_path, layout)
+    assert code == 1
+    assert problems(output) == ["  - region region1: spare_region1_cg on clk serves islands on hclk",
+                                "  - map island region1: clock hclk, the regional gate is on clk",
+                                "  - target row hclk, clock hclk: 2 of 2 registers miss the inventory within 150 um; "
+                                "worst u_ahb.h0: flop 0/1"], output
+
+
+def test_regional_gate_serving_no_island_fails(tmp_path):
+    layout = regional_layout()
+    region(layout, 2, [], "clk_buf", 800, 140)
+    code, output = run_regions(tmp_path, layout)
+    assert code == 1
+    assert problems(output) == ["  - region region2: spare_region2_cg serves no island"], output
+    assert "  region2: spare_region2_cg on clk" in output
+
+
+def test_regional_clock_to_a_functional_flop_fails(tmp_path):
+    layout = regional_layout()
+    layout.disconnect("u_a.r\\[0\\]$_DFF_P_", "CLK")
+    layout.net("spare_region0_gclk", ("u_a.r\\[0\\]$_DFF_P_", "CLK"))
+    code, output = run_regions(tmp_path, layout)
+    assert code == 1
+    assert "  - region region0: spare_region0_cg GCLK reaches 1 pins that are not CLK of an island's clock gate " \
+           "(e.g. u_a.r[0]$_DFF_P_/CLK)" in problems(output), output
+
+
+def test_layout_without_regions_fails_the_option(tmp_path):
+    code, output = run(tmp_path, base_layout(), "--regions", spare_map_text=spare_map(base_layout()))
+    assert code == 1
+    found = problems(output)
+    assert "  - regions: no regional clock gate (no placed component named spare_region<k>_...)" in found, output
+    assert sum("not the GCLK of a regional gate" in p for p in found) == 3, output
