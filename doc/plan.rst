@@ -1155,6 +1155,40 @@ e5e20a8f..., also from a clean clone). Run p26's layout had failed that check wi
 net and an antenna violation on MAC0's long repeater net, which the moved
 nets and the O21AI above mend.
 
+New wires beside kept nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2's worst end, ``u_ahb.read_data[9]``, lost 23 ps against release
+2.1 on the same cells, pins and wires, because new wires took the tracks
+beside its nets (run p31). The launch register's output
+``u_ahb.core_word_address[1]``, 1,405 µm driven by an ``sg13g2_sdfrbpq_2`` at
+a slew of 0.83 ns, gained 5 fF of load at the slow corner and cost 17 ps;
+the last NAND3's output gained 0.3 fF and cost 4 ps; the two clock branches
+cost 3 ps. The shared part of the tree gained up to 27 fF a net, because the
+route session holds each kept net as fixed wiring with its non-default
+rule's width but not its spacing, so new wires ran on the track next to
+clock wires that the rule keeps 0.44 to 0.56 µm clear. On this end launch
+and capture share that part and it cancels; on an end whose launch and
+capture clocks part above it, it does not.
+
+A later metal change therefore routes as follows:
+
+* Every kept clock net is held with its non-default rule's spacing: its
+  wires are held grown by the rule's spacing less the layer's (0.23 to 0.35
+  µm a side on Metal2 to Metal4), so that no new wire takes the track beside
+  a clock wire.
+* Before routing, the base layout is timed, and the nets of every path to an
+  end with less than 0.4 ns of setup slack at the slow corner (the reserve
+  and 0.1 ns) are held the same way where their driver loses more than 1 ps
+  per fF of load, measured by the timer with 1 fF added to the net. In
+  release 2.2 these are the read word's and the load/store units' write-back
+  ends; the launch register above loses 3.3 ps per fF and the NAND3 11 ps.
+  A new net that must cross such a net crosses it on another layer.
+* After routing, the stage traces the worst end of each class that lost
+  more than 5 ps against the base layout with ``scripts/timing/trace_end.tcl``
+  and reports the coupling that each held net gained. A class that loses
+  more than its reserve has left fails the stage.
+
 Verification
 ------------
 

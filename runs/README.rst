@@ -296,6 +296,17 @@ routing.
      - as p27, p24, p20, p13 and p12
      - 0
      - 1,129,303 (2.1, 2.2)
+   * - `p31 <p31_eco2_worst_end_trace.rst>`_
+     - release 2.2 against 2.1 as make builds them (DEF e5e20a8f..., 66eec3ad...), worst end
+       ``u_ahb.read_data[9]`` traced on sign-off's extraction
+     - timing trace, no layout change: the 23 ps lost are coupling from new wires on the tracks beside the
+       path's nets, 17 ps at the launch register's output; the shared clock tree cancels
+     - +0.336 (2.2), +0.360 (2.1)
+     - 0
+     - not timed
+     - as p27 and p24
+     - as p27 and p24
+     - 1,129,303
 
 From run p10 on, WNS and hold are sign-off's, on its own extraction, and the
 area leaves out the decap cells as well as the fill.

@@ -88,10 +88,14 @@ against release 2.1 timed the same way:
    func  slow  hold   +0.293  (2.1: +0.290)      shift slow  setup +1.780  (2.1: +1.805)
 
 The worst end is still ``u_ahb.read_data[9]``, on the same cells with the
-same loads. Its clock arrives 28 ps later at launch and 24 ps later at
-capture: new wires run beside the clock tree (``clknet_2_2__f_clk`` gains
-24 fF of coupling), and about 30,000 ends move by 1 to 6 ps for the same
-reason.
+same pins. Its clock arrives 28 ps later at launch and 24 ps later at
+capture, but the shared part of the tree, where ``clknet_2_2__f_clk`` gains
+24 fF of coupling, cancels out through the reconvergence pessimism. Run p31
+traced the 23 ps to new wires on the tracks beside the path's own nets: 17
+ps at the launch register's output ``u_ahb.core_word_address[1]`` (5 fF more
+at the slow corner), 4 ps at the last gate's output and 3 ps in the clock's
+two branches. About 30,000 ends move by 1 to 6 ps; their cause was not
+traced.
 
 The patch adds no load to the SATURATION compare or its select nets: the
 path to ``u_ahb.read_data[9]`` reads the same loads in both releases, from
