@@ -627,11 +627,62 @@ Test
 ----
 
 There are eight scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
-to 6 hold the core domain, 722 flops each, and chain 7 the fabric domain,
-100 flops. In release 1.1 chains 3 and 5 hold 723 flops, with the two
-SATURATION registers. Shift with ``scan_en`` and ``test_mode`` high and both resets
-inactive. ``test_mode`` also bypasses the reset synchronizers, so that the
-tester controls the resets directly.
+to 6 hold the core domain and chain 7 the fabric domain. Their lengths differ
+by release, as the scan-shift check counted them on each routed netlist in
+the runs named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Chains 0 to 6 (``clk``)
+     - Chain 7 (``hclk``)
+     - Spare flops on no chain
+     - Run
+   * - 1.0
+     - 722 each
+     - 100
+     - none
+     - p12
+   * - 1.1
+     - 722, 722, 722, 723, 722, 723, 722 (the two SATURATION registers on
+       chains 3 and 5)
+     - 100
+     - none
+     - p13, p14
+   * - 2.0
+     - 746 each
+     - 100
+     - none
+     - p20, p21
+   * - 2.1
+     - 746 each
+     - 100
+     - 144
+     - p24, p31
+   * - 2.2
+     - 746, 746, 746, 747, 747, 747, 747 (the four RESERVED registers on
+       chains 3 to 6)
+     - 100
+     - 140
+     - p27, p31
+
+Shift with ``scan_en`` and ``test_mode`` high and both resets inactive.
+``test_mode`` also bypasses the reset synchronizers, so that the tester
+controls the resets directly.
+
+In release 2.2 the scan enable (SCE) of the read word registers
+``u_ahb.read_data[3:0]`` is ``scan_en`` or the RESERVED read clear, and their
+scan input (SCD) is the chain's bit while ``scan_en`` is high and the
+RESERVED bit while it is low (Jura-DSP partition specification, Release 2.2,
+The change in metal). The read clear is high when the core holds a valid
+bus read (``u_dmem.ahb_read_valid``) whose word address decodes 0xC03. In a
+capture cycle whose state decodes such a read, these four registers
+therefore load SCD, the RESERVED bits, instead of D, where their clock gate
+opens. A pattern set made from release 2.1's netlist expects D there and
+would fail on release 2.2, and its chains 3 to 6 are one flop short. The
+test patterns of release 2.2 are therefore generated from release 2.2's own
+netlist, with its chain lengths above.
 
 The SRAMs' BIST ports are tied off in the wrappers, so memories are tested
 with functional patterns through the AHB-Lite port, with ``clk`` running.
