@@ -1155,6 +1155,23 @@ e5e20a8f..., also from a clean clone). Run p26's layout had failed that check wi
 net and an antenna violation on MAC0's long repeater net, which the moved
 nets and the O21AI above mend.
 
+Metal5 and Via4 differ from release 2.1 by removal only: 7 nets lose 695 µm
+of Metal5 and 28 Via4 cuts (``_08498_``, ``_08741_``, the moved ``_08745_``,
+``net1354`` and three slot nets of the port register). Keeping the old
+wiring of nets that only lose pins, on every layer and cut back to the pins
+left, routed worse (trials E to H of run p27), since the kept Metal2 lay
+over pins that new nets had to reach. Keeping only the pieces on layers
+outside the change's masks, as floating metal, was not tried. The next metal
+change does so: a changed or moved net's old Metal5 wires and Via4 cuts stay
+where they were, joined to no net, with a Metal4 pad under each kept cut
+(Metal4 is among the changed masks), and the route session holds them like
+any kept wire, so that the Metal5 and Via4 masks stay the base release's. It
+is taken only where sign-off's DRC passes on them (spacing to the new wires,
+enclosure of the kept cuts), sign-off's LVS passes with them in place and
+each is listed in the release notes as floating metal, and the extraction
+counts their coupling; otherwise the change reports Metal5 and Via4 as
+changed, as release 2.2 does.
+
 New wires beside kept nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
