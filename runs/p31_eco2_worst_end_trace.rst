@@ -11,9 +11,9 @@ the path in both releases point by point and gives every picosecond a cause.
 How it was run
 --------------
 
-``make eco2-views eco2-synth`` rebuilt both layouts from an empty build
-folder. The routed DEFs equal the released ones (release 2.1 sha256
-66eec3ad..., release 2.2 e5e20a8f...). Each release is timed in an openroad
+A ``make eco2-views eco2-synth`` beside this run rebuilt both layouts, and
+the routed DEFs equal the released ones (release 2.1 sha256 66eec3ad...,
+release 2.2 e5e20a8f...). Each release is timed in an openroad
 session of its own by ``scripts/timing/trace_end.tcl``, which reads the
 platform's cell LEF, the SRAM LEFs and the slow Liberty as the flow does, the
 routed DEF, the nominal SPEF of sign-off's extraction with its capacitance
