@@ -1107,3 +1107,70 @@ def test_layout_without_regions_fails_the_option(tmp_path):
     found = problems(output)
     assert "  - regions: no regional clock gate (no placed component named spare_region<k>_...)" in found, output
     assert sum("not the GCLK of a regional gate" in p for p in found) == 3, output
+
+
+# the clock-window report's self-test judges the report of a skewed branch
+
+SELFTEST = SCRIPT.with_name("clock_window_selftest.py")
+SKEWED_REPORT = """Clock window of the spare flops: layout.def
+Self-test: sg13g2_dlygate4sd3_1 in front of spare_s05_cg0/CLK
+
+Clock clk: 4842 function flops, arrival min 2.1134, 1% 2.1357, median 2.2171, 99% 2.3075, max 2.3657 ns
+  region1        16    2.1417    2.8419    0.0000    0.4762  2 outside the window
+
+  self-test flop spare_s05_ff0 at 2.8419 ns
+  self-test flop spare_s05_ff1 at 2.8419 ns
+
+clock window: FAIL (2 problems)
+  - clock clk, region region1: spare_s05_ff0 (island s05) arrives at 2.8419 ns, outside the window 2.1134 to 2.3657 ns
+  - clock clk, region region1: spare_s05_ff1 (island s05) arrives at 2.8419 ns, outside the window 2.1134 to 2.3657 ns
+"""
+
+
+def judge(text, status=1, island="s05"):
+    sys.path.insert(0, str(SCRIPT.parent))
+    from clock_window_selftest import judge as judge_report
+    return judge_report(text, status, island)
+
+
+def test_selftest_passes_on_the_skewed_island_alone():
+    assert judge(SKEWED_REPORT) == []
+
+
+@pytest.mark.parametrize("text, status, expected", [
+    (SKEWED_REPORT, 0, "the session exited 0 on the skewed branch"),
+    (None, 1, "the session wrote no report"),
+    (SKEWED_REPORT.split("\nclock window: FAIL")[0] + "\nclock window: PASS\n", 1,
+     "the report does not end in 'clock window: FAIL'"),
+    (SKEWED_REPORT.replace("  - clock clk, region region1: spare_s05_ff1 (island s05) arrives at 2.8419 ns, outside the "
+                           "window 2.1134 to 2.3657 ns\n", ""), 1, "flops of the island within the window: spare_s05_ff1"),
+    (SKEWED_REPORT + "  - clock hclk, region region8: spare_h04_ff0 (island h04) arrives at 1.2000 ns, outside the window "
+                     "0.9837 to 1.1337 ns\n", 1, "a problem other than a flop of island s05 outside the window"),
+    (SKEWED_REPORT + "  - register spare_s07_ff0 (0 clocks)\n", 1, "a problem other than a flop of island s05"),
+    (SKEWED_REPORT.replace("Self-test: sg13g2_dlygate4sd3_1 in front of spare_s05_cg0/CLK\n", ""), 1,
+     "the report does not name the delay cell"),
+])
+def test_selftest_fails_unless_the_skewed_island_fails_the_check(text, status, expected):
+    found = judge(text, status)
+    assert any(expected in p for p in found), found
+
+
+def test_selftest_driver_runs_the_session(tmp_path):
+    session = ("import os, sys; from pathlib import Path; "
+               "assert os.environ['CLOCK_WINDOW_SKEW_ISLAND'] == 's05'; "
+               "Path(os.environ['CLOCK_WINDOW_REPORT']).write_text(sys.argv[1]); sys.exit(int(sys.argv[2]))")
+    args = [sys.executable, str(SELFTEST), "--island", "s05", "--report", str(tmp_path / "report.txt"),
+            "--log", str(tmp_path / "log.txt"), "--", sys.executable, "-c", session]
+    result = subprocess.run(args + [SKEWED_REPORT, "1"], capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stdout
+    assert result.stdout.startswith("clock window self-test: PASS (a delay cell in front of spare_s05_cg0 puts 2 "
+                                    "flops outside the window and the check fails)")
+    # the same session passing the check fails the self-test
+    result = subprocess.run(args + [SKEWED_REPORT, "0"], capture_output=True, text=True, timeout=60)
+    assert result.returncode == 1
+    assert "the session exited 0 on the skewed branch" in result.stdout
+    # a session that cannot start fails it too
+    result = subprocess.run(args[:9] + [str(tmp_path / "no_such_program")], capture_output=True, text=True,
+                            timeout=60)
+    assert result.returncode == 1
+    assert "clock window self-test: FAIL (the session did not run" in result.stdout
