@@ -1,14 +1,14 @@
 # Clock window of the spare flops (release 3.0), a report session run with openroad -exit
 #
-# Reads the layout (a DEF with the LEF files, or a database of the same reader), the slow corner's Liberty files, the
-# functional constraints and the clock plan as the flow does once the tree is built (propagated
-# clocks, wires estimated from the placement), holds both enables of every spare branch at 1 (GATE of
-# each regional gate spare_region<k>_cg and of each island gate spare_<island>_cg0), and checks that
-# every spare flop's clock arrival (slow corner, rise, latest) lies within the window of the function
-# flops' arrivals of the same clock. The window of a clock spans its function flops' arrivals, less
-# the registers that the clock plan clocks late on purpose (the data banks' capture registers), which
-# are reported apart; where that span is narrower than the tree's skew bound (CLOCK_WINDOW_SKEW, the
-# flow's CTS_MAX_SKEW), the window is the bound centred on the function flops' median arrival, since
+# Reads the layout (a DEF with the LEF files, or a database that this reader wrote), the slow corner's
+# Liberty files, the functional constraints and the clock plan as the flow does once the tree is built
+# (propagated clocks, wires estimated from the placement), holds both enables of every spare branch at 1
+# (GATE of each regional gate spare_region<k>_cg and of each island gate spare_<island>_cg0), and checks
+# that every spare flop's clock arrival (slow corner, rise, latest) lies within the window of the
+# function flops' arrivals of the same clock. The window of a clock spans its function flops' arrivals,
+# less the registers that the clock plan clocks late on purpose (the data banks' capture registers),
+# which are reported apart; where that span is narrower than the tree's skew bound (CLOCK_WINDOW_SKEW,
+# the flow's CTS_MAX_SKEW), the window is the bound centred on the function flops' median arrival, since
 # the tree builder would have taken any arrival within it for a function flop. Spare flops beyond the
 # span but within the window are listed. A failure of any part exits non-zero.
 #
