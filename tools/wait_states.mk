@@ -17,8 +17,18 @@ WAIT_STATES_DIR := build/wait_states
 WAIT_STATES_BENCH := tb/wait_states/jura_wait_states_tb.sv
 WAIT_STATES_TOP := jura_wait_states_tb
 WAIT_STATES_STEP_PS := 5
-# seconds a run may take; each took about 8
-WAIT_STATES_TIMEOUT := 300
+
+# Time limits of one run. A run simulates on one thread and is bound by the CPU:
+# on a loaded machine its wall time grows with the load while its CPU time stays
+# nearly the same, and the compile takes under a second of CPU (run p30). A
+# run stops, and fails, when its CPU time passes its limit, which load does not
+# reach, or when its wall time passes WAIT_STATES_TIMEOUT, a backstop for a run
+# that stops using the CPU. The CPU limits are about five times the most that a
+# run took (idle sweep 8.3 s, busy sweep 30.3 s), the wall limit four times the
+# longest run under the heaviest load measured (453 s).
+WAIT_STATES_CPU_LIMIT := 40
+WAIT_STATES_BUSY_CPU_LIMIT := 150
+WAIT_STATES_TIMEOUT := 1800
 
 # release 1.1 is the patched copy, release 2.0 its own folder
 WAIT_STATES_RTL_1_1 = $(ECO_SRC)/rtl
@@ -42,6 +52,30 @@ WAIT_STATES_MODELS := $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) 
 WAIT_STATES_OPTIONS := -DFUNCTIONAL -nospecify --timescale 1ns/1ps --top $(WAIT_STATES_TOP) \
     --seed 1 --threads 1 --build-threads $(THREADS)
 
+# $(1) run folder, $(2) CPU-time limit in s, $(3) the simulator's arguments.
+# Leaves the exit code, the wall seconds and the CPU seconds (the shell's times
+# of its children, user and system added; times writes to a file, since in a
+# pipe it would run in a new shell with no children).
+define wait_states_simulate
+	@start=$$(date +%s); timeout $(WAIT_STATES_TIMEOUT) prlimit --cpu=$(2) $(SIMULATOR) sim $(3) \
+	    > $(1)/sim.log 2>&1; echo $$? > $(1)/exit.txt; \
+	    echo $$(( $$(date +%s) - start )) > $(1)/seconds.txt; \
+	    times > $(1)/shell_times.txt; \
+	    awk 'NR == 2 { split($$1, user_time, /[ms]/); split($$2, system_time, /[ms]/); \
+	        printf "%.1f\n", 60 * (user_time[1] + system_time[1]) + user_time[2] + system_time[2] }' \
+	        $(1)/shell_times.txt > $(1)/cpu_seconds.txt
+	@echo "$$(cat $(1)/seconds.txt) s, $$(cat $(1)/cpu_seconds.txt) s of CPU" > $(1)/times.txt
+endef
+
+# $(1) run folder, $(2) CPU-time limit in s. Says which limit stopped a run.
+# The kernel kills with SIGKILL (exit 137) at the CPU-time limit, and timeout
+# exits 124 at the wall-clock limit.
+define wait_states_limit_note
+	@case "$$(cat $(1)/exit.txt)" in \
+	    124) echo "    stopped at the wall-clock limit of $(WAIT_STATES_TIMEOUT) s";; \
+	    137) echo "    killed after $$(cat $(1)/cpu_seconds.txt) s of CPU, against a CPU-time limit of $(2) s";; esac
+endef
+
 # $(1) run folder, $(2) RTL folder, $(3) clk period in ns, $(4) expected figures.
 # The run leaves its log and exit code; a run passes when the simulator exits 0
 # and the log's last line is BENCH PASS with no BENCH FAIL before it.
@@ -50,19 +84,20 @@ define wait_states_run
 	@test -f $(2)/jura_pkg.sv || { echo "wait states: no RTL in $(2)"; exit 1; }
 	@{ echo $(2)/jura_pkg.sv; ls $(2)/*.sv | grep -v '/jura_pkg\.sv$$'; echo $(WAIT_STATES_BENCH); \
 	    printf '%s\n' $(WAIT_STATES_MODELS); } > $(1)/files.f
-	@timeout $(WAIT_STATES_TIMEOUT) $(SIMULATOR) sim -f $(1)/files.f $(WAIT_STATES_OPTIONS) --cache $(1)/cache \
-	    +period_ns=$(3) +step_ps=$(WAIT_STATES_STEP_PS) $(4) > $(1)/sim.log 2>&1; echo $$? > $(1)/exit.txt
+	$(call wait_states_simulate,$(1),$(WAIT_STATES_CPU_LIMIT),-f $(1)/files.f $(WAIT_STATES_OPTIONS) --cache $(1)/cache \
+	    +period_ns=$(3) +step_ps=$(WAIT_STATES_STEP_PS) $(4))
 	@last=$$(grep -v '^\s*$$' $(1)/sim.log | grep -v '^poppy: warning' | tail -1); \
 	if [ "$$(cat $(1)/exit.txt)" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1)/sim.log; then \
 	    echo PASS > $(1)/verdict.txt; else echo FAIL > $(1)/verdict.txt; fi
-	@echo "wait states at $(3) ns on $(2): $$(cat $(1)/verdict.txt) (exit $$(cat $(1)/exit.txt), log $(1)/sim.log)"
+	@echo "wait states at $(3) ns on $(2): $$(cat $(1)/verdict.txt) (exit $$(cat $(1)/exit.txt), $$(cat $(1)/times.txt), log $(1)/sim.log)"
+	$(call wait_states_limit_note,$(1),$(WAIT_STATES_CPU_LIMIT))
 	@grep -E '^(wait states:|ERROR)' $(1)/sim.log | head -20 | sed 's/^/    /'
 endef
 
 # Busy core: packets, samples and results flow while the bus sweeps, and each
 # access is checked against bounds built from the crossing's stages (the
 # bench's header gives the derivation), not against the interface document's
-# formula. Each run took about 30 s at 5 ps steps.
+# formula. Each run took 13 to 30 s of CPU time at 5 ps steps (run p30).
 WAIT_STATES_BUSY_DIR := build/wait_states_busy
 WAIT_STATES_BUSY_BENCH := tb/wait_states/jura_wait_states_busy_tb.sv
 WAIT_STATES_BUSY_TOP := jura_wait_states_busy_tb
@@ -77,13 +112,13 @@ define wait_states_busy_run
 	@test -f $(2)/jura_pkg.sv || { echo "wait states: no RTL in $(2)"; exit 1; }
 	@{ echo $(2)/jura_pkg.sv; ls $(2)/*.sv | grep -v '/jura_pkg\.sv$$'; echo $(WAIT_STATES_BUSY_BENCH); \
 	    printf '%s\n' $(WAIT_STATES_MODELS); } > $(1)/files.f
-	@start=$$(date +%s); timeout $(WAIT_STATES_TIMEOUT) $(SIMULATOR) sim -f $(1)/files.f $(WAIT_STATES_BUSY_OPTIONS) \
-	    --cache $(1)/cache +period_ns=$(3) +step_ps=$(4) $(5) > $(1)/sim.log 2>&1; echo $$? > $(1)/exit.txt; \
-	    echo $$(( $$(date +%s) - start )) > $(1)/seconds.txt
+	$(call wait_states_simulate,$(1),$(WAIT_STATES_BUSY_CPU_LIMIT),-f $(1)/files.f $(WAIT_STATES_BUSY_OPTIONS) \
+	    --cache $(1)/cache +period_ns=$(3) +step_ps=$(4) $(5))
 	@last=$$(grep -v '^\s*$$' $(1)/sim.log | grep -v '^poppy: warning' | tail -1); \
 	if [ "$$(cat $(1)/exit.txt)" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1)/sim.log; then \
 	    echo PASS > $(1)/verdict.txt; else echo FAIL > $(1)/verdict.txt; fi
-	@echo "wait states, busy core, at $(3) ns on $(2): $$(cat $(1)/verdict.txt) (exit $$(cat $(1)/exit.txt), $$(cat $(1)/seconds.txt) s, log $(1)/sim.log)"
+	@echo "wait states, busy core, at $(3) ns on $(2): $$(cat $(1)/verdict.txt) (exit $$(cat $(1)/exit.txt), $$(cat $(1)/times.txt), log $(1)/sim.log)"
+	$(call wait_states_limit_note,$(1),$(WAIT_STATES_BUSY_CPU_LIMIT))
 	@grep -E '^(wait states: busy, all|bounds|BENCH FAIL|ERROR)' $(1)/sim.log | head -12 | sed 's/^/    /'
 endef
 
