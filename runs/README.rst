@@ -296,6 +296,17 @@ routing.
      - as p27, p24, p20, p13 and p12
      - 0
      - 1,129,303 (2.1, 2.2)
+   * - `p30 <p30_wait_state_load.rst>`_
+     - CI's wait-state steps under load (busy processes and compile jobs on 4 cores), recipe of 3d05da7
+       against 8caa5fd (CPU-time limit a run)
+     - simulation only: with 60 busy processes both busy sweeps timed out at 300 s before; after, all runs pass
+       (at most 30.3 s of CPU against 150 s), and a run past either limit fails (tried with small limits)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - `p31 <p31_eco2_worst_end_trace.rst>`_
      - release 2.2 against 2.1 as make builds them (DEF e5e20a8f..., 66eec3ad...), worst end
        ``u_ahb.read_data[9]`` traced on sign-off's extraction
