@@ -24,16 +24,18 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_CONFIG := signoff/$(TOP)_eco1.toml
 
-# What CI runs on every landing, each step counted. The steps run in five groups side by side, each
+# What CI runs on every landing, each step counted. The steps run in seven groups side by side, each
 # group's steps in turn: the groups share no build folder (release 1.0's layout, release 2.0's,
-# release 2.1's with release 2.2's patch on it, and the benches in two). Each step's output is in
+# release 2.1's with release 2.2's patch on it, release 3.0's, and the benches in three). Each step's output is in
 # build/check/STEP.log; a failing step's last lines are printed.
-CHECK_GROUPS := CHECK_RELEASE CHECK_GRADE CHECK_SPARES CHECK_BENCH CHECK_BENCH_GRADE
+CHECK_GROUPS := CHECK_RELEASE CHECK_GRADE CHECK_SPARES CHECK_BENCH CHECK_BENCH_GRADE CHECK_COMPACT CHECK_BENCH_COMPACT
 CHECK_RELEASE := ci-flow ci-equivalence ci-early scan-shift-ci test-scripts gating xcheck
 CHECK_GRADE := grade-ci-flow grade-ci-equivalence ci-early-133mhz ci-signoff-eco2
 CHECK_SPARES := ci-spare-check spares-ci-equivalence ci-early-spares eco2-ci-equivalence eco2-ci-equivalence-selftest
 CHECK_BENCH := test-model test-model-eco1 test-model-eco2 ci-signoff ci-signoff-eco1 eco-equivalence
 CHECK_BENCH_GRADE := bench-sim ci-signoff-133mhz ci-signoff-spares wait-states wait-states-eco2
+CHECK_COMPACT := ci-early-compact compact-ci-equivalence ci-spare-check-compact
+CHECK_BENCH_COMPACT := ci-signoff-compact
 CHECK_STEPS := $(foreach group,$(CHECK_GROUPS),$($(group)))
 
 # $(1) the steps of one group
@@ -426,3 +428,42 @@ compact: compact-views
 
 compact-%:
 	$(MAKE) --no-print-directory $* $(COMPACT_VARS)
+
+# Release 3.0's own checks read its routed layout, its views and release 2.2's bench, and add the
+# spare check with the narrower exemption, the version pairs beside their register, the regional gates
+# and the idle limit of 7.5%. Its outline is new, so no released LEF stands as the views' reference.
+COMPACT_RESULTS := $(COMPACT_DIR)/pnr/results
+COMPACT_ROUTED_NETLIST := $(COMPACT_RESULTS)/9_eco.v
+COMPACT_DEF := $(COMPACT_RESULTS)/9_eco.def
+COMPACT_SPARE_OPTIONS := --exempt '*captured*' --version-pair-max 10 --version-beside 'u_ahb.hrdata[{bit}]*' \
+    --version-beside-max 20 --regions --expect-version 0x03
+COMPACT_CHECK_VARS := $(COMPACT_VARS) TB_DIR=$(ECO2_SRC)/tb NETLIST=$(COMPACT_ROUTED_NETLIST) SCAN_DIR=build/scan/compact \
+    GATING_NETLIST=$(COMPACT_ROUTED_NETLIST) GATING_DIR=build/checks/gating_compact XCHECK_DIR=build/checks/xcheck_compact \
+    POWER_STAGE=compact_route POWER_NETLIST=$(COMPACT_ROUTED_NETLIST) POWER_DB=$(COMPACT_RESULTS)/9_eco.odb \
+    POWER_SPEF=$(COMPACT_DIR)/views/$(TOP)_typ_1p20V_25C.spef POWER_IDLE_LIMIT=0.075 CLK_PERIOD_NS=7.48 \
+    FEED_DEF=$(COMPACT_DEF) FEED_CONFIG=$(COMPACT_CONFIG) FLOORPLAN_CHECK_DEF=$(COMPACT_DEF) VIEWS_CHECK_DEF=$(COMPACT_DEF) \
+    VIEWS_EQUIVALENCE_DIR=build/equivalence_views_compact SIGNOFF_DIR=build/signoff/$(TOP)_133mhz_compact \
+    SLACK_FLOW=$(COMPACT_DIR)/pnr/reports/eco_slacks TIMING_PATHS_DIR=build/checks/timing_paths_compact \
+    SPARE_CHECK_DEF=$(COMPACT_DEF) SPARE_CHECK_OPTIONS="$(COMPACT_SPARE_OPTIONS)" CLOCK_WINDOW_DEF=$(COMPACT_DEF)
+COMPACT_SIGNOFF_CHECKS := $(SIGNOFF_CHECKS) spare-check clock-window clock-window-selftest
+
+.PHONY: signoff-checks-compact signoff-reports-compact ci-signoff-compact ci-early-compact ci-spare-check-compact
+signoff-checks-compact: eco2-src
+	$(call own_checks,$(COMPACT_CHECK_VARS),$(COMPACT_SIGNOFF_CHECKS))
+
+signoff-reports-compact:
+	-$(MAKE) --no-print-directory $(SIGNOFF_REPORTS) setup-reserve $(COMPACT_CHECK_VARS)
+
+# In CI release 3.0 runs its RTL through release 2.2's bench with coverage and mutants, its flow through
+# the repaired placement with the early sign-off, and the spare check on that placement.
+ci-signoff-compact: eco2-src
+	signoff run $(COMPACT_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_compact
+
+ci-spare-check-compact:
+	$(MAKE) --no-print-directory compact-place
+	$(MAKE) --no-print-directory compact-spare-check SPARE_CHECK_DEF=$(COMPACT_RESULTS)/6_repair_place.def \
+	    SPARE_CHECK_OPTIONS="$(COMPACT_SPARE_OPTIONS)"
+
+ci-early-compact:
+	$(MAKE) --no-print-directory ci-flow $(COMPACT_VARS)
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_RESULTS)/5_scan_stitch.def --out build/signoff/early_compact

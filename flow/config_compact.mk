@@ -31,6 +31,19 @@ SPARE_CHANNEL_ROW = 1
 # that the idle budget leaves above release 2.0.
 SPARE_REGIONS = 8
 
-# repair at placement, then the version field beside the register that the ID is read from
-POST_REPAIR_PLACE_TCL = flow/version_place.tcl
+# repair at placement, then the version field beside the register that the ID is read from and every
+# spare held in place
+POST_REPAIR_PLACE_TCL = flow/spare_hold.tcl
 SPARE_VERSION_BESIDE = u_ahb.hrdata
+
+# decaps
+# Every free slot of the rows after the tree and repair took 260 pF on this outline (8,953 cells, run
+# p32), against release 2.1's 600 pF target, which needs about 245,000 um2 of rows. The target is three
+# quarters of what the free rows take, as in release 1.0, so a quarter stays for the closing ECO's cells.
+DECAP_TARGET_PF = 195
+
+
+# closing ECO stage
+# The spare flops' arrivals are brought inside the function flops' window on the routed layout, by
+# buffers in front of an early island's clock gate, which the stage legalizes and routes.
+ECO_REPAIR_TCL = flow/spare_balance.tcl

@@ -67,7 +67,10 @@ if {$minimal} {
     }
 }
 
-if {$misses || $limits} {
+# A release may give a scripted repair of its own (ECO_REPAIR_TCL), run after the timing repair with
+# the cells that it leaves held; the stage then runs even with no timing miss.
+set own_repair [expr {[info exists ::env(ECO_REPAIR_TCL)] && $::env(ECO_REPAIR_TCL) ne ""}]
+if {$misses || $limits || $own_repair} {
     set before [net_pins]
     remove_fillers
     global_route -start_incremental
@@ -92,6 +95,7 @@ if {$misses || $limits} {
         if {$hold_misses} {
             repair_hold
         }
+        run_hook ECO_REPAIR_TCL
         set locked {}
         foreach inst [$block getInsts] {
             set name [$inst getName]

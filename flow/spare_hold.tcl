@@ -1,15 +1,18 @@
-# Version field beside the register it is read from, release 3.0 (after repair at placement)
+# Spares held in place, release 3.0 (after repair at placement)
 #
 # The ID is read on the fabric side, so each bit's tie-high and tie-low abut each other beside the
 # register of ID bit 8 + b (SPARE_VERSION_BESIDE with the bit index). This runs after the tie repair,
-# which moves every loaded tie to its load and so split the pairs of release 2.1 by up to 451 um. The
-# pairs are then FIRM, so later legalization moves the logic around them and never the pair.
+# which moves every loaded tie to its load and so split the pairs of release 2.1 by up to 451 um.
+# Every spare, regional gate, tie and version cell is then FIRM: the repair after the clock tree places
+# a crowded die again from where its cells stand, which moved the spares 50 um at the median and up to
+# 322 um, so that islands lost their reach (run p33). Held, they keep their place and the logic moves
+# around them.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set report [open [report_file version_place.rpt] w]
+set report [open [report_file spare_hold.rpt] w]
 
 # orientation of each row by its y
 set row_orient [dict create]
@@ -81,7 +84,52 @@ for {set bit 0} {$bit < 8} {incr bit} {
     puts $report [format "bit %d (ID bit %d): pair at (%.2f, %.2f) um, beside %s" $bit [expr {8 + $bit}] \
         [expr {[lindex $place 0] / double($dbu)}] [expr {$y / double($dbu)}] [$register getName]]
 }
+
+# Each regional spare gate keeps its tie-low and tie-high abutted, east of it or else west, so that the
+# wire a change moves to open the region stays a few microns long.
+foreach gate [$block getInsts] {
+    if {![string match spare_region*_cg [$gate getName]]} {
+        continue
+    }
+    set region [string range [$gate getName] 0 end-3]
+    set low [$block findInst ${region}_tielo]
+    set high [$block findInst ${region}_tiehi]
+    if {$low eq "NULL" || $high eq "NULL"} {
+        error "spare regions: no tie pair beside [$gate getName]"
+    }
+    set width [expr {[[$low getMaster] getWidth] + [[$high getMaster] getWidth]}]
+    set box [$gate getBBox]
+    set y [$box yMin]
+    set place ""
+    foreach x [list [$box xMax] [expr {[$box xMin] - $width}]] {
+        if {$x >= [$core xMin] && $x + $width <= [$core xMax] && [pair_free $taken $x $y $width]} {
+            set place $x
+            break
+        }
+    }
+    if {$place eq ""} {
+        error "spare regions: no room beside [$gate getName]"
+    }
+    dict lappend taken $y [list [$box xMin] [$box xMax]] [list $place [expr {$place + $width}]]
+    set x $place
+    foreach inst [list $low $high] {
+        $inst setOrient [dict get $row_orient $y]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr x [[$inst getMaster] getWidth]
+    }
+    $gate setPlacementStatus FIRM
+    puts $report [format "%s: gate and ties at (%.2f, %.2f) um" $region [expr {[$box xMin] / double($dbu)}] \
+        [expr {$y / double($dbu)}]]
+}
 close $report
 
+# every spare held where it was legalized
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 detailed_placement
-check_placement -verbose -report_file_name [report_file version_place_faults.rpt]
+check_placement -verbose -report_file_name [report_file spare_hold_faults.rpt]

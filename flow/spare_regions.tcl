@@ -64,7 +64,22 @@ if {[llength $fabric_islands]} {
     dict set regions [format "hclk %d" $index] $fabric_islands
 }
 
-# one gate a region, at the centre of its islands, with its tie pair beside it
+# Function clock gates on each clock's own tree, where the free-running tree already reaches. A
+# regional gate stands beside the one nearest its islands' centre: placed at that centre, the nine gates
+# drew the free-running tree out to nine new places and raised idle power by 0.3 mW (run p33).
+set function_gates [dict create clk {} hclk {}]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] eq "NULL" || [string match spare_* [$inst getName]]} {
+        continue
+    }
+    set clock [spare_tree_root [$inst findITerm CLK]]
+    if {[dict exists $function_gates $clock]} {
+        lassign [spare_centre $inst] gx gy
+        dict lappend function_gates $clock [list $inst $gx $gy]
+    }
+}
+
+# one gate a region, beside the function gate nearest the centre of its islands, with its tie pair
 set gate_master [region_master $::env(SPARE_CLOCK_GATE)]
 set high_master [region_master sg13g2_tiehi]
 set low_master [region_master sg13g2_tielo]
@@ -84,13 +99,26 @@ foreach key [dict keys $regions] {
     }
     set x [expr {$sx / [llength $members]}]
     set y [expr {$sy / [llength $members]}]
+    set nearest ""
+    foreach candidate [dict get $function_gates $clock] {
+        lassign $candidate inst gx gy
+        set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $inst]
+        }
+    }
+    if {$nearest eq ""} {
+        error "spare regions: no function clock gate on the $clock tree"
+    }
+    set neighbour [lindex $nearest 1]
+    lassign [[lindex $nearest 1] getLocation] x y
 
     # the gate takes the clock and scan enable that the first island's gate had
     set first [$block findInst spare_[lindex $members 0 0]_cg0]
     if {$first eq "NULL"} {
         error "spare regions: no clock gate for island [lindex $members 0 0]"
     }
-    set clock_net [[$first findITerm CLK] getNet]
+    set clock_net [[$neighbour findITerm CLK] getNet]
     set enable_net [[$first findITerm SCE] getNet]
     set gate [odb::dbInst_create $block $gate_master spare_${name}_cg]
     set gclk [odb::dbNet_create $block spare_${name}_gclk]
@@ -129,8 +157,8 @@ foreach key [dict keys $regions] {
     }
     puts $map [format "%s\t%s\t%.2f\t%.2f\t%s" $name $clock [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
         [join $cells " "]]
-    puts $report [format "%s on %s at (%.1f, %.1f) um: %d islands, %s" $name $clock [expr {$x / double($dbu)}] \
-        [expr {$y / double($dbu)}] [llength $members] [join [lmap island $members {lindex $island 0}] " "]]
+    puts $report [format "%s on %s at (%.1f, %.1f) um beside %s: %d islands, %s" $name $clock [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}] [$neighbour getName] [llength $members] [join [lmap island $members {lindex $island 0}] " "]]
 }
 close $map
 

@@ -69,7 +69,11 @@ def main():
     parser.add_argument("--spef", help="the parasitics as named in the flow, with the copy that was read")
     parser.add_argument("--spef-copy", help="the copy of the parasitics that was read, for its hash")
     parser.add_argument("--out", required=True, help="summary file")
+    parser.add_argument("--idle-limit", type=float,
+                        help="idle against full load where a release's specification sets its own, such as 0.075")
     args = parser.parse_args()
+    if args.idle_limit is not None:
+        RATIO_LIMITS["idle"] = args.idle_limit
 
     folder = Path(args.dir)
     failures = []
@@ -116,7 +120,7 @@ def main():
         if run in RATIO_LIMITS and full and full["standard_cell_w"] > 0:
             ratio = result["standard_cell_w"] / full["standard_cell_w"]
             ratio_text = f"{100 * ratio:.1f}%"
-            limit_text = f"{100 * RATIO_LIMITS[run]:.0f}%"
+            limit_text = f"{round(100 * RATIO_LIMITS[run], 3):g}%"
             if ratio > RATIO_LIMITS[run]:
                 failures.append(f"{run}: {ratio_text} of full load, above the limit of {limit_text}")
         elif run in RATIO_LIMITS:

@@ -864,8 +864,30 @@ class Check:
             return region_root[1] if region_root[0] == "port" else None, region_root
         return root[1] if root[0] == "port" else None, root
 
+    def through_buffers(self, loads):
+        """Loads of a net, with each tree buffer that is no spare replaced by its own loads."""
+        result = []
+        pending = list(loads)
+        seen = set()
+        while pending:
+            inst, pin = pending.pop()
+            if inst is not None and inst not in self.spares and inst not in seen \
+                    and TRACE_BUFFER.match(self.n.master(inst)) and pin == "A":
+                seen.add(inst)
+                output = self.design.pin_net.get((inst, "X"))
+                pending.extend(c for c in self.design.nets.get(output, ()) if c[0] != inst)
+                continue
+            result.append((inst, pin))
+        return result
+
     def flop_gate(self, flop):
-        """The spare clock gate of the flop's island that drives its CLK, or a problem text."""
+        """The spare clock gate of the flop's island that drives its CLK, or a problem text. With
+        regions the tree builder may put buffers between the island's gate and its flops."""
+        if self.use_regions:
+            root = self.n.trace((flop, "CLK"), {"buf"})
+            if root[0] == "cell" and root[2] == "GCLK" and root[3] == 0 and root[1] in self.spares \
+                    and SPARE_CLOCK_GATE.match(self.n.master(root[1])) and self.spares[root[1]] == self.spares[flop]:
+                return root[1], None
         net = self.design.pin_net.get((flop, "CLK"))
         if net is None:
             return None, "floating (on no net)"
@@ -982,6 +1004,8 @@ class Check:
         elif kind == "gate" and REGION_NAME.match(self.spares[inst]):
             pass  # the regional gate's loads: check_regions
         elif kind == "gate":
+            if self.use_regions:
+                others = self.through_buffers(others)
             bad = [c for c in others if not (c[0] in self.spares and self.kind[c[0]] == "flop"
                                              and c[1] == "CLK"
                                              and self.spares[c[0]] == self.spares[inst])]
