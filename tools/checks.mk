@@ -95,7 +95,8 @@ $(POWER_DIR)/%.power.rpt: $(POWER_DIR)/%.saif
 $(POWER_DIR)/summary.txt: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.rpt)
 	$(PYTHON) scripts/power/power_summary.py --dir $(POWER_DIR) --netlist $(POWER_NETLIST) \
 	    --netlist-copy $(POWER_DESIGN)/netlist.v --commit $(POWER_COMMIT) \
-	    $(if $(POWER_SPEF),--spef $(POWER_SPEF) --spef-copy $(POWER_DESIGN)/layout.spef) --out $@
+	    $(if $(POWER_SPEF),--spef $(POWER_SPEF) --spef-copy $(POWER_DESIGN)/layout.spef) \
+	    $(if $(POWER_IDLE_LIMIT),--idle-limit $(POWER_IDLE_LIMIT)) --out $@
 
 power: $(POWER_DIR)/summary.txt
 

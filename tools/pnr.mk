@@ -94,7 +94,7 @@ ROUTE_SETTINGS := GROUTE_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_S
     $(filter HOLD_SETUP_MARGIN PARASITICS_EXTRACTOR,$(PNR_SETTINGS))
 $(eval $(call pnr_key,route,cts,$(SDC_FILES) $(RCX_RULES_FILE) flow/extract_def.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call pnr_key,eco,route,$(SDC_FILES) $(RCX_RULES_FILE) flow/extract_def.tcl,$(ROUTE_SETTINGS) ECO_SETUP_TARGET ECO_HOLD_TARGET \
-    $(filter ECO_MINIMAL ECO_SETUP_MARGIN,$(PNR_SETTINGS))))
+    $(filter ECO_MINIMAL ECO_SETUP_MARGIN ECO_REPAIR_TCL,$(PNR_SETTINGS))))
 $(eval $(call pnr_key,views,eco,$(SDC_FILES) $(SDC_SHIFT) $(RCX_RULES_FILE),))
 
 # stages
@@ -301,3 +301,39 @@ layout-trial:
 	@mkdir -p $(TRIAL_DIR)
 	$(PNR_ENV) REPORTS_DIR=$(TRIAL_DIR) $(LAYOUT_TOOL) -exit -no_init $(TRIAL_SCRIPT) > $(TRIAL_DIR)/trial.log 2>&1 \
 	    || { tail -20 $(TRIAL_DIR)/trial.log; exit 1; }
+
+# Clock window of the spare flops (review C4): every spare flop's clock arrival at the slow corner within
+# the window of its clock's function flops, every spare branch held open, on a layout with its clock
+# tree (CLOCK_WINDOW_DEF); the arrivals of every register are written beside the report. The self-test
+# puts a delay cell in front of one island's clock gate and passes only if that island's flops fail.
+.PHONY: clock-window clock-window-selftest
+CLOCK_WINDOW_DEF ?= $(PNR_RESULTS)/7_cts.def
+CLOCK_WINDOW_ISLAND ?= s05
+CLOCK_WINDOW_THREADS ?= 4
+CLOCK_WINDOW_OUT = $(PNR_REPORTS)/clock_window_$(basename $(notdir $(CLOCK_WINDOW_DEF)))
+CLOCK_WINDOW_ENV = CLOCK_WINDOW_LAYOUT=$(CLOCK_WINDOW_DEF) CLOCK_WINDOW_LEFS="$(PNR_LEFS)" LIB_FILES="$(PNR_LIBS)" \
+    SDC_FILE=$(SDC_FUNC) CLOCK_PLAN_FILE=$(CLOCK_PLAN_FILE) SETRC_FILE=$(SETRC_FILE) \
+    VIA_RESISTANCE="$(VIA_RESISTANCE)" CORNER_CAP_SCALE="$(CORNER_CAP_SCALE)" NUM_CORES=$(CLOCK_WINDOW_THREADS) \
+    CLOCK_WINDOW_SKEW=$(CTS_MAX_SKEW)
+
+clock-window: $(CLOCK_WINDOW_DEF)
+	@mkdir -p $(PNR_REPORTS); rm -f $(CLOCK_WINDOW_OUT).txt; \
+	$(CLOCK_WINDOW_ENV) CLOCK_WINDOW_REPORT=$(CLOCK_WINDOW_OUT).txt CLOCK_WINDOW_ARRIVALS=$(CLOCK_WINDOW_OUT).tsv \
+	    $(OPENROAD) -no_splash -exit scripts/spares/clock_window.tcl > $(CLOCK_WINDOW_OUT).log 2>&1; status=$$?; \
+	if [ -f $(CLOCK_WINDOW_OUT).txt ]; then cat $(CLOCK_WINDOW_OUT).txt; \
+	else tail -20 $(CLOCK_WINDOW_OUT).log; echo "clock window: FAIL (no report, log $(CLOCK_WINDOW_OUT).log)"; fi; \
+	test $$status -eq 0 && grep -q '^clock window: PASS$$' $(CLOCK_WINDOW_OUT).txt
+
+clock-window-selftest: $(CLOCK_WINDOW_DEF)
+	@mkdir -p $(PNR_REPORTS)
+	$(CLOCK_WINDOW_ENV) $(PYTHON) scripts/spares/clock_window_selftest.py --island $(CLOCK_WINDOW_ISLAND) \
+	    --report $(CLOCK_WINDOW_OUT)_selftest.txt --log $(CLOCK_WINDOW_OUT)_selftest.log \
+	    -- $(OPENROAD) -no_splash -exit scripts/spares/clock_window.tcl
+
+# The tree stage saves a database only, which openroad's reader (an older schema) cannot open.
+$(PNR_RESULTS)/7_cts.def: $(PNR_RESULTS)/7_cts.odb
+	@mkdir -p $(PNR_LOGS)
+	printf 'read_db %s\nwrite_def %s\n' $< $@.new > $(PNR_LOGS)/7_cts_def.tcl
+	$(LAYOUT_TOOL) -exit -no_init $(PNR_LOGS)/7_cts_def.tcl > $(PNR_LOGS)/7_cts_def.log 2>&1 \
+	    || { tail -20 $(PNR_LOGS)/7_cts_def.log; exit 1; }
+	mv $@.new $@
