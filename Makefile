@@ -86,16 +86,17 @@ test-scripts: $(PNR_REPORTS)/ci_check.passed
 	LAYOUT_LEFS="$(PNR_LEFS)" LAYOUT_TOOL=$(LAYOUT_TOOL) $(PYTHON) -m pytest -q scripts
 
 # The whole sign-off: release 1.0, the ECO of release 1.1, the 133 MHz grade of release 2.0, its
-# base-layer revision with spares, release 2.1, and the metal change of release 2.2, to GDS and their
-# views, the five sign-off configurations in two waves, and meanwhile the project's own checks on each
-# routed layout (releases 2.1 and 2.2 with the spare check) and the committed placement patch of
-# release 2.2 against the one the routed layout gives. Release 2.1's setup reserve is read from its
-# sign-off timing once that run has ended; release 2.2's, which the change may spend, is reported.
+# base-layer revision with spares, release 2.1, the metal change of release 2.2 and the compact
+# derivative, release 3.0, to GDS and their views, the six sign-off configurations in two waves, and
+# meanwhile the project's own checks on each routed layout (releases 2.1, 2.2 and 3.0 with the spare
+# check, 3.0 with the clock window) and the committed placement patch of release 2.2 against the one
+# the routed layout gives. The setup reserve of releases 2.1 and 3.0 is read from their sign-off
+# timing once those runs have ended; release 2.2's, which the change may spend, is reported.
 # The worst-path tables and the flow-to-sign-off slack comparison follow as reports and
 # are not counted.
 SIGNOFF_CHECKS := scan-shift xcheck gating power floorplan-check feed-points-check views-check
 SIGNOFF_REPORTS := timing-paths slack-comparison
-# The five runs go in two waves, releases 1.0, 1.1 and 2.0 with the own checks and then 2.1 and 2.2:
+# The six runs go in two waves, releases 1.0, 1.1 and 2.0 with the own checks and then 2.1, 2.2 and 3.0:
 # all five side by side took the build machine's 47 GB, at 8 threads each and at 4, and the kernel's
 # out-of-memory killer stopped a check of release 2.1 and the whole run of 2.2 (run p28).
 SIGNOFF_THREADS := 8
@@ -127,7 +128,7 @@ ECO_CHECK_VARS := XCHECK_RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb POWER_PACKA
 # Release 2.2's stage, with its patched sources and their synthesis that its sign-off reads, is built in
 # the recipe, so that a failure of it leaves the other four releases' sign-off running; it then counts
 # as a failure of the whole run.
-signoff: views eco eco-views grade-views spares-views
+signoff: views eco eco-views grade-views spares-views compact-views
 	@mkdir -p build/signoff; status=0; \
 	if $(MAKE) --no-print-directory eco2-views eco2-synth > build/signoff/eco2_views.log 2>&1; then eco2_built=1; \
 	else eco2_built=0; status=1; echo "release 2.2's layout or views failed: build/signoff/eco2_views.log"; fi; \
@@ -140,17 +141,21 @@ signoff: views eco eco-views grade-views spares-views
 	$(MAKE) --no-print-directory signoff-checks-spares || status=1; \
 	if [ $$eco2_built = 1 ]; then $(MAKE) --no-print-directory signoff-checks-eco2 || status=1; fi; \
 	$(MAKE) --no-print-directory eco2-placement-patch-check || status=1; \
+	$(MAKE) --no-print-directory signoff-checks-compact || status=1; \
 	wait $$release || status=1; wait $$eco || status=1; wait $$grade || status=1; \
 	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/spares.log 2>&1 & spares=$$!; \
 	if [ $$eco2_built = 1 ]; then signoff run $(ECO2_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/eco2.log 2>&1 & eco2=$$!; \
 	else echo "release 2.2 not signed off: its layout failed" > build/signoff/eco2.log; eco2=; fi; \
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/compact.log 2>&1 & compact=$$!; \
 	wait $$spares || status=1; \
 	if [ -n "$$eco2" ]; then wait $$eco2 || status=1; fi; \
+	wait $$compact || status=1; \
 	$(MAKE) --no-print-directory setup-reserve SIGNOFF_DIR=build/signoff/$(TOP)_133mhz_spares || status=1; \
+	$(MAKE) --no-print-directory setup-reserve SIGNOFF_DIR=build/signoff/$(TOP)_133mhz_compact || status=1; \
 	cat build/signoff/release.log build/signoff/eco1.log build/signoff/133mhz.log build/signoff/spares.log \
-	    build/signoff/eco2.log; \
+	    build/signoff/eco2.log build/signoff/compact.log; \
 	$(MAKE) --no-print-directory signoff-reports signoff-reports-eco1 signoff-reports-133mhz signoff-reports-spares \
-	    signoff-reports-eco2; \
+	    signoff-reports-eco2 signoff-reports-compact; \
 	exit $$status
 
 # $(1) variables of the layout, $(2) the checks if not the release's

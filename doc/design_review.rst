@@ -11,7 +11,11 @@ the review of the 133 MHz grade (release 2.0), which read the plan with its grad
 released specification and the SRAM's slow-corner Liberty. Rows B1 to B5 come from the review of
 the base-layer revision of the grade (release 2.1: spare cells and a metal-programmable version),
 which read the plan with its release 2.1 section and the grade's RTL, flow scripts, checks and run
-records. Bench runs are named by their plusargs (``test=NAME``).
+records. Rows M1 to M6 come from the review of the metal-only change of release 2.2. Rows C1 to
+C7 come from the review of the compact derivative (release 3.0), which read the plan with its
+release 3.0 section and the locked limits and, for what was built and measured, the README, the
+specification's floorplan and release sections, the integration notes, the flow settings and run
+records p4, p5, p23, p24 and p27. Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -372,3 +376,77 @@ records. Bench runs are named by their plusargs (``test=NAME``).
        ``max = 0``.
      - ``signoff validate`` of ``signoff/jura_dsp_133mhz_eco2.toml`` and its
        sign-off run (run p27)
+   * - C1
+     - The outline (90% of the die) was judged at the starting 66%; release
+       2.1 grew 19.6% through tree, repair and closing (run p24), which at
+       that outline fills 79.6%, where 2.1's global route was already 261
+       tracks over on 217 edges. A placement density of 0.60 lies below the
+       starting utilization, 600 pF of decaps need about 245,000 µm² of rows
+       that the outline does not leave, and "no overflow before detailed
+       routing" was met by no release.
+     - serious
+     - The goal is 92% of the die. The area budget by class and region is
+       measured (``scripts/layout/cell_growth.py``), placement density 0.70
+       and a decap target of 195 pF are set from the outline's free rows,
+       and trials are judged on free tracks on every edge and overflow by
+       region (the floorplan check's ``--congestion``).
+     - runs p32 to p34 (density by region, overflow by region, placed
+       slack); the floorplan check of release 3.0 (64.8% with the spares,
+       76.3% routed); specification, Release 3.0, Outline and area budget
+   * - C2
+     - A blanket non-default rule on the clock rested on a misread 24 ps in
+       release 2.2, protects nothing against a later change (whose router
+       takes the tracks beside held clock wires), and costs tracks in the
+       north band.
+     - serious
+     - No rule is added beyond the tree builder's default on the upper half
+       of the tree. Release 2.2's worst end is traced: 23 ps of coupling from
+       new wires beside its own nets; the method for a later metal change
+       holds clock nets with their rule's spacing.
+     - run p31 (``scripts/timing/trace_end.tcl``); release 3.0's setup
+       reserve by class (``make setup-reserve`` on its sign-off timing)
+   * - C3
+     - The channel's exemption covered all its 464 registers, among them
+       ``u_ahb.saturation`` and 43 of LS1's ``w_value``; RESERVED would have
+       joined them, and a change there costs about 1.1 ns against the 0.3 ns
+       reserve.
+     - serious
+     - Only ``captured`` and ``ahb_captured`` are apart; a row of islands
+       runs along the channel's middle for the other registers there.
+     - the spare check of release 3.0 with ``--exempt '*captured*'`` (107
+       channel registers held, all meet every row); its tests
+   * - C4
+     - Spare flops behind two gates, with the regional enable tied off, are
+       timed in no mode, and the tree may leave their branch skewed, which
+       a change in metal cannot mend.
+     - serious
+     - The tree builder balances the branches; the closing stage puts
+       buffers in front of an island gate whose flops arrive before the
+       function flops' window; a report session with both enables at 1
+       checks every spare flop against that window.
+     - ``make clock-window`` on the routed layout and its self-test, which
+       must see exactly the island with a delay cell fail (run p34)
+   * - C5
+     - The number of regional gates against the idle budget (about 0.26 mW
+       above release 2.0's idle figure).
+     - minor
+     - Eight regions on ``clk`` and one on ``hclk``, from the idle cost with
+       one region opened, 14 µW x (N + G/N).
+     - idle power by instance group against release 2.0
+       (``scripts/power/power_groups.py``, runs p33 and p34): the spare
+       gates and their own branches cost 0.03 mW; idle 7.4% of full load
+       on the routed layout (run p34)
+   * - C6
+     - The version cells stood beside the core-side read word, while the ID
+       is read on the ``hclk`` side (``register_value`` into ``hrdata``).
+     - minor
+     - The pairs stand abutted beside ``u_ahb.hrdata[8]`` to ``[15]``.
+     - the spare check's ``--version-beside`` report (within 20 µm)
+   * - C7
+     - Release 2.1 asked for the pairs side by side and got 215 to 451 µm,
+       with no failing check.
+     - minor
+     - The pairs are placed after the tie repair and held; the spare check
+       fails a pair more than 10 µm apart.
+     - the spare check's ``--version-pair-max 10`` on the placed layout in
+       CI, seen to fail on release 2.1's layout and in its tests

@@ -161,6 +161,39 @@ s46, s47, s52, s64). ``make signoff-checks-eco2`` runs the spare check with
 the patch, which reports the inventory left for a next change by register
 class.
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.2's function, ID (0x4A44_030C), ports, pin order,
+timing at ``clk`` 7.5 ns and wait states on an outline 8% smaller, laid out
+anew (Jura-DSP partition specification, Release 3.0). The top level takes
+it in place of release 2.2 with a new floorplan and new views: ``make
+compact-views`` writes them into ``build/compact/views/`` under the names
+and by the sessions of the table below.
+
+For the top level:
+
+* The die is 1,488.00 x 929.88 µm (1,383,661 µm², release 2.2: 1,507,084
+  µm²). The six SRAMs stay in one block centred on the south edge.
+* The 288 signal pins keep their order and layers on the north edge at a
+  pitch of 4.80 µm, each 31.68 µm further west than in release 2.2: pin k
+  of the pin order is at x = 55.20 + 4.80 k µm (interface document,
+  section Release 3.0).
+* The supply pins are 19 VDD and 20 VSS TopMetal1 stripes at release 2.1's
+  pitch of 75.6 µm over the full core height, fed at both ends: the 78 feed
+  points are listed under ``[power]`` in
+  ``signoff/jura_dsp_133mhz_compact.toml`` and checked against the layout
+  by ``make feed-points-check``.
+* The scan chains are rebuilt by location (table in Test below); test
+  patterns come from release 3.0's own netlist. The RESERVED bits are
+  ordinary scan flops, and no read word register has the scan-input path of
+  release 2.2.
+* Release 3.0 has 2,388 spare cells in 69 islands behind nine regional
+  clock gates, tied off, and its version field stands beside ``hrdata``. A
+  later change in metal opens one region by moving its gate's enable to the
+  tie-high beside it (interface document, section Release 3.0, Spare
+  regions).
+
 Views
 -----
 
@@ -666,6 +699,11 @@ the runs named:
      - 100
      - 140
      - p27, p31
+   * - 3.0
+     - 746, 747, 746, 747, 746, 747, 747
+     - 100
+     - 138
+     - p34
 
 Shift with ``scan_en`` and ``test_mode`` high and both resets inactive.
 ``test_mode`` also bypasses the reset synchronizers, so that the tester

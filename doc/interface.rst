@@ -1004,3 +1004,45 @@ Scan chains
 The four RESERVED flops join four of the core chains, one each, so chains 0
 to 6 are still balanced within one flop: chains 3, 4, 5 and 6 hold 747 flops,
 chains 0, 1 and 2 hold 746, and chain 7 holds 100.
+
+Release 3.0 (compact derivative)
+--------------------------------
+
+Release 3.0 is release 2.2's function on a smaller outline, laid out anew.
+Everything that this document gives for release 2.2 holds for it unchanged:
+ports, the pin order, timing at ``clk`` 7.5 ns, the AHB-Lite map with
+SATURATION at 0x3008 and RESERVED at 0x300C, the wait states and every
+function. The ID register reads 0x4A44_030C. What changes is physical.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 1,488.00 x 929.88 µm (release 2.2: 1,551.36 x 971.46 µm). The
+288 signal pins stay on the north edge in the same order, on Metal2 and
+Metal4 alternately, the first on Metal2, at a pitch of 4.80 µm. Counting
+the pins from 0 in the pin order, pin k is centred at x = 55.20 + 4.80 k
+µm on the north edge (release 2.2: 86.88 + 4.80 k µm), so every pin moves
+31.68 µm west and the top level changes its floorplan, not its pin order.
+For example ``clk`` is at x = 391.20 µm and ``hclk`` at 919.20 µm.
+
+Scan chains
+~~~~~~~~~~~
+
+The eight chains are rebuilt by location. Chains 0 to 6 hold 746 or 747
+flops each, within one flop of each other, and chain 7 holds the 100 flops
+of ``hclk``. The RESERVED flops are ordinary scan flops now, so no chain
+takes a spliced spare, and the 138 spare flops are on no chain.
+
+Spare regions
+~~~~~~~~~~~~~
+
+A later change in metal finds spare cells in 69 islands, as in release
+2.1. Each island's clock gate takes its clock from one of nine regional
+clock gates (eight on ``clk``, one on ``hclk``), whose enable is tied low
+through a tie-low with a tie-high abutted beside it, so every spare branch
+is still and costs no idle power. A change that takes a spare flop opens
+its region: it moves the regional gate's GATE wire from the tie-low to the
+tie-high (or to a logic net that enables the region), and then drives the
+island gate's enable as in release 2.1. Opening one region adds about 0.1
+mW at idle. Both gates' test enables are on ``scan_en``, so in scan shift
+the spare flops are clocked, with D and SCD tied low, and hold 0.

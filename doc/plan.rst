@@ -1206,6 +1206,223 @@ A later metal change therefore routes as follows:
   and reports the coupling that each held net gained. A class that loses
   more than its reserve has left fails the stage.
 
+Release 3.0: the compact derivative
+-----------------------------------
+
+The chip's floorplan needs area back from this partition, and the next full
+mask set is the time to give it. Release 3.0 is the 133 MHz grade with the
+function of release 2.2 on an outline 8% smaller, laid out anew from RTL,
+with what releases 2.1 and 2.2 taught about spares, the version field and
+idle power built into its base layers. Its targets are the grade's, with the
+die area at most 1,386,500 µm², idle power at most 7.5% of full load, the
+version pairs abutted beside the fabric-side ID register, and the spare
+table held at every register but the read capture's (interface document,
+section Release 3.0). Releases 1.0 to 2.2 keep their sources and rebuild bit
+for bit.
+
+Sources
+~~~~~~~
+
+``rtl_compact/`` holds the release's RTL as complete files: release 2.1's
+with release 2.2's change written as ordinary logic. The four RESERVED bits
+sit beside the two SATURATION bits in one register of the bus slave, set by
+``reserved_set`` and cleared by a read of word 0xC03 in the same statement,
+so a set at the clearing edge stays; the read word selects SATURATION at
+0xC02 and RESERVED at 0xC03. The version field's wrapper reads 0x03, so the
+ID is 0x4A44_030C. The model and bench are release 2.2's as ``make
+eco2-src`` writes them, locked for this release, and
+``design_compact.json`` names them.
+
+Outline and area budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core takes 242 rows of 3.78 µm and 3,048 sites of 0.48 µm inside the
+release's margins, so the die is 1,488.00 x 929.88 µm (1,383,661 µm², ratio
+1.600), against the goal of 1,386,500 µm²; one more row at the same ratio would
+exceed it (about 1,394,000 µm²). The macro block and its channel keep their size and are centred on
+the south edge, so the cut comes off the north band (293 µm above the block,
+release 2.2: 335 µm) and the flanks (300 µm each, release 2.2: 331 µm). The
+core less the macros is 920,463 µm².
+
+The synthesized netlist, with every flop counted as its scan flop, takes
+566,817 µm², 61.6% of that area, and the 2,388 spare cells 29,805 µm² more,
+64.8%. Release 2.1 grew 19.6% from there through the tree, repair and the
+closing stage (run p24), which here would fill 77%. The growth of run p34
+by class and region, from ``scripts/layout/cell_growth.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (µm²)
+     - Placed
+     - Routed and closed
+   * - function cells (sizing)
+     - 563,984
+     - 567,914
+   * - repair buffers
+     - 51,106
+     - 66,342
+   * - clock tree
+     - 0
+     - 20,539
+   * - reset and scan-enable trees
+     - 11,618
+     - 6,461
+   * - hold buffers
+     - 0
+     - 4,055 (1,927 in the channel)
+   * - ties (function / spares)
+     - 4,935 / 3,600
+     - 4,935 / 3,600
+   * - spare cells
+     - 26,205
+     - 26,205
+   * - decaps
+     - 0
+     - 71,885
+
+Without decaps and fill the routed layout fills 76.3% of the core less the
+macros (release 2.1: 68.3%). Its rows are filled by region as follows,
+decaps counted and fill left out: north band 94.9%, west flank 91.6%, east
+flank 90.6%, channel 98.2%. The levers that lower the growth were measured
+on the same run. The spares' 496 ties take 3,600 µm² (0.4 points); the
+kit's fanout limit of 8 a tie leaves no fewer. Repair buffers are the
+largest class, three quarters of them placed with the timing-driven
+placement, and the hold buffers sit half in the channel, on the short paths
+into the data banks. The capture channel holds the read capture by
+constraint and is the fullest region from placement on.
+
+Two settings follow from the outline. Placement spreads to a density of
+0.70: the netlist with its spares starts at 64.8%, so the grade's 0.60 lies
+below what the placer can reach, and above about 0.75 the densest bins leave
+no room for the fifth that repair and the tree add. The decap target is 195
+pF: every free slot of the rows after the tree and repair took 260 pF (8,953
+cells, run p33), and the target takes three quarters of that, as release 1.0
+did, so the closing stage still finds rows for its cells. Release 2.1's 600
+pF would need about 245,000 µm² of free rows.
+
+Trials
+~~~~~~
+
+Each trial was judged at placement and global route before any detailed
+routing: the density map by region, the global route's overflow by region
+against the layer adjustments (every edge with free tracks, and no region
+worse than release 2.1's 261 tracks on 217 edges), the layout picture, and
+the placed slack at the slow corner with the clock plan's arrivals. The
+floorplan check reports the overflow by region from the router's congestion
+report (``--congestion``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placed slack (ns)
+     - Global route over capacity
+     - Result
+   * - p32
+     - the goal outline, release 2.1's spare scheme
+     - +0.126
+     - 166 tracks on 129 edges, all with free tracks; hot spot in the channel
+     - outline sound; spares as in 2.1 (C3, C5, C7 open)
+   * - p33
+     - regional gates, a row of islands along the channel, narrower exemption, version pairs beside ``hrdata``
+     - +0.200
+     - 160 tracks on 132 edges (113 in the channel)
+     - routed clean, setup +0.333 ns at sign-off; the repair after the tree placed the die again and moved the spares
+   * - p34
+     - every spare held in place from the end of placement, spare clock arrivals balanced
+     - see run p34
+     - 201 tracks on 172 edges at the route stage (135 in the channel)
+     - taken
+
+The goal outline closed on its first routed trial, so no larger outline was
+tried. Keeping the placement through the repair after the tree instead of
+holding the spares lost 0.37 ns of setup and doubled the global route's
+overflow (run p34), so the repair's new placement stays and the spares are
+held against it.
+
+Spares on the new outline
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The islands are made by release 2.1's script with its windows, mixes and
+reach margin, and its judgement of reach holds on the smaller outline: 42
+window islands, 26 added where a register lacked its inventory, 6 on
+``hclk`` and 9 upgraded to the dense mix, 2,361 cells in 69 islands (release
+2.1: 72 islands, 2,383 cells). Release 3.0 changes four things.
+
+* Only the read capture's registers (``captured`` and ``ahb_captured``) are
+  apart from the table. The other registers that the placer puts in the
+  channel, 107 of them on the routed layout (LS1's ``w_value`` and
+  ``x_value``, the data banks' deferred access, the port's slots), are held
+  to it. A row of standard islands runs along the channel's middle, a
+  window apart between the capture rows (six islands), for them.
+* Each island's clock gate takes its clock from a regional clock gate. The
+  69 islands form 8 regions on ``clk``, split by bisection at the median of
+  their centres, and one on ``hclk``. Each regional gate stands beside the
+  function clock gate nearest its islands' centre, where the free-running
+  tree already runs, and its GATE is tied to a tie-low with a tie-high
+  abutted, so that a change in metal opens the region by moving one short
+  wire. The number of regions comes from the idle budget: with G islands in
+  N regions, idle with one region opened rises by about 14 µW x (N + G/N)
+  (release 2.1's cost of a gate with its branch), least at N = √G, so 8
+  regions for about 64 islands, 0.22 mW against the 0.26 mW that 7.5% of
+  full load leaves above release 2.0's idle figure.
+* The spare flops are two clock gates deep, and a change in metal cannot
+  mend their skew. The tree builder balances the branches behind gates
+  with the rest of the tree, and after the tree and its repair
+  ``flow/spare_balance.tcl`` holds both enables of every branch at 1,
+  measures each island's flops against the window of the function flops of
+  its clock (the clock plan's late capture registers left out) and puts
+  delay cells in front of an island gate whose flops arrive early, on the
+  gated branch. The clock window check (``make clock-window``, below)
+  judges the routed layout.
+* The version field's pairs stand abutted beside ``u_ahb.hrdata[8]`` to
+  ``[15]``, the fabric-side register that the ID is read from (review C6).
+  They are placed after the tie repair, which moves a loaded tie to its
+  load and parted the pairs of release 2.1 by up to 451 µm. Every spare,
+  regional gate, tie and version cell is then held (FIRM): the repair
+  after the tree places a crowded die again from where its cells stand,
+  which in run p33 moved the spares by 50 µm at the median and up to 322
+  µm, so that registers lost their inventory within reach.
+
+The spare check takes release 3.0's options: ``--exempt '*captured*'``,
+``--version-pair-max 10`` (review C7, in CI on the placed layout),
+``--version-beside`` the ``hrdata`` register within 20 µm, ``--regions``
+(every island gate behind a regional gate, each regional GATE on a tie-low
+with its tie-high within 10 µm, the regional gate's clock on the function
+tree), and the version 0x03. The tree builder may buffer an island gate's
+branch, so with ``--regions`` the check follows tree buffers from an island
+gate to its flops. The clock window check (``scripts/spares/clock_window.tcl``)
+holds every spare enable at 1 and fails when a spare flop's arrival at the
+slow corner lies outside the span of its clock's function flops (at least
+the tree's skew bound of 0.15 ns, centred on their median); its self-test
+puts a delay cell in front of one island's gate and must see exactly that
+island fail.
+
+Clock routing
+~~~~~~~~~~~~~
+
+The tree is routed as in release 2.1. The tree builder gives its default
+non-default rule (wider spacing) to the upper half of the tree's levels, 34
+nets, and no blanket rule is added, since the north band is where the
+tracks are shortest. What a later change in metal must do about the tracks
+beside clock wires is written above (New wires beside kept nets): it holds
+kept clock nets with their rule's spacing.
+
+Sign-off
+~~~~~~~~
+
+``signoff/jura_dsp_133mhz_compact.toml`` includes the locked
+``signoff/jura_dsp_133mhz_compact.limits.toml`` (the grade's limits with the
+die area at most 1,386,500 µm²), runs release 2.2's locked bench, and keeps
+``ports`` and ``pin_order`` in its ``[frozen]`` table against release 2.2's
+routed layout. The feed points are the ends of the 39 TopMetal1 stripes of
+the new outline. ``make compact-views`` builds the release in
+``build/compact/``, and ``make signoff-checks-compact`` runs the own checks
+with the spare check's options above, the clock window and its self-test,
+and the idle limit of 7.5%.
+
 Verification
 ------------
 

@@ -1174,3 +1174,29 @@ def test_selftest_driver_runs_the_session(tmp_path):
                             timeout=60)
     assert result.returncode == 1
     assert "clock window self-test: FAIL (the session did not run" in result.stdout
+
+
+def test_buffered_island_branch_passes_with_regions(tmp_path):
+    # the tree builder may buffer an island gate's branch to its flops
+    layout = regional_layout()
+    layout.disconnect("spare_s00_ff0", "CLK")
+    layout.disconnect("spare_s00_ff1", "CLK")
+    layout.cell("clkbuf_0_spare_s00_gclk", "sg13g2_buf_1", 410, 100)
+    layout.net("spare_s00_gclk", ("clkbuf_0_spare_s00_gclk", "A"))
+    layout.net("clknet_0_spare_s00_gclk", ("clkbuf_0_spare_s00_gclk", "X"), ("spare_s00_ff0", "CLK"),
+               ("spare_s00_ff1", "CLK"))
+    code, output = run_regions(tmp_path, layout)
+    assert code == 0, output
+
+
+def test_buffered_branch_from_another_island_fails(tmp_path):
+    layout = regional_layout()
+    layout.disconnect("spare_s00_ff0", "CLK")
+    layout.cell("clkbuf_0_spare_s01_gclk", "sg13g2_buf_1", 410, 100)
+    layout.net("spare_s01_gclk", ("clkbuf_0_spare_s01_gclk", "A"))
+    layout.net("clknet_0_spare_s01_gclk", ("clkbuf_0_spare_s01_gclk", "X"), ("spare_s00_ff0", "CLK"))
+    code, output = run_regions(tmp_path, layout)
+    assert code == 1
+    assert any("spare spare_s00_ff0 (sg13g2_sdfrbpq_1) CLK" in p for p in problems(output)), output
+    assert any("spare spare_s01_cg0 (sg13g2_slgcp_1) GCLK: drives 1 pins that are not CLK of its island's spare "
+               "flops" in p for p in problems(output)), output
