@@ -318,6 +318,34 @@ routing.
      - as p27 and p24
      - as p27 and p24
      - 1,129,303
+   * - `p32 <p32_compact_first_trial.rst>`_
+     - release 3.0 at the goal outline (die 1,488.00 x 929.88 µm), release 2.1's spare scheme
+     - global route trial: 166 tracks over on 129 edges, all with free tracks; spares as in 2.1
+     - +0.126 (placed, clock plan)
+     - 0
+     - not timed
+     - 166 tracks
+     - not run
+     - not routed
+   * - `p33 <p33_compact_spares_routed.rst>`_
+     - release 3.0, regional gates, channel islands, version pairs beside ``hrdata`` (acd63b5)
+     - routed and signed off as a trial (30 checks, record missing); idle 7.8%; spares moved by the repair's
+       new placement
+     - +0.333
+     - 0
+     - +0.084 (fast)
+     - 176 tracks (route stage)
+     - 0
+     - 1,124,408
+   * - `p34 <p34_compact_final_layout.rst>`_
+     - release 3.0, spares held, early island gates buffered in the closing stage (b38ec44, DEF 277eeb90...)
+     - SIGNOFF PASS (30 checks, record written); own checks 10 of 10, idle 7.4%; setup reserve kept
+     - +0.338
+     - 0
+     - +0.093 (fast)
+     - 201 tracks (route stage)
+     - 0
+     - 1,120,073
 
 From run p10 on, WNS and hold are sign-off's, on its own extraction, and the
 area leaves out the decap cells as well as the fill.

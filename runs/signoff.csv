@@ -40,6 +40,27 @@ jura_dsp_133mhz,setup_slack_ns,0.416622
 jura_dsp_133mhz,synth_cells,30635
 jura_dsp_133mhz,timed_endpoints,32210
 jura_dsp_133mhz,wire_length_um,2.86882e+06
+jura_dsp_133mhz_compact,bench_idle_from_ns,504.9
+jura_dsp_133mhz_compact,bench_idle_to_ns,3609.1
+jura_dsp_133mhz_compact,bench_macs_per_cycle,4
+jura_dsp_133mhz_compact,bench_partial_from_ns,39812.3
+jura_dsp_133mhz_compact,bench_partial_to_ns,42946.4
+jura_dsp_133mhz_compact,bench_workload_from_ns,32766.1
+jura_dsp_133mhz_compact,bench_workload_to_ns,35862.9
+jura_dsp_133mhz_compact,cell_area_um2,702216
+jura_dsp_133mhz_compact,core_area_um2,1.33833e+06
+jura_dsp_133mhz_compact,die_area_um2,1.38366e+06
+jura_dsp_133mhz_compact,excepted_endpoints,10146
+jura_dsp_133mhz_compact,exceptions,15
+jura_dsp_133mhz_compact,hold_slack_ns,0.09358
+jura_dsp_133mhz_compact,max_delays_ns,7.5
+jura_dsp_133mhz_compact,peak_mmacs,533.333
+jura_dsp_133mhz_compact,period_ns,7.5
+jura_dsp_133mhz_compact,power_mw,54.3468
+jura_dsp_133mhz_compact,setup_slack_ns,0.33839
+jura_dsp_133mhz_compact,synth_cells,30700
+jura_dsp_133mhz_compact,timed_endpoints,32234
+jura_dsp_133mhz_compact,wire_length_um,2.69992e+06
 jura_dsp_133mhz_eco2,bench_idle_from_ns,504.9
 jura_dsp_133mhz_eco2,bench_idle_to_ns,3609.1
 jura_dsp_133mhz_eco2,bench_macs_per_cycle,4

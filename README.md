@@ -9,21 +9,86 @@ four-slot packet per cycle from the program sequencer, streams samples in
 and results out on AXI4-Stream, and is loaded over AHB-Lite on its own
 clock. The block `jura_dsp` is hardened on IHP SG13G2 at 115 MHz (releases
 1.0 and 1.1) and at 133 MHz (release 2.0, the speed grade, and release 2.1,
-the grade with spare cells in its base layers), and release 2.2 is a change
-in metal only on release 2.1 that adds a status register.
+the grade with spare cells in its base layers), release 2.2 is a change
+in metal only on release 2.1 that adds a status register, and release 3.0 is
+release 2.2's function on an outline 8% smaller, laid out anew.
 
-<img src="doc/img/layout_spares.png" width="480" alt="jura_dsp release 2.1 as the top level sees it: six SRAMs in a block on the south edge, standard-cell rows around them, the TopMetal1 supply stripes, and the span of the 288 signal pins on the north edge">
+<img src="doc/img/layout_compact.png" width="480" alt="jura_dsp release 3.0 as the top level sees it: six SRAMs in a block on the south edge, standard-cell rows around them, the TopMetal1 supply stripes, and the span of the 288 signal pins on the north edge">
 
-The picture shows the routed layout of release 2.1 (run p24) without its
+The picture shows the routed layout of release 3.0 (run p34) without its
 signal wires: the six SRAMs (red, the two coefficient banks on top), the
 standard-cell rows (grey), the VDD and VSS stripes on TopMetal1 (blue) and
-the span of the signal pins on the north edge. Releases 1.0 to 2.0 have the
-same outline, macros, grid and pins; their pictures are `doc/img/layout.png`
-(1.0) and `doc/img/layout_133mhz.png` (2.0), release 1.1's 118 new cells are
-shown in `runs/p13_eco1_saturation.rst`, and release 2.1's spare islands in
-`doc/img/islands_spares.png`.
+the span of the signal pins on the north edge. Releases 1.0 to 2.2 have the
+larger outline of the same arrangement; their pictures are
+`doc/img/layout.png` (1.0), `doc/img/layout_133mhz.png` (2.0) and
+`doc/img/layout_spares.png` (2.1), release 1.1's 118 new cells are shown in
+`runs/p13_eco1_saturation.rst`, release 2.1's spare islands in
+`doc/img/islands_spares.png` and release 2.2's changed nets in
+`doc/img/eco2.png`.
 
 ## Status
+
+**Release 3.0** is the compact derivative: release 2.2's function (RESERVED
+at 0x300C, ID 0x4A44_030C) at the grade's 7.5 ns on a die of 1,488.00 x
+929.88 µm, 1,383,661 µm² against the goal of 1,386,500 µm² (8.2% less than
+release 2.2's 1,507,084 µm²), laid out anew from its own RTL
+(`rtl_compact/`) with the spares, version field and idle power rebuilt in its
+base layers. Its settings are `flow/config_compact.mk` after the grade's and
+release 2.1's, its configuration `signoff/jura_dsp_133mhz_compact.toml`
+(the locked compact limits, release 2.2's locked bench, ports and pin order
+frozen against release 2.2's routed layout); `make compact-views` builds it
+in `build/compact/`. Its layout of commit b38ec44 (DEF sha256 277eeb90...,
+rebuilt bit for bit) gave **SIGNOFF PASS** for jura_dsp_133mhz_compact, 30
+checks, its record written by that run (run p34): setup +0.338 ns with every end at least
+0.3 ns inside its limit, hold +0.093 ns, DRC, LVS and antennas clean. The own
+checks passed 10 of 10 on it, among them idle power at 7.4% of full load
+against 7.5%, the spare check with the narrower exemption, the version pairs
+and the regional gates, and the clock window of the spare flops. CI (31
+steps) passed on a clean clone of 7b42af3 in 1,075 s while a sign-off ran
+beside it.
+
+Closed in release 3.0:
+
+- Specification section "Release 3.0", the interface document's outline, pin
+  positions (pin k at x = 55.20 + 4.80 k µm), chains and spare regions, the
+  integration notes for the top level, and review rows C1 to C7 in
+  `doc/design_review.rst`, each with the run or test that covers it.
+- RTL in complete files: RESERVED as ordinary logic beside SATURATION, the
+  version field reading 0x03. Release 2.2's locked bench passes in its twelve
+  runs at 7.48 ns, with coverage 100% of lines and 99.1% of branches and the
+  mutants at 90.0% (all) and 100% (control), a RESERVED mutant among those
+  caught; the survivor is the known `u_ring.w_rotation`.
+- Area budget before the first trial: growth by class and region
+  (`scripts/layout/cell_growth.py`), placement density 0.70 and a decap
+  target of 195 pF from the new outline's free rows. Utilization 61.6% by the
+  netlist, 64.8% with the spares, 76.3% routed (release 2.1: 68.3%).
+- Trials at the goal outline (runs p32 to p34), judged on the density map by
+  region, overflow by region (the floorplan check's `--congestion`), the
+  picture and the placed slack; the goal closed on its first routed trial.
+- Spares: only the read capture's registers are apart from the table, a row
+  of islands runs along the channel's middle, 69 islands behind 9 regional
+  clock gates with tied-off enables (8 on `clk` from the idle budget, 1 on
+  `hclk`), every spare held in place against the repair's new placement,
+  buffers in front of early island gates in the closing stage, and a clock
+  window check of the spare flops with both enables held at 1 and a
+  self-test that fails on a skewed branch. The version pairs stand abutted
+  beside `u_ahb.hrdata[8]` to `[15]`, 1.9 µm apart; the spare check fails a
+  pair more than 10 µm apart (seen to fail on release 2.1's layout).
+- Findings of the review of release 2.2: the 23 ps at `u_ahb.read_data[9]`
+  traced (run p31) and the method for a later metal change written in the
+  specification; the integration notes' Test section gives every release's
+  chain lengths and release 2.2's scan-input path of `read_data[3:0]`; the
+  specification says what the next metal change does with Metal5 and Via4;
+  CI's wait-state steps limit each run by its CPU time (run p30).
+
+Open in release 3.0:
+
+| Item | Figure | Reason |
+|---|---|---|
+| Release run of all six configurations | not run for release 3.0 | `make signoff` now signs off six configurations in two waves (3.0 in the second); one such run from a clean checkout is the next step. Releases 1.0, 2.0 and 2.1 rebuilt bit for bit with the changed flow scripts (51c9ccdc..., e5ee982d..., 66eec3ad...), release 2.2 from 2.1's DEF (e5e20a8f...). |
+| Idle power margin | 7.4% of full load (2.229 of 30.086 mW), limit 7.5% | The free-running tree costs 0.154 mW more than release 2.0's; run p33's layout with the same spares had 0.305 mW more (7.8%), so the figure moves by about 0.15 mW between placements. The cause was not traced. |
+| Timing of the closing stage | flow setup +0.338 ns on the taken layout; +0.094 ns after a placement change of 15 buffers (run p34) | The minimal closing stage does not always reach its 0.35 ns aim when the routes move. |
+| Spare flops timed only with their enables held | the clock window check holds both gates open | Sign-off times the spare flops in no mode, as in release 2.1. |
 
 **Release 2.2** adds the RESERVED register (AHB 0x300C: one bit a slot, set
 as a packet with a reserved opcode leaves R, read to clear like SATURATION)
@@ -80,7 +145,10 @@ Closed in release 2.2:
   the fanout limit of 8, and the four flops join chains 3, 4, 5 and 6. The
   tap table gives each tapped net's pins and the worst slack through it in
   both releases. The worst end, `u_ahb.read_data[9]`, keeps its cells and
-  loads; it lost 24 ps to clock arrival where new wires run beside the tree.
+  pins; it lost 23 ps to new wires on the tracks beside its nets (run p31):
+  17 ps at the launch register's output net, 4 ps at the last gate's, and 3
+  ps in the clock's two branches, while the shared part of the tree, 19 ps
+  later at launch and 17 ps at capture, cancels.
   The select nets and the read word's last gates carry the loads of release
   2.1 (the `sg13g2_a22oi_1` and `sg13g2_nand3_1` before `read_data[9]` still
   drive 0.123 and 0.101 pF at slews of 1.60 and 1.53 ns, limits 0.3 pF and
@@ -117,7 +185,7 @@ Open in release 2.2:
 | Metal5 and Via4 | differ on 7 nets, by removal only | A changed net loses its old wiring, and these had Metal5 pieces; the goal of an unchanged Metal5 is reported as missed. |
 | Version field of 2.1 | the pairs are not side by side: only bit 1's tie cells are (9 µm), the others 215 to 451 µm apart | Found by the spare check's pairing report; ID bit 8's new wire runs about 630 µm to its tie-high. |
 | Flow against sign-off at hold | up to 46 ps at internal ends | The layout tool's own timer reads lower than openroad on the same DEF, SPEF and SDC; the flow is the pessimistic side and was left as it is. |
-| CI's wait-state steps | timed out (300 s) once on a loaded machine | They run in about 25 s each when the machine is free. |
+| CI's wait-state steps | timed out (300 s) once on a loaded machine; mended for release 3.0 | Each simulator run is now limited by its CPU time (40 s for an idle sweep, 150 s for a busy one), with 1,800 s of wall time left only as a backstop for a run that stops, so load alone no longer fails them: with 60 busy processes on four cores they passed where the 300 s wall limit had failed both busy sweeps (run p30). |
 
 **Release 2.1** is release 2.0 with spare cells in 72 islands and a
 metal-programmable version field in its base layers, so that a later change
@@ -272,7 +340,7 @@ Open, none of them a miss of a target:
 | Idle power of release 2.1 | 9.8% of full load (3.052 of 31.005 mW), against 6.7% for release 2.0; limit 15% | The 72 spare clock gates sit on the free-running trees all over the core. |
 | Spare flops in timing | sign-off notes the 144 spare flops' `RESET_B` as timed in no mode (run p24) | Their gates' enables are tied low, so no clock reaches them; a change that takes a spare flop brings it into timing. |
 | Flow against sign-off | release 2.0: the flow's worst setup slack +0.338 ns against sign-off's +0.417 ns (78 ps); release 2.1: +0.356 against +0.360 ns (4 ps), single ends down to 128 ps lower in the flow | The cause was the layout tool's extraction (run p22). Release 2.1's flow extracts as sign-off does; releases 1.0 to 2.0 keep their flow, so that they rebuild bit for bit. In 2.1 the setup ends still apart are the 86 output ports, each by the same 126 ps (the output budget's reference arrival, taken with both corners in one session); 52 clock-gate enables and 20 register inputs at hold were not traced. |
-| CI time | 828 s (13.8 min) for `make check` on a clean clone of e7a60f0 with an empty HOME (27 steps passed), while release 2.2's sign-off ran beside it; 640 s at the landing of d584064; 666 s for the 22 steps before release 2.2 (46a80dc) | The steps run in five groups side by side; release 2.2 adds its bench with coverage and mutants and its patch's proof on release 2.1's placement. The commits after e7a60f0 change only documents and run records. |
+| CI time | 1,075 s (17.9 min) for `make check` on a clean clone of 7b42af3 with an empty HOME (31 steps passed), while release 3.0's sign-off ran beside it; 828 s for 27 steps at e7a60f0, 640 s at the landing of d584064 | The steps run in seven groups side by side; release 3.0 adds its bench with coverage and mutants (577 s), its flow with early sign-off (242 s), its equivalence and its spare check. CI stays under 20 minutes with every frozen release's checks in it, so none is left to the release run. |
 | `hclk` floor for the `rst_n` minimum | about 25 MHz at 7.5 ns, derived from the RTL | The review's estimate was 35 MHz; the same derivation gives 21.6 MHz at 8.695 ns, below the 30 MHz that the interface document keeps for releases 1.0 and 1.1. |
 | Worst setup path of 1.1 | +0.066 ns against +0.126 ns in 1.0 (run p13) | The bank read into `u_dmem.ahb_read_data` is untouched, but new wires beside its Metal3 route add coupling; the ECO keeps no new wire away from it. |
 | One mutant survives | 29 of 30 caught in releases 1.0 and 1.1; all 90.0% in 2.0 and 2.1 | The W-stage rotation register without its reset. The equivalence checker gave no answer in 1,353 s (`make mutant-proof`), so it stays argued in writing. |
@@ -285,7 +353,8 @@ Open, none of them a miss of a target:
 
 ## Targets and results
 
-Release 2.2's figures are from run p28 (sign-off on the layout of commit
+Release 3.0's figures are from run p34 (sign-off and own checks on the
+layout of commit b38ec44). Release 2.2's figures are from run p28 (sign-off on the layout of commit
 05b48ef), the same in run p29, and run p27 (own checks; the flow's figures are the same on both); release 2.1's from run p24 (sign-off and own
 checks on the layout of commit 294535f) unless the row names another source; release
 2.0's from run p21 (the clean-checkout sign-off at 08974a0, the same as run
@@ -294,31 +363,31 @@ checkout, and the ECO's cell counts from its frozen check (runs p13 to p15).
 Runs p25 and p29, the clean-checkout sign-offs of four and of all five
 releases, gave the same figures for each, with the record compared. Records of every run are in `runs/`.
 
-| Target (specification) | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 2.2 | Source |
-|---|---|---|---|---|---|---|---|
-| core clock, setup at slow_1p08V_125C, 5% OCV, 3% uncertainty | 8.695 ns (1.x), 7.5 ns (2.x), slack >= 0 | +0.126 ns | +0.066 ns | +0.417 ns | +0.360 ns | +0.336 ns | sign-off slack |
-| setup reserve for a metal-only change (2.1) | every end at least 0.3 ns inside its limit, every mode and corner | | | | 0 ends under 0.3 ns, worst +0.360 ns | 0 ends under 0.3 ns, worst +0.336 ns; per class in run p27 | `make setup-reserve` on the sign-off timing |
-| hold at slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.071 ns (fast) | +0.080 ns (fast) | +0.117 ns (fast) | +0.084 ns (fast) | +0.073 ns (fast) | sign-off slack |
-| fabric clock, scan shift clock | 20 ns, 40 ns | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | sign-off slack |
-| port budgets (packet 3.5 ns, streams 4.3 ns, AHB 9 ns, test 40%) | as given | met | met | met | met | met | sign-off sdc and clocks |
-| size | about 30,000 cells; ceiling 60,000 | 30,033 synthesized (28,335 without buffers and ties) | 30,110 synthesized (28,369) | 30,635 synthesized | 30,383 synthesized, and 2,383 spare cells placed | release 2.1's cells: none added, resized or moved; 61 spares taken | sign-off size; spare map |
-| spares within reach (2.1) | per unit 40 gates (12 inverters), 8 buffers, 2 flops within 200 µm; bus slave 70 gates (32 inversions), 16 buffers, 4 flops within 250 µm; `hclk` 8 gates, 2 flops within 150 µm | | | | met at every register but the 464 of the capture channel (met there within 306 to 532 µm); fewest per unit 40 gates, 28 inverters, 8 buffers, 4 flops; bus slave 98 gates, 43 inversions, 20 buffers, 8 flops; `hclk` 40 gates, 2 flops | 61 spares of 15 islands taken; what is left reported by the spare check | `make spare-check` on the routed layout |
-| spare budget (2.1) | about 1,200 cells, 2.6% of the standard-cell area (the plan's estimate) | | | | 2,383 cells, 29,921 µm² (4.2%) in 72 islands | release 2.1's | spare map, open items |
-| version field (2.1) | ID bits 15:8 from sixteen constant cells, reading 0x02 | | | | 8 tie-high and tie-low pairs side by side, ID 0x4A44_020C | ID bit 8 moved to its tie-high, ID 0x4A44_030C | bench `test=ahb` reads the ID; the island stage's report `spare_islands.rpt` |
-| throughput | 4 MACs per cycle; 533 M MAC/s for 2.x | 4.000 | 4.000 | 4.000, 533.3 M MAC/s | 4.000, 533.3 M MAC/s | 4.000, 533.3 M MAC/s | bench `test=workload`, sign-off goals |
-| outline | rectangle 1.6:1, long edge north, frozen | die 1,551.36 x 971.46 um (1,507,084 um2, goal at most 1,507,100) | the same | the same | the same | the same | sign-off goals, frozen |
-| pins | every interface on the north edge | 288 on the north edge in the pin order | the same pins and shapes | the same pins and shapes | the same pins and shapes | the same pins and shapes (LEF equal to 2.1's) | views check, floorplan check, sign-off frozen |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals Metal2 to Metal5, nothing on TopMetal2 | the same | the same | the same | new wire on Metal1 to Metal4 only, nothing on TopMetal2 | sign-off routing; views check |
-| static IR drop | 2% per rail, 1% of it the block's | 0.30% VDD, 0.32% VSS | 0.30% VDD, 0.33% VSS | 0.40% VDD, 0.42% VSS | 0.35% VDD, 0.35% VSS | 0.35% VDD, 0.35% VSS | sign-off ir |
-| idle power | at most 15% of full load | 6.5% (1.595 of 24.647 mW) | 6.5% (1.607 of 24.676 mW) | 6.7% (2.065 of 30.764 mW) | 9.8% (3.052 of 31.005 mW) | 9.9% (3.067 of 31.037 mW) | `make power` on the routed layout |
-| partial-load power | at most 60% of full load | 27.4% (6.765 of 24.647 mW) | 27.5% (6.779 of 24.676 mW) | 28.0% (8.623 of 30.764 mW) | 29.1% (9.015 of 31.005 mW) | 29.1% (9.031 of 31.037 mW) | `make power` on the routed layout |
-| flops behind clock gates | at least 90% | 99.0% (5,100 of 5,154) | 98.9% (5,100 of 5,156) | 98.8% (5,260 of 5,322) | 98.9% (5,404 of 5,466) with the spare flops, 98.8% without | 98.9% (5,404 of 5,466) with the spare flops, 98.8% without | `make gating` |
-| full scan | eight chains, core chains balanced | 7 x 722 and 100, shift passes | 723, 723, 5 x 722 and 100, shift passes | 7 x 746 and 100, shift passes | 7 x 746 and 100, shift passes; 144 spare flops on no chain | 4 x 747, 3 x 746 and 100, shift passes; 140 spare flops on no chain | `make scan-shift` |
-| control outputs after reset | never unknown | none unknown | none unknown | none unknown | none unknown | none unknown | `make xcheck` |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off drc, lvs, antenna |
-| testbench | every run passes, coverage 90%, mutants 85% and 70% | 12 runs pass; 100% and 99.1%; 29 of 30 and 20 of 20 | 12 runs pass; 100% and 99.1%; 29 of 30 and 20 of 20 | 12 runs pass at 7.48 ns; 100% and 99.1%; all 90.0%, control 100% | 12 runs pass at 7.48 ns; 100% and 99.1%; all 90.0%, control 100% | 12 runs pass at 7.48 ns (`reserved` in place of the second random seed); 100% and 99.1%; 29 of 30, control 20 of 20 | sign-off bench, coverage, mutants |
-| ECO targets | no kept cell moved; at most 134 cells added | | 0 moved, 118 added, 8 removed | | | 0 added, 0 resized, 0 moved; base layers, ports, pins, outline and TopMetal layers frozen against 2.1's routed DEF | sign-off frozen and goals |
-| read capture lead (2.0 plan) | each SRAM clock at least 0.3 ns ahead of its capture registers | | | 0.37 to 0.48 ns at the data banks, 0.39 to 0.58 ns at the coefficient banks, as built after the tree | 0.377 to 0.405 ns at the data banks, 0.391 and 0.599 ns at the coefficient banks | release 2.1's tree, unchanged | `clock_plan.rpt` of the flow (runs p20, p21, p24) |
+| Target (specification) | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 2.2 | Release 3.0 | Source |
+|---|---|---|---|---|---|---| --- |---|
+| core clock, setup at slow_1p08V_125C, 5% OCV, 3% uncertainty | 8.695 ns (1.x), 7.5 ns (2.x), slack >= 0 | +0.126 ns | +0.066 ns | +0.417 ns | +0.360 ns | +0.336 ns | +0.338 ns | sign-off slack |
+| setup reserve for a metal-only change (2.1) | every end at least 0.3 ns inside its limit, every mode and corner | | | | 0 ends under 0.3 ns, worst +0.360 ns | 0 ends under 0.3 ns, worst +0.336 ns; per class in run p27 | 0 ends under 0.3 ns, worst +0.338 ns; per class in run p34 | `make setup-reserve` on the sign-off timing |
+| hold at slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.071 ns (fast) | +0.080 ns (fast) | +0.117 ns (fast) | +0.084 ns (fast) | +0.073 ns (fast) | +0.093 ns (fast) | sign-off slack |
+| fabric clock, scan shift clock | 20 ns, 40 ns | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | sign-off slack |
+| port budgets (packet 3.5 ns, streams 4.3 ns, AHB 9 ns, test 40%) | as given | met | met | met | met | met | met | sign-off sdc and clocks |
+| size | about 30,000 cells; ceiling 60,000 | 30,033 synthesized (28,335 without buffers and ties) | 30,110 synthesized (28,369) | 30,635 synthesized | 30,383 synthesized, and 2,383 spare cells placed | release 2.1's cells: none added, resized or moved; 61 spares taken | 30,700 synthesized, and 2,388 spare cells placed (69 islands, 9 regional gates) | sign-off size; spare map |
+| spares within reach (2.1) | per unit 40 gates (12 inverters), 8 buffers, 2 flops within 200 µm; bus slave 70 gates (32 inversions), 16 buffers, 4 flops within 250 µm; `hclk` 8 gates, 2 flops within 150 µm | | | | met at every register but the 464 of the capture channel (met there within 306 to 532 µm); fewest per unit 40 gates, 28 inverters, 8 buffers, 4 flops; bus slave 98 gates, 43 inversions, 20 buffers, 8 flops; `hclk` 40 gates, 2 flops | 61 spares of 15 islands taken; what is left reported by the spare check | met at every register but the 384 capture registers; 107 other channel registers held and met; fewest per unit 40 gates, 28 inverters, 8 buffers, 4 flops; bus slave 100 gates, 53 inversions, 22 buffers, 6 flops; `hclk` 26 gates, 2 flops | `make spare-check` on the routed layout |
+| spare budget (2.1) | about 1,200 cells, 2.6% of the standard-cell area (the plan's estimate) | | | | 2,383 cells, 29,921 µm² (4.2%) in 72 islands | release 2.1's | 2,388 cells, 29,805 µm² (4.2%) | spare map, open items |
+| version field (2.1) | ID bits 15:8 from sixteen constant cells, reading 0x02 | | | | 8 tie-high and tie-low pairs side by side, ID 0x4A44_020C | ID bit 8 moved to its tie-high, ID 0x4A44_030C | pairs abutted (1.9 µm) beside `u_ahb.hrdata[8]` to `[15]` (6 to 18 µm), ID 0x4A44_030C | bench `test=ahb` reads the ID; the island stage's report `spare_islands.rpt` |
+| throughput | 4 MACs per cycle; 533 M MAC/s for 2.x | 4.000 | 4.000 | 4.000, 533.3 M MAC/s | 4.000, 533.3 M MAC/s | 4.000, 533.3 M MAC/s | 4.000, 533.3 M MAC/s | bench `test=workload`, sign-off goals |
+| outline | rectangle 1.6:1, long edge north, frozen | die 1,551.36 x 971.46 um (1,507,084 um2, goal at most 1,507,100) | the same | the same | the same | the same | die 1,488.00 x 929.88 um (1,383,661 um2, goal at most 1,386,500), ratio 1.600 | sign-off goals, frozen |
+| pins | every interface on the north edge | 288 on the north edge in the pin order | the same pins and shapes | the same pins and shapes | the same pins and shapes | the same pins and shapes (LEF equal to 2.1's) | 288 on the north edge in release 2.2's order, pitch 4.80 um (x = 55.20 + 4.80 k) | views check, floorplan check, sign-off frozen |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals Metal2 to Metal5, nothing on TopMetal2 | the same | the same | the same | new wire on Metal1 to Metal4 only, nothing on TopMetal2 | signals Metal2 to Metal5, nothing on TopMetal2 | sign-off routing; views check |
+| static IR drop | 2% per rail, 1% of it the block's | 0.30% VDD, 0.32% VSS | 0.30% VDD, 0.33% VSS | 0.40% VDD, 0.42% VSS | 0.35% VDD, 0.35% VSS | 0.35% VDD, 0.35% VSS | 0.35% VDD, 0.33% VSS | sign-off ir |
+| idle power | at most 15% of full load | 6.5% (1.595 of 24.647 mW) | 6.5% (1.607 of 24.676 mW) | 6.7% (2.065 of 30.764 mW) | 9.8% (3.052 of 31.005 mW) | 9.9% (3.067 of 31.037 mW) | 7.4% (2.229 of 30.086 mW); limit 7.5% for 3.0 | `make power` on the routed layout |
+| partial-load power | at most 60% of full load | 27.4% (6.765 of 24.647 mW) | 27.5% (6.779 of 24.676 mW) | 28.0% (8.623 of 30.764 mW) | 29.1% (9.015 of 31.005 mW) | 29.1% (9.031 of 31.037 mW) | 28.2% (8.489 of 30.086 mW) | `make power` on the routed layout |
+| flops behind clock gates | at least 90% | 99.0% (5,100 of 5,154) | 98.9% (5,100 of 5,156) | 98.8% (5,260 of 5,322) | 98.9% (5,404 of 5,466) with the spare flops, 98.8% without | 98.9% (5,404 of 5,466) with the spare flops, 98.8% without | 98.8% (5,398 of 5,464) with the spare flops, 98.8% without | `make gating` |
+| full scan | eight chains, core chains balanced | 7 x 722 and 100, shift passes | 723, 723, 5 x 722 and 100, shift passes | 7 x 746 and 100, shift passes | 7 x 746 and 100, shift passes; 144 spare flops on no chain | 4 x 747, 3 x 746 and 100, shift passes; 140 spare flops on no chain | 746, 747, 746, 747, 746, 747, 747 and 100, shift passes; 138 spare flops on no chain | `make scan-shift` |
+| control outputs after reset | never unknown | none unknown | none unknown | none unknown | none unknown | none unknown | none unknown | `make xcheck` |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off drc, lvs, antenna |
+| testbench | every run passes, coverage 90%, mutants 85% and 70% | 12 runs pass; 100% and 99.1%; 29 of 30 and 20 of 20 | 12 runs pass; 100% and 99.1%; 29 of 30 and 20 of 20 | 12 runs pass at 7.48 ns; 100% and 99.1%; all 90.0%, control 100% | 12 runs pass at 7.48 ns; 100% and 99.1%; all 90.0%, control 100% | 12 runs pass at 7.48 ns (`reserved` in place of the second random seed); 100% and 99.1%; 29 of 30, control 20 of 20 | 12 runs pass at 7.48 ns (release 2.2's locked bench); 100% and 99.1%; all 90.0%, control 100% | sign-off bench, coverage, mutants |
+| ECO targets | no kept cell moved; at most 134 cells added | | 0 moved, 118 added, 8 removed | | | 0 added, 0 resized, 0 moved; base layers, ports, pins, outline and TopMetal layers frozen against 2.1's routed DEF | | sign-off frozen and goals |
+| read capture lead (2.0 plan) | each SRAM clock at least 0.3 ns ahead of its capture registers | | | 0.37 to 0.48 ns at the data banks, 0.39 to 0.58 ns at the coefficient banks, as built after the tree | 0.377 to 0.405 ns at the data banks, 0.391 and 0.599 ns at the coefficient banks | release 2.1's tree, unchanged | 0.443 to 0.519 ns at the data banks, 0.499 and 0.512 ns at the coefficient banks, as built after the tree | `clock_plan.rpt` of the flow (runs p20, p21, p24) |
 
 ## Documents
 
@@ -346,7 +415,7 @@ and is installed on the build machine.
 
 | Command | Result |
 |---|---|
-| `make check` | the test command of CI, 27 steps in five groups side by side, each step's output in `build/check/`: the model tests; the bench with coverage and mutants for releases 1.0, 1.1, 2.0 and 2.1, and in the simulator; the wait-state sweep; the patched synthesis's equivalence; the flow of releases 1.0, 2.0 and 2.1 through stitched global placement (2.1 with its islands and the spare check), the floorplan check, equivalence of each placed netlist and early sign-off; the scan-shift check on release 1.0's stitched placement, the gating and reset checks, and the scripts' own tests. Release 2.1 adds only what differs from 2.0: its bench, flow, spare check, equivalence and early sign-off. Release 2.2 adds its model tests, its bench with coverage and mutants, the wait-state sweep with a RESERVED read, and its patch on release 2.1's stitched placement with sign-off's equiv and rtl checks and their self-test: 27 steps in all |
+| `make check` | the test command of CI, 31 steps in seven groups side by side, each step's output in `build/check/`: the model tests; the bench with coverage and mutants for releases 1.0, 1.1, 2.0 and 2.1, and in the simulator; the wait-state sweep; the patched synthesis's equivalence; the flow of releases 1.0, 2.0 and 2.1 through stitched global placement (2.1 with its islands and the spare check), the floorplan check, equivalence of each placed netlist and early sign-off; the scan-shift check on release 1.0's stitched placement, the gating and reset checks, and the scripts' own tests. Release 2.1 adds only what differs from 2.0: its bench, flow, spare check, equivalence and early sign-off. Release 2.2 adds its model tests, its bench with coverage and mutants, the wait-state sweep with a RESERVED read, and its patch on release 2.1's stitched placement with sign-off's equiv and rtl checks and their self-test. Release 3.0 adds its RTL through release 2.2's bench with coverage and mutants, its flow through stitched placement with the floorplan check and early sign-off, the equivalence of its placed netlist, and the spare check with its options (version pairs within 10 µm) on its repaired placement: 31 steps in seven groups |
 | `make synth` | synthesized netlist and cell counts in `build/synth/` |
 | `make place` | floorplan to detailed placement in `build/pnr/` |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and the SDC of each mode in `build/views/` |
@@ -362,7 +431,9 @@ and is installed on the build machine.
 | `make eco2-placement-patch` | the patch as it applies to release 2.1's stitched placement, into `eco2/metal_change_placement.txt` |
 | `make signoff-checks-eco2` | the project's own checks on release 2.2's layout |
 | `make power-groups-spares` | idle power of release 2.1 against 2.0 by instance group |
-| `make signoff` | all five releases from a clean checkout to GDS and views, the five sign-off configurations and the project's own checks on each layout (releases 2.1 and 2.2 with the spare check), release 2.1's setup reserve, and release 2.2's as a report |
+| `make compact-views`, `make compact-TARGET` | release 3.0 to GDS and its views in `build/compact/`; any flow target for it, such as `make compact-spare-check` or `make compact-clock-window` |
+| `make signoff-checks-compact` | the project's own checks on release 3.0's layout, with the spare check's release 3.0 options, the clock window and its self-test |
+| `make signoff` | all six releases from a clean checkout to GDS and views, the six sign-off configurations in two waves and the project's own checks on each layout (releases 2.1, 2.2 and 3.0 with the spare check), the setup reserve of releases 2.1 and 3.0, and release 2.2's as a report |
 | `python3 model/gen_cases.py` | the bench's cases in `tests/cases/`, from the reference model |
 
 `build/` can be a link to a cache folder; everything in it is rebuilt from
