@@ -332,7 +332,7 @@ Open, none of them a miss of a target:
 
 | Item | Figure | Reason |
 |---|---|---|
-| Sign-off's power figure | 45.38 mW for 1.0 (30.34 mW of standard cells) against the project's 24.65 mW on the same inputs; 45.41 mW for 1.1 against 24.68 + 15.04 mW (p15); 55.03 mW for 2.0 against 30.76 + 17.43 mW (p20); 55.26 mW for 2.1 against 31.01 + 17.43 mW (p24); 55.29 mW for 2.2 against 31.04 + 17.43 mW (p29) | The command's timer counts the flops' unconditioned internal-power groups in every state. It stands in `signoff/pending` as a fault of the command (tried again with signoff 1.6d in run p29: the same figures), and the project's figures are the hand-off's. |
+| Sign-off's power figure | 45.38 mW for 1.0 (30.34 mW of standard cells) against the project's 24.65 mW on the same inputs; 45.41 mW for 1.1 against 24.68 + 15.04 mW (p15); 55.03 mW for 2.0 against 30.76 + 17.43 mW (p20); 55.26 mW for 2.1 against 31.01 + 17.43 mW (p24); 55.29 mW for 2.2 against 31.04 + 17.43 mW (p29); 54.35 mW for 3.0 against 30.09 + 17.43 mW (p34) | The command's timer counts the flops' unconditioned internal-power groups in every state. It stands in `signoff/pending` as a fault of the command (tried again with signoff 1.6d in run p29: the same figures), and the project's figures are the hand-off's. |
 | R stage of release 2.0 | release 1.1's | The pre-decode into the port register that the plan held in reserve was built on a copy and measured at placement (run p18); the layout closed without it, so it was not taken. `advance` was not cloned by region either. |
 | Floorplan check of release 2.0 | utilization 54.4% (53 +- 2 allowed), channel density 79.8% against 65.5% (15 points allowed) | The outline is release 1.0's and the grade's netlist is larger; the channel holds the data banks' capture registers by constraint. Both bounds and their reasons are in `flow/config_133mhz.mk`. |
 | Spare budget of release 2.1 | 2,383 cells and 29,921 µm², 4.2% of the placed standard-cell area (run p24), against the plan's estimate of about 1,200 cells and 2.6% | A fifth of the cells are ties (a tie drives at most 8 pins), islands are added at the core's edges where a register sees only one window's island, and the table is held at every register. The specification derives the mix; trials of other windows and mixes gave more cells (run p23). |
@@ -375,7 +375,8 @@ releases, gave the same figures for each, with the record compared. Records of e
 | spare budget (2.1) | about 1,200 cells, 2.6% of the standard-cell area (the plan's estimate) | | | | 2,383 cells, 29,921 µm² (4.2%) in 72 islands | release 2.1's | 2,388 cells, 29,805 µm² (4.2%) | spare map, open items |
 | version field (2.1) | ID bits 15:8 from sixteen constant cells, reading 0x02 | | | | 8 tie-high and tie-low pairs side by side, ID 0x4A44_020C | ID bit 8 moved to its tie-high, ID 0x4A44_030C | pairs abutted (1.9 µm) beside `u_ahb.hrdata[8]` to `[15]` (6 to 18 µm), ID 0x4A44_030C | bench `test=ahb` reads the ID; the island stage's report `spare_islands.rpt` |
 | throughput | 4 MACs per cycle; 533 M MAC/s for 2.x | 4.000 | 4.000 | 4.000, 533.3 M MAC/s | 4.000, 533.3 M MAC/s | 4.000, 533.3 M MAC/s | 4.000, 533.3 M MAC/s | bench `test=workload`, sign-off goals |
-| outline | rectangle 1.6:1, long edge north, frozen | die 1,551.36 x 971.46 um (1,507,084 um2, goal at most 1,507,100) | the same | the same | the same | the same | die 1,488.00 x 929.88 um (1,383,661 um2, goal at most 1,386,500), ratio 1.600 | sign-off goals, frozen |
+| outline | rectangle 1.6:1, long edge north, frozen | die 1,551.36 x 971.46 um (1,507,084 um2, goal at most 1,507,100) | the same | the same | the same | the same | die 1,488.00 x 929.88 um (1,383,661 um2, goal at most 1,386,500), ratio 1.600; 123,423 um2 (8.2%) less than 2.2 | sign-off goals, frozen |
+| utilization of the core less the macros | 53% at the start, from which 1.0's outline was derived; 3.0's from its outline | 53% by the netlist | | 54.4% by the netlist (run p17) | 54.2% by the netlist, 57.1% with the spares, 68.3% routed | release 2.1's | 61.6% by the netlist, 64.8% with the spares, 76.3% routed (fill and decaps out) | floorplan check |
 | pins | every interface on the north edge | 288 on the north edge in the pin order | the same pins and shapes | the same pins and shapes | the same pins and shapes | the same pins and shapes (LEF equal to 2.1's) | 288 on the north edge in release 2.2's order, pitch 4.80 um (x = 55.20 + 4.80 k) | views check, floorplan check, sign-off frozen |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals Metal2 to Metal5, nothing on TopMetal2 | the same | the same | the same | new wire on Metal1 to Metal4 only, nothing on TopMetal2 | signals Metal2 to Metal5, nothing on TopMetal2 | sign-off routing; views check |
 | static IR drop | 2% per rail, 1% of it the block's | 0.30% VDD, 0.32% VSS | 0.30% VDD, 0.33% VSS | 0.40% VDD, 0.42% VSS | 0.35% VDD, 0.35% VSS | 0.35% VDD, 0.35% VSS | 0.35% VDD, 0.33% VSS | sign-off ir |
