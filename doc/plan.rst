@@ -1282,9 +1282,44 @@ by class and region, from ``scripts/layout/cell_growth.py``:
      - 71,885
 
 Without decaps and fill the routed layout fills 76.3% of the core less the
-macros (release 2.1: 68.3%). Its rows are filled by region as follows,
-decaps counted and fill left out: north band 94.9%, west flank 91.6%, east
-flank 90.6%, channel 98.2%. The levers that lower the growth were measured
+macros (release 2.1: 68.3%).
+
+The final density of each region was derived before routing from release
+2.1's growth by region, placed to closed, decaps and fill left out (the
+same script on release 2.1's layout): the north band grew by a factor of
+1.056, the west flank 1.088, the east flank 1.102 and the channel 1.101.
+Applied to release 3.0's placed densities of run p33, this gives the budget
+below; the channel's figure over 100% marked it as the region to watch, and
+the hold buffers into the data banks and the channel's own repair are what
+it pays for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (rows, %)
+     - Placed (p33)
+     - Budget from 2.1's growth
+     - Closed (p34)
+   * - north band
+     - 80.5
+     - 85.0
+     - 83.1
+   * - west flank
+     - 77.5
+     - 84.3
+     - 85.2
+   * - east flank
+     - 77.4
+     - 85.3
+     - 84.0
+   * - channel
+     - 93.4
+     - 102.8
+     - 97.1
+   * - all rows
+     - 80.1
+     - 86.2
+     - 84.8 The levers that lower the growth were measured
 on the same run. The spares' 496 ties take 3,600 µm² (0.4 points); the
 kit's fanout limit of 8 a tie leaves no fewer. Repair buffers are the
 largest class, three quarters of them placed with the timing-driven

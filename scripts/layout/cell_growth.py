@@ -111,6 +111,14 @@ def main():
             cells = sum(v for (label, where), v in area.items() if where == region and label != "fill")
             values.append(100.0 * cells / rows[region] if rows[region] else 0.0)
         print(f"{region:<22} " + " ".join(f"{v:>10.1f}" for v in values))
+    print("density of the rows by region in percent, fill and decaps left out")
+    print(f"{'region':<22} " + " ".join(f"{stage:>10}" for stage, _, _, _ in stages))
+    for region in regions:
+        values = []
+        for _, area, rows, _ in stages:
+            cells = sum(v for (label, where), v in area.items() if where == region and label not in ("fill", "decaps"))
+            values.append(100.0 * cells / rows[region] if rows[region] else 0.0)
+        print(f"{region:<22} " + " ".join(f"{v:>10.1f}" for v in values))
     print("growth by class and region in um2, last stage against the first")
     first, last = stages[0][1], stages[-1][1]
     print(f"{'class':<22} " + " ".join(f"{r:>12}" for r in regions))
