@@ -38,7 +38,7 @@ SPARE_VERSION_BESIDE = u_ahb.hrdata
 
 # decaps
 # Every free slot of the rows after the tree and repair took 260 pF on this outline (8,953 cells, run
-# p32), against release 2.1's 600 pF target, which needs about 245,000 um2 of rows. The target is three
+# p33), against release 2.1's 600 pF target, which needs about 245,000 um2 of rows. The target is three
 # quarters of what the free rows take, as in release 1.0, so a quarter stays for the closing ECO's cells.
 DECAP_TARGET_PF = 195
 

@@ -65,8 +65,8 @@ if {[llength $fabric_islands]} {
 }
 
 # Function clock gates on each clock's own tree, where the free-running tree already reaches. A
-# regional gate stands beside the one nearest its islands' centre: placed at that centre, the nine gates
-# drew the free-running tree out to nine new places and raised idle power by 0.3 mW (run p33).
+# regional gate stands beside the one nearest its islands' centre, so that the free-running tree needs
+# no branch of its own to reach it; the gated branch from there to the islands is still at idle.
 set function_gates [dict create clk {} hclk {}]
 foreach inst [$block getInsts] {
     if {[$inst findITerm GCLK] eq "NULL" || [string match spare_* [$inst getName]]} {
