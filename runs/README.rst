@@ -346,6 +346,16 @@ routing.
      - 201 tracks (route stage)
      - 0
      - 1,120,073
+   * - `p35 <p35_release_signoff.rst>`_
+     - clean clone at 4e3d2c7, all six releases, ``make signoff`` in two waves
+     - SIGNOFF PASS for all six configurations with the lock and record; own checks pass on each layout;
+       every DEF bit for bit
+     - +0.338 (3.0), +0.336 (2.2), +0.360 (2.1), +0.417 (2.0), +0.066 (1.1), +0.126 (1.0)
+     - 0
+     - +0.093 (3.0), +0.073 (2.2), +0.084 (2.1), +0.117 (2.0), +0.080 (1.1), +0.071 (1.0)
+     - as p34, p27, p24, p20, p13 and p12
+     - 0
+     - 1,120,073 (3.0)
 
 From run p10 on, WNS and hold are sign-off's, on its own extraction, and the
 area leaves out the decap cells as well as the fill.

@@ -127,6 +127,11 @@ set gates [open gates.tsv w]
 foreach gate_pin $gate_pins {
     set gate [get_cells -of_objects $gate_pin]
     set clock_pin [get_pins -of_objects $gate -filter "name == CLK"]
+    # An island gate behind a closed spare region (release 3.0) gets no clock; it is listed as such.
+    if {![llength [get_property $clock_pin clocks]]} {
+        puts $gates [join [list gate [get_full_name $gate] none] \t]
+        continue
+    }
     set sinks [gated_sinks $gate]
     if {![llength $sinks]} { fail "[get_full_name $gate] gates no register" }
     set total 0.0

@@ -410,6 +410,8 @@ def gate_rows(path, report, corner):
         if not line:
             continue
         words = line.split("\t")
+        if words[0] == "gate" and len(words) == 3 and words[2] == "none":
+            continue  # behind a closed spare region: no clock, no timing
         if words[0] != "gate" or len(words) != 8:
             raise Failure(f"{path}: unparsed line: {line}")
         gate, clock, arrival, count, flops, setup, hold = words[1:]

@@ -45,7 +45,15 @@ checks passed 10 of 10 on it, among them idle power at 7.4% of full load
 against 7.5%, the spare check with the narrower exemption, the version pairs
 and the regional gates, and the clock window of the spare flops. CI (31
 steps) passed on a clean clone of 7b42af3 in 1,075 s while a sign-off ran
-beside it.
+beside it. `make signoff` from a clean checkout of 4e3d2c7 with the lock
+folder beside it (run p35, `runs/p35_release_signoff.rst`) then gave
+**SIGNOFF PASS** for all six configurations, each with the lock and the
+record compared: jura_dsp (30 checks), jura_dsp_eco1 (32), jura_dsp_133mhz
+(31), jura_dsp_133mhz_spares (31), jura_dsp_133mhz_eco2 (31) and
+jura_dsp_133mhz_compact (31). The own checks passed on each layout (10 of 10
+on 3.0), the setup reserve held on 2.1 and 3.0, and the six DEFs equal the
+working tree's bit for bit, in 7,965 s. The commits after 4e3d2c7 change
+documents, the worst-path report script (run p35) and comments.
 
 Closed in release 3.0:
 
@@ -85,7 +93,6 @@ Open in release 3.0:
 
 | Item | Figure | Reason |
 |---|---|---|
-| Release run of all six configurations | not run for release 3.0 | `make signoff` now signs off six configurations in two waves (3.0 in the second); one such run from a clean checkout is the next step. Releases 1.0, 2.0 and 2.1 rebuilt bit for bit with the changed flow scripts (51c9ccdc..., e5ee982d..., 66eec3ad...), release 2.2 from 2.1's DEF (e5e20a8f...). |
 | Idle power margin | 7.4% of full load (2.229 of 30.086 mW), limit 7.5% | The free-running tree costs 0.154 mW more than release 2.0's; run p33's layout with the same spares had 0.305 mW more (7.8%), so the figure moves by about 0.15 mW between placements. The cause was not traced. |
 | Timing of the closing stage | flow setup +0.338 ns on the taken layout; +0.094 ns after a placement change of 15 buffers (run p34) | The minimal closing stage does not always reach its 0.35 ns aim when the routes move. |
 | Spare flops timed only with their enables held | the clock window check holds both gates open | Sign-off times the spare flops in no mode, as in release 2.1. |
@@ -354,7 +361,7 @@ Open, none of them a miss of a target:
 ## Targets and results
 
 Release 3.0's figures are from run p34 (sign-off and own checks on the
-layout of commit b38ec44). Release 2.2's figures are from run p28 (sign-off on the layout of commit
+layout of commit b38ec44), the same in run p35. Release 2.2's figures are from run p28 (sign-off on the layout of commit
 05b48ef), the same in run p29, and run p27 (own checks; the flow's figures are the same on both); release 2.1's from run p24 (sign-off and own
 checks on the layout of commit 294535f) unless the row names another source; release
 2.0's from run p21 (the clean-checkout sign-off at 08974a0, the same as run
