@@ -16,8 +16,8 @@ no process; at most about 33 GB were in use during the second wave.
    SIGNOFF PASS jura_dsp_133mhz_spares: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS jura_dsp_133mhz_eco2: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS jura_dsp_133mhz_compact: 31 passed; not applicable: rebuilt, levels, faults
-   PASS  lock    3, 2, 3, 2 and 3 items passed (the 2.1 log as before)
-   PASS  record  22, 22, 23, 23 and 23 items passed (1.0, 1.1, 2.0, 2.2, 3.0)
+   PASS  lock    3, 2, 3, 2, 2 and 3 items passed
+   PASS  record  22, 22, 23, 23, 23 and 23 items passed
 
    own checks: 7 passed (1.0, 1.1, 2.0), 8 passed (2.1, 2.2), 10 passed (3.0), none failed
    setup reserve: PASS for 2.1 (worst +0.360 ns) and 3.0 (worst +0.338 ns)
@@ -36,4 +36,5 @@ gate, and the island gates behind a closed spare region have none. The
 script now lists such a gate as unclocked, and run again on this run's
 sign-off folder from the working tree it passed, every figure agreeing with
 the sign-off run. The landing commit differs from 4e3d2c7 in documents, this
-report script and comments of two flow files.
+report script and comments of two flow files; release 3.0's layout was not
+rebuilt after the comment in ``flow/spare_regions.tcl`` changed.
