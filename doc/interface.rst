@@ -313,9 +313,11 @@ N) and an offset (the low N bits).
 
 So a length of 0 or 1 leaves the address unchanged in modulo and bit-reverse
 mode. Modulo mode steps through a circular buffer of L words that starts at a
-multiple of 2^N. Bit-reverse mode with L = 2^N and step 1 visits the buffer in
-bit-reversed order, as an FFT of 2^N points needs (Programmable DSP
-Architectures, the lecture's section on address generation).
+multiple of 2^N. The address stays in the buffer when -L <= step <= L. A
+larger step gives the formula's address, which may lie outside it. Bit-reverse
+mode with L = 2^N and step 1 visits the buffer in bit-reversed order, as an
+FFT of 2^N points needs (Programmable DSP Architectures, the lecture's section
+on address generation).
 
 Example: p = 0x0050_0106 holds address 0x106 and L = 20, so N = 5, the base is
 0x100 and the offset 6. LD with mode 2 and step 15 reads word 0x106 and leaves
@@ -430,7 +432,7 @@ ALU operations
      - a - b
    * - 0x03
      - SHR
-     - d, a, n ``[8:4]``
+     - d, a, n ``[8:4]``, a count of 0 to 31
      - a shifted right arithmetically by n, rounded half up
    * - 0x04
      - SHL
@@ -459,10 +461,10 @@ ALU operations
 
 Operands a and b are 40-bit. Sums, differences and left shifts wrap modulo
 2^40. SHR with n = 0 returns a, otherwise (a + 2^(n-1)) >> n computed without
-overflow. rnd16(a) is (a + 2^15) >> 16 (round half up from Q31 to Q15), and
-sat16 limits it to -32768 to 32767. TST conditions are 0: a = 0, 1: a < 0,
-2: a > 0, 3: a >= 0. SETCP takes effect as the packet leaves R, so the next
-packet uses the new pointer.
+overflow. rnd16(a) is (a + 2^15) >> 16 computed without overflow (round half
+up from Q31 to Q15), and sat16 limits it to -32768 to 32767. TST conditions
+are 0: a = 0, 1: a < 0, 2: a > 0, 3: a >= 0. SETCP takes effect as the packet
+leaves R, so the next packet uses the new pointer.
 
 Saturation and rounding happen only at write-back to a 32-bit or 16-bit
 destination, and rounding is always half up (add half an LSB of the
@@ -576,7 +578,8 @@ a fabric reset adds its own wait. Its order against
 packets is free: a packet that reads a word that the bus writes at about the
 same time may see either value. An ERROR response takes two cycles, with
 ``hreadyout`` low in the first and high in the second and ``hresp`` high in
-both. No wait state comes before them. Writes to ID and
+both. No wait state comes before them, except for a memory access that the
+core reset meets after its wait states have begun. Writes to ID and
 STATUS, from release 1.1 to SATURATION and in release 2.2 to RESERVED, get a
 zero-wait OKAY, also while the core is in reset. While ``hresetn`` is low, ``hreadyout`` is high
 and ``hresp`` is OKAY, as AHB-Lite asks of a slave in reset.
@@ -652,10 +655,11 @@ table gives, and in no other cycle.
      - none; the read still takes a frozen cycle
 
 IN and OUT use the FIFOs and never a bank. Every enabled cycle is exactly one
-read or one write, so the macros' write-through is never used. No bank is
-enabled from the second edge after ``rst_n`` falls through the third edge
-after it rises. These rules can be seen only at the macro pins, not at the
-ports. The testbench checks them there in its RTL runs.
+read or one write, so the macros' write-through is never used. After the
+second edge after ``rst_n`` falls, no bank is enabled until the third edge
+after it rises. An access enabled in the cycle that ends at that second edge
+is still made (section Core reset). These rules can be seen only at the macro
+pins, not at the ports. The testbench checks them there in its RTL runs.
 
 Resets
 ------
@@ -675,13 +679,16 @@ after ``rst_n`` rises.
 
 While the core is in reset, ``pkt_ready``, ``s_axis_tready`` and
 ``m_axis_tvalid`` are low, so no transfer is lost. They are low from the
-third edge after ``rst_n`` falls through the second edge after it rises, and
+third edge after ``rst_n`` falls through the third edge after it rises, and
 ``pkt_ready`` and ``s_axis_tready`` are high from the fourth edge after
 ``rst_n`` rises when nothing holds them back. A packet presented in the
 first cycle after ``rst_n`` rises waits and is accepted once ``pkt_ready``
 rises. Packets and samples in flight when ``rst_n`` falls are lost, as are the
-words in both FIFOs. A store whose packet leaves R before the memory enables
-are off is made; later ones are not.
+words in both FIFOs. A store whose packet leaves R at the second edge after
+``rst_n`` falls, or earlier, is made, and none later is. The exception is
+LS1's store of a bank conflict, which is made in the frozen cycle after its
+packet leaves R, so it is lost when that cycle comes after the enables are
+off.
 
 .. list-table::
    :header-rows: 1
@@ -720,16 +727,18 @@ value of a stage's rotation never reaches the ring.
 
 The fabric sees the core reset through a synchronizer, as STATUS bit 0. A
 memory access that meets a core reset (it is presented while STATUS bit 0 is
-set, or the core enters reset before it completes) ends with ERROR, and a
-write that ends so may or may not have been made. A memory access presented
-in the first cycles after ``rst_n`` rises may therefore end with ERROR, until
-STATUS bit 0 clears about three ``clk`` and two ``hclk`` cycles later. ID and
-STATUS accesses, and writes to SATURATION and RESERVED, are never refused; a
-read of SATURATION or RESERVED is refused like a memory access. The core reset
-clears RESERVED (release 2.2). The fabric needs the 16-cycle minimum of ``rst_n`` too,
-since it must drop a waiting request before the core leaves reset. In
-releases 1.0 and 1.1 this holds for any ``hclk`` above about 30 MHz (release
-2.0: above about 25 MHz, section Release 2.0 (133 MHz grade)).
+set, or the core enters reset before it completes) ends with ERROR, or with
+OKAY and the right data where the core raised its acknowledge before its
+reset. A write that ends with ERROR may or may not have been made. A memory
+access presented in the first cycles after ``rst_n`` rises may therefore end
+with ERROR, until STATUS bit 0 clears about three ``clk`` and two ``hclk``
+cycles later. ID and STATUS accesses, and writes to SATURATION and RESERVED,
+are never refused; a read of SATURATION or RESERVED is refused like a memory
+access. The core reset clears RESERVED (release 2.2). The fabric needs the
+16-cycle minimum of ``rst_n`` too, since it must drop a waiting request before
+the core leaves reset. In releases 1.0 and 1.1 this holds for any ``hclk``
+above about 30 MHz (release 2.0: above about 25 MHz, section
+Release 2.0 (133 MHz grade)).
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -784,16 +793,23 @@ Wait states
 The core's part of a memory access is a fixed number of ``clk`` cycles, and
 the fabric counts it in ``hclk`` cycles, so the wait states depend on the
 ``clk`` period and on the phase of ``hclk`` against ``clk``. With the grant at
-once, the request rises at the ``hclk`` edge after the address phase. The
-core's two-flop synchronizer takes it at the first two ``clk`` edges after it,
-the core copies it at the third edge and grants the memory at the fourth, and
-the acknowledge rises at the sixth edge for a write and the seventh for a
-read, a read of SATURATION included. The fabric's two-flop synchronizer takes
-the acknowledge at the first two ``hclk`` edges after it, and ``hreadyout``
-rises at the third. With d the time from the request to the first ``clk``
-edge (0 < d <= one ``clk`` period T), an access has
+once, the request rises at the ``hclk`` edge after the address phase, or, if
+the previous access's acknowledge has not yet fallen, at the third ``hclk``
+edge after it falls. The core's two-flop synchronizer takes it at the first
+two ``clk`` edges after it, the core copies it at the third edge and grants
+the memory at the fourth, and the acknowledge rises at the sixth edge for a
+write and the seventh for a read, a read of SATURATION included. The fabric's
+two-flop synchronizer takes the acknowledge at the first two ``hclk`` edges
+after it, and ``hreadyout`` rises at the third. The fabric drops the request
+at that edge, and the core drops the acknowledge at the third ``clk`` edge
+after it. With d the time from the request to the first ``clk`` edge
+(0 < d <= one ``clk`` period T), an access whose request rises at the ``hclk``
+edge after its address phase has
 
     wait states = 4 + floor((d + N x T) / 20 ns), N = 5 for a write, 6 for a read.
+
+An access whose address phase comes as the previous one ends therefore takes
+one or two wait states more than the formula and the table give.
 
 .. list-table::
    :header-rows: 1
@@ -837,7 +853,9 @@ from the stages of the crossing instead of given at each phase. Each stage is
 one flop (see the plan, sections Fabric reset and the crossing, AHB memory
 accesses, and Memory reads and the freeze hazard):
 
-* the fabric raises the request one ``hclk`` edge after the address phase;
+* the fabric raises the request at the ``hclk`` edge after the address phase,
+  or, if the previous access's acknowledge has not yet fallen, at the third
+  ``hclk`` edge after it falls;
 * the core's two-flop synchronizer takes it at the first ``clk`` edge after it
   (0 < delay <= T) and the next; the core copies it at the third edge and
   grants the memory at the fourth, plus g edges while the grant is withheld;
@@ -845,7 +863,9 @@ accesses, and Memory reads and the freeze hazard):
   (waiting, acknowledge) and 3 for a read (capture, select, acknowledge with
   the read word), a read of SATURATION included;
 * the fabric's two-flop synchronizer takes the acknowledge at the first two
-  ``hclk`` edges after it, and ``hreadyout`` rises at the third.
+  ``hclk`` edges after it, and ``hreadyout`` rises at the third;
+* the fabric drops the request at that edge, and the core drops the
+  acknowledge at the third ``clk`` edge after it.
 
 So with C = 6 ``clk`` edges for a write and 7 for a read, counted from the first
 ``clk`` edge after the request, an edge at the same instant as a change seeing
@@ -859,7 +879,10 @@ for one cycle (section AHB-Lite slave); the deferred access is made in a
 frozen cycle in which no packet leaves R, so no second deferral can come
 before the grant, and G = 1. A pipeline that is frozen or holds a packet for
 the streams does not withhold it, and the bus access's own frozen cycle is
-the grant stage above. The flush after a fabric reset is not included.
+the grant stage above. The flush after a fabric reset is not included, and
+the bounds count from a request raised at the ``hclk`` edge after the address
+phase. An access whose address phase comes as the previous one ends
+therefore takes one or two wait states more than the bounds give.
 
 .. list-table::
    :header-rows: 1
@@ -984,8 +1007,8 @@ register lives in the core clock domain.
   every other unmapped address still end with ERROR.
 
 A read of RESERVED crosses into the core like a read of SATURATION. It
-inserts the same wait states as a memory read (at 7.5 ns: 6, or 7 with a
-busy core, sections Wait states and Wait states with a busy core), ends with
+inserts the same wait states as a memory read (sections Wait states and
+Wait states with a busy core), ends with
 ERROR while the core is in reset, waits during the flush after a fabric reset,
 and takes the memory grant with its one frozen pipeline cycle. It enables no
 bank. Reads of SATURATION and RESERVED are served in the order in which they
