@@ -350,8 +350,9 @@ routed layout.
      - 1%
      - p11
 
-The block holds 600 pF of decap cells, placed first around the clock tree
-and in the MAC and ring logic (Jura-DSP partition specification, Power).
+The block holds 600 pF of decap cells in releases 1.0 to 2.2 and 195 pF in
+release 3.0, placed first around the clock tree and in the MAC and ring logic
+(Jura-DSP partition specification, Power and Release 3.0).
 
 Power
 -----
@@ -724,14 +725,18 @@ netlist, with its chain lengths above.
 
 The SRAMs' BIST ports are tied off in the wrappers, so memories are tested
 with functional patterns through the AHB-Lite port, with ``clk`` running.
-A word access takes about 8.5 ``hclk`` cycles, 170 ns at 50 MHz, with the
-crossing into the core clock and back (16 back-to-back accesses took 136 to
-137 cycles in ``test=ahb``). The six memories hold 2,560 words.
+In releases 1.0 and 1.1 (``clk`` 8.695 ns) a word access takes about 8.5
+``hclk`` cycles, 170 ns at 50 MHz, with the crossing into the core clock and
+back. The table gives those releases' figures. At ``clk`` 7.5 ns (releases
+2.0 to 3.0) an access of the write-and-read-back pattern takes about 8.0
+``hclk`` cycles. In ``test=ahb`` on the RTL of commit 9d08606, 16
+back-to-back writes took 136 cycles and 16 reads 137 on release 1.1, and 121
+and 136 on release 3.0 at 7.48 ns. The six memories hold 2,560 words.
 
 .. list-table::
    :header-rows: 1
 
-   * - Test
+   * - Test (releases 1.0 and 1.1)
      - Accesses
      - ``hclk`` cycles
      - Time at 50 MHz
