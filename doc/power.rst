@@ -343,13 +343,12 @@ clears its registers then. ``hreadyout`` and ``hresp`` are sampled at every
 falling ``hclk`` edge from the start, because the bus slave's flops take
 ``hresetn`` directly. Any unknown sample fails the run.
 
-The check fails on the RTL at 689d673, and on the synthesized and placed
-netlists, for one output. ``m_axis_tlast`` is unknown in all 79 samples,
-because it comes straight from the last bit of the result FIFO's first entry,
-which has no reset and is written only by the first result. The other six
-outputs are known in every sample. This stays a listed miss until the RTL
-resets that bit or the specification lets ``m_axis_tlast`` float while
-``m_axis_tvalid`` is low.
+The check passes. Every output is known in every sample, 79 at ``clk`` and
+35 at ``hclk``, on the RTL of releases 1.0 and 3.0 at commit 9d08606. The
+result FIFO resets its ``tlast`` bits with its other state, so
+``m_axis_tlast`` is known while ``m_axis_tvalid`` is low. CI runs the check on
+release 1.0's RTL, and ``make signoff`` on the RTL of every release (run p35,
+all six passed).
 
 Checks seen to fail
 -------------------
