@@ -728,17 +728,18 @@ value of a stage's rotation never reaches the ring.
 The fabric sees the core reset through a synchronizer, as STATUS bit 0. A
 memory access that meets a core reset (it is presented while STATUS bit 0 is
 set, or the core enters reset before it completes) ends with ERROR, or with
-OKAY and the right data where the core raised its acknowledge before its
-reset. A write that ends with ERROR may or may not have been made. A memory
-access presented in the first cycles after ``rst_n`` rises may therefore end
-with ERROR, until STATUS bit 0 clears about three ``clk`` and two ``hclk``
-cycles later. ID and STATUS accesses, and writes to SATURATION and RESERVED,
-are never refused; a read of SATURATION or RESERVED is refused like a memory
+OKAY where the core raised its acknowledge before its reset and the fabric's
+synchronizer takes it, the read with the right data and the write made. A
+write that ends with ERROR may or may not have been made. A memory access
+presented in the first cycles after ``rst_n`` rises may therefore end with
+ERROR, until STATUS bit 0 clears about three ``clk`` and two ``hclk`` cycles
+later. ID and STATUS accesses, and writes to SATURATION and RESERVED, are
+never refused; a read of SATURATION or RESERVED is refused like a memory
 access. The core reset clears RESERVED (release 2.2). The fabric needs the
 16-cycle minimum of ``rst_n`` too, since it must drop a waiting request before
 the core leaves reset. In releases 1.0 and 1.1 this holds for any ``hclk``
-above about 30 MHz (release 2.0: above about 25 MHz, section
-Release 2.0 (133 MHz grade)).
+above about 30 MHz (release 2.0: above about 25 MHz, section Release 2.0 (133
+MHz grade)).
 
 Fabric reset
 ~~~~~~~~~~~~
