@@ -727,11 +727,13 @@ The SRAMs' BIST ports are tied off in the wrappers, so memories are tested
 with functional patterns through the AHB-Lite port, with ``clk`` running.
 In releases 1.0 and 1.1 (``clk`` 8.695 ns) a word access takes about 8.5
 ``hclk`` cycles, 170 ns at 50 MHz, with the crossing into the core clock and
-back. The table gives those releases' figures. At ``clk`` 7.5 ns (releases
-2.0 to 3.0) an access of the write-and-read-back pattern takes about 8.0
-``hclk`` cycles. In ``test=ahb`` on the RTL of commit 9d08606, 16
-back-to-back writes took 136 cycles and 16 reads 137 on release 1.1, and 121
-and 136 on release 3.0 at 7.48 ns. The six memories hold 2,560 words.
+back, and 16 back-to-back writes or 16 reads take about 136 cycles. The
+table gives those releases' figures. At ``clk`` 7.5 ns (releases 2.0 to 3.0)
+an access of the write-and-read-back pattern takes about 8.25 ``hclk``
+cycles, 165 ns: back-to-back writes take 7 and 8 cycles in turn, and reads
+9, as the stages of the interface document's section Wait states give. At
+that clock, 16 back-to-back writes take about 120 cycles and 16 reads about
+140. The six memories hold 2,560 words.
 
 .. list-table::
    :header-rows: 1
